@@ -1,0 +1,353 @@
+// ============================================================================
+// flu_lane.sv : fragment lighting lane
+// ============================================================================
+module flu_lane
+  import flu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         bc_valid,
+  input  logic [2:0]   bc_light,
+  input  logic [47:0]  bc_dir,
+  input  logic [95:0]  bc_color,
+
+  input  logic         frag_valid,
+  input  logic         frag_write,
+  input  logic [63:0]  frag_quat,
+  input  logic [47:0]  frag_view,
+  input  logic [15:0]  frag_tag,
+
+  input  logic [3:0]   cfg_light_count,
+  input  logic [2:0]   cfg_d0_sel,
+  input  logic         cfg_d0_mode,
+  input  logic [2:0]   cfg_d1_sel,
+  input  logic         cfg_d1_mode,
+  input  logic [2:0]   cfg_fr_sel,
+  input  logic         cfg_fr_mode,
+  input  logic [2:0]   cfg_rr_sel,
+  input  logic         cfg_rr_mode,
+
+  output logic         res_valid,
+  output logic [47:0]  res_color,
+  output logic [15:0]  res_tag,
+
+  input  logic         scan_en,
+  input  logic [3:0]   scan_in,
+  output logic [3:0]   scan_out
+);
+
+  localparam int SLOT_MAX  = MAX_LIGHTS * CYCLES_PER_LIGHT;
+  localparam int SLOT_BITS = $clog2(SLOT_MAX);
+
+  // The datapath clock runs on until the longest fragment has cleared
+  // res_valid, 18 + SLOT_MAX edges after its port registers were loaded.
+  localparam int GATE_HOLD      = 17 + SLOT_MAX;
+  localparam int GATE_HOLD_BITS = $clog2(GATE_HOLD + 1);
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = 4'd0;
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  logic         frag_valid_q;
+  logic         frag_write_q;
+  logic [63:0]  frag_quat_q;
+  logic [47:0]  frag_view_q;
+  logic [15:0]  frag_tag_q;
+  logic         bc_valid_q;
+  logic [47:0]  bc_dir_q;
+  logic [95:0]  bc_color_q;
+  logic [3:0]   light_count_q;
+  logic [3:0][2:0] select_q;
+  logic [3:0]   mode_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frag_valid_q <= 1'b0;
+    end else begin
+      frag_valid_q <= frag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frag_write_q       <= frag_write;
+    frag_quat_q        <= frag_quat;
+    frag_view_q        <= frag_view;
+    frag_tag_q         <= frag_tag;
+    bc_valid_q         <= bc_valid;
+    bc_dir_q           <= bc_dir;
+    bc_color_q         <= bc_color;
+    light_count_q      <= cfg_light_count;
+    select_q[TABLE_D0] <= cfg_d0_sel;
+    select_q[TABLE_D1] <= cfg_d1_sel;
+    select_q[TABLE_FR] <= cfg_fr_sel;
+    select_q[TABLE_RR] <= cfg_rr_sel;
+    mode_q[TABLE_D0]   <= cfg_d0_mode;
+    mode_q[TABLE_D1]   <= cfg_d1_mode;
+    mode_q[TABLE_FR]   <= cfg_fr_mode;
+    mode_q[TABLE_RR]   <= cfg_rr_mode;
+  end
+
+  logic fragment_start;
+  logic table_write;
+
+  assign fragment_start = frag_valid_q && !frag_write_q;
+  assign table_write    = frag_valid_q && frag_write_q;
+
+  // --------------------------------------------------------------------------
+  // Datapath clock gate
+  // --------------------------------------------------------------------------
+
+  logic [GATE_HOLD_BITS-1:0] gate_count;
+  logic                      datapath_enable;
+  logic                      datapath_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_count <= '0;
+    end else if (fragment_start) begin
+      gate_count <= GATE_HOLD_BITS'(GATE_HOLD);
+    end else if (gate_count != '0) begin
+      gate_count <= gate_count - 1'b1;
+    end
+  end
+
+  // Reset opens the gate so that the synchronous reset reaches every gated flop
+  assign datapath_enable = !rst_n || fragment_start || (gate_count != '0);
+
+  flu_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Normal and view vector (edges 1 to 6)
+  // --------------------------------------------------------------------------
+
+  logic        front_valid;
+  logic [47:0] normal;
+  logic [47:0] view;
+
+  flu_quat_normal u_quat_normal (
+    .clk        (datapath_clk),
+    .rst_n      (rst_n),
+    .in_valid   (fragment_start),
+    .in_quat    (frag_quat_q),
+    .out_valid  (front_valid),
+    .out_normal (normal)
+  );
+
+  flu_view_norm u_view_norm (
+    .clk        (datapath_clk),
+    .rst_n      (rst_n),
+    .in_valid   (fragment_start),
+    .in_vector  (frag_view_q),
+    .out_valid  (),
+    .out_vector (view)
+  );
+
+  // Tag delay, edges 1 to 16
+  logic [15:0][15:0] tag_line;
+
+  always_ff @(posedge datapath_clk) begin
+    tag_line <= {tag_line[14:0], frag_tag_q};
+  end
+
+  // --------------------------------------------------------------------------
+  // Light slots
+  // --------------------------------------------------------------------------
+
+  // A fragment takes max(N, 1) * CYCLES_PER_LIGHT slots, one per cycle, from
+  // the cycle after edge 6.
+  logic [SLOT_BITS-1:0] slot_final;
+  logic [SLOT_BITS-1:0] slot_count;
+  logic [SLOT_BITS-1:0] slot_number;
+  logic                 slot_busy;
+  logic                 slot_active;
+  logic                 slot_last;
+
+  always_comb begin
+    if (light_count_q == 4'd0) begin
+      slot_final = SLOT_BITS'(CYCLES_PER_LIGHT - 1);
+    end else if (light_count_q > 4'(MAX_LIGHTS)) begin
+      slot_final = SLOT_BITS'(SLOT_MAX - 1);
+    end else begin
+      slot_final = SLOT_BITS'(light_count_q * CYCLES_PER_LIGHT - 1);
+    end
+  end
+
+  assign slot_active = front_valid || slot_busy;
+  assign slot_number = front_valid ? '0 : slot_count;
+  assign slot_last   = slot_active && (slot_number == slot_final);
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n) begin
+      slot_busy <= 1'b0;
+    end else begin
+      slot_busy <= slot_active && !slot_last;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    slot_count <= slot_number + 1'b1;
+  end
+
+  // Slot flags: valid to the table read (edge 10), first and last to the
+  // accumulators (edge 16)
+  logic [3:0] valid_line;
+  logic [9:0] first_line;
+  logic [9:0] last_line;
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n) begin
+      valid_line <= '0;
+      first_line <= '0;
+      last_line  <= '0;
+    end else begin
+      valid_line <= {valid_line[2:0], slot_active};
+      first_line <= {first_line[8:0], front_valid};
+      last_line  <= {last_line[8:0], slot_last};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dot products and half-vector terms (edges 7 to 10)
+  // --------------------------------------------------------------------------
+
+  logic signed [16:0] nl;
+  logic signed [16:0] nv;
+  logic signed [16:0] lv;
+  logic signed [16:0] nh;
+  logic signed [16:0] vh;
+
+  flu_dot u_dot_nl (
+    .clk (datapath_clk),
+    .a   (normal),
+    .b   (bc_dir_q),
+    .dot (nl)
+  );
+
+  flu_dot u_dot_nv (
+    .clk (datapath_clk),
+    .a   (normal),
+    .b   (view),
+    .dot (nv)
+  );
+
+  flu_dot u_dot_lv (
+    .clk (datapath_clk),
+    .a   (bc_dir_q),
+    .b   (view),
+    .dot (lv)
+  );
+
+  flu_half u_half (
+    .clk (datapath_clk),
+    .nl  (nl),
+    .nv  (nv),
+    .lv  (lv),
+    .nh  (nh),
+    .vh  (vh)
+  );
+
+  // N.L to the table position (edge 10) and the light terms (edge 14)
+  logic [5:0][16:0] nl_line;
+  logic [1:0][16:0] nv_line;
+  logic [1:0][16:0] lv_line;
+
+  always_ff @(posedge datapath_clk) begin
+    nl_line <= {nl_line[4:0], nl};
+    nv_line <= {nv_line[0], nv};
+    lv_line <= {lv_line[0], lv};
+  end
+
+  // --------------------------------------------------------------------------
+  // Tables (edges 11 to 14)
+  // --------------------------------------------------------------------------
+
+  logic [3:0][7:0]    index;
+  logic [3:0][5:0]    fraction;
+  logic [11:0]        d0;
+  logic [11:0]        d1;
+  logic [11:0]        fr;
+  logic [2:0][11:0]   rr;
+
+  flu_lut_index u_lut_index (
+    .clk      (datapath_clk),
+    .select   (select_q),
+    .mode     (mode_q),
+    .nh       (nh),
+    .vh       (vh),
+    .nv       ($signed(nv_line[1])),
+    .nl       ($signed(nl_line[1])),
+    .lv       ($signed(lv_line[1])),
+    .index    (index),
+    .fraction (fraction)
+  );
+
+  // The tables stay on the free clock, because a table write arrives while
+  // the datapath clock is stopped.
+  flu_lut u_lut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .read        (valid_line[3]),
+    .index       (index),
+    .fraction    (fraction),
+    .write       (table_write),
+    .write_table (frag_tag_q[1:0]),
+    .write_entry (frag_tag_q[15:8]),
+    .write_data  (frag_quat_q),
+    .d0          (d0),
+    .d1          (d1),
+    .fr          (fr),
+    .rr          (rr)
+  );
+
+  // --------------------------------------------------------------------------
+  // Light terms and accumulation (edges 15 to 17 + S)
+  // --------------------------------------------------------------------------
+
+  // Light colors and enable, edges 7 to 14
+  logic [7:0][95:0] color_line;
+  logic [7:0]       light_valid_line;
+
+  always_ff @(posedge datapath_clk) begin
+    color_line       <= {color_line[6:0], bc_color_q};
+    light_valid_line <= {light_valid_line[6:0], bc_valid_q};
+  end
+
+  logic [2:0][8:0] primary;
+  logic [2:0][8:0] secondary;
+
+  flu_shade u_shade (
+    .clk         (datapath_clk),
+    .nl          ($signed(nl_line[5])),
+    .d0          (d0),
+    .d1          (d1),
+    .fr          (fr),
+    .rr          (rr),
+    .color       (color_line[7]),
+    .light_valid (light_valid_line[7]),
+    .primary     (primary),
+    .secondary   (secondary)
+  );
+
+  flu_accum u_accum (
+    .clk        (datapath_clk),
+    .rst_n      (rst_n),
+    .term_first (first_line[9]),
+    .term_last  (last_line[9]),
+    .term_tag   (tag_line[15]),
+    .primary    (primary),
+    .secondary  (secondary),
+    .res_valid  (res_valid),
+    .res_color  (res_color),
+    .res_tag    (res_tag)
+  );
+
+endmodule
