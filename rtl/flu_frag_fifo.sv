@@ -1,0 +1,191 @@
+// ============================================================================
+// flu_frag_fifo.sv : fragment input register and 256-entry FIFO
+// ============================================================================
+module flu_frag_fifo (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         async_rst_n,
+
+  input  logic         frag_valid,
+  output logic         frag_ready,
+  input  logic [63:0]  frag_quat,
+  input  logic [47:0]  frag_view,
+  input  logic [15:0]  frag_tag,
+
+  input  logic         hold,
+  output logic         drained,
+
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  input  logic         head_take
+);
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  // frag_ready is forced low at once by the asynchronous reset. The logic
+  // behind it uses a twin with the synchronous reset, so that the FIFO macro
+  // pins never follow an asynchronous edge.
+  logic         ready_q;
+  logic         ready_next;
+  logic         accept;
+  logic         in_valid;
+  logic [127:0] in_data;
+
+  assign accept = frag_valid && ready_q;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      frag_ready <= 1'b0;
+    end else begin
+      frag_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q  <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      ready_q  <= ready_next;
+      in_valid <= accept;
+    end
+  end
+
+  // The input register empties every cycle, to a lane or to the macros
+  always_ff @(posedge clk) begin
+    in_data <= {frag_tag, frag_view, frag_quat};
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline and skid buffer
+  // --------------------------------------------------------------------------
+
+  logic [8:0]         stored;
+  logic [8:0]         level;
+  logic [7:0]         write_addr;
+  logic [7:0]         read_addr;
+  logic               read_pending;
+  logic               read_valid;
+  logic [127:0]       read_data;
+  logic [127:0]       macro_data;
+  logic [1:0]         skid_count;
+  logic [1:0][127:0]  skid_data;
+
+  logic               skid_empty;
+  logic               pipe_empty;
+  logic [1:0]         pipe_count;
+  logic               bypass;
+  logic               take_skid;
+  logic               take_read;
+  logic               take_input;
+  logic               write;
+  logic               read;
+  logic               skid_push;
+
+  assign skid_empty = (skid_count == 2'd0);
+  assign pipe_empty = !read_pending && !read_valid && skid_empty;
+  assign pipe_count = skid_count + 2'(read_pending) + 2'(read_valid);
+
+  // An empty FIFO is bypassed, so the input register feeds the dealer
+  assign bypass     = in_valid && pipe_empty && (stored == 9'd0);
+  assign head_valid = !skid_empty || read_valid || bypass;
+
+  always_comb begin
+    if (!skid_empty) begin
+      head_data = skid_data[0];
+    end else if (read_valid) begin
+      head_data = read_data;
+    end else begin
+      head_data = in_data;
+    end
+  end
+
+  assign take_skid  = head_take && !skid_empty;
+  assign take_read  = head_take && skid_empty && read_valid;
+  assign take_input = head_take && skid_empty && !read_valid;
+  assign skid_push  = read_valid && !take_read;
+
+  // A read is issued only when the skid buffer can hold everything in
+  // flight, since the read data register reloads every cycle.
+  assign write = in_valid && !take_input;
+  assign read  = (stored != 9'd0) && ((pipe_count <= 2'd1) || take_skid || take_read);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_valid   <= 1'b0;
+      skid_count   <= 2'd0;
+    end else begin
+      read_pending <= read;
+      read_valid   <= read_pending;
+      skid_count   <= skid_count + 2'(skid_push) - 2'(take_skid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_skid && (skid_count == 2'd2)) begin
+      skid_data[0] <= skid_data[1];
+    end else if (take_skid || skid_empty) begin
+      skid_data[0] <= read_data;
+    end
+    if ((skid_count != 2'd2) || take_skid) begin
+      skid_data[1] <= read_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers and fill level
+  // --------------------------------------------------------------------------
+
+  logic [8:0] level_next;
+
+  assign level_next = level + 9'(accept) - 9'(read) - 9'(take_input);
+  assign ready_next = rst_n && !hold && !level_next[8];
+  assign drained    = !ready_q && (level == 9'd0) && pipe_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored     <= 9'd0;
+      level      <= 9'd0;
+      write_addr <= 8'd0;
+      read_addr  <= 8'd0;
+    end else begin
+      stored     <= stored + 9'(write) - 9'(read);
+      level      <= level_next;
+      write_addr <= write_addr + 8'(write);
+      read_addr  <= read_addr + 8'(read);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macros
+  // --------------------------------------------------------------------------
+
+  // The enables are held off while the synchronous reset is asserted, so a
+  // macro never sees a pin change outside its window when rst_n falls.
+  logic macro_write;
+  logic macro_read;
+
+  assign macro_write = write && rst_n;
+  assign macro_read  = read && rst_n;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    flu_sram_2p_256x32 u_ram (
+      .clk        (clk),
+      .write      (macro_write),
+      .write_addr (write_addr),
+      .write_data (in_data[32*slice +: 32]),
+      .read       (macro_read),
+      .read_addr  (read_addr),
+      .read_data  (macro_data[32*slice +: 32])
+    );
+  end
+
+  // Read data register beside the macros
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
