@@ -30,14 +30,15 @@ module flu_shade
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: diffuse, specular 0 and reflection terms
+  // Stage 1: diffuse, specular 0, reflection and specular 1 partial terms
   // --------------------------------------------------------------------------
 
   logic [14:0]       nl_clamped;
   logic [2:0][22:0]  diffuse_product;
   logic [2:0][19:0]  specular0_product;
   logic [2:0][23:0]  reflection_product;
-  logic [2:0][19:0]  specular1_product;
+  logic [2:0][15:0]  specular1_low_product;
+  logic [2:0][15:0]  specular1_high_product;
 
   always_comb begin
     if (nl <= 17'sd0) begin
@@ -49,39 +50,49 @@ module flu_shade
     end
   end
 
+  // Specular 1 leaves this stage as two partial products, one for each half
+  // of the color, so that the chain of three multiplications from the
+  // reflection to the Fresnel term splits evenly over the two stages.
   for (genvar channel = 0; channel < 3; channel++) begin : g_stage1
-    assign diffuse_product[channel]    = diffuse[channel] * nl_clamped;
-    assign specular0_product[channel]  = specular0[channel] * d0;
-    assign reflection_product[channel] = rr[channel] * d1;
-    assign specular1_product[channel]  = specular1[channel] * reflection_product[channel][23:12];
+    assign diffuse_product[channel]        = diffuse[channel] * nl_clamped;
+    assign specular0_product[channel]      = specular0[channel] * d0;
+    assign reflection_product[channel]     = rr[channel] * d1;
+    assign specular1_low_product[channel]  = specular1[channel][3:0] * reflection_product[channel][23:12];
+    assign specular1_high_product[channel] = specular1[channel][7:4] * reflection_product[channel][23:12];
   end
 
-  logic [2:0][8:0] primary_term;
-  logic [2:0][7:0] specular0_term;
-  logic [2:0][7:0] specular1_term;
-  logic [11:0]     fresnel;
-  logic            secondary_enable;
+  logic [2:0][8:0]  primary_term;
+  logic [2:0][7:0]  specular0_term;
+  logic [2:0][15:0] specular1_low;
+  logic [2:0][15:0] specular1_high;
+  logic [11:0]      fresnel;
+  logic             secondary_enable;
 
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 3; channel++) begin
       primary_term[channel]   <= light_valid ? 9'(ambient[channel]) + 9'(diffuse_product[channel][22:14]) : 9'd0;
       specular0_term[channel] <= specular0_product[channel][19:12];
-      specular1_term[channel] <= specular1_product[channel][19:12];
+      specular1_low[channel]  <= specular1_low_product[channel];
+      specular1_high[channel] <= specular1_high_product[channel];
     end
     fresnel          <= fr;
     secondary_enable <= light_valid && (nl > 17'sd0);
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: Fresnel weighting
+  // Stage 2: specular 1 and Fresnel weighting
   // --------------------------------------------------------------------------
 
-  logic [2:0][8:0]  specular_sum;
+  // Specular 0 enters above the binary point, which gives the same floor as
+  // adding it after the shift.
+  logic [2:0][20:0] specular_total;
   logic [2:0][20:0] fresnel_product;
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_stage2
-    assign specular_sum[channel]    = 9'(specular0_term[channel]) + 9'(specular1_term[channel]);
-    assign fresnel_product[channel] = 21'(specular_sum[channel]) * 21'(fresnel);
+    assign specular_total[channel]  = 21'(specular1_low[channel])
+                                    + (21'(specular1_high[channel]) << 4)
+                                    + (21'(specular0_term[channel]) << 12);
+    assign fresnel_product[channel] = 21'(specular_total[channel][20:12]) * 21'(fresnel);
   end
 
   always_ff @(posedge clk) begin
