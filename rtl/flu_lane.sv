@@ -64,6 +64,7 @@ module flu_lane
   logic [3:0][2:0] select_q;
   logic [3:0]   mode_q;
 
+  // bc_light has no register, because the lane does not need the light number
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frag_valid_q <= 1'b0;
@@ -197,8 +198,7 @@ module flu_lane
     slot_count <= slot_number + 1'b1;
   end
 
-  // Slot flags: valid to the table read (edge 10), first and last to the
-  // accumulators (edge 16)
+  // Slot flags for the table read and the accumulators
   logic [3:0] valid_line;
   logic [9:0] first_line;
   logic [9:0] last_line;
