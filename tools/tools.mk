@@ -36,10 +36,10 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# $(call place_route,SCRIPT,DIR,LOG)
+# $(call place_route,SCRIPT,DIR,LOG,SETTINGS), the last as NAME=VALUE words
 define place_route
 	mkdir -p $(2)/logs $(2)/reports
-	$(PNR_TOOL) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1) \
+	$(4) $(PNR_TOOL) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1) \
 	  > $(2)/logs/$(3).log 2>&1 || { tail -30 $(2)/logs/$(3).log; exit 1; }
 endef
 
