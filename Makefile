@@ -1,0 +1,224 @@
+# ============================================================================
+# Makefile : synthesis and physical flow of the lighting unit
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR  := flow
+export SIGNOFF_MODE := func
+
+BUILD       := build
+SIGNOFF_DIR := /opt/signoff
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LIB    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB     = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+LANE_RTL := $(addprefix rtl/, \
+  flu_pkg.sv flu_sync.sv flu_reset_sync.sv flu_clock_gate.sv \
+  flu_sram_1p_256x32.sv flu_sram_1p_256x64.sv flu_sram_2p_256x32.sv \
+  flu_rsqrt_seed.sv flu_rsqrt.sv flu_view_norm.sv flu_quat_normal.sv \
+  flu_dot.sv flu_half.sv flu_lut_index.sv flu_lut.sv flu_shade.sv \
+  flu_accum.sv flu_lane.sv)
+TOP_RTL := $(LANE_RTL) $(addprefix rtl/, \
+  flu_apb_slave.sv flu_config.sv flu_frag_fifo.sv flu_dealer.sv \
+  flu_broadcast.sv flu_collector.sv flu_top.sv)
+
+LANE_SDC := constraints/flu_lane.sdc
+TOP_SDC  := constraints/flu_top.sdc
+
+LANE_LIBS := $(CELL_LIB) $(call SRAM_LIB,RM_IHPSG13_1P_256x32_c2_bm_bist) \
+             $(call SRAM_LIB,RM_IHPSG13_1P_256x64_c2_bm_bist)
+TOP_LIBS  := $(CELL_LIB) $(call SRAM_LIB,RM_IHPSG13_2P_256x32_c2_bm_bist)
+
+LANE := $(BUILD)/flu_lane
+TOP  := $(BUILD)/flu_top
+
+FLOW_COMMON := flow/common.tcl flow/chip.tcl
+
+# ----------------------------------------------------------------------------
+# Input records
+# ----------------------------------------------------------------------------
+# A stage's record holds a hash of its inputs' contents and settings, and is
+# rewritten only when that changes. Stages depend on records, not on the
+# inputs themselves, so a stage reruns when an input's content changes and
+# not when only its date does.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+# $(call level_stages,DIR,SDC,FLOORPLAN,PDN,SETTINGS,VIEW_INPUTS)
+define level_stages
+$(1)/2_floorplan.inputs: $(1)/1_synth.v $(3) $(5) $(2) $(FLOW_COMMON) $(6) FORCE
+	$$(call record_inputs)
+$(1)/2_floorplan.odb: $(1)/2_floorplan.inputs
+	$$(call place_route,$(3),$(1),2_floorplan)
+
+$(1)/3_pdn.inputs: $(1)/2_floorplan.odb $(4) $(5) $(FLOW_COMMON) FORCE
+	$$(call record_inputs)
+$(1)/3_pdn.odb: $(1)/3_pdn.inputs
+	$$(call place_route,$(4),$(1),3_pdn)
+
+$(1)/4_scan.inputs: $(1)/3_pdn.odb flow/4_scan.tcl $(5) $(FLOW_COMMON) FORCE
+	$$(call record_inputs)
+$(1)/4_scan.odb: $(1)/4_scan.inputs
+	$$(call place_route,flow/4_scan.tcl,$(1),4_scan)
+
+$(1)/5_gpl.inputs: $(1)/4_scan.odb flow/5_gpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
+	$$(call record_inputs)
+$(1)/5_gpl.odb: $(1)/5_gpl.inputs
+	$$(call place_route,flow/5_gpl.tcl,$(1),5_gpl)
+
+$(1)/5_gpl_check.inputs: $(1)/5_gpl.odb flow/check_gpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
+	$$(call record_inputs)
+$(1)/5_gpl.checked: $(1)/5_gpl_check.inputs
+	$$(call place_route,flow/check_gpl.tcl,$(1),5_gpl_check)
+	touch $$@
+
+$(1)/6_dpl.inputs: $(1)/5_gpl.odb flow/6_dpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
+	$$(call record_inputs)
+$(1)/6_dpl.odb: $(1)/6_dpl.inputs
+	$$(call place_route,flow/6_dpl.tcl,$(1),6_dpl)
+endef
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+$(LANE)/%: export LEVEL       = flu_lane
+$(LANE)/%: export RESULTS_DIR = $(LANE)
+$(LANE)/%: export REPORTS_DIR = $(LANE)/reports
+$(LANE)/%: export SDC_FILE    = $(LANE_SDC)
+$(LANE)/%: export BLOCK_LEFS  =
+$(LANE)/%: export BLOCK_LIBS  =
+
+$(LANE)/1_synth.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call record_inputs,$(LANE_LIBS) $(SYNTH_DONT_USE))
+$(LANE)/1_synth.v: $(LANE)/1_synth.inputs
+	$(call synthesize,flu_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_LIBS),,$(LANE))
+
+$(eval $(call level_stages,$(LANE),$(LANE_SDC),flow/2_floorplan_lane.tcl,flow/3_pdn_lane.tcl,flow/flu_lane.tcl,))
+
+# Views of the placed lane for the top, one corner a session
+LANE_CORNERS := slow fast typ
+corner_slow  := slow_1p08V_125C
+corner_fast  := fast_1p32V_m40C
+corner_typ   := typ_1p20V_25C
+
+$(LANE)/views.inputs: $(LANE)/6_dpl.odb flow/views.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+	$(call record_inputs)
+$(LANE)/flu_lane_slow.lib $(LANE)/flu_lane.lef &: $(LANE)/views.inputs
+	$(call place_route,flow/views.tcl,$(LANE),views_slow,\
+	  VIEW_CORNER=$(corner_slow) VIEW_LIB=$(LANE)/flu_lane_slow.lib VIEW_LEF=$(LANE)/flu_lane.lef)
+$(LANE)/flu_lane_%.lib: $(LANE)/views.inputs
+	$(call place_route,flow/views.tcl,$(LANE),views_$*,\
+	  VIEW_CORNER=$(corner_$*) VIEW_LIB=$@ VIEW_LEF=)
+
+LANE_VIEWS := $(LANE)/flu_lane.lef $(addprefix $(LANE)/flu_lane_,$(addsuffix .lib,$(LANE_CORNERS)))
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+$(TOP)/%: export LEVEL       = flu_top
+$(TOP)/%: export RESULTS_DIR = $(TOP)
+$(TOP)/%: export REPORTS_DIR = $(TOP)/reports
+$(TOP)/%: export SDC_FILE    = $(TOP_SDC)
+$(TOP)/%: export BLOCK_LEFS  = $(LANE)/flu_lane.lef
+$(TOP)/%: export BLOCK_LIBS  = $(LANE)/flu_lane_slow.lib
+
+# The lane is a hardened block here, timed by its own slow view.
+$(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE)/flu_lane_slow.lib tools/synth.tcl tools/tools.mk FORCE
+	$(call record_inputs,$(TOP_LIBS) $(SYNTH_DONT_USE))
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	$(call synthesize,flu_top,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(LANE)/flu_lane_slow.lib,flu_lane,$(TOP))
+
+$(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib))
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed lane
+# ----------------------------------------------------------------------------
+$(LANE)/equiv.inputs: $(LANE)/6_dpl.odb $(LANE)/1_synth.v $(LANE_RTL) tools/tools.mk tools/strip_ports.py FORCE
+	$(call record_inputs)
+$(LANE)/equiv.passed: $(LANE)/equiv.inputs
+	$(call prove,flu_lane,$(LANE_RTL),$(LANE_LIBS),$(LANE)/6_dpl.v,$(LANE)/1_synth_stages,$(LANE)/equiv,clk,scan_out)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow $(FLOW_DIR) \
+  --lane $(LANE)/6_dpl.def --lane-chains $(LANE)/reports/scan_chains.txt \
+  --top $(TOP)/6_dpl.def --top-chains $(TOP)/reports/scan_chains.txt \
+  --lane-lef $(LANE)/flu_lane.lef
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+doc/flu_lane.png: $(LANE)/6_dpl.odb flow/image.tcl
+	LEVEL=flu_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports BLOCK_LEFS= BLOCK_LIBS= \
+	IMAGE_DEF=$(LANE)/6_dpl.def IMAGE_FILE=$@ IMAGE_WIDTH=500 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(PNR_THREADS) flow/image.tcl > $(LANE)/logs/image.log 2>&1
+doc/flu_top.png: $(TOP)/6_dpl.odb flow/image.tcl
+	LEVEL=flu_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports BLOCK_LEFS=$(LANE)/flu_lane.lef BLOCK_LIBS= \
+	IMAGE_DEF=$(TOP)/6_dpl.def IMAGE_FILE=$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(PNR_THREADS) flow/image.tcl > $(TOP)/logs/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
+        synth-top floorplan-top gpl-top place-top check-floorplan images \
+        early-lane early-top bench-signoff ci clean
+
+all: place-lane views-lane place-top equiv-lane check-floorplan
+
+synth-lane:     $(LANE)/1_synth.v
+floorplan-lane: $(LANE)/2_floorplan.odb
+gpl-lane:       $(LANE)/5_gpl.checked
+place-lane:     $(LANE)/6_dpl.odb
+views-lane:     $(LANE_VIEWS)
+equiv-lane:     $(LANE)/equiv.passed
+
+synth-top:      $(TOP)/1_synth.v
+floorplan-top:  $(TOP)/2_floorplan.odb
+gpl-top:        $(TOP)/5_gpl.checked
+place-top:      $(TOP)/6_dpl.odb
+
+check-floorplan: $(LANE)/6_dpl.odb $(TOP)/6_dpl.odb $(LANE)/flu_lane.lef
+	$(FLOORPLAN_CHECK)
+
+images: doc/flu_lane.png doc/flu_top.png
+
+# Sign-off's early checks read the placed DEF, which holds the stitched scan
+# ports that the constraints name.
+early-lane: $(LANE)/6_dpl.odb
+	signoff run signoff/flu_lane.toml --early $(LANE)/6_dpl.def
+early-top: $(TOP)/6_dpl.odb $(LANE_VIEWS)
+	signoff run signoff/flu_top.toml --early $(TOP)/6_dpl.def
+
+bench-signoff:
+	signoff run signoff/flu_lane.toml --only lock,design,bench
+	signoff run signoff/flu_top.toml --only lock,design,bench
+
+ci: bench-signoff gpl-lane equiv-lane early-lane early-top check-floorplan
+
+clean:
+	rm -rf $(LANE) $(TOP)

@@ -1,0 +1,65 @@
+# ============================================================================
+# 6_dpl.tcl : repair, detailed placement and placed timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+
+open_stage 5_gpl
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal places
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
+  > $reports/6_dpl_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/6_dpl_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/6_dpl_electrical.txt
+report_design_area > $reports/6_dpl_area.txt
+
+set cells      0
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set metrics [open $reports/6_dpl_metrics.txt w]
+puts $metrics [format "wns_ns       %.3f" [sta::worst_slack -max]]
+puts $metrics [format "tns_ns       %.3f" [sta::total_negative_slack -max]]
+puts $metrics [format "hold_ns      %.3f" [sta::worst_slack -min]]
+puts $metrics [format "cells        %d" $cells]
+puts $metrics [format "cell_um2     %.0f" $cell_area]
+puts $metrics [format "macro_um2    %.0f" $macro_area]
+puts $metrics [format "core_um2     %.0f" $core_area]
+puts $metrics [format "utilization  %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
+close $metrics
+
+save_stage 6_dpl
+write_verilog $results/6_dpl.v

@@ -1,0 +1,106 @@
+# ============================================================================
+# common.tcl : kit views, level settings and stage helpers
+# ============================================================================
+
+set level   $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+source $::env(FLOW_DIR)/$level.tcl
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+set corner        slow_1p08V_125C
+set sram_corner   slow_1p08V_125C
+set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_liberty  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set sram_names {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+# Cells that placement and repair leave alone
+set dont_use_cells {
+  sg13g2_lgcp_1
+  sg13g2_sighold
+  sg13g2_dfrbp_2
+  sg13g2_antennanp
+}
+
+proc read_views {} {
+  global tech_lef cell_lef cell_liberty sram_names kit sram_corner
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach name $sram_names {
+    read_lef $kit/sg13g2_sram/lef/$name.lef
+  }
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+  read_liberty $cell_liberty
+  foreach name $sram_names {
+    read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_liberty_only {} {
+  global cell_liberty sram_names kit sram_corner
+  read_liberty $cell_liberty
+  foreach name $sram_names {
+    read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage helpers
+# ----------------------------------------------------------------------------
+proc open_stage {name} {
+  global results
+  read_liberty_only
+  read_db $results/$name.odb
+}
+
+proc read_constraints {} {
+  global dont_use_cells
+  read_sdc $::env(SDC_FILE)
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+  global results
+  write_db  $results/$name.odb
+  write_def $results/$name.def
+}
+
+proc find_insts {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}

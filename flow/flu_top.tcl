@@ -1,0 +1,67 @@
+# ============================================================================
+# flu_top.tcl : settings of the top, by stage
+# ============================================================================
+
+source $::env(FLOW_DIR)/chip.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_margin_x   10.08
+set core_margin_y   11.34
+set lane_master     flu_lane
+set lane_halo       10
+set fifo_master     RM_IHPSG13_2P_256x32_c2_bm_bist
+set fifo_halo       40
+
+# Pin groups: name patterns and the place that holds them
+set fragment_pins   {frag_*}
+set color_pins      {color_valid color_ready color_tag* color_rgb*}
+set west_pins       {clk pclk rst_n presetn apb_*}
+set scan_pins       {scan_mode scan_en scan_in* scan_out*}
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+set color_pin_layer Metal3
+set color_pin_pitch 0.84
+set color_pin_start 5.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+set blocked_layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set lane_cover_layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.44
+set vertical_layer     TopMetal1
+set vertical_width     2.2
+set vertical_pitch     75.6
+set vertical_offset    13.6
+set horizontal_layer   TopMetal2
+set horizontal_width   4.0
+set horizontal_pitch   60.0
+set horizontal_offset  20.0
+set fifo_strap_width   3.0
+set fifo_strap_pitch   20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains {
+  {clk  scan_in[16] scan_out[16]}
+  {clk  scan_in[17] scan_out[17]}
+  {clk  scan_in[18] scan_out[18]}
+  {clk  scan_in[19] scan_out[19]}
+  {pclk scan_in[20] scan_out[20]}
+}
+set scan_enable     scan_en
+set max_chain       1000
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.55
