@@ -1,0 +1,967 @@
+// ============================================================================
+// flu_tb.sv : self-checking testbench of the lighting unit
+// ============================================================================
+module flu_tb;
+
+  // ==========================================================================
+  // Script encoding, shared with tests/gen_cases.py
+  // ==========================================================================
+  localparam logic [7:0] OP_HEADER           = 8'h01;
+  localparam logic [7:0] OP_WRITE            = 8'h02;
+  localparam logic [7:0] OP_READ             = 8'h03;
+  localparam logic [7:0] OP_WAIT_APB         = 8'h04;
+  localparam logic [7:0] OP_LOAD_TABLES      = 8'h05;
+  localparam logic [7:0] OP_TRAFFIC          = 8'h06;
+  localparam logic [7:0] OP_READY            = 8'h07;
+  localparam logic [7:0] OP_WAIT_ACCEPTED    = 8'h08;
+  localparam logic [7:0] OP_WAIT_DRAIN       = 8'h09;
+  localparam logic [7:0] OP_IDLE             = 8'h0A;
+  localparam logic [7:0] OP_DELAY            = 8'h0B;
+  localparam logic [7:0] OP_IDLE_PCLK        = 8'h0C;
+  localparam logic [7:0] OP_CORE_RESET       = 8'h0D;
+  localparam logic [7:0] OP_APB_RESET        = 8'h0E;
+  localparam logic [7:0] OP_EXPECT_LATENCY   = 8'h0F;
+  localparam logic [7:0] OP_THROUGHPUT_START = 8'h10;
+  localparam logic [7:0] OP_THROUGHPUT_STOP  = 8'h11;
+  localparam logic [7:0] OP_LATENCY_WINDOW   = 8'h12;
+  localparam logic [7:0] OP_EPOCH_EITHER     = 8'h13;
+  localparam logic [7:0] OP_PHASE            = 8'h14;
+  localparam logic [7:0] OP_POWER_MARK       = 8'h15;
+  localparam logic [7:0] OP_STREAM_STOP      = 8'h16;
+  localparam logic [7:0] OP_WAIT_RESET       = 8'h17;
+  localparam logic [7:0] OP_END              = 8'h1F;
+
+  localparam int F_ERROR      = 0;
+  localparam int F_ADVANCE    = 1;
+  localparam int F_ALT        = 2;
+  localparam int F_SAME       = 3;
+  localparam int F_RESOLVE    = 4;
+  localparam int F_BACKGROUND = 5;
+  localparam int F_RELATIVE   = 6;
+
+  localparam logic [15:0] NO_EPOCH = 16'hFFFF;
+
+  localparam int OPS_MAX     = 4096;
+  localparam int FRAG_MAX    = 4096;
+  localparam int COLOR_MAX   = 16384;
+  localparam int TABLE_WORDS = 2048;
+  localparam int SHOWN_MAX   = 40;
+
+  // ==========================================================================
+  // Clocks, resets and timing rules
+  // ==========================================================================
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real DRIVE_DELAY = 1.0;
+
+  // pclk starts off the clk grid, so that the order of any two edges of the
+  // two clocks is never a tie.
+  localparam real PCLK_PHASE = 1.234;
+
+  // A pending access must end with slverr once the core reset flag has
+  // passed its synchronizer (three pclk edges) and the slave has answered
+  // (one more edge).
+  localparam real FLAG_SEEN = 4.0 * PCLK_PERIOD;
+
+  // The pclk side clears the flag within three pclk cycles.
+  localparam real FLAG_CLEAR = 3.0 * PCLK_PERIOD;
+
+  // The acknowledge can fall only after the pclk side has seen it high
+  // through two flops and dropped its request, so an access is certainly
+  // still pending when the core reset comes sooner than this after setup.
+  localparam real ACK_LOW_EARLIEST = 2.0 * PCLK_PERIOD;
+
+  localparam int CYCLES_PER_LIGHT = 1;
+  localparam int LANES            = 4;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        frag_valid = 1'b0;
+  logic        frag_ready;
+  logic [63:0] frag_quat = '0;
+  logic [47:0] frag_view = '0;
+  logic [15:0] frag_tag = '0;
+  logic        color_valid;
+  logic        color_ready = 1'b0;
+  logic [47:0] color_rgb;
+  logic [15:0] color_tag;
+  logic [13:0] apb_addr = '0;
+  logic        apb_sel = 1'b0;
+  logic        apb_enable = 1'b0;
+  logic        apb_write = 1'b0;
+  logic [31:0] apb_wdata = '0;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  flu_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .frag_valid  (frag_valid),
+    .frag_ready  (frag_ready),
+    .frag_quat   (frag_quat),
+    .frag_view   (frag_view),
+    .frag_tag    (frag_tag),
+    .color_valid (color_valid),
+    .color_ready (color_ready),
+    .color_rgb   (color_rgb),
+    .color_tag   (color_tag),
+    .apb_addr    (apb_addr),
+    .apb_sel     (apb_sel),
+    .apb_enable  (apb_enable),
+    .apb_write   (apb_write),
+    .apb_wdata   (apb_wdata),
+    .apb_rdata   (apb_rdata),
+    .apb_ready   (apb_ready),
+    .apb_slverr  (apb_slverr),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+  logic [159:0] ops    [OPS_MAX];
+  logic [151:0] frags  [FRAG_MAX];
+  logic [47:0]  colors [COLOR_MAX];
+  logic [67:0]  tables [TABLE_WORDS];
+  int           color_base [FRAG_MAX];
+
+  string test;
+  real   clk_period;
+  int    frag_count;
+  int    color_count;
+  int    epoch_count;
+  real   watchdog_ns;
+  bit    script_ready;
+
+  // Run state
+  longint cycle;
+  int     errors;
+  int     op_index;
+  int     phase_number;
+  bit     checking;
+  bit     finished;
+
+  // Configuration the stream runs in
+  logic [15:0] epoch;
+  logic [15:0] epoch_alt;
+  bit          epoch_either;
+  bit          either_decided;
+  bit          either_choice;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    errors++;
+    if (errors <= SHOWN_MAX)
+      $display("BENCH FAIL %s: %s (cycle %0d, phase %0d, op %0d, %0.3f ns)",
+               test, message, cycle, phase_number, op_index, $realtime);
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+  logic [31:0] stream_state = 32'h1234_5679;
+  logic [31:0] ready_state  = 32'h2468_ACE1;
+  logic [31:0] noise_state  = 32'h0BAD_5EED;
+
+  function automatic logic [31:0] xorshift(logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic bit stream_draw(int probability);
+    stream_state = xorshift(stream_state);
+    return int'(stream_state[7:0]) < probability;
+  endfunction
+
+  function automatic bit ready_draw(int probability);
+    ready_state = xorshift(ready_state);
+    return int'(ready_state[7:0]) < probability;
+  endfunction
+
+  function automatic logic [31:0] noise();
+    noise_state = xorshift(noise_state);
+    return noise_state;
+  endfunction
+
+  // ==========================================================================
+  // Expected colors
+  // ==========================================================================
+  function automatic logic [15:0] frag_e0(int index);
+    return frags[index][151:136];
+  endfunction
+
+  function automatic int frag_window(int index);
+    return int'(frags[index][135:128]);
+  endfunction
+
+  function automatic logic [15:0] frag_tag_of(int index);
+    return frags[index][127:112];
+  endfunction
+
+  function automatic bit expected_color(int index, logic [15:0] configuration, output logic [47:0] color);
+    int offset;
+    color = '0;
+    if (configuration == NO_EPOCH || configuration < frag_e0(index))
+      return 1'b0;
+    offset = int'(configuration - frag_e0(index));
+    if (offset >= frag_window(index))
+      return 1'b0;
+    color = colors[color_base[index] + offset];
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Fragment stream and scoreboard
+  // ==========================================================================
+  typedef struct packed {
+    logic [31:0] index;
+    logic [15:0] epoch;
+    logic [15:0] alt;
+    logic        either;
+    logic        empty_fifo;
+    logic        during_write;
+    logic [15:0] write_epoch;
+    logic [15:0] latency;
+    logic [63:0] cycle;
+  } entry_t;
+
+  entry_t board [$];
+  bit     dropped [int];
+
+  int  stream_next;
+  int  stream_end;
+  int  valid_probability = 256;
+  int  ready_probability = 256;
+  int  burst_length;
+  int  burst_left;
+  int  gap_length;
+  int  gap_left;
+  bit  offering;
+  int  offered;
+  bit  force_offer;
+  int  accepted;
+  int  transferred;
+  int  dropped_count;
+  int  expect_latency_next;
+
+  // Ideal dealer, used only to tell fragments accepted into an empty FIFO
+  int     deal_lights = 8;
+  int     deal_lane;
+  longint last_deal;
+  longint lane_free [LANES];
+
+  // Figures
+  bit     latency_window;
+  int     latency_worst;
+  int     latency_count;
+  bit     throughput_active;
+  longint throughput_first;
+  longint throughput_last;
+  int     throughput_count;
+
+  // Color hold rule
+  bit          hold_pending;
+  logic [47:0] hold_rgb;
+  logic [15:0] hold_tag;
+
+  // Writes whose ordering the stream checks
+  bit          write_pending;
+  logic [15:0] write_pending_epoch;
+
+  function automatic void accept_fragment();
+    entry_t entry;
+    longint deal;
+    entry.index        = offered;
+    entry.epoch        = epoch;
+    entry.alt          = epoch_alt;
+    entry.either       = epoch_either;
+    entry.during_write = write_pending;
+    entry.write_epoch  = write_pending_epoch;
+    entry.latency      = 16'(expect_latency_next);
+    entry.cycle        = cycle;
+    expect_latency_next = 0;
+
+    deal = cycle + 1;
+    if (last_deal + 1 > deal)
+      deal = last_deal + 1;
+    if (lane_free[deal_lane] > deal)
+      deal = lane_free[deal_lane];
+    entry.empty_fifo = last_deal <= cycle;
+    last_deal = deal;
+    lane_free[deal_lane] = deal + longint'((deal_lights > 0 ? deal_lights : 1) * CYCLES_PER_LIGHT);
+    deal_lane = (deal_lane + 1) % LANES;
+
+    if (epoch == NO_EPOCH && !epoch_either)
+      fail($sformatf("fragment %0d (tag %h) accepted while the script holds the stream", offered,
+                     frag_tag_of(offered)));
+    board.push_back(entry);
+    accepted++;
+    offering = 1'b0;
+    force_offer = 1'b0;
+    stream_next = offered + 1;
+    if (burst_length > 0) begin
+      burst_left--;
+      if (burst_left <= 0) begin
+        burst_left = burst_length;
+        gap_left = gap_length;
+      end
+    end
+  endfunction
+
+  function automatic void check_color(entry_t entry);
+    logic [47:0] expected;
+    logic [47:0] other;
+    bit          known;
+    bit          other_known;
+    bit          match;
+    bit          other_match;
+    int          latency;
+    string       what;
+
+    what = $sformatf("fragment %0d tag %h", entry.index, frag_tag_of(entry.index));
+    if (color_tag !== frag_tag_of(entry.index))
+      fail($sformatf("%s: color carries tag %h", what, color_tag));
+
+    known = expected_color(entry.index, entry.epoch, expected);
+    if (entry.either) begin
+      other_known = expected_color(entry.index, entry.alt, other);
+      match = known && color_rgb === expected;
+      other_match = other_known && color_rgb === other;
+      if (!match && !other_match)
+        fail($sformatf("%s: color %h matches neither %h nor %h", what, color_rgb, expected, other));
+      else if (match != other_match) begin
+        if (either_decided && either_choice != other_match)
+          fail($sformatf("%s: color %h switches back to the other table content", what, color_rgb));
+        either_decided = 1'b1;
+        either_choice = other_match;
+      end
+    end else if (!known) begin
+      fail($sformatf("%s: no expected color in configuration %0d", what, entry.epoch));
+    end else if (color_rgb !== expected) begin
+      if (entry.during_write && expected_color(entry.index, entry.write_epoch, other) && color_rgb === other)
+        fail($sformatf("%s: accepted before its write completed, expected the old color %h, got the new %h",
+                       what, expected, color_rgb));
+      else
+        fail($sformatf("%s: expected color %h, got %h", what, expected, color_rgb));
+    end
+
+    latency = int'(cycle - entry.cycle);
+    if (entry.latency != 0 && latency != int'(entry.latency))
+      fail($sformatf("%s: latency %0d cycles into an idle unit, expected %0d", what, latency, entry.latency));
+    if (latency_window && entry.empty_fifo) begin
+      latency_count++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+    end
+  endfunction
+
+  function automatic void transfer_color();
+    if ($isunknown({color_rgb, color_tag}))
+      fail("color or tag unknown while color_valid is high");
+    if (board.size() == 0) begin
+      if (dropped.exists(int'(color_tag)))
+        fail($sformatf("color of tag %h, accepted before a core reset, appeared after it", color_tag));
+      else
+        fail($sformatf("color %h with tag %h and no fragment outstanding", color_rgb, color_tag));
+    end else begin
+      check_color(board.pop_front());
+    end
+    transferred++;
+    if (throughput_active) begin
+      if (throughput_first < 0)
+        throughput_first = cycle;
+      else
+        throughput_count++;
+      throughput_last = cycle;
+    end
+  endfunction
+
+  // Link sampling at the clock edge, before any register of the design moves
+  function automatic void sample_links();
+    if (!rst_n) begin
+      if (frag_ready !== 1'b0)
+        fail("frag_ready is not low during the core reset");
+      if (color_valid !== 1'b0)
+        fail("color_valid is not low during the core reset");
+    end else if (checking && $isunknown({frag_ready, color_valid})) begin
+      fail("frag_ready or color_valid unknown after reset");
+    end
+
+    if (hold_pending && rst_n) begin
+      if (color_valid !== 1'b1)
+        fail("color_valid dropped before the color was taken");
+      else if (color_rgb !== hold_rgb || color_tag !== hold_tag)
+        fail("color changed while color_valid was high and color_ready low");
+    end
+
+    if (rst_n && offering && frag_ready === 1'b1)
+      accept_fragment();
+    if (rst_n && color_valid === 1'b1 && color_ready === 1'b1)
+      transfer_color();
+
+    hold_pending = rst_n && color_valid === 1'b1 && color_ready !== 1'b1;
+    hold_rgb = color_rgb;
+    hold_tag = color_tag;
+  endfunction
+
+  function automatic void drive_links();
+    logic [151:0] frag;
+    color_ready = ready_probability >= 256 ? 1'b1 : ready_draw(ready_probability);
+
+    if (!offering && stream_next < stream_end) begin
+      if (force_offer || !rst_n)
+        offering = 1'b1;
+      else if (burst_length > 0) begin
+        if (gap_left > 0)
+          gap_left--;
+        else
+          offering = 1'b1;
+      end else
+        offering = valid_probability >= 256 ? 1'b1 : stream_draw(valid_probability);
+      offered = stream_next;
+    end
+
+    frag_valid = offering;
+    if (offering) begin
+      frag = frags[offered];
+      frag_quat = frag[63:0];
+      frag_view = frag[111:64];
+      frag_tag  = frag[127:112];
+    end else begin
+      frag_quat = {noise(), noise()};
+      frag_view = {noise(), noise()};
+      frag_tag  = noise();
+    end
+  endfunction
+
+  initial begin : clk_domain
+    cycle = 0;
+    forever begin
+      @(posedge clk);
+      cycle++;
+      sample_links();
+      #(DRIVE_DELAY);
+      drive_links();
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  int          core_resets = 1;
+  int          apb_resets = 1;
+  bit          in_core_reset = 1'b1;
+  real         reset_assert_time;
+  real         flag_clear_time;
+  logic [15:0] reset_epoch;
+
+  // Keeps reset edges clear of clock edges, so their order is defined.
+  task automatic clear_of_edges();
+    real now;
+    real clk_phase;
+    real pclk_phase;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      now = $realtime;
+      clk_phase = now - clk_period / 2.0 - clk_period * $floor((now - clk_period / 2.0) / clk_period);
+      pclk_phase = now - PCLK_PHASE - PCLK_PERIOD * $floor((now - PCLK_PHASE) / PCLK_PERIOD);
+      if (clk_phase > 0.05 && clk_period - clk_phase > 0.05 && pclk_phase > 0.05 && PCLK_PERIOD - pclk_phase > 0.05)
+        return;
+      #0.111;
+    end
+  endtask
+
+  task automatic core_reset_pulse(real width);
+    clear_of_edges();
+    rst_n = 1'b0;
+    #(width);
+    clear_of_edges();
+    rst_n = 1'b1;
+  endtask
+
+  always @(negedge rst_n) begin
+    reset_assert_time = $realtime;
+    in_core_reset = 1'b1;
+    core_resets++;
+    foreach (board[i]) begin
+      dropped[int'(frag_tag_of(int'(board[i].index)))] = 1'b1;
+      dropped_count++;
+    end
+    board.delete();
+    hold_pending = 1'b0;
+    epoch = reset_epoch;
+    epoch_either = 1'b0;
+    write_pending = 1'b0;
+    deal_lane = 0;
+    last_deal = 0;
+    foreach (lane_free[i])
+      lane_free[i] = 0;
+    force_offer = 1'b1;
+    #0.1;
+    if (frag_ready !== 1'b0 || color_valid !== 1'b0)
+      fail("frag_ready or color_valid still high just after rst_n fell");
+  end
+
+  always @(posedge rst_n) begin
+    in_core_reset = 1'b0;
+    if ($realtime + FLAG_CLEAR > flag_clear_time)
+      flag_clear_time = $realtime + FLAG_CLEAR;
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  bit  apb_busy;
+  bit  apb_aborted;
+  bit  last_aborted;
+  int  last_choice;
+  int  accesses;
+  int  slverr_seen;
+
+  task automatic apb_idle();
+    apb_sel    = 1'b0;
+    apb_enable = 1'b0;
+    apb_write  = noise() & 1'b1;
+    apb_addr   = noise();
+    apb_wdata  = noise();
+  endtask
+
+  always @(negedge presetn) begin
+    apb_resets++;
+    if (apb_busy) begin
+      apb_aborted = 1'b1;
+      apb_sel = 1'b0;
+      apb_enable = 1'b0;
+    end
+  end
+
+  task automatic apb_access(logic [159:0] op, bit is_write);
+    logic [15:0] flags;
+    logic [13:0] addr;
+    logic [31:0] data;
+    logic [31:0] expect_data;
+    logic [31:0] rdata;
+    logic        slverr;
+    real         setup_time;
+    real         done_time;
+    int          resets_at_start;
+    bit          started_in_reset;
+    bit          hit;
+    bit          must_error;
+    bit          may_error;
+    int          waited;
+    int          choice;
+    string       what;
+
+    flags       = op[151:136];
+    addr        = op[117:104];
+    data        = op[103:72];
+    expect_data = op[71:40];
+    what = $sformatf("%s 0x%04h", is_write ? "write" : "read", addr);
+
+    wait (presetn === 1'b1);
+    apb_busy    = 1'b1;
+    apb_aborted = 1'b0;
+    if (is_write && flags[F_ADVANCE]) begin
+      write_pending = 1'b1;
+      write_pending_epoch = op[135:120];
+    end
+
+    resets_at_start  = core_resets;
+    started_in_reset = in_core_reset;
+    apb_sel    = 1'b1;
+    apb_enable = 1'b0;
+    apb_write  = is_write;
+    apb_addr   = addr;
+    apb_wdata  = is_write ? data : noise();
+
+    @(posedge pclk);
+    setup_time = $realtime;
+    started_in_reset = in_core_reset || core_resets != resets_at_start;
+    #(DRIVE_DELAY);
+    if (!apb_aborted)
+      apb_enable = 1'b1;
+
+    waited = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_aborted)
+        break;
+      if (apb_ready === 1'b1)
+        break;
+      waited++;
+      if (waited == 5000)
+        fail($sformatf("%s has waited 5000 pclk cycles for apb_ready", what));
+    end
+    done_time = $realtime;
+    rdata  = apb_rdata;
+    slverr = apb_slverr;
+
+    if (apb_aborted) begin
+      last_aborted = 1'b1;
+      if (is_write && flags[F_ADVANCE])
+        write_pending = 1'b0;
+      apb_busy = 1'b0;
+      return;
+    end
+
+    #(DRIVE_DELAY);
+    apb_idle();
+    accesses++;
+    if (slverr === 1'b1)
+      slverr_seen++;
+
+    // Outcome rules around a core reset
+    hit = core_resets != resets_at_start || started_in_reset;
+    must_error = 1'b0;
+    may_error = 1'b0;
+    if (hit) begin
+      if (started_in_reset || reset_assert_time < setup_time + ACK_LOW_EARLIEST ||
+          done_time > reset_assert_time + FLAG_SEEN)
+        must_error = 1'b1;
+      else
+        may_error = 1'b1;
+      if (!in_core_reset && done_time + FLAG_CLEAR > flag_clear_time)
+        flag_clear_time = done_time + FLAG_CLEAR;
+    end else if (setup_time <= flag_clear_time) begin
+      may_error = 1'b1;
+    end
+
+    if ($isunknown(slverr)) begin
+      fail($sformatf("%s: apb_slverr unknown", what));
+    end else if (must_error) begin
+      if (slverr !== 1'b1)
+        fail($sformatf("%s: pending at a core reset, ended without slverr", what));
+    end else if (may_error && slverr === 1'b1) begin
+      if (done_time + FLAG_CLEAR > flag_clear_time)
+        flag_clear_time = done_time + FLAG_CLEAR;
+    end else if (slverr !== flags[F_ERROR]) begin
+      fail($sformatf("%s: slverr %b, expected %b", what, slverr, flags[F_ERROR]));
+    end else if (!is_write && !slverr) begin
+      if (flags[F_ALT]) begin
+        choice = rdata === expect_data ? 0 : rdata === data ? 1 : 2;
+        if (choice == 2)
+          fail($sformatf("%s: data %h is neither %h nor %h", what, rdata, expect_data, data));
+        else if (choice == 1 && !last_aborted)
+          fail($sformatf("%s: data %h is the value before a write that completed", what, rdata));
+        else if (flags[F_SAME] && choice != last_choice)
+          fail($sformatf("%s: data %h shows a write applied in part", what, rdata));
+        last_choice = choice;
+        if (flags[F_RESOLVE]) begin
+          epoch = choice == 0 ? op[135:120] : op[15:0];
+          epoch_either = 1'b0;
+        end
+      end else if (rdata !== expect_data) begin
+        fail($sformatf("%s: data %h, expected %h", what, rdata, expect_data));
+      end
+    end
+
+    if (is_write) begin
+      last_aborted = 1'b0;
+      if (flags[F_ADVANCE]) begin
+        write_pending = 1'b0;
+        if (!hit && slverr === 1'b0) begin
+          epoch = op[135:120];
+          epoch_either = 1'b0;
+        end
+      end
+    end
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic table_write(logic [13:0] addr, logic [31:0] data);
+    logic [159:0] op;
+    op = '0;
+    op[117:104] = addr;
+    op[103:72]  = data;
+    apb_access(op, 1'b1);
+  endtask
+
+  task automatic load_tables(int bank);
+    logic [67:0] word;
+    logic [13:0] addr;
+    for (int i = 0; i < 1024; i++) begin
+      word = tables[1024 * bank + i];
+      if (word[64] === 1'b1) begin
+        addr = 14'h2000 + 14'((i / 256) * 'h800 + (i % 256) * 8);
+        table_write(addr, word[31:0]);
+        if (i / 256 == 3)
+          table_write(addr + 14'd4, word[63:32]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+  task automatic wait_clk_until_accepted(int target);
+    while (accepted < target)
+      @(negedge clk);
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("run %s: %0d fragments accepted, %0d colors checked, %0d dropped by core resets",
+             test, accepted, transferred, dropped_count);
+    $display("run %s: %0d APB accesses (%0d with slverr), %0d core resets, %0d APB resets",
+             test, accesses, slverr_seen, core_resets - 1, apb_resets - 1);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test, errors);
+    $finish;
+  endtask
+
+  task automatic run_op(logic [159:0] op);
+    logic [7:0]  code;
+    logic [15:0] flags;
+    longint      count;
+    code  = op[159:152];
+    flags = op[151:136];
+    count = longint'(op[39:0]);
+
+    case (code)
+      OP_WRITE, OP_READ: begin
+        wait (!apb_busy);
+        if (flags[F_BACKGROUND]) begin
+          apb_busy = 1'b1;
+          fork
+            apb_access(op, code == OP_WRITE);
+          join_none
+          #0;
+        end else begin
+          apb_access(op, code == OP_WRITE);
+        end
+      end
+      OP_WAIT_APB: begin
+        wait (!apb_busy);
+      end
+      OP_LOAD_TABLES: begin
+        wait (!apb_busy);
+        load_tables(int'(op[103:72]));
+        if (flags[F_ADVANCE]) begin
+          epoch = op[135:120];
+          epoch_either = 1'b0;
+        end
+      end
+      OP_TRAFFIC: begin
+        stream_end = flags[F_RELATIVE] ? stream_next + int'(count) : int'(count);
+        if (stream_end > frag_count) begin
+          fail($sformatf("stream end %0d beyond the %0d fragments of the case", stream_end, frag_count));
+          stream_end = frag_count;
+        end
+        valid_probability = int'(op[87:72]);
+        burst_length = int'(op[103:88]);
+        burst_left = burst_length;
+        gap_length = int'(op[119:104]);
+        gap_left = 0;
+        stream_state = op[71:40] | 32'd1;
+      end
+      OP_READY: begin
+        ready_probability = int'(op[87:72]);
+        ready_state = op[71:40] | 32'd1;
+      end
+      OP_WAIT_ACCEPTED: begin
+        wait_clk_until_accepted(flags[F_RELATIVE] ? accepted + int'(count) : int'(count));
+      end
+      OP_WAIT_DRAIN: begin
+        while (offering || stream_next < stream_end || board.size() != 0)
+          @(negedge clk);
+      end
+      OP_STREAM_STOP: begin
+        @(negedge clk);
+        stream_end = offering ? offered + 1 : stream_next;
+      end
+      OP_IDLE: begin
+        repeat (count) @(negedge clk);
+      end
+      OP_DELAY: begin
+        #(real'(count) / 1000.0);
+      end
+      OP_IDLE_PCLK: begin
+        repeat (count) @(posedge pclk);
+      end
+      OP_CORE_RESET: begin
+        reset_epoch = op[135:120];
+        if (flags[F_BACKGROUND]) begin
+          fork
+            core_reset_pulse(real'(count) / 1000.0);
+          join_none
+          #0;
+        end else begin
+          core_reset_pulse(real'(count) / 1000.0);
+        end
+      end
+      OP_WAIT_RESET: begin
+        wait (rst_n === 1'b1 && presetn === 1'b1);
+      end
+      OP_APB_RESET: begin
+        clear_of_edges();
+        presetn = 1'b0;
+        #(real'(count) / 1000.0);
+        clear_of_edges();
+        presetn = 1'b1;
+      end
+      OP_EXPECT_LATENCY: begin
+        expect_latency_next = int'(count);
+      end
+      OP_THROUGHPUT_START: begin
+        throughput_active = 1'b1;
+        throughput_first = -1;
+        throughput_count = 0;
+      end
+      OP_THROUGHPUT_STOP: begin
+        throughput_active = 1'b0;
+        if (throughput_count < 16)
+          fail($sformatf("throughput window saw only %0d colors", throughput_count));
+        else
+          $display("FIGURE cycles_per_fragment %0.3f",
+                   real'(throughput_last - throughput_first) / real'(throughput_count));
+      end
+      OP_LATENCY_WINDOW: begin
+        deal_lights = int'(op[103:72]);
+        latency_window = count != 0;
+        if (count != 0) begin
+          latency_worst = 0;
+          latency_count = 0;
+        end else if (latency_count == 0) begin
+          fail("no fragment was accepted into an empty FIFO");
+        end else begin
+          $display("FIGURE latency_cycles %0d", latency_worst);
+          $display("run %s: worst latency over %0d fragments accepted into an empty FIFO", test, latency_count);
+        end
+      end
+      OP_EPOCH_EITHER: begin
+        epoch = op[135:120];
+        epoch_alt = op[87:72];
+        epoch_either = 1'b1;
+        either_decided = 1'b0;
+      end
+      OP_PHASE: begin
+        phase_number = int'(count);
+        if (flags[F_ADVANCE]) begin
+          epoch = op[135:120];
+          epoch_either = 1'b0;
+        end
+      end
+      OP_POWER_MARK: begin
+        $display("FIGURE %s %0d", count == 0 ? "power_from_ns" : "power_to_ns", longint'($realtime));
+      end
+      default: begin
+        fail($sformatf("unknown script operation %h", code));
+      end
+    endcase
+  endtask
+
+  task automatic load_case();
+    int total;
+    foreach (ops[i])
+      ops[i] = '0;
+    foreach (tables[i])
+      tables[i] = '0;
+    $readmemh({"tests/cases/", test, "_ops.hex"}, ops);
+    $readmemh({"tests/cases/", test, "_frag.hex"}, frags);
+    $readmemh({"tests/cases/", test, "_color.hex"}, colors);
+    $readmemh({"tests/cases/", test, "_tables.hex"}, tables);
+    if (ops[0][159:152] !== OP_HEADER) begin
+      fail($sformatf("no case files for test '%s' in tests/cases", test));
+      finish_run();
+    end
+    frag_count  = int'(ops[0][39:0]);
+    color_count = int'(ops[0][103:72]);
+    epoch_count = int'(ops[0][119:104]);
+    watchdog_ns = real'(ops[0][71:40]) * 1000.0;
+    reset_epoch = ops[0][135:120];
+    epoch = reset_epoch;
+    total = 0;
+    for (int i = 0; i < frag_count; i++) begin
+      color_base[i] = total;
+      total += frag_window(i);
+    end
+    if (frag_count > FRAG_MAX || total != color_count || color_count > COLOR_MAX) begin
+      fail($sformatf("case files disagree: %0d fragments, %0d colors listed, %0d found",
+                     frag_count, color_count, total));
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin : clocks
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 7.14;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(PCLK_PHASE);
+        forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+      end
+    join
+  end
+
+  initial begin : watchdog
+    wait (script_ready);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns, at script operation %0d, %0d fragments accepted, %0d colors",
+                   watchdog_ns, op_index, accepted, transferred));
+    finish_run();
+  end
+
+  initial begin : script
+    logic [159:0] op;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    load_case();
+    apb_idle();
+    script_ready = 1'b1;
+
+    // Power-on reset of both domains
+    reset_assert_time = 0.0;
+    #100.3;
+    rst_n = 1'b1;
+    #20.4;
+    presetn = 1'b1;
+    #200.0;
+    checking = 1'b1;
+
+    for (op_index = 1; op_index < OPS_MAX; op_index++) begin
+      op = ops[op_index];
+      if (op[159:152] == OP_END || op[159:152] == 8'h00)
+        break;
+      run_op(op);
+    end
+    if (op[159:152] != OP_END)
+      fail("script ended without its END operation");
+
+    wait (!apb_busy);
+    repeat (60) @(negedge clk);
+    if (board.size() != 0)
+      fail($sformatf("%0d fragments never returned a color", board.size()));
+    if (offering || stream_next < stream_end)
+      fail("fragments were still waiting to be offered at the end");
+    finish_run();
+  end
+
+endmodule
