@@ -1,0 +1,62 @@
+# ============================================================================
+# flu_lane.toml : sign-off configuration of the lighting lane
+# ============================================================================
+include = "signoff/flu_lane.limits.toml"
+design  = "designs/flu_lane.json"
+
+[files]
+synth = "build/flu_lane/1_synth.v"
+def   = "build/flu_lane/final.def"
+gds   = "build/flu_lane/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/flu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/flu_lane.sdc"]
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every port is flop to flop across the lane edge in one cycle. Of the 6.94 ns
+# that the setup uncertainty leaves, the top takes 4.4 ns and the lane keeps
+# 2.54 ns. The top delivers inputs at least 0.2 ns after the mean clock
+# arrival, and the lane holds its outputs for the hold uncertainty.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.2, 4.4]
+output_ns = [0.0, 4.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"

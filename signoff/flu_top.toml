@@ -1,0 +1,83 @@
+# ============================================================================
+# flu_top.toml : sign-off configuration of the lighting unit top
+# ============================================================================
+include = "signoff/flu_top.limits.toml"
+design  = "designs/flu_top.json"
+
+[files]
+synth = "build/flu_top/1_synth.v"
+def   = "build/flu_top/final.def"
+gds   = "build/flu_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/flu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/flu_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Fragment FIFO
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Lane tables
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Hardened lane
+[[macro]]
+name = "flu_lane"
+lef  = "build/flu_lane/flu_lane.lef"
+gds  = "build/flu_lane/final.gds"
+lib  = { slow = "build/flu_lane/flu_lane_slow.lib", typical = "build/flu_lane/flu_lane_typ.lib", fast = "build/flu_lane/flu_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock crossings and resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_config.acknowledge", "u_apb.core_reset_flag"]
+reason = "the request, the acknowledge and the core reset flag of the register access each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "held stable while the request is high, and copied by the core on the edge at which it takes the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.read_data", "u_config.error"]
+reason = "set when the core decodes the access and stable until it takes the next, and taken one pclk cycle after the synchronized acknowledge is seen low"
+
+# The flag must be set by a core reset pulse of any length, so its set pin
+# takes the core reset directly. It is read only through the synchronizers
+# above, in both domains.
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset_sync.sync_rst_n"]
+to     = ["u_apb.core_reset_flag"]
+reason = "the core reset sets the flag asynchronously, and the flag is read only through two-flop synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_mode = 0, scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
