@@ -275,9 +275,7 @@ module flu_tb;
   int     latency_worst;
   int     latency_count;
   bit     throughput_active;
-  longint throughput_first;
-  longint throughput_last;
-  int     throughput_count;
+  longint throughput_cycles [$];
 
   // Color hold rule
   bit          hold_pending;
@@ -387,13 +385,8 @@ module flu_tb;
       check_color(board.pop_front());
     end
     transferred++;
-    if (throughput_active) begin
-      if (throughput_first < 0)
-        throughput_first = cycle;
-      else
-        throughput_count++;
-      throughput_last = cycle;
-    end
+    if (throughput_active)
+      throughput_cycles.push_back(cycle);
   endfunction
 
   // Link sampling at the clock edge, before any register of the design moves
@@ -483,7 +476,8 @@ module flu_tb;
     for (int attempt = 0; attempt < 8; attempt++) begin
       now = $realtime;
       clk_phase = now - clk_period / 2.0 - clk_period * $floor((now - clk_period / 2.0) / clk_period);
-      pclk_phase = now - PCLK_PHASE - PCLK_PERIOD * $floor((now - PCLK_PHASE) / PCLK_PERIOD);
+      pclk_phase = now - PCLK_PHASE - PCLK_PERIOD / 2.0 -
+                   PCLK_PERIOD * $floor((now - PCLK_PHASE - PCLK_PERIOD / 2.0) / PCLK_PERIOD);
       if (clk_phase > 0.05 && clk_period - clk_phase > 0.05 && pclk_phase > 0.05 && PCLK_PERIOD - pclk_phase > 0.05)
         return;
       #0.111;
@@ -579,6 +573,7 @@ module flu_tb;
     what = $sformatf("%s 0x%04h", is_write ? "write" : "read", addr);
 
     wait (presetn === 1'b1);
+    clear_of_edges();
     apb_busy    = 1'b1;
     apb_aborted = 1'b0;
     if (is_write && flags[F_ADVANCE]) begin
@@ -594,16 +589,17 @@ module flu_tb;
     apb_addr   = addr;
     apb_wdata  = is_write ? data : noise();
 
-    @(posedge pclk);
+    @(posedge pclk or posedge apb_aborted);
     setup_time = $realtime;
     started_in_reset = in_core_reset || core_resets != resets_at_start;
-    #(DRIVE_DELAY);
+    if (!apb_aborted)
+      #(DRIVE_DELAY);
     if (!apb_aborted)
       apb_enable = 1'b1;
 
     waited = 0;
-    forever begin
-      @(posedge pclk);
+    while (!apb_aborted) begin
+      @(posedge pclk or posedge apb_aborted);
       if (apb_aborted)
         break;
       if (apb_ready === 1'b1)
@@ -828,16 +824,19 @@ module flu_tb;
       end
       OP_THROUGHPUT_START: begin
         throughput_active = 1'b1;
-        throughput_first = -1;
-        throughput_count = 0;
+        throughput_cycles.delete();
       end
       OP_THROUGHPUT_STOP: begin
+        // Colors can leave in groups, one from each lane, so the window
+        // spans whole rounds of the four lanes.
+        int rounds;
         throughput_active = 1'b0;
-        if (throughput_count < 16)
-          fail($sformatf("throughput window saw only %0d colors", throughput_count));
+        rounds = (throughput_cycles.size() - 1) / LANES;
+        if (rounds < 4)
+          fail($sformatf("throughput window saw only %0d colors", throughput_cycles.size()));
         else
           $display("FIGURE cycles_per_fragment %0.3f",
-                   real'(throughput_last - throughput_first) / real'(throughput_count));
+                   real'(throughput_cycles[rounds * LANES] - throughput_cycles[0]) / real'(rounds * LANES));
       end
       OP_LATENCY_WINDOW: begin
         deal_lights = int'(op[103:72]);
@@ -866,7 +865,10 @@ module flu_tb;
         end
       end
       OP_POWER_MARK: begin
-        $display("FIGURE %s %0d", count == 0 ? "power_from_ns" : "power_to_ns", longint'($realtime));
+        if (count == 0)
+          $display("FIGURE power_from_ns %0d", longint'($realtime));
+        else
+          $display("FIGURE power_to_ns %0d", longint'($realtime));
       end
       default: begin
         fail($sformatf("unknown script operation %h", code));

@@ -1,0 +1,94 @@
+{
+  "top": "flu_top",
+  "files": [
+    "rtl/flu_pkg.sv",
+    "rtl/flu_sync.sv",
+    "rtl/flu_reset_sync.sv",
+    "rtl/flu_clock_gate.sv",
+    "rtl/flu_sram_1p_256x32.sv",
+    "rtl/flu_sram_1p_256x64.sv",
+    "rtl/flu_sram_2p_256x32.sv",
+    "rtl/flu_rsqrt_seed.sv",
+    "rtl/flu_rsqrt.sv",
+    "rtl/flu_view_norm.sv",
+    "rtl/flu_quat_normal.sv",
+    "rtl/flu_dot.sv",
+    "rtl/flu_half.sv",
+    "rtl/flu_lut_index.sv",
+    "rtl/flu_lut.sv",
+    "rtl/flu_shade.sv",
+    "rtl/flu_accum.sv",
+    "rtl/flu_lane.sv",
+    "rtl/flu_apb_slave.sv",
+    "rtl/flu_config.sv",
+    "rtl/flu_frag_fifo.sv",
+    "rtl/flu_dealer.sv",
+    "rtl/flu_broadcast.sv",
+    "rtl/flu_collector.sv",
+    "rtl/flu_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.14,
+      "target_ns": 7.14
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "flu_tb",
+    "files": [
+      "tb/flu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=apb",
+      "+test=tables",
+      "+test=ends",
+      "+test=apb_reset",
+      "+test=core_reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/flu_model.py",
+  "macros": [
+    "flu_lane",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {
+    "figure": "bench_cycles_per_fragment",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
