@@ -16,6 +16,18 @@ def square(seed):
     return (seed * seed) >> 14
 
 
+def slope(seed):
+    return seed * square(seed)
+
+
+def intercept(index, seed):
+    # numerator of the refined value at mantissa 256 * index, times 2^29,
+    # less the term that the low mantissa byte brings; its low byte is 0
+    value = 3 * (1 << 30) * seed - 256 * index * slope(seed)
+    assert value % 256 == 0
+    return value >> 8
+
+
 def render():
     lines = [
         BANNER_RULE,
@@ -24,21 +36,29 @@ def render():
         "module flu_rsqrt_seed (",
         "  input  logic [7:0]  index,",
         "  output logic [15:0] seed,",
-        "  output logic [15:0] square",
+        "  output logic [15:0] square,",
+        "  output logic [30:0] slope,",
+        "  output logic [37:0] intercept",
         ");",
         "",
-        "  // The square column holds (seed * seed) >> 14, so the Newton step",
-        "  // needs no squarer behind the table.",
+        "  // Besides the seed, each row holds values that depend on the index",
+        "  // alone, so that no multiplier sits behind the table:",
+        "  //   square    = (seed * seed) >> 14",
+        "  //   slope     = seed * square",
+        "  //   intercept = (3 * 2^30 * seed - 256 * index * slope) >> 8",
+        "  // For a mantissa m = 256 * index + f, the refined value times 2^29 is",
+        "  // 256 * intercept - f * slope + seed * ((m * square) mod 2^12).",
         "  always_comb begin",
         "    case (index)",
     ]
     for index in sorted(RSQRT_SEED):
         seed = RSQRT_SEED[index]
         lines.append(
-            f"      8'd{index:<3d} : {{seed, square}} = {{16'd{seed:<5d}, 16'd{square(seed):<5d}}};"
+            f"      8'd{index:<3d} : {{seed, square, slope, intercept}} = "
+            f"{{16'd{seed:<5d}, 16'd{square(seed):<5d}, 31'h{slope(seed):08x}, 38'h{intercept(index, seed):010x}}};"
         )
     lines += [
-        "      default : {seed, square} = 32'd0;",
+        "      default : {seed, square, slope, intercept} = '0;",
         "    endcase",
         "  end",
         "",
@@ -57,6 +77,11 @@ def main():
     for seed in RSQRT_SEED.values():
         if not 0 < seed < 1 << 16 or square(seed) >= 1 << 16:
             sys.exit(f"seed {seed} does not fit 16 bits")
+        if slope(seed) >= 1 << 31:
+            sys.exit(f"slope of seed {seed} does not fit 31 bits")
+    for index, seed in RSQRT_SEED.items():
+        if not 0 <= intercept(index, seed) < 1 << 38:
+            sys.exit(f"intercept of index {index} does not fit 38 bits")
 
     text = render()
     if args.check:

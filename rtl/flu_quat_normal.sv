@@ -12,6 +12,7 @@ module flu_quat_normal
   output logic [47:0] out_normal
 );
 
+  // must equal LATENCY of flu_rsqrt
   localparam int RSQRT_LATENCY = 3;
   localparam int LAST_DELAY    = RSQRT_LATENCY + 1;
 

@@ -19,8 +19,8 @@ module flu_rsqrt (
   logic [15:0] seed;
   logic [15:0] square;
 
-  // Below 2^14 the pair stays at 7, which keeps the shift defined; the
-  // caller discards such results.
+  // Below 2^14 the pair stays at 7 to keep the shift defined. The caller
+  // discards such results.
   always_comb begin
     lead_k = 5'd7;
     for (int pair = 8; pair <= 16; pair++) begin
@@ -34,9 +34,11 @@ module flu_rsqrt (
   assign mantissa = 16'(x >> align);
 
   flu_rsqrt_seed u_seed (
-    .index  (mantissa[15:8]),
-    .seed   (seed),
-    .square (square)
+    .index     (mantissa[15:8]),
+    .seed      (seed),
+    .square    (square),
+    .slope     (),
+    .intercept ()
   );
 
   logic [15:0] mantissa_s1;
@@ -44,6 +46,7 @@ module flu_rsqrt (
   logic [15:0] square_s1;
   logic [4:0]  k_s1;
 
+  // Every seed is below 2^15.
   always_ff @(posedge clk) begin
     mantissa_s1 <= mantissa;
     seed_s1     <= seed[14:0];

@@ -12,6 +12,7 @@ module flu_view_norm
   output logic [47:0] out_vector
 );
 
+  // must equal LATENCY of flu_rsqrt
   localparam int RSQRT_LATENCY = 3;
 
   // --------------------------------------------------------------------------
