@@ -74,7 +74,12 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/flu_lane.tcl",
+    "sdc": [
+      "constraints/flu_lane.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_cycles_per_fragment",
     "claimed": null
