@@ -16,6 +16,7 @@ module flu_apb_slave (
   output logic        apb_slverr,
 
   output logic        request,
+  output logic        access_pending,
   output logic [13:2] hold_addr,
   output logic [31:0] hold_wdata,
   output logic        hold_write,
@@ -75,18 +76,27 @@ module flu_apb_slave (
   logic   start;
   logic   error_seen;
 
-  assign start = (state == IDLE) && apb_sel && !apb_enable;
+  // An access also starts from its access phase, because a setup phase can
+  // fall in the cycles in which the reset synchronizer still holds this side.
+  // The access phase that completes at this edge is not a new access.
+  assign start = (state == IDLE) && apb_sel && !(apb_enable && apb_ready);
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      state      <= IDLE;
-      request    <= 1'b0;
-      error_seen <= 1'b0;
-      apb_ready  <= 1'b0;
-      apb_slverr <= 1'b0;
+      state          <= IDLE;
+      request        <= 1'b0;
+      access_pending <= 1'b0;
+      error_seen     <= 1'b0;
+      apb_ready      <= 1'b0;
+      apb_slverr     <= 1'b0;
     end else begin
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;
+      if (start) begin
+        access_pending <= 1'b1;
+      end else if (apb_ready) begin
+        access_pending <= 1'b0;
+      end
       case (state)
         IDLE: begin
           error_seen <= flag_sync;

@@ -10,6 +10,7 @@ module flu_config
   input  logic                  scan_en,
 
   input  logic                  request,
+  input  logic                  access_pending,
   input  logic [13:2]           hold_addr,
   input  logic [31:0]           hold_wdata,
   input  logic                  hold_write,
@@ -42,6 +43,7 @@ module flu_config
   // the flag cleared by the APB side, before an access is taken.
   logic request_sync;
   logic flag_sync;
+  logic pending_sync;
 
   flu_sync #(
     .RESET_VALUE (1'b1)
@@ -59,6 +61,15 @@ module flu_config
     .rst_n (async_rst_n),
     .d     (core_reset_flag),
     .q     (flag_sync)
+  );
+
+  flu_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_pending_sync (
+    .clk   (clk),
+    .rst_n (async_rst_n),
+    .d     (access_pending),
+    .q     (pending_sync)
   );
 
   // --------------------------------------------------------------------------
@@ -123,6 +134,8 @@ module flu_config
 
   logic drained;
   logic apply;
+  logic applied;
+  logic release_hold;
   logic norm_start;
   logic norm_done;
 
@@ -131,15 +144,26 @@ module flu_config
   assign norm_start    = (state == DRAIN) && drained && is_dir_z;
   assign write_request = apply && is_table;
 
+  // Fragments stay held after the write is applied until the APB access has
+  // completed, so that every fragment accepted before the completion uses
+  // the old value. The acknowledge alone cannot tell, because the APB side
+  // completes a few of its cycles after it sees the acknowledge fall.
+  assign release_hold  = applied && !pending_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= IDLE;
       armed          <= 1'b0;
       acknowledge    <= 1'b0;
       hold_fragments <= 1'b0;
+      applied        <= 1'b0;
     end else begin
       if (!request_sync) begin
         armed <= 1'b1;
+      end
+      if (release_hold) begin
+        hold_fragments <= 1'b0;
+        applied        <= 1'b0;
       end
       case (state)
         IDLE: begin
@@ -149,8 +173,13 @@ module flu_config
           end
         end
         DECODE: begin
-          hold_fragments <= needs_drain;
-          state          <= needs_drain ? DRAIN : DONE;
+          if (needs_drain) begin
+            hold_fragments <= 1'b1;
+            applied        <= 1'b0;
+            state          <= DRAIN;
+          end else begin
+            state <= DONE;
+          end
         end
         DRAIN: begin
           if (drained) begin
@@ -163,8 +192,8 @@ module flu_config
           end
         end
         APPLY: begin
-          hold_fragments <= 1'b0;
-          state          <= DONE;
+          applied <= 1'b1;
+          state   <= DONE;
         end
         DONE: begin
           if (!request_sync) begin

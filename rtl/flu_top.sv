@@ -61,6 +61,7 @@ module flu_top
   // --------------------------------------------------------------------------
 
   logic                 request;
+  logic                 access_pending;
   logic [13:2]          hold_addr;
   logic [31:0]          hold_wdata;
   logic                 hold_write;
@@ -96,6 +97,7 @@ module flu_top
     .apb_ready        (apb_ready),
     .apb_slverr       (apb_slverr),
     .request          (request),
+    .access_pending   (access_pending),
     .hold_addr        (hold_addr),
     .hold_wdata       (hold_wdata),
     .hold_write       (hold_write),
@@ -111,6 +113,7 @@ module flu_top
     .async_rst_n     (core_async_rst_n),
     .scan_en         (scan_en),
     .request         (request),
+    .access_pending  (access_pending),
     .hold_addr       (hold_addr),
     .hold_wdata      (hold_wdata),
     .hold_write      (hold_write),
