@@ -138,6 +138,9 @@ module flu_apb_slave (
             state <= JUDGE;
           end
         end
+        // The access is judged one cycle after the acknowledge is seen low.
+        // A core reset drops the acknowledge at least one core cycle after
+        // it sets the flag, so by then the flag has passed its synchronizer.
         JUDGE: begin
           apb_ready  <= 1'b1;
           apb_slverr <= error_seen || flag_sync || core_error;
@@ -150,9 +153,7 @@ module flu_apb_slave (
     end
   end
 
-  // The access is judged one cycle after the acknowledge is seen low. A core
-  // reset drops the acknowledge at least one core cycle after it sets the
-  // flag, so by then the flag has passed its synchronizer too.
+  // Read data is held by the core until its next access is taken
   always_ff @(posedge pclk) begin
     if (state == JUDGE) begin
       apb_rdata <= core_rdata;

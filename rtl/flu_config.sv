@@ -39,8 +39,9 @@ module flu_config
   // Synchronizers
   // --------------------------------------------------------------------------
 
-  // Both read high after a core reset. A request must then be seen low, and
-  // the flag cleared by the APB side, before an access is taken.
+  // The request and the flag read high after a core reset. A request must
+  // then be seen low, and the flag cleared by the APB side, before an access
+  // is taken.
   logic request_sync;
   logic flag_sync;
   logic pending_sync;
@@ -242,13 +243,21 @@ module flu_config
 
   logic [7:0][31:0] light_xy;
   logic [7:0][15:0] light_z;
+  logic [47:0]      norm_input;
   logic [47:0]      norm_vector;
+
+  // The normalizer squares its input in its first stage, so the light
+  // select is registered ahead of it. Nothing it reads changes during the
+  // drain, so the register needs no enable.
+  always_ff @(posedge clk) begin
+    norm_input <= {wdata[15:0], light_xy[light_index]};
+  end
 
   flu_view_norm u_view_norm (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (norm_start),
-    .in_vector  ({wdata[15:0], light_xy[light_index]}),
+    .in_vector  (norm_input),
     .out_valid  (norm_done),
     .out_vector (norm_vector)
   );
@@ -342,7 +351,7 @@ module flu_config
   end
 
   // --------------------------------------------------------------------------
-  // Read data and acknowledge
+  // Read data
   // --------------------------------------------------------------------------
 
   logic [31:0] read_value;
