@@ -17,31 +17,41 @@ module flu_broadcast
   output logic [95:0]           bc_color
 );
 
-  localparam int PHASE_BITS = (CYCLES_PER_LIGHT > 1) ? $clog2(CYCLES_PER_LIGHT) : 1;
-
   // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
   // Each light is held CYCLES_PER_LIGHT cycles and marked valid in the last
   // of them. With no light enabled the sequencer stays on light 0.
-  logic [2:0]            light;
-  logic [PHASE_BITS-1:0] phase;
-  logic                  phase_last;
-  logic                  light_last;
+  logic [2:0] light;
+  logic       phase_last;
+  logic       light_last;
 
-  assign phase_last = (phase == PHASE_BITS'(CYCLES_PER_LIGHT - 1));
+  if (CYCLES_PER_LIGHT > 1) begin : g_phase
+    localparam int PHASE_BITS = $clog2(CYCLES_PER_LIGHT);
+
+    logic [PHASE_BITS-1:0] phase;
+
+    assign phase_last = (phase == PHASE_BITS'(CYCLES_PER_LIGHT - 1));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || phase_last) begin
+        phase <= '0;
+      end else begin
+        phase <= phase + 1'b1;
+      end
+    end
+  end else begin : g_single
+    assign phase_last = 1'b1;
+  end
+
   assign light_last = ({1'b0, light} + 4'd1 >= light_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       light <= 3'd0;
-      phase <= '0;
     end else if (phase_last) begin
       light <= light_last ? 3'd0 : light + 3'd1;
-      phase <= '0;
-    end else begin
-      phase <= phase + 1'b1;
     end
   end
 
