@@ -45,7 +45,7 @@ module flu_tb;
   localparam int FRAG_MAX    = 4096;
   localparam int COLOR_MAX   = 16384;
   localparam int TABLE_WORDS = 2048;
-  localparam int SHOWN_MAX   = 40;
+  localparam int SHOWN_DEFAULT = 40;
 
   // ==========================================================================
   // Clocks, resets and timing rules
@@ -78,8 +78,8 @@ module flu_tb;
   // ==========================================================================
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
   logic        frag_valid = 1'b0;
   logic        frag_ready;
   logic [63:0] frag_quat = '0;
@@ -140,27 +140,28 @@ module flu_tb;
   int           color_base [FRAG_MAX];
 
   string test;
-  real   clk_period;
-  int    frag_count;
-  int    color_count;
-  int    epoch_count;
-  real   watchdog_ns;
-  bit    script_ready;
+  int    shown_max = SHOWN_DEFAULT;
+  real   clk_period = 7.14;
+  int    frag_count = 0;
+  int    color_count = 0;
+  int    epoch_count = 0;
+  real   watchdog_ns = 0.0;
+  bit    script_ready = 1'b0;
 
   // Run state
-  longint cycle;
-  int     errors;
-  int     op_index;
-  int     phase_number;
-  bit     checking;
-  bit     finished;
+  longint cycle = 0;
+  int     errors = 0;
+  int     op_index = 0;
+  int     phase_number = 0;
+  bit     checking = 1'b0;
+  bit     finished = 1'b0;
 
   // Configuration the stream runs in
-  logic [15:0] epoch;
-  logic [15:0] epoch_alt;
-  bit          epoch_either;
-  bit          either_decided;
-  bit          either_choice;
+  logic [15:0] epoch = NO_EPOCH;
+  logic [15:0] epoch_alt = NO_EPOCH;
+  bit          epoch_either = 1'b0;
+  bit          either_decided = 1'b0;
+  bit          either_choice = 1'b0;
 
   // ==========================================================================
   // Reporting
@@ -169,7 +170,7 @@ module flu_tb;
     if (finished)
       return;
     errors++;
-    if (errors <= SHOWN_MAX)
+    if (errors <= shown_max)
       $display("BENCH FAIL %s: %s (cycle %0d, phase %0d, op %0d, %0.3f ns)",
                test, message, cycle, phase_number, op_index, $realtime);
   endfunction
@@ -248,43 +249,43 @@ module flu_tb;
   entry_t board [$];
   bit     dropped [int];
 
-  int  stream_next;
-  int  stream_end;
+  int  stream_next = 0;
+  int  stream_end = 0;
   int  valid_probability = 256;
   int  ready_probability = 256;
-  int  burst_length;
-  int  burst_left;
-  int  gap_length;
-  int  gap_left;
-  bit  offering;
-  int  offered;
-  bit  force_offer;
-  int  accepted;
-  int  transferred;
-  int  dropped_count;
-  int  expect_latency_next;
+  int  burst_length = 0;
+  int  burst_left = 0;
+  int  gap_length = 0;
+  int  gap_left = 0;
+  bit  offering = 1'b0;
+  int  offered = 0;
+  bit  force_offer = 1'b0;
+  int  accepted = 0;
+  int  transferred = 0;
+  int  dropped_count = 0;
+  int  expect_latency_next = 0;
 
   // Ideal dealer, used only to tell fragments accepted into an empty FIFO
   int     deal_lights = 8;
-  int     deal_lane;
-  longint last_deal;
-  longint lane_free [LANES];
+  int     deal_lane = 0;
+  longint last_deal = 0;
+  longint lane_free [LANES] = '{default: 0};
 
   // Figures
-  bit     latency_window;
-  int     latency_worst;
-  int     latency_count;
-  bit     throughput_active;
+  bit     latency_window = 1'b0;
+  int     latency_worst = 0;
+  int     latency_count = 0;
+  bit     throughput_active = 1'b0;
   longint throughput_cycles [$];
 
   // Color hold rule
-  bit          hold_pending;
-  logic [47:0] hold_rgb;
-  logic [15:0] hold_tag;
+  bit          hold_pending = 1'b0;
+  logic [47:0] hold_rgb = '0;
+  logic [15:0] hold_tag = '0;
 
   // Writes whose ordering the stream checks
-  bit          write_pending;
-  logic [15:0] write_pending_epoch;
+  bit          write_pending = 1'b0;
+  logic [15:0] write_pending_epoch = NO_EPOCH;
 
   function automatic void accept_fragment();
     entry_t entry;
@@ -391,12 +392,13 @@ module flu_tb;
 
   // Link sampling at the clock edge, before any register of the design moves
   function automatic void sample_links();
-    if (!rst_n) begin
+    if (!checking) begin
+    end else if (!rst_n) begin
       if (frag_ready !== 1'b0)
         fail("frag_ready is not low during the core reset");
       if (color_valid !== 1'b0)
         fail("color_valid is not low during the core reset");
-    end else if (checking && $isunknown({frag_ready, color_valid})) begin
+    end else if ($isunknown({frag_ready, color_valid})) begin
       fail("frag_ready or color_valid unknown after reset");
     end
 
@@ -461,12 +463,12 @@ module flu_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  int          core_resets = 1;
-  int          apb_resets = 1;
-  bit          in_core_reset = 1'b1;
-  real         reset_assert_time;
-  real         flag_clear_time;
-  logic [15:0] reset_epoch;
+  int          core_resets = 0;
+  int          apb_resets = 0;
+  bit          in_core_reset = 1'b0;
+  real         reset_assert_time = 0.0;
+  real         flag_clear_time = 0.0;
+  logic [15:0] reset_epoch = NO_EPOCH;
 
   // Keeps reset edges clear of clock edges, so their order is defined.
   task automatic clear_of_edges();
@@ -511,7 +513,7 @@ module flu_tb;
       lane_free[i] = 0;
     force_offer = 1'b1;
     #0.1;
-    if (frag_ready !== 1'b0 || color_valid !== 1'b0)
+    if (checking && (frag_ready !== 1'b0 || color_valid !== 1'b0))
       fail("frag_ready or color_valid still high just after rst_n fell");
   end
 
@@ -524,12 +526,14 @@ module flu_tb;
   // ==========================================================================
   // APB master
   // ==========================================================================
-  bit  apb_busy;
-  bit  apb_aborted;
-  bit  last_aborted;
-  int  last_choice;
-  int  accesses;
-  int  slverr_seen;
+  bit  apb_busy = 1'b0;
+  bit  apb_aborted = 1'b0;
+  bit  last_aborted = 1'b0;
+  int  last_choice = 0;
+  int  accesses = 0;
+  int  slverr_seen = 0;
+  real access_shortest = 1.0e9;
+  real access_longest = 0.0;
 
   task automatic apb_idle();
     apb_sel    = 1'b0;
@@ -605,8 +609,15 @@ module flu_tb;
       if (apb_ready === 1'b1)
         break;
       waited++;
-      if (waited == 5000)
-        fail($sformatf("%s has waited 5000 pclk cycles for apb_ready", what));
+
+      // Give up on an access that gets no answer, so that the rest of the
+      // script still runs. The failure stands.
+      if (waited == 5000) begin
+        fail($sformatf("%s got no apb_ready in 5000 pclk cycles, abandoned", what));
+        apb_aborted = 1'b1;
+        #(DRIVE_DELAY);
+        apb_idle();
+      end
     end
     done_time = $realtime;
     rdata  = apb_rdata;
@@ -623,6 +634,10 @@ module flu_tb;
     #(DRIVE_DELAY);
     apb_idle();
     accesses++;
+    if (done_time - setup_time < access_shortest)
+      access_shortest = done_time - setup_time;
+    if (done_time - setup_time > access_longest)
+      access_longest = done_time - setup_time;
     if (slverr === 1'b1)
       slverr_seen++;
 
@@ -720,8 +735,9 @@ module flu_tb;
     finished = 1'b1;
     $display("run %s: %0d fragments accepted, %0d colors checked, %0d dropped by core resets",
              test, accepted, transferred, dropped_count);
-    $display("run %s: %0d APB accesses (%0d with slverr), %0d core resets, %0d APB resets",
-             test, accesses, slverr_seen, core_resets - 1, apb_resets - 1);
+    $display("run %s: %0d APB accesses (%0d with slverr) of %0.0f to %0.0f pclk cycles, %0d core resets, %0d APB resets",
+             test, accesses, slverr_seen, access_shortest / PCLK_PERIOD, access_longest / PCLK_PERIOD,
+             core_resets - 1, apb_resets - 1);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -935,12 +951,18 @@ module flu_tb;
     logic [159:0] op;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("max_errors=%d", shown_max))
+      shown_max = SHOWN_DEFAULT;
     load_case();
     apb_idle();
     script_ready = 1'b1;
 
-    // Power-on reset of both domains
-    reset_assert_time = 0.0;
+    // Power-on reset of both domains. The design starts in any state, so
+    // nothing is judged before the reset has acted.
+    #0.5;
+    reset_epoch = epoch;
+    rst_n = 1'b0;
+    presetn = 1'b0;
     #100.3;
     rst_n = 1'b1;
     #20.4;

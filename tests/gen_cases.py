@@ -1027,6 +1027,58 @@ def core_reset():
     return case
 
 
+def reached_ends(case):
+    """Range ends that the case's fragments reach in the model."""
+    seen = set()
+    originals = (model.table_position, model.half_terms, model.quat_normal, model.normalize, model.dot)
+
+    def table_position(value, mode):
+        index, fraction = originals[0](value, mode)
+        seen.add(("table mode %d at %s" % (mode, {0: "0", UNIT - 1: "1.0"}.get(64 * index + fraction)), ))
+        return index, fraction
+
+    def half_terms(nl, nv, lv):
+        s = 2 * UNIT + 2 * lv
+        seen.add(("2 + 2 L.V %s 2^8" % ("below" if s < model.HALF_MIN else "at" if s == model.HALF_MIN else "above"), ))
+        return originals[1](nl, nv, lv)
+
+    def quat_normal(quat):
+        norm2 = sum(c * c for c in quat)
+        seen.add(("|q|^2 %s 2^20" % ("below" if norm2 < model.QUAT_MIN_NORM2 else
+                                     "at" if norm2 == model.QUAT_MIN_NORM2 else "above"), ))
+        if norm2 == 0:
+            seen.add(("q = 0", ))
+        return originals[2](quat)
+
+    def normalize(vector):
+        norm2 = sum(c * c for c in vector)
+        seen.add(("|v|^2 %s 2^16" % ("below" if norm2 < model.VECTOR_MIN_NORM2 else
+                                     "at" if norm2 == model.VECTOR_MIN_NORM2 else "above"), ))
+        return originals[3](vector)
+
+    def dot(a, b):
+        value = originals[4](a, b)
+        if value in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1):
+            seen.add(("dot %d" % value, ))
+        return value
+
+    model.table_position, model.half_terms, model.quat_normal, model.normalize, model.dot = (
+        table_position, half_terms, quat_normal, normalize, dot)
+    try:
+        for quat, view, tag, e0, window in case.frags:
+            config, lights, tables = case.epochs[e0]
+            model.shade(quat, view, config, lights, tables)
+    finally:
+        model.table_position, model.half_terms, model.quat_normal, model.normalize, model.dot = originals
+    return {item[0] for item in seen if "None" not in item[0]}
+
+
+END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0")] + \
+             ["2 + 2 L.V %s 2^8" % w for w in ("below", "at", "above")] + \
+             ["|q|^2 %s 2^20" % w for w in ("below", "at", "above")] + ["q = 0"] + \
+             ["|v|^2 %s 2^16" % w for w in ("below", "at", "above")] + \
+             ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)]
+
 RUNS = (workload, stalls, apb_traffic, table_load, ends, apb_reset, core_reset)
 
 
@@ -1041,7 +1093,14 @@ def main():
         print("%-11s %5d ops %5d fragments %3d epochs window %3d %7d bytes"
               % (case.name, len(case.ops) + 1, fragments, epochs, window, size))
         for item in getattr(case, "missing", []):
-            print("%-11s unreachable: %s" % (case.name, item))
+            print("%-11s not found by the search: %s" % (case.name, item))
+        if case.name == "ends":
+            reached = reached_ends(case)
+            lost = [point for point in END_POINTS if point not in reached]
+            print("%-11s reaches %d of %d range ends%s" % (case.name, len(END_POINTS) - len(lost), len(END_POINTS),
+                                                         "; not reached: " + ", ".join(lost) if lost else ""))
+            if lost:
+                sys.exit("range ends missing from the ends case")
     print("total %d bytes" % total)
 
 
