@@ -29,6 +29,8 @@ module flu_tb;
   localparam logic [7:0] OP_POWER_MARK       = 8'h15;
   localparam logic [7:0] OP_STREAM_STOP      = 8'h16;
   localparam logic [7:0] OP_WAIT_RESET       = 8'h17;
+  localparam logic [7:0] OP_MARK_ACCEPTED    = 8'h18;
+  localparam logic [7:0] OP_CHECK_ACCEPTED   = 8'h19;
   localparam logic [7:0] OP_END              = 8'h1F;
 
   localparam int F_ERROR      = 0;
@@ -263,6 +265,7 @@ module flu_tb;
   int  accepted = 0;
   int  transferred = 0;
   int  dropped_count = 0;
+  int  accepted_mark = 0;
   int  expect_latency_next = 0;
 
   // Ideal dealer, used only to tell fragments accepted into an empty FIFO
@@ -800,6 +803,14 @@ module flu_tb;
       OP_WAIT_DRAIN: begin
         while (offering || stream_next < stream_end || board.size() != 0)
           @(negedge clk);
+      end
+      OP_MARK_ACCEPTED: begin
+        accepted_mark = accepted;
+      end
+      OP_CHECK_ACCEPTED: begin
+        if (accepted - accepted_mark < int'(count))
+          fail($sformatf("only %0d fragments accepted behind a stalled color link, expected at least %0d",
+                         accepted - accepted_mark, count));
       end
       OP_STREAM_STOP: begin
         @(negedge clk);

@@ -41,6 +41,8 @@ OP_PHASE = 0x14
 OP_POWER_MARK = 0x15
 OP_STREAM_STOP = 0x16
 OP_WAIT_RESET = 0x17
+OP_MARK_ACCEPTED = 0x18
+OP_CHECK_ACCEPTED = 0x19
 OP_END = 0x1F
 
 F_ERROR = 1 << 0        # slverr expected
@@ -484,11 +486,14 @@ def stalls():
         case.drain()
         if count == 3:
             # Fill the output queue and the FIFO behind a stalled color link
+            # 256 FIFO entries and 32 results in flight or queued, at least
             case.phase(20)
             case.ready(0)
+            case.op(OP_MARK_ACCEPTED)
             case.random_fragments(310)
             case.traffic()
             case.op(OP_IDLE, count=700)
+            case.op(OP_CHECK_ACCEPTED, count=256 + 32)
             case.ready(128)
             case.drain()
     return case
@@ -522,6 +527,7 @@ def register_reads(case, lights):
 def apb_traffic():
     case = Case("apb", 303, watchdog_us=900, recurring=False)
     rng = case.rng
+    register_reads(case, range(8))
     case.load_tables(random_tables(rng))
     program_scene(case, scene_lights(rng))
     case.ctrl(5, SCENE_SELECTS)
@@ -556,8 +562,14 @@ def apb_traffic():
             action()
 
     def stalled_write():
+        # Reads and the RR staging write need no drain, so they complete
+        # while the color link is stalled and the output queue is full.
         case.phase(32)
         case.ready(0)
+        case.op(OP_IDLE, count=80)
+        case.read(model.CTRL_ADDR)
+        case.read(light_addr(3, DIR_XY) | 2)
+        case.write(table_addr(3, 9), 0x12345678)
         case.write(light_addr(0, SPECULAR0), 0x80FF40, background=True)
         case.op(OP_IDLE, count=400)
         case.ready(230)
@@ -1005,6 +1017,8 @@ def core_reset():
         case.read(model.CTRL_ADDR)
         case.op(OP_IDLE_PCLK, count=6)
         case.read(model.CTRL_ADDR)
+        if step in (0, 2):
+            register_reads(case, range(8))
         if caught is not None and caught != model.CTRL_ADDR:
             case.read(caught)
         if target == "during":
