@@ -21,13 +21,17 @@ name = "shift"
 sdc  = ["constraints/flu_lane.sdc"]
 
 # ----------------------------------------------------------------------------
-# Tables
+# Macros
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The lane is tested inside the top's testbench, which holds the FIFO macros
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
 # Port budgets
