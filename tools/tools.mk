@@ -74,7 +74,7 @@ define prove
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
 	} > $(6)/job.yaml
-	cd $(realpath $(6)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+	cd "$$(realpath $(6))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -15 equiv.log; exit $$status
 endef
 
