@@ -15,25 +15,29 @@ export SIGNOFF_MODE := func
 
 BUILD       := build
 SIGNOFF_DIR := /opt/signoff
-KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LIB    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB     = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+# The views that sign-off reads: the platform's, and the kit's own macro
+# views where the platform has none
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF    := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB     = $(firstword $(wildcard $(PLATFORM)/lib/$(1)_slow_1p08V_125C.lib) \
+                           $(KIT)/lib/$(1)_slow_1p08V_125C.lib)
 
 include tools/tools.mk
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-LANE_RTL := $(addprefix rtl/, \
-  flu_pkg.sv flu_sync.sv flu_reset_sync.sv flu_clock_gate.sv \
-  flu_sram_1p_256x32.sv flu_sram_1p_256x64.sv flu_sram_2p_256x32.sv \
-  flu_rsqrt_seed.sv flu_rsqrt.sv flu_view_norm.sv flu_quat_normal.sv \
-  flu_dot.sv flu_half.sv flu_lut_index.sv flu_lut.sv flu_shade.sv \
-  flu_accum.sv flu_lane.sv)
-TOP_RTL := $(LANE_RTL) $(addprefix rtl/, \
-  flu_apb_slave.sv flu_config.sv flu_frag_fifo.sv flu_dealer.sv \
-  flu_broadcast.sv flu_collector.sv flu_top.sv)
+# Every RTL file, the package first. The top reads the lane as a hardened
+# block. The lane's synthesis reads every file but those of the top's own
+# units, so that an edit of the top alone leaves the lane as it is, and a
+# new file counts for both until it is listed here.
+RTL      := rtl/flu_pkg.sv $(filter-out rtl/flu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_UNITS := $(addprefix rtl/, flu_top.sv flu_apb_slave.sv flu_config.sv flu_light_norm.sv \
+  flu_frag_fifo.sv flu_sram_2p_256x32.sv flu_dealer.sv flu_broadcast.sv flu_collector.sv)
+LANE_RTL := $(filter-out $(TOP_UNITS),$(RTL))
+TOP_RTL  := $(RTL)
 
 LANE_SDC := constraints/flu_lane.sdc
 TOP_SDC  := constraints/flu_top.sdc

@@ -26,7 +26,10 @@ set site_width 0.48
 set row_height 3.78
 set die_width  [expr {3.0 * $lane_width + 2.0 * $lane_channel + 2.0 * $die_margin}]
 set die_width  [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {ceil($die_width * $die_aspect / $row_height) * $row_height}]
+# The lane's outline is rounded to whole rows and sites, so the height is
+# raised where needed to keep the full band.
+set die_height [expr {max($die_width * $die_aspect, 2.0 * $lane_height + $band_height + 2.0 * $die_margin)}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 
 set band_bottom [expr {$die_margin + $lane_height}]
 set band_top    [expr {$die_height - $die_margin - $lane_height}]
@@ -47,7 +50,7 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_pitch 0.48 -y_pitch 0.42 -x_offset 0 -y_offset 0
 }
-make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.64 -y_offset 1.64
+make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.46 -y_offset 1.46
 make_tracks TopMetal2 -x_pitch 4.0 -y_pitch 4.0 -x_offset 2.0 -y_offset 2.0
 
 # ----------------------------------------------------------------------------
@@ -66,18 +69,25 @@ place_macro -macro_name [[lindex $lanes 3] getName] -exact -orientation MX \
 # ----------------------------------------------------------------------------
 # FIFO
 # ----------------------------------------------------------------------------
-# The four FIFO macros stand in a column against the blocked corner, north of
-# the band, with their pins (bottom edge) facing south toward the dealer.
+# The four FIFO macros stand in a column against the blocked corner, north
+# of the band, in two back-to-back pairs. The first faces its pins (bottom
+# edge) south to the dealer in the band, the middle two face a channel of
+# logic between the pairs, and the last faces north. So every read port has
+# its registers beside its pins.
 set fifos [find_insts $fifo_master]
 set fifo_width  [microns [[[lindex $fifos 0] getMaster] getWidth]]
 set fifo_height [microns [[[lindex $fifos 0] getMaster] getHeight]]
 set fifo_x [expr {floor(($corner_x - $core_margin_x - $fifo_width) / $site_width) * $site_width}]
 set fifo_y [expr {ceil(($band_top + $fifo_halo) / $row_height) * $row_height}]
-foreach inst $fifos {
-  place_macro -macro_name [$inst getName] -exact -orientation R0 -location [list $fifo_x $fifo_y]
-  set fifo_y [expr {ceil(($fifo_y + $fifo_height + 2.0 * $fifo_halo) / $row_height) * $row_height}]
+foreach inst $fifos orientation {R0 MX R0 MX} {
+  place_macro -macro_name [$inst getName] -exact -orientation $orientation \
+    -location [list $fifo_x $fifo_y]
+  set fifo_y [expr {ceil(($fifo_y + $fifo_height) / $row_height) * $row_height}]
+  if {$orientation eq "MX"} {
+    set fifo_y [expr {ceil(($fifo_y + $fifo_channel) / $row_height) * $row_height}]
+  }
 }
-if {$fifo_y - 2.0 * $fifo_halo > $die_height - $core_margin_y} {
+if {$fifo_y - $fifo_channel + $fifo_halo > $die_height - $core_margin_y} {
   error "the FIFO column does not fit north of the band"
 }
 

@@ -18,8 +18,11 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
+# Repair keeps the logic and its pin order, so that the equivalence checker
+# pairs the placed netlist with synthesis in minutes. Rebuilt cones gained
+# 0.07 ns at the lane, where it met the target without them.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 

@@ -5,22 +5,35 @@
 set level   $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 source $::env(FLOW_DIR)/$level.tcl
 
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
+# The flow reads the views that sign-off reads: the platform's technology,
+# cell and macro views, and the kit's own macro views where the platform
+# has none.
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner        slow_1p08V_125C
 set sram_corner   slow_1p08V_125C
-set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_liberty  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set tech_lef      $platform/lef/sg13g2_tech.lef
+set cell_lef      $platform/lef/sg13g2_stdcell.lef
+set cell_liberty  $platform/lib/sg13g2_stdcell_$corner.lib
 set sram_names {
   RM_IHPSG13_1P_256x32_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+proc macro_view {name kind suffix} {
+  global platform kit
+  set own $platform/$kind/$name$suffix
+  if {[file exists $own]} {
+    return $own
+  }
+  return $kit/$kind/$name$suffix
 }
 
 # Cells that placement and repair leave alone
@@ -32,18 +45,18 @@ set dont_use_cells {
 }
 
 proc read_views {} {
-  global tech_lef cell_lef cell_liberty sram_names kit sram_corner
+  global tech_lef cell_lef cell_liberty sram_names sram_corner
   read_lef $tech_lef
   read_lef $cell_lef
   foreach name $sram_names {
-    read_lef $kit/sg13g2_sram/lef/$name.lef
+    read_lef [macro_view $name lef .lef]
   }
   foreach lef $::env(BLOCK_LEFS) {
     read_lef $lef
   }
   read_liberty $cell_liberty
   foreach name $sram_names {
-    read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+    read_liberty [macro_view $name lib _$sram_corner.lib]
   }
   foreach lib $::env(BLOCK_LIBS) {
     read_liberty $lib
@@ -51,10 +64,10 @@ proc read_views {} {
 }
 
 proc read_liberty_only {} {
-  global cell_liberty sram_names kit sram_corner
+  global cell_liberty sram_names sram_corner
   read_liberty $cell_liberty
   foreach name $sram_names {
-    read_liberty $kit/sg13g2_sram/lib/${name}_$sram_corner.lib
+    read_liberty [macro_view $name lib _$sram_corner.lib]
   }
   foreach lib $::env(BLOCK_LIBS) {
     read_liberty $lib
@@ -73,7 +86,7 @@ proc open_stage {name} {
 proc read_constraints {} {
   global dont_use_cells
   read_sdc $::env(SDC_FILE)
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::platform/setRC.tcl
   set_dont_use $dont_use_cells
 }
 

@@ -13,6 +13,7 @@ set lane_master     flu_lane
 set lane_halo       10
 set fifo_master     RM_IHPSG13_2P_256x32_c2_bm_bist
 set fifo_halo       40
+set fifo_channel    140
 
 # Pin groups: name patterns and the place that holds them
 set fragment_pins   {frag_*}

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 foreach name $sram_names {
-  read_lef $kit/sg13g2_sram/lef/$name.lef
+  read_lef [macro_view $name lef .lef]
 }
 foreach lef $::env(BLOCK_LEFS) {
   read_lef $lef

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/common.tcl
 # One corner a session, so that every view keeps its own corner's delays.
 # The macros' fast corner is characterized at -55 C, the cells' at -40 C.
 set view_corner  $::env(VIEW_CORNER)
-set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$view_corner.lib
+set cell_liberty $platform/lib/sg13g2_stdcell_$view_corner.lib
 set sram_corner  [string map {m40C m55C} $view_corner]
 
 open_stage 6_dpl
@@ -26,7 +26,7 @@ foreach line [split $text "\n"] {
 }
 close $sink
 read_sdc $filtered
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name flu_lane_$view_corner $::env(VIEW_LIB)

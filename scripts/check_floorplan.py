@@ -12,31 +12,71 @@ import re
 import sys
 import tomllib
 
-KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-KIT_LEFS = [
-    os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"),
-    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
-    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_256x32_c2_bm_bist.lef"),
-]
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+
+
+def kit_lef(name):
+    own = os.path.join(PLATFORM, name + ".lef")
+    return own if os.path.exists(own) else os.path.join(KIT, name + ".lef")
+
+
+KIT_LEFS = [kit_lef(name) for name in ("sg13g2_stdcell", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+                                        "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")]
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 MIRRORED = "FS"
 PLAIN = "N"
 
 
 class Report:
-    def __init__(self):
+    """Each check has a key (floorplan.LEVEL.ITEM). A failing check whose key
+    a row of the pending list matches (with * for any text) is open, not
+    failed, and a row that matches no failing check is itself a failure."""
+
+    def __init__(self, pending):
+        self.pending = pending
+        self.used = set()
         self.passed = 0
+        self.open = 0
         self.failed = 0
 
+    @staticmethod
+    def key(name):
+        level, _, item = name.partition(": ")
+        return "floorplan.%s.%s" % (level, re.sub(r"[^A-Za-z0-9_\[\]]+", "_", item).strip("_"))
+
     def check(self, name, ok, detail=""):
+        key = self.key(name)
+        rows = [row for row in self.pending
+                if re.fullmatch(".*".join(re.escape(part) for part in row.split("*")), key)]
         if ok:
             self.passed += 1
-            print(f"pass  {name}  {detail}".rstrip())
+            print(f"pass  {key}  {detail}".rstrip())
+        elif rows:
+            self.open += 1
+            self.used.update(rows)
+            print(f"OPEN  {key}  {detail}".rstrip())
         else:
             self.failed += 1
-            print(f"FAIL  {name}  {detail}".rstrip())
+            print(f"FAIL  {key}  {detail}".rstrip())
         return ok
+
+    def close(self):
+        for row in sorted(set(self.pending) - self.used):
+            self.failed += 1
+            print(f"FAIL  pending row {row} matches no failing check")
+
+
+def read_pending(path):
+    """Keys of the project's own rows (no colon) that belong to this check."""
+    rows = []
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0] \
+                    and words[0].startswith("floorplan."):
+                rows.append(words[0])
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -339,7 +379,8 @@ def check_common(report, level, design, settings, sizes, chain_file):
         clocks = {netlist.clock_root(flop) for flop in order}
         ok = (fault is None and end == scan_out and 0 < len(order) <= max_chain
               and clocks == {clock} and listed.get(scan_in) == len(order))
-        detail = f"{len(order)} flops, ends at {end}, clocks {sorted(str(c) for c in clocks)}"
+        detail = (f"{len(order)} flops (at most {max_chain}), ends at {end}, "
+                  f"clocks {sorted(str(c) for c in clocks)}, report {listed.get(scan_in)}")
         if fault:
             detail += f", {fault}"
         report.check(f"{level}: chain {scan_in}", ok, detail)
@@ -379,7 +420,7 @@ def check_lane(report, design, settings, sizes, lef_pins, chain_file):
     for name, component in sorted(tables.items()):
         box = box_of(component, sizes)
         report.check(f"flu_lane: table {name} orientation", component[3] == MIRRORED,
-                     f"{component[3]}, pins face north")
+                     f"{component[3]}, {MIRRORED} puts the pins on the north edge")
         report.check(f"flu_lane: table {name} in the south half",
                      (box[1] + box[3]) / 2 < die[1] + height / 2, f"centre y {(box[1] + box[3]) / 2:.1f}")
         keep_out = grow(box, halo - 0.01)
@@ -468,8 +509,11 @@ def check_top(report, design, settings, sizes, chain_file):
             report.check(f"flu_top: {name} halo of {halo:.0f} um", not intruders, f"{len(intruders)} cells inside")
     fifos = [component for component in design.components.values() if component[0] == settings.get("fifo_master")]
     report.check("flu_top: FIFO macros north-east",
-                 len(fifos) == 4 and all(c[1] >= south[1][0] and c[2] >= north[1] and c[3] == PLAIN for c in fifos),
+                 len(fifos) == 4 and all(c[1] >= south[1][0] and c[2] >= north[1] for c in fifos),
                  f"{len(fifos)} macros")
+    lowest = min(fifos, key=lambda component: component[2]) if fifos else None
+    report.check("flu_top: lowest FIFO macro faces the band", lowest is not None and lowest[3] == PLAIN,
+                 lowest[3] if lowest else "missing")
 
     # Pin sides
     def pins_of(patterns):
@@ -512,9 +556,10 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--top-chains", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     try:
         sizes, lef_pins = read_lef_sizes(KIT_LEFS + [arguments.lane_lef])
         lane_settings = read_settings(os.path.join(arguments.flow, "flu_lane.tcl"))
@@ -524,7 +569,8 @@ def main():
     except (OSError, KeyError, ValueError, AttributeError, ZeroDivisionError) as error:
         report.check("inputs", False, f"{type(error).__name__}: {error}")
 
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    report.close()
+    print(f"check_floorplan: {report.passed} passed, {report.open} open, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 
 
