@@ -243,22 +243,16 @@ module flu_config
 
   logic [7:0][31:0] light_xy;
   logic [7:0][15:0] light_z;
-  logic [47:0]      norm_input;
   logic [47:0]      norm_vector;
 
-  // The normalizer squares its input in its first stage, so the light
-  // select is registered ahead of it. Nothing it reads changes during the
-  // drain, so the register needs no enable.
-  always_ff @(posedge clk) begin
-    norm_input <= {wdata[15:0], light_xy[light_index]};
-  end
-
-  flu_view_norm u_view_norm (
+  // The normalizer reads its input over many cycles. The write data and the
+  // light registers stay unchanged until the write is applied.
+  flu_light_norm u_light_norm (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (norm_start),
-    .in_vector  (norm_input),
-    .out_valid  (norm_done),
+    .start      (norm_start),
+    .in_vector  ({wdata[15:0], light_xy[light_index]}),
+    .done       (norm_done),
     .out_vector (norm_vector)
   );
 
