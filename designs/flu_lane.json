@@ -39,9 +39,8 @@
       "rtl/flu_clock_gate.sv",
       "rtl/flu_sram_2p_256x32.sv",
       "rtl/flu_rsqrt_seed.sv",
-      "rtl/flu_rsqrt.sv",
-      "rtl/flu_view_norm.sv",
       "rtl/flu_apb_slave.sv",
+      "rtl/flu_light_norm.sv",
       "rtl/flu_config.sv",
       "rtl/flu_frag_fifo.sv",
       "rtl/flu_dealer.sv",

@@ -20,6 +20,7 @@
     "rtl/flu_accum.sv",
     "rtl/flu_lane.sv",
     "rtl/flu_apb_slave.sv",
+    "rtl/flu_light_norm.sv",
     "rtl/flu_config.sv",
     "rtl/flu_frag_fifo.sv",
     "rtl/flu_dealer.sv",

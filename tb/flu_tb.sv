@@ -276,6 +276,7 @@ module flu_tb;
 
   // Figures
   bit     latency_window = 1'b0;
+  int     latency_bound = 0;
   int     latency_worst = 0;
   int     latency_count = 0;
   bit     throughput_active = 1'b0;
@@ -374,6 +375,8 @@ module flu_tb;
       latency_count++;
       if (latency > latency_worst)
         latency_worst = latency;
+      if (latency_bound > 0 && latency > latency_bound)
+        fail($sformatf("%s: latency %0d cycles into an empty FIFO, more than %0d", what, latency, latency_bound));
     end
   endfunction
 
@@ -856,17 +859,22 @@ module flu_tb;
       OP_THROUGHPUT_STOP: begin
         // Colors can leave in groups, one from each lane, so the window
         // spans whole rounds of the four lanes.
-        int rounds;
+        int  rounds;
+        real rate;
         throughput_active = 1'b0;
         rounds = (throughput_cycles.size() - 1) / LANES;
-        if (rounds < 4)
+        if (rounds < 4) begin
           fail($sformatf("throughput window saw only %0d colors", throughput_cycles.size()));
-        else
-          $display("FIGURE cycles_per_fragment %0.3f",
-                   real'(throughput_cycles[rounds * LANES] - throughput_cycles[0]) / real'(rounds * LANES));
+        end else begin
+          rate = real'(throughput_cycles[rounds * LANES] - throughput_cycles[0]) / real'(rounds * LANES);
+          $display("FIGURE cycles_per_fragment %0.3f", rate);
+          if (rate > real'(op[71:40]) / 1000.0)
+            fail($sformatf("%0.3f cycles per fragment, more than %0.3f", rate, real'(op[71:40]) / 1000.0));
+        end
       end
       OP_LATENCY_WINDOW: begin
         deal_lights = int'(op[103:72]);
+        latency_bound = int'(op[71:40]);
         latency_window = count != 0;
         if (count != 0) begin
           latency_worst = 0;

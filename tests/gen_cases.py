@@ -426,7 +426,7 @@ def workload():
 
     # Bursts into an empty unit
     case.phase(1)
-    case.op(OP_LATENCY_WINDOW, data=8, count=1)
+    case.op(OP_LATENCY_WINDOW, data=8, expect=21 + 8 + 4, count=1)
     case.random_fragments(1)
     case.op(OP_EXPECT_LATENCY, count=21 + 8)
     case.traffic()
@@ -449,7 +449,7 @@ def workload():
     case.op(OP_WAIT_ACCEPTED, count=start + 100)
     case.op(OP_THROUGHPUT_START)
     case.op(OP_WAIT_ACCEPTED, count=start + 640)
-    case.op(OP_THROUGHPUT_STOP)
+    case.op(OP_THROUGHPUT_STOP, expect=2000)
     case.drain()
 
     # Bursty traffic below the peak rate
@@ -581,6 +581,9 @@ def apb_traffic():
         rr_entry.append(hottest_entry(case, model.TABLE_RR, range(60)))
         case.write(table_addr(3, rr_entry[-1]), word & 0xFFFFFFFF)
         case.op(OP_IDLE, count=15)
+        case.read(model.CTRL_ADDR)
+        case.write(light_addr(7, AMBIENT), 0x0A0B0C)
+        case.write(0x0300, 0x55AA55AA)
         case.write(table_addr(3, rr_entry[-1], 1), word >> 32)
 
     rr_word = rgb_word([4000, 100, 2500], [-100, 90, 0])
@@ -651,8 +654,10 @@ def table_load():
     for table in range(4):
         for entry in sorted(rng.sample(range(256), 16)):
             if table == model.TABLE_RR:
+                # A scalar table write between the two words leaves the staged word alone
                 word = rgb_word([rng.randint(256, 4095) for _ in range(3)], [rng.randint(-128, 127) for _ in range(3)])
                 case.write(table_addr(table, entry), word & 0xFFFFFFFF, settle=False)
+                case.write(table_addr(0, entry), case.unit.tables[0][entry], settle=False)
                 case.write(table_addr(table, entry, 1), word >> 32, settle=False)
             else:
                 low = 1024 if table == model.TABLE_FR else 256
@@ -702,10 +707,15 @@ def ends():
     rng = case.rng
     missing = []
 
+    # Four copies of each case, one for each lane in the dealer's order
+    def fragment(quat, view):
+        for _ in range(4):
+            case.fragment(quat, view)
+
     # No light enabled right after reset, before any table is loaded
     case.phase(50)
     for quat in ((0, 0, 0, 0), (0, 0, 0, UNIT), (S16_MAX,) * 4, (S16_MIN,) * 4):
-        case.fragment(quat, (0, 0, 0))
+        fragment(quat, (0, 0, 0))
     case.random_fragments(6)
     case.ready(180)
     case.traffic(valid=200)
@@ -734,14 +744,14 @@ def ends():
              (S16_MAX, 0, 0, 0), (S16_MIN, 0, 0, 0), (0, 0, 0, S16_MIN), (0, S16_MAX, 0, 0),
              (S16_MAX, S16_MIN, S16_MAX, S16_MIN), (0, 0, S16_MIN, S16_MAX)]
     for quat in quats:
-        case.fragment(quat, view)
+        fragment(quat, view)
 
     # View vector ends
     for target in ((1 << 16) - 2, 1 << 16, (1 << 16) + 1):
-        case.fragment(random_quat(rng), squares(target, rng))
+        fragment(random_quat(rng), squares(target, rng))
     for v in ((0, 0, 0), (1, 0, 0), (256, 0, 0), (0, 0, -256), (S16_MAX, S16_MAX, S16_MAX),
               (S16_MIN, S16_MIN, S16_MIN), (S16_MIN, 0, 0), (0, S16_MAX, 0), (0, 0, S16_MIN)):
-        case.fragment(random_quat(rng), v)
+        fragment(random_quat(rng), v)
     case.traffic(valid=256)
     case.drain()
 
@@ -763,7 +773,7 @@ def ends():
         if found is None:
             missing.append("N.L = %d" % target)
             continue
-        case.fragment(found, scaled(unit_vector(rng, upper=True), 1.2))
+        fragment(found, scaled(unit_vector(rng, upper=True), 1.2))
 
         # N.V at the same targets, with the normal of this fragment
         normal = model.quat_normal(found)
@@ -778,7 +788,7 @@ def ends():
         if view is None:
             missing.append("N.V = %d" % target)
         else:
-            case.fragment(found, view)
+            fragment(found, view)
 
         # L.V at the same targets
         want_l = [math.cos(angle) * a + math.sin(angle) * b for a, b in zip(lv, side)]
@@ -787,7 +797,7 @@ def ends():
         if view is None:
             missing.append("L.V = %d" % target)
         else:
-            case.fragment(random_quat(rng), view)
+            fragment(random_quat(rng), view)
     case.ready(150)
     case.traffic(valid=180)
     case.drain()
@@ -797,9 +807,9 @@ def ends():
     case.ctrl(1, [(model.SEL_NH, 0), (model.SEL_VH, 0), (model.SEL_NH, 1), (model.SEL_VH, 1)])
     lv_unit = [c / UNIT for c in direction]
     for length in (1.0, 0.4, 1.9):
-        case.fragment(random_quat(rng), scaled(lv_unit, length))
-        case.fragment(random_quat(rng), scaled([-c for c in lv_unit], length))
-    case.fragment(quat_towards(lv_unit), light_dir)
+        fragment(random_quat(rng), scaled(lv_unit, length))
+        fragment(random_quat(rng), scaled([-c for c in lv_unit], length))
+    fragment(quat_towards(lv_unit), light_dir)
     half_min = model.HALF_MIN
     for target in range((half_min - 2 * UNIT) // 2 - 2, (half_min - 2 * UNIT) // 2 + 3):
         angle = math.acos(max(-1.0, min(1.0, -target / UNIT)))
@@ -813,7 +823,7 @@ def ends():
             missing.append("L.V = %d" % target)
             continue
         for _ in range(2):
-            case.fragment(random_quat(rng), view)
+            fragment(random_quat(rng), view)
     case.traffic(valid=256)
     case.drain()
 
@@ -842,8 +852,8 @@ def ends():
         case.read(light_addr(n, DIR_Z))
     case.ctrl(8, [(model.SEL_NL, 1), (model.SEL_NV, 0), (model.SEL_NH, 1), (model.SEL_LV, 0)])
     for quat in ((0, 0, 0, UNIT), (0, 0, 0, S16_MAX), (S16_MAX,) * 4, (0, 0, 0, 0)):
-        case.fragment(quat, (0, 0, UNIT))
-        case.fragment(quat, (S16_MAX, S16_MIN, S16_MAX))
+        fragment(quat, (0, 0, UNIT))
+        fragment(quat, (S16_MAX, S16_MIN, S16_MAX))
     case.random_fragments(12)
     case.traffic(valid=256)
     case.drain()
