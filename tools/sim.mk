@@ -10,13 +10,8 @@ BENCH_TOP   := flu_tb
 BENCH_TESTS := workload stalls apb tables ends apb_reset core_reset
 BENCH_CLOCK := +period_ns=7.14
 
-BENCH_RTL := $(addprefix rtl/, \
-  flu_pkg.sv flu_sync.sv flu_reset_sync.sv flu_clock_gate.sv \
-  flu_sram_1p_256x32.sv flu_sram_1p_256x64.sv flu_sram_2p_256x32.sv \
-  flu_rsqrt_seed.sv flu_rsqrt.sv flu_view_norm.sv flu_quat_normal.sv \
-  flu_dot.sv flu_half.sv flu_lut_index.sv flu_lut.sv flu_shade.sv \
-  flu_accum.sv flu_lane.sv flu_apb_slave.sv flu_config.sv flu_frag_fifo.sv \
-  flu_dealer.sv flu_broadcast.sv flu_collector.sv flu_top.sv)
+# Every RTL file, the package first
+BENCH_RTL := rtl/flu_pkg.sv $(filter-out rtl/flu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # Kit memories in their functional form, behind the RTL wrappers
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
