@@ -108,6 +108,23 @@ foreach inst $fifos {
 # ----------------------------------------------------------------------------
 # Blocked corner
 # ----------------------------------------------------------------------------
+# Rows stop at the corner, so that no rail enters it. The row just below
+# the corner stops there too, because its top rail would lie half over the
+# corner's edge, where the corner's blockages cut its vias to the straps.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < [dbu $corner_y] || [$box xMax] <= [dbu $corner_x]} {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites  [expr {([dbu $corner_x] - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
 set corner_box [list [dbu $corner_x] [dbu $corner_y] [dbu $die_width] [dbu $die_height]]
 odb::dbBlockage_create $block {*}$corner_box
 foreach name $blocked_layers {

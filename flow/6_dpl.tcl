@@ -26,6 +26,10 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 
+# Every cell's supply pins reach the grid once the cells sit in their rows.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -6,3 +6,4 @@ top-2,flu_top,first complete top,6_dpl,22449,0.244,0.000,-0.418,not routed,not r
 lane-3,flu_lane,Newton step folded into the seed table,6_dpl,60372,0.474,0.000,-0.607,not routed,not routed,828537,0.480,lane_equivalence.rst
 lane-4,flu_lane,Newton step folded into the seed table,6_dpl,60372,0.400,0.000,-0.607,not routed,not routed,825521,0.479,lane_equivalence.rst
 top-3,flu_top,shared light normalizer,6_dpl,14145,0.221,0.000,-0.190,not routed,not routed,425108,0.635,top_scan_chains.rst
+top-4,flu_top,shared light normalizer,6_dpl,14145,0.295,0.000,-0.217,not routed,not routed,425841,0.635,top_corner_rows.rst
