@@ -2,11 +2,7 @@
 # ============================================================================
 # strip_ports.py : copy of a netlist without some output ports
 # ============================================================================
-"""Copy a flat Verilog netlist and turn the named output ports into wires.
-
-The scan outputs are taken off the copy that the equivalence checker reads,
-because the reference has no chains.
-"""
+"""Copy of a flat netlist with some output ports turned into wires."""
 import re
 import sys
 
