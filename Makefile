@@ -8,13 +8,14 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
-export PDK_ROOT  ?= /opt/pdk
-export FLOW_HOME ?= /opt/orfs/flow
-export FLOW_DIR  := flow
+export PDK_ROOT     ?= /opt/pdk
+export FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_DIR     := flow
 export SIGNOFF_MODE := func
 
 BUILD       := build
 SIGNOFF_DIR := /opt/signoff
+
 # The views that sign-off reads: the platform's, and the kit's own macro
 # views where the platform has none
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -33,11 +34,11 @@ include tools/tools.mk
 # block. The lane's synthesis reads every file but those of the top's own
 # units, so that an edit of the top alone leaves the lane as it is, and a
 # new file counts for both until it is listed here.
-RTL      := rtl/flu_pkg.sv $(filter-out rtl/flu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL       := rtl/flu_pkg.sv $(filter-out rtl/flu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_UNITS := $(addprefix rtl/, flu_top.sv flu_apb_slave.sv flu_config.sv flu_light_norm.sv \
   flu_frag_fifo.sv flu_sram_2p_256x32.sv flu_dealer.sv flu_broadcast.sv flu_collector.sv)
-LANE_RTL := $(filter-out $(TOP_UNITS),$(RTL))
-TOP_RTL  := $(RTL)
+LANE_RTL  := $(filter-out $(TOP_UNITS),$(RTL))
+TOP_RTL   := $(RTL)
 
 LANE_SDC := constraints/flu_lane.sdc
 TOP_SDC  := constraints/flu_top.sdc

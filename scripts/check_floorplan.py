@@ -2,9 +2,7 @@
 # ============================================================================
 # check_floorplan.py : placed levels held to the floorplan and scan plan
 # ============================================================================
-"""Hold the placed lane and top, and the flow's settings, to the floorplan
-and scan targets: utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers. Every check that cannot run counts as failed."""
+"""Placed lane and top against the floorplan and scan plan."""
 
 import argparse
 import os
