@@ -129,10 +129,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # ----------------------------------------------------------------------------
 # APB clock crossing
 # ----------------------------------------------------------------------------
-# clk and pclk are asynchronous. Requests, acknowledges and the reset flag
-# pass two-flop synchronizers, and the address, data and read data are held
-# stable by the handshake, so every path between the clocks is bounded below
-# one core period and has no hold check.
+# clk and pclk are asynchronous. The request, the pending access, the
+# acknowledge and the core reset flag pass two-flop synchronizers, and the
+# address, data and read data are held stable by the handshake, so every path
+# between the clocks is bounded below one core period and has no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

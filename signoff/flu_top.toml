@@ -51,8 +51,8 @@ reason = "each reset is asserted asynchronously and released through a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_config.acknowledge", "u_apb.core_reset_flag"]
-reason = "the request, the acknowledge and the core reset flag of the register access each pass a two-flop synchronizer"
+from   = ["u_apb.request", "u_apb.access_pending", "u_config.acknowledge", "u_apb.core_reset_flag"]
+reason = "the request, the pending access, the acknowledge and the core reset flag of the register access each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
