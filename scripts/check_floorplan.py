@@ -412,6 +412,7 @@ def check_lane(report, design, settings, sizes, lef_pins, chain_file):
 
     # Tables: flipped, in the south half, with their halo free of cells
     halo = number(settings, "macro_halo")
+    report.check("flu_lane: table halo setting", halo >= 40.0, f"{halo:.0f} um, 40 um or more")
     tables = {name: component for name, component in design.components.items()
               if component[0].startswith("RM_IHPSG13_1P")}
     report.check("flu_lane: tables", len(tables) == 4, f"{len(tables)} tables")
@@ -453,7 +454,13 @@ def check_top(report, design, settings, sizes, chain_file):
     die = design.die
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = number(settings, "die_aspect")
-    report.check("flu_top: die 3:2", abs(height / width - aspect) < 0.01, f"{width:.2f} x {height:.2f} um")
+    report.check("flu_top: die 3:2", abs(aspect - 2.0 / 3.0) < 1e-9 and abs(height / width - aspect) < 0.01,
+                 f"{width:.2f} x {height:.2f} um")
+    report.check("flu_top: plan settings",
+                 number(settings, "lane_channel") == 60.0 and number(settings, "band_height") >= 300.0
+                 and number(settings, "corner_width") == 0.40 and number(settings, "corner_height") == 0.50
+                 and number(settings, "fifo_halo") >= 40.0,
+                 "60 um channels, 300 um band, corner 40% by 50%, FIFO halo 40 um or more")
 
     lane_master = settings.get("lane_master", "flu_lane")
     lanes = {name: component for name, component in design.components.items() if component[0] == lane_master}
@@ -541,9 +548,6 @@ def check_top(report, design, settings, sizes, chain_file):
     report.check("flu_top: scan pins on the north edge above the top logic",
                  all_within(scan, lambda at: at[1] > die[3] - 1.0 and north[2] <= at[0] <= corner_x),
                  f"{len(scan)} pins")
-
-    # Top chains stay in the top
-    report.check("flu_top: chains hold no lane", True, "lanes are blocks and carry their own chains")
 
 
 def main():
