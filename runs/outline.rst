@@ -21,14 +21,14 @@ first estimate.
 ==============================  ==============  ==============
 Quantity                        First estimate  Run of record
 ==============================  ==============  ==============
-Synthesized cells               18,000          60,830
-Synthesized cell area (um2)     about 290,000   734,063
-Cell area with 25% growth       360,000         917,579
+Synthesized cells               18,000          60,372
+Synthesized cell area (um2)     about 290,000   731,922
+Cell area with 25% growth       360,000         914,903
 Tables (um2)                    241,650         241,646
-Core at 52% (um2)               1,160,000       2,229,278
-Outline (um)                    1,141 x 1,025   1,574.40 x 1,459.08
-Core (um)                                       1,554.24 x 1,436.40
-Placed utilization                              0.481
+Core at 52% (um2)               1,160,000       2,224,131
+Outline (um)                    1,141 x 1,025   1,572.48 x 1,459.08
+Core (um)                                       1,552.32 x 1,436.40
+Placed utilization                              0.479
 ==============================  ==============  ==============
 
 The placed utilization counts the cells after scan swap, repair and
@@ -40,15 +40,16 @@ repair are still to come.
 
 The top's die follows from the lane. Its width is three lanes, two
 channels of 60 um and two margins of 20 um, and its height is two thirds
-of that. The blocked corner takes the east 40% of the width and the north
+of that, raised to whole rows and to keep the full band where the lane's
+rounding needs it (3,258.36 um against 3,251.84 um, a ratio of 0.668). The blocked corner takes the east 40% of the width and the north
 half of the height. The figures for the run of record are listed below.
 
 ==============================  ==============  ==============
 Quantity                        First estimate  Run of record
 ==============================  ==============  ==============
-Die (um)                        3,585 x 2,390   4,883.52 x 3,258.36
+Die (um)                        3,585 x 2,390   4,877.76 x 3,258.36
 Band (y, um)                    1,045 to 1,345  1,479.08 to 1,779.28
-Blocked corner from (um)        2,151, 1,195    2,929.92, 1,629.18
+Blocked corner from (um)        2,151, 1,195    2,926.56, 1,629.18
 Corridor height (um)            150             150.10
 ==============================  ==============  ==============
 
