@@ -57,6 +57,14 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["bc_light"]
+reason = "the light number stays on the lane's ports as specified, but the lane sums its lights in any order and never reads it"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

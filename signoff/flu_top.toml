@@ -74,6 +74,14 @@ to     = ["u_apb.core_reset_flag"]
 reason = "the core reset sets the flag asynchronously, and the flag is read only through two-flop synchronizers"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "every register is a word, so the byte address bits are ignored as specified"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
