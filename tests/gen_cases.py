@@ -742,7 +742,8 @@ def ends():
              tuple((a + b) // 2 for a, b in zip(q, near)),
              (S16_MAX, S16_MAX, S16_MAX, S16_MAX), (S16_MIN, S16_MIN, S16_MIN, S16_MIN),
              (S16_MAX, 0, 0, 0), (S16_MIN, 0, 0, 0), (0, 0, 0, S16_MIN), (0, S16_MAX, 0, 0),
-             (S16_MAX, S16_MIN, S16_MAX, S16_MIN), (0, 0, S16_MIN, S16_MAX)]
+             (S16_MAX, S16_MIN, S16_MAX, S16_MIN), (0, 0, S16_MIN, S16_MAX),
+             (0, 0, 0, 1035), (1029, 0, 0, 0), (0, 1031, 0, 0)]
     for quat in quats:
         fragment(quat, view)
 
@@ -750,7 +751,8 @@ def ends():
     for target in ((1 << 16) - 2, 1 << 16, (1 << 16) + 1):
         fragment(random_quat(rng), squares(target, rng))
     for v in ((0, 0, 0), (1, 0, 0), (256, 0, 0), (0, 0, -256), (S16_MAX, S16_MAX, S16_MAX),
-              (S16_MIN, S16_MIN, S16_MIN), (S16_MIN, 0, 0), (0, S16_MAX, 0), (0, 0, S16_MIN)):
+              (S16_MIN, S16_MIN, S16_MIN), (S16_MIN, 0, 0), (0, S16_MAX, 0), (0, 0, S16_MIN),
+              (1035, 0, 0), (-1035, 0, 0), (0, 2027, 0), (0, 0, -2070)):
         fragment(random_quat(rng), v)
     case.traffic(valid=256)
     case.drain()
@@ -831,6 +833,40 @@ def ends():
     case.phase(54)
     case.ctrl(3, [(5, 0), (6, 1), (7, 0), (5, 1)])
     case.random_fragments(10)
+    case.traffic(valid=256)
+    case.drain()
+
+    # A light left as DIR_XY wrote it, three units long, drives N.H past
+    # its 17 bits when L.V is close to -1
+    case.phase(56)
+    case.write(light_addr(0, DIR_XY), 0, settle=False)
+    case.write(light_addr(0, DIR_Z), UNIT, settle=False)
+    case.write(light_addr(0, DIR_XY), (S16_MAX & 0xFFFF) | ((S16_MAX & 0xFFFF) << 16), settle=False)
+    case.ctrl(1, [(model.SEL_NH, 1), (model.SEL_NH, 0), (model.SEL_VH, 0), (model.SEL_NL, 1)])
+    long_light = (S16_MAX, S16_MAX, UNIT)
+    length = math.sqrt(sum(c * c for c in long_light))
+    axis = [c / length for c in long_light]
+    side = [axis[1], -axis[0], 0.0]
+    norm = math.sqrt(sum(c * c for c in side))
+    side = [c / norm for c in side]
+    for sign in (1, -1):
+        quat = quat_towards([sign * c for c in axis])
+        normal = model.quat_normal(quat)
+        for target in (-16250, -16180):
+            cosine = target / length
+            want = [cosine * a + math.sqrt(1 - cosine * cosine) * b for a, b in zip(axis, side)]
+
+            def saturates(vv):
+                v = model.normalize(vv)
+                lv = model.dot(long_light, v)
+                nh, vh = model.half_terms(model.dot(normal, long_light), model.dot(normal, v), lv)
+                return lv >= (model.HALF_MIN - 2 * UNIT) // 2 and nh in (-(1 << 16), (1 << 16) - 1)
+
+            view = search(rng, scaled(want, 1.0), 6, saturates)
+            if view is None:
+                missing.append("N.H saturated with L.V = %d" % target)
+            else:
+                fragment(quat, view)
     case.traffic(valid=256)
     case.drain()
 
@@ -972,14 +1008,14 @@ def used_entries(case, index):
 # Run: core reset alone
 # ----------------------------------------------------------------------------
 def core_reset():
-    case = Case("core_reset", 707, window=2, watchdog_us=1100)
+    case = Case("core_reset", 707, window=2, watchdog_us=1500)
     rng = case.rng
     tables = random_tables(rng)
     case.load_tables(tables)
-    lights = scene_lights(rng, 3)
+    lights = scene_lights(rng, 2)
     selects = [(model.SEL_NH, 0), (model.SEL_NL, 1), (model.SEL_VH, 0), (model.SEL_NV, 1)]
     program_scene(case, lights)
-    case.ctrl(3, selects)
+    case.ctrl(2, selects)
     lit = case.epoch()
     assert case.dark == 0 and lit == 1
 
@@ -987,8 +1023,8 @@ def core_reset():
     for width in (300000, 2300, 5700, 13300, 19100, 150000, 1000000):
         events.append(("none", 0, width))
     targets = ("ctrl", "light", "d0", "rr")
-    for step, delay in enumerate(range(0, 520, 32)):
-        events.append((targets[step % 4], delay * 1000, (2700, 16000, 90000, 8300)[step % 4]))
+    for step, delay in enumerate(range(0, 520, 13)):
+        events.append((targets[step % 4], delay * 1000 + 377 * (step % 7), (2700, 16000, 90000, 8300, 41000)[step % 5]))
     events.append(("during", 100000, 400000))
 
     case.random_fragments(len(events) * 20 + 30, e0=0)
@@ -1043,7 +1079,7 @@ def core_reset():
         elif target == "d0":
             case.write(table_addr(0, entry), case.unit.tables[0][entry])
         program_scene(case, lights)
-        case.ctrl(3, selects)
+        case.ctrl(2, selects)
         assert case.epoch() == lit
         case.ready(rng.choice((120, 200, 256)))
     case.traffic(20, valid=256, relative=True)
@@ -1064,7 +1100,12 @@ def reached_ends(case):
     def half_terms(nl, nv, lv):
         s = 2 * UNIT + 2 * lv
         seen.add(("2 + 2 L.V %s 2^8" % ("below" if s < model.HALF_MIN else "at" if s == model.HALF_MIN else "above"), ))
-        return originals[1](nl, nv, lv)
+        nh, vh = originals[1](nl, nv, lv)
+        if nh == (1 << 16) - 1:
+            seen.add(("N.H saturated high", ))
+        if nh == -(1 << 16):
+            seen.add(("N.H saturated low", ))
+        return nh, vh
 
     def quat_normal(quat):
         norm2 = sum(c * c for c in quat)
@@ -1072,12 +1113,23 @@ def reached_ends(case):
                                      "at" if norm2 == model.QUAT_MIN_NORM2 else "above"), ))
         if norm2 == 0:
             seen.add(("q = 0", ))
+        if norm2 >= model.QUAT_MIN_NORM2:
+            x, y, z, w = quat
+            y1, k = model.rsqrt(norm2)
+            reciprocal = (y1 * y1) >> 17
+            for c in (2 * (x * z + w * y), 2 * (y * z - w * x), w * w + z * z - x * x - y * y):
+                if abs(model.round_shift((c >> (2 * k - 17)) * reciprocal, 20)) > UNIT:
+                    seen.add(("normal clamped to 1.0", ))
         return originals[2](quat)
 
     def normalize(vector):
         norm2 = sum(c * c for c in vector)
         seen.add(("|v|^2 %s 2^16" % ("below" if norm2 < model.VECTOR_MIN_NORM2 else
                                      "at" if norm2 == model.VECTOR_MIN_NORM2 else "above"), ))
+        if norm2 >= model.VECTOR_MIN_NORM2:
+            y1, k = model.rsqrt(norm2)
+            if any(abs(model.round_shift(c * y1, k + 3)) > UNIT for c in vector):
+                seen.add(("vector clamped to 1.0", ))
         return originals[3](vector)
 
     def dot(a, b):
@@ -1101,7 +1153,8 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["2 + 2 L.V %s 2^8" % w for w in ("below", "at", "above")] + \
              ["|q|^2 %s 2^20" % w for w in ("below", "at", "above")] + ["q = 0"] + \
              ["|v|^2 %s 2^16" % w for w in ("below", "at", "above")] + \
-             ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)]
+             ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)] + \
+             ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
 RUNS = (workload, stalls, apb_traffic, table_load, ends, apb_reset, core_reset)
 
