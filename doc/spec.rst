@@ -21,6 +21,8 @@ lights, the control register and four interpolated tables in every lane.
 
 The bit-exact behaviour of every datapath step is given by the reference
 model, ``model/flu_model.py``, which follows the rules of this document.
+The ports, registers and the behaviour seen at them are given in
+``doc/interface.rst``.
 
 2. Number formats
 =================
@@ -92,8 +94,10 @@ Each component lies within two LSB of M_i / S.
 3.4 Dot products and half-vector terms
 --------------------------------------
 
-dot(a, b) = (ax*bx + ay*by + az*bz) >> 14, kept in 17 bits. Every light
-cycle forms N.L, N.V and L.V. With s = 2.0 + 2 L.V (in s?.14 units):
+dot(a, b) = (ax*bx + ay*by + az*bz) >> 14, kept in 17 bits. Every input
+of a dot product in the lane lies within +-1.0, so the sum always fits.
+Every light cycle forms N.L, N.V and L.V. The sum s = 2.0 + 2 L.V is
+formed with 14 fraction bits, s = 2^15 + 2 L.V:
 
 * If s < 2^8, the light is opposite the view and N.H = V.H = 0.
 * Otherwise y and k come from 3.1 for X = s << 8, and
@@ -142,161 +146,17 @@ clamped to 255. The result is {primary R, G, B, secondary R, G, B}.
 With no light enabled, every fragment takes one light slot in which the
 broadcast is marked invalid, and its color is 0.
 
-4. Ports
-========
-
-4.1 Top level
--------------
-
-The ports of ``flu_top`` are listed below. Every port but the resets and
-scan inputs is sampled or driven by a flop at the boundary.
-
-============================  =====  =====  ===========================================
-Port                          Dir    Clock  Function
-============================  =====  =====  ===========================================
-``clk``                       in            core clock, 140 MHz
-``rst_n``                     in            core reset, active low, asynchronous assert
-``pclk``                      in            APB clock, 50 MHz
-``presetn``                   in            APB reset, active low, asynchronous assert
-``frag_valid``                in     clk    fragment offered
-``frag_ready``                out    clk    fragment accepted when both are high
-``frag_quat[63:0]``           in     clk    quaternion {w, z, y, x}
-``frag_view[47:0]``           in     clk    view vector {z, y, x}
-``frag_tag[15:0]``            in     clk    returned with the color
-``color_valid``               out    clk    color offered
-``color_ready``               in     clk    color taken when both are high
-``color_rgb[47:0]``           out    clk    {primary RGB, secondary RGB}
-``color_tag[15:0]``           out    clk    tag of the fragment
-``apb_addr[13:0]``            in     pclk   byte address
-``apb_sel``                   in     pclk   APB PSEL
-``apb_enable``                in     pclk   APB PENABLE
-``apb_write``                 in     pclk   APB PWRITE
-``apb_wdata[31:0]``           in     pclk   write data
-``apb_rdata[31:0]``           out    pclk   read data, valid with ``apb_ready``
-``apb_ready``                 out    pclk   APB PREADY
-``apb_slverr``                out    pclk   APB PSLVERR, valid with ``apb_ready``
-``scan_mode``                 in            test mode
-``scan_en``                   in            scan shift enable
-``scan_in[20:0]``             in            chain inputs
-``scan_out[20:0]``            out           chain outputs
-============================  =====  =====  ===========================================
-
-4.2 Lane
---------
-
-The ports of ``flu_lane`` are listed below. Every input lands on a flop at
-the lane's edge and every output leaves from a flop. ``rst_n`` is a
-synchronous reset, driven by a flop in the top.
-
-============================  =====  ==============================================
-Port                          Dir    Function
-============================  =====  ==============================================
-``clk``                       in     core clock
-``rst_n``                     in     synchronous reset, active low
-``bc_valid``                  in     broadcast light is enabled
-``bc_light[2:0]``             in     light number
-``bc_dir[47:0]``              in     light direction {z, y, x}
-``bc_color[95:0]``            in     {ambient, diffuse, specular 0, specular 1}
-``frag_valid``                in     this lane takes the fragment bus
-``frag_write``                in     the bus carries a table write
-``frag_quat[63:0]``           in     quaternion, or table data
-``frag_view[47:0]``           in     view vector
-``frag_tag[15:0]``            in     tag, or {entry, 6'b0, table}
-``cfg_light_count[3:0]``      in     enabled lights, 0 to 8
-``cfg_d0_sel[2:0]``           in     D0 input select
-``cfg_d0_mode``               in     D0 input mode
-``cfg_d1_sel[2:0]``           in     D1 input select
-``cfg_d1_mode``               in     D1 input mode
-``cfg_fr_sel[2:0]``           in     FR input select
-``cfg_fr_mode``               in     FR input mode
-``cfg_rr_sel[2:0]``           in     RR input select
-``cfg_rr_mode``               in     RR input mode
-``res_valid``                 out    result of one fragment
-``res_color[47:0]``           out    color
-``res_tag[15:0]``             out    tag
-``scan_en``                   in     scan shift enable
-``scan_in[3:0]``              in     chain inputs
-``scan_out[3:0]``             out    chain outputs
-============================  =====  ==============================================
-
-A table write sets ``frag_valid`` and ``frag_write`` on all four lanes in
-one cycle. ``frag_tag[1:0]`` is the table (0 D0, 1 D1, 2 FR, 3 RR),
-``frag_tag[15:8]`` the entry and ``frag_quat`` the data (bits [31:0] for a
-scalar table). The ``cfg_*`` inputs change only while no lane holds a
-fragment.
-
-5. Registers
-============
-
-The APB address is a byte address. Every register is 32 bits wide and
-word aligned, and ``apb_addr[1:0]`` is ignored. The map is listed below.
-
-===============  ===========================  ======  ============================================
-Address          Register                     Access  Fields
-===============  ===========================  ======  ============================================
-0x0000           CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
-                                                      [15:12] FR, [19:16] RR
-0x0100 + 0x20 n  LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
-0x0104 + 0x20 n  LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
-0x0108 + 0x20 n  LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
-0x010C + 0x20 n  LIGHTn_DIFFUSE               RW      as AMBIENT
-0x0110 + 0x20 n  LIGHTn_SPECULAR0             RW      as AMBIENT
-0x0114 + 0x20 n  LIGHTn_SPECULAR1             RW      as AMBIENT
-0x2000 + 0x800 t TABLEt, entry e at + 8 e     W       word 0 at + 0, word 1 at + 4
-===============  ===========================  ======  ============================================
-
-Each 4-bit table field of CTRL holds the input select in bits [2:0] and
-the mode in bit 3. A light count above 8 is stored as 8. Every register
-resets to 0, so after reset no light is enabled.
-
-A write to LIGHTn_DIR_XY stores x and y as written. A write to
-LIGHTn_DIR_Z stores z and replaces (x, y, z) by its normalized value
-(3.2). Software writes DIR_XY and then DIR_Z. Reads return the stored
-values.
-
-A table write to D0, D1 or FR writes word 0 as the entry. The RR table is
-written in two accesses: word 0 is held in a staging register, and the
-write of word 1 stores {word 1, staged word 0} as the entry. Table
-contents are kept through a core reset and are undefined after power-up.
-
-An access ends with ``apb_slverr`` and has no effect when it addresses no
-register, reads a table, writes word 1 of a scalar table, or meets a core
-reset (section 7).
-
-6. Operation
-============
-
-6.1 Fragment flow
------------------
-
-A fragment is accepted on a rising edge of ``clk`` with ``frag_valid`` and
-``frag_ready`` high. It lands in the input register and goes to the FIFO,
-or past it when the FIFO is empty. The dealer hands fragments to lanes 0,
-1, 2, 3, 0 and so on, at most one per cycle. A lane with N enabled lights
-takes a new fragment at most every max(N, 1) * CYCLES_PER_LIGHT cycles.
-The dealer also holds a fragment while the fragments in flight and the
-results queued reach 32, so the output queue never overflows.
-
-The broadcast sequencer shows the enabled lights one per cycle in turn on
-the broadcast bus. A lane starts a fragment on whatever light is current
-and adds up the next N slots. Results reach the collector in deal order,
-and the collector checks the lane number of each against its record of
-the deal order. ``color_valid`` stays high until the color is taken.
-
-``frag_ready`` is low while the FIFO is full, while a write is being
-drained (6.3) and during a core reset.
-
-6.2 Latency
------------
+4. Pipeline and latency
+=======================
 
 Latency is the number of ``clk`` rising edges from the one that accepts a
 fragment to the one that transfers its color, with ``color_ready`` high.
-The registers on the way through an idle unit are listed below.
+The accepting edge loads the input register. The registers passed after
+it through an idle unit are listed below.
 
 =======================================  =========  ===================
 Step                                     Unit       Cycles
 =======================================  =========  ===================
-Input register                           top        1
 Dealer, fragment bus register            top        1
 Lane port registers                      lane       1
 Quaternion to normal, view normalization lane       6
@@ -311,75 +171,18 @@ Output register                          top        1
 Transfer                                 link       1
 =======================================  =========  ===================
 
-With eight lights the latency into an idle unit is 29 cycles. A fragment
-that finds its lane still busy waits up to 4 more cycles, so the worst
-latency of a fragment accepted into an empty FIFO is 33 cycles, within the
-limit of 36.
+The latency through an idle unit is 21 + max(N, 1) cycles, 29 with eight
+lights. A fragment that finds its lane still busy waits up to 4 more
+cycles, so the worst latency of a fragment accepted into an empty FIFO is
+33 cycles with eight lights, within the limit of 36.
 
-6.3 Writes and the fragment stream
-----------------------------------
+Within the lane, slot j of a fragment (j = 0 to S - 1, with
+S = max(N, 1) * ``CYCLES_PER_LIGHT``) uses the light on the broadcast
+port registers j cycles after the front's result is registered, and the
+result register is loaded S cycles after the last slot enters the
+accumulator.
 
-A write to CTRL, a light register or a table is ordered with the fragment
-stream. The core stops accepting fragments, deals every accepted
-fragment, waits until no lane holds one, applies the write and then
-acknowledges it. Every fragment accepted before the access completes uses
-the old value and every one accepted after it uses the new. The drain
-waits for space in the output queue, so ``apb_ready`` stays low while the
-color link is stalled. Reads and the RR staging write need no drain.
-
-6.4 APB clock crossing
-----------------------
-
-An access is carried into the ``clk`` domain by a four-phase handshake.
-The ``pclk`` side holds address, data and direction in registers without
-reset while its request is high. The core copies them when it takes the
-request and raises its acknowledge, which then means busy. The ``pclk``
-side drops the request when it sees the acknowledge high. The core drops
-the acknowledge when the access is done and the request is low. The
-``pclk`` side completes the access one ``pclk`` cycle after it sees the
-acknowledge low, and raises a new request only while the synchronized
-acknowledge is low. Each direction passes a two-flop synchronizer. An
-access takes about 8 ``pclk`` cycles plus the drain.
-
-7. Resets
-=========
-
-7.1 Core reset
---------------
-
-``rst_n`` is asserted asynchronously and released through a synchronizer
-in the ``clk`` domain. Its assertion forces ``frag_ready`` and
-``color_valid`` low at once. Every other core register, in the top and in
-the lanes, is reset synchronously one cycle later, as timed data, so no
-pin of a table macro changes outside its timing window. A core reset
-empties the FIFO, the lanes and the output queue and returns CTRL and the
-light registers to 0. Table contents are kept.
-
-The core reset also sets a flag in the ``pclk`` domain asynchronously, so
-a pulse of any length is seen. The flag reaches the ``pclk`` logic through
-a synchronizer. An access that is pending when the flag is seen, or that
-starts while it is set, ends with ``apb_slverr``. A light or control write
-in such an access has no lasting effect, because the reset restores those
-registers. A table write in it may or may not have been applied. The
-``pclk`` side clears the flag when it is idle and has seen it set, at most
-3 ``pclk`` cycles after the later of the reset's release and the end of a
-pending access.
-
-After its reset the core takes no request until the flag, seen through a
-synchronizer whose flops reset to 1, has been cleared, and until it has
-seen the request low. A request that was high when the reset ended is
-never taken.
-
-7.2 APB reset
--------------
-
-``presetn`` clears only the ``pclk`` state machine and the request. A
-write that the core has already taken is applied whole, a write not yet
-taken is dropped, and no write is applied in part. After the reset the
-``pclk`` side takes its acknowledge synchronizer as busy (it resets to 1),
-so the next access waits until the core's acknowledge is low.
-
-8. Clocks and test
+5. Clocks and test
 ==================
 
 The clocks are listed below. ``clk`` and ``pclk`` are asynchronous.
@@ -398,7 +201,7 @@ top's ``clk`` chains and ``scan_in[20]`` to its ``pclk`` chain. Clock gates
 are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No SRAM clock
 pin is behind a clock gate.
 
-9. Sizing
+6. Sizing
 =========
 
 ``CYCLES_PER_LIGHT`` in ``flu_pkg`` is 1. At 2 the sequencer holds each

@@ -1,0 +1,261 @@
+================================
+Lisbon-FLU ports and registers
+================================
+
+This document gives what is seen at the ports and registers of the
+lighting unit, fully enough to verify it. The arithmetic, the pipeline and
+the implementation are in the specification.
+
+1. Ports
+========
+
+1.1 Top level
+-------------
+
+The ports of ``flu_top`` are listed below. Every port but the resets and
+scan inputs is sampled or driven by a flop at the boundary.
+
+============================  =====  =====  ===========================================
+Port                          Dir    Clock  Function
+============================  =====  =====  ===========================================
+``clk``                       in            core clock, 140 MHz
+``rst_n``                     in            core reset, active low, asynchronous assert
+``pclk``                      in            APB clock, 50 MHz
+``presetn``                   in            APB reset, active low, asynchronous assert
+``frag_valid``                in     clk    fragment offered
+``frag_ready``                out    clk    fragment accepted when both are high
+``frag_quat[63:0]``           in     clk    quaternion {w, z, y, x}
+``frag_view[47:0]``           in     clk    view vector {z, y, x}
+``frag_tag[15:0]``            in     clk    returned with the color
+``color_valid``               out    clk    color offered
+``color_ready``               in     clk    color taken when both are high
+``color_rgb[47:0]``           out    clk    {primary RGB, secondary RGB}
+``color_tag[15:0]``           out    clk    tag of the fragment
+``apb_addr[13:0]``            in     pclk   byte address
+``apb_sel``                   in     pclk   APB PSEL
+``apb_enable``                in     pclk   APB PENABLE
+``apb_write``                 in     pclk   APB PWRITE
+``apb_wdata[31:0]``           in     pclk   write data
+``apb_rdata[31:0]``           out    pclk   read data, valid with ``apb_ready``
+``apb_ready``                 out    pclk   APB PREADY
+``apb_slverr``                out    pclk   APB PSLVERR, valid with ``apb_ready``
+``scan_mode``                 in            test mode
+``scan_en``                   in            scan shift enable
+``scan_in[20:0]``             in            chain inputs
+``scan_out[20:0]``            out           chain outputs
+============================  =====  =====  ===========================================
+
+1.2 Lane
+--------
+
+The ports of ``flu_lane`` are listed below. Every input lands on a flop at
+the lane's edge and every output leaves from a flop. ``rst_n`` is a
+synchronous reset, driven by a flop in the top.
+
+============================  =====  ==============================================
+Port                          Dir    Function
+============================  =====  ==============================================
+``clk``                       in     core clock
+``rst_n``                     in     synchronous reset, active low
+``bc_valid``                  in     broadcast light is enabled
+``bc_light[2:0]``             in     light number
+``bc_dir[47:0]``              in     light direction {z, y, x}
+``bc_color[95:0]``            in     {ambient, diffuse, specular 0, specular 1}
+``frag_valid``                in     this lane takes the fragment bus
+``frag_write``                in     the bus carries a table write
+``frag_quat[63:0]``           in     quaternion, or table data
+``frag_view[47:0]``           in     view vector
+``frag_tag[15:0]``            in     tag, or {entry, 6'b0, table}
+``cfg_light_count[3:0]``      in     enabled lights, 0 to 8
+``cfg_d0_sel[2:0]``           in     D0 input select
+``cfg_d0_mode``               in     D0 input mode
+``cfg_d1_sel[2:0]``           in     D1 input select
+``cfg_d1_mode``               in     D1 input mode
+``cfg_fr_sel[2:0]``           in     FR input select
+``cfg_fr_mode``               in     FR input mode
+``cfg_rr_sel[2:0]``           in     RR input select
+``cfg_rr_mode``               in     RR input mode
+``res_valid``                 out    result of one fragment
+``res_color[47:0]``           out    color
+``res_tag[15:0]``             out    tag
+``scan_en``                   in     scan shift enable
+``scan_in[3:0]``              in     chain inputs
+``scan_out[3:0]``             out    chain outputs
+============================  =====  ==============================================
+
+A table write sets ``frag_valid`` and ``frag_write`` on all four lanes in
+one cycle. ``frag_tag[1:0]`` is the table (0 D0, 1 D1, 2 FR, 3 RR),
+``frag_tag[15:8]`` the entry and ``frag_quat`` the data (bits [31:0] for a
+scalar table). The ``cfg_*`` inputs change only while no lane holds a
+fragment. A lane receives a fragment at most once in any four cycles,
+because the dealer serves the four lanes in strict round robin, and at
+most once in max(N, 1) * ``CYCLES_PER_LIGHT`` cycles. ``bc_light`` is not
+used inside the lane, which follows the broadcast's order alone.
+
+2. Registers
+============
+
+The APB address is a byte address. Every register is 32 bits wide and
+word aligned, and ``apb_addr[1:0]`` is ignored. The map is listed below.
+
+===============  ===========================  ======  ============================================
+Address          Register                     Access  Fields
+===============  ===========================  ======  ============================================
+0x0000           CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
+                                                      [15:12] FR, [19:16] RR
+0x0100 + 0x20 n  LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
+0x0104 + 0x20 n  LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
+0x0108 + 0x20 n  LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
+0x010C + 0x20 n  LIGHTn_DIFFUSE               RW      as AMBIENT
+0x0110 + 0x20 n  LIGHTn_SPECULAR0             RW      as AMBIENT
+0x0114 + 0x20 n  LIGHTn_SPECULAR1             RW      as AMBIENT
+0x2000 + 0x800 t TABLEt, entry e at + 8 e     W       word 0 at + 0, word 1 at + 4
+===============  ===========================  ======  ============================================
+
+Each 4-bit table field of CTRL holds the input select in bits [2:0] and
+the mode in bit 3. A light count above 8 is stored as 8. Every register
+resets to 0, so after reset no light is enabled.
+
+A write to LIGHTn_DIR_XY stores x and y as written. A write to
+LIGHTn_DIR_Z stores z and replaces (x, y, z) by its normalized value
+(section 3.2 of the specification). Software writes DIR_XY and then DIR_Z. Reads return the stored
+values.
+
+A table write to D0, D1 or FR writes word 0 as the entry. The RR table is
+written in two accesses: word 0 is held in a staging register, and the
+write of word 1 stores {word 1, staged word 0} as the entry. Table
+contents are kept through a core reset and are undefined after power-up.
+
+An access ends with ``apb_slverr`` and has no effect when it addresses no
+register, reads a table, writes word 1 of a scalar table, or meets a core
+reset (section 6).
+
+3. Fragment and color links
+===========================
+
+A fragment is accepted on a rising edge of ``clk`` with ``frag_valid`` and
+``frag_ready`` high. It lands in the input register and goes to the FIFO,
+or past it when the FIFO is empty. The dealer hands fragments to lanes 0,
+1, 2, 3, 0 and so on, at most one per cycle. A lane with N enabled lights
+takes a new fragment at most every max(N, 1) * CYCLES_PER_LIGHT cycles.
+The dealer also holds a fragment while the fragments in flight and the
+results queued reach 32, so the output queue never overflows.
+
+The broadcast sequencer shows the enabled lights one per cycle in turn on
+the broadcast bus. A lane starts a fragment on whatever light is current
+and adds up the next N slots. Results reach the collector in deal order,
+and the collector checks the lane number of each against its record of
+the deal order. ``color_valid`` stays high until the color is taken.
+
+``frag_ready`` is low while the FIFO is full, during a core reset, and
+from the moment the core takes a write request until the ``pclk`` side has
+completed that access (sections 4 and 5). The latency of a fragment is
+given in section 4 of the specification.
+
+4. Writes and the fragment stream
+=================================
+
+A write to CTRL, a light register or a table is ordered with the fragment
+stream. The core stops accepting fragments, deals every accepted
+fragment, waits until no lane holds one, applies the write and then
+acknowledges it. Every fragment accepted before the access completes uses
+the old value and every one accepted after it uses the new. To keep this
+true across the clock crossing, the ``pclk`` side holds a third
+synchronized signal, access pending, high from its request until it
+completes the access, and the core keeps ``frag_ready`` low until it has
+seen access pending low. The drain
+waits for space in the output queue, so ``apb_ready`` stays low while the
+color link is stalled. Reads and the RR staging write need no drain. A DIR_Z write also waits
+for the normalization of the new direction, 27 ``clk`` cycles, before it
+is acknowledged.
+
+5. APB clock crossing
+=====================
+
+An access is carried into the ``clk`` domain by a four-phase handshake.
+The ``pclk`` side holds address, data and direction in registers without
+reset while its request is high. The core copies them when it takes the
+request and raises its acknowledge, which then means busy. The ``pclk``
+side drops the request when it sees the acknowledge high. The core drops
+the acknowledge when the access is done and the request is low. The
+``pclk`` side completes the access one ``pclk`` cycle after it sees the
+acknowledge low, and raises a new request only while the synchronized
+acknowledge is low. Each signal passes a two-flop synchronizer. An
+access takes about 9 ``pclk`` cycles plus the drain, and a DIR_Z write
+about 17 plus the drain.
+
+The slave starts an access from its setup phase, or from its access phase
+when the setup phase fell while the slave was still held by its reset
+synchronizer.
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a synchronizer
+in the ``clk`` domain. Its assertion forces ``frag_ready`` and
+``color_valid`` low at once. Every other core register, in the top and in
+the lanes, is reset synchronously one cycle later, as timed data, so no
+pin of a table macro changes outside its timing window. A core reset
+empties the FIFO, the lanes and the output queue and returns CTRL and the
+light registers to 0. Table contents are kept.
+
+The core reset also sets a flag in the ``pclk`` domain asynchronously, so
+a pulse of any length is seen. The flag reaches the ``pclk`` logic through
+a synchronizer. An access that is pending when the flag is seen, or that
+starts while it is set, ends with ``apb_slverr``. A light or control write
+in such an access has no lasting effect, because the reset restores those
+registers. A table write in it may or may not have been applied. The
+``pclk`` side clears the flag when it is idle and has seen it set, at most
+3 ``pclk`` cycles after the later of the reset's release and the end of a
+pending access. The slave sees the cleared flag through its synchronizer,
+so an access that starts within 5 ``pclk`` cycles of that point may still
+end with ``apb_slverr``, and one that starts later ends normally. An APB
+reset during a core reset delays the clear until both have ended.
+
+After its reset the core takes no request until the flag, seen through a
+synchronizer whose flops reset to 1, has been cleared, and until it has
+seen the request low. A request that was high when the reset ended is
+never taken.
+
+6.2 APB reset
+-------------
+
+``presetn`` clears only the ``pclk`` state machine and the request. A
+write that the core has already taken is applied whole, a write not yet
+taken is dropped, and no write is applied in part. After the reset the
+``pclk`` side takes its acknowledge synchronizer as busy (it resets to 1),
+so the next access waits until the core's acknowledge is low.
+
+7. Where requests meet
+======================
+
+The cases in which two requests can meet on one register, table or link
+are listed below with their outcome.
+
+============================================  =================================================================
+Case                                          Outcome
+============================================  =================================================================
+APB write against fragment traffic            Ordered: fragments accepted before the access completes use the
+                                              old value, those after it the new (section 4)
+APB read against fragment traffic             Free: a read does not stop the fragment stream and returns the
+                                              value in force when the core takes the request
+Two APB accesses                              Never overlap: APB3 issues one access at a time
+Table write against table reads               Never meet: the write is applied only while no lane holds a
+                                              fragment, so no read is in flight
+RR staging write against an RR entry write    Ordered by APB: the entry write uses the staged word 0 in force
+                                              when the core takes it
+``color_ready`` low against dealing           The dealer stops while fragments in flight and queued results
+                                              reach 32, so no result is dropped; a pending write then waits
+                                              (``apb_ready`` stays low) until the link moves
+APB access against a core reset               The access ends with ``apb_slverr``; a CTRL or light write has no
+                                              lasting effect; a table write may or may not be applied
+                                              (section 6.1)
+APB access against an APB reset               A write already taken by the core is applied whole; one not yet
+                                              taken is dropped; none is applied in part (section 6.2)
+Fragment against a core reset                 Fragments accepted before the reset give no color after it;
+                                              ``frag_ready`` and ``color_valid`` are low during the reset
+Both resets at once                           Each behaves as alone; the flag clears once both have ended
+============================================  =================================================================
