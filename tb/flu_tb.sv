@@ -43,10 +43,10 @@ module flu_tb;
 
   localparam logic [15:0] NO_EPOCH = 16'hFFFF;
 
-  localparam int OPS_MAX     = 4096;
-  localparam int FRAG_MAX    = 4096;
-  localparam int COLOR_MAX   = 16384;
-  localparam int TABLE_WORDS = 2048;
+  localparam int OPS_MAX       = 4096;
+  localparam int FRAG_MAX      = 4096;
+  localparam int COLOR_MAX     = 16384;
+  localparam int TABLE_WORDS   = 2048;
   localparam int SHOWN_DEFAULT = 40;
 
   // ==========================================================================
@@ -342,7 +342,9 @@ module flu_tb;
     string       what;
 
     what = $sformatf("fragment %0d tag %h", entry.index, frag_tag_of(entry.index));
-    if (color_tag !== frag_tag_of(entry.index))
+    if (color_tag !== frag_tag_of(entry.index) && dropped.exists(int'(color_tag)))
+      fail($sformatf("%s: color of tag %h, accepted before a core reset, appeared after it", what, color_tag));
+    else if (color_tag !== frag_tag_of(entry.index))
       fail($sformatf("%s: color carries tag %h", what, color_tag));
 
     known = expected_color(entry.index, entry.epoch, expected);
@@ -398,13 +400,12 @@ module flu_tb;
 
   // Link sampling at the clock edge, before any register of the design moves
   function automatic void sample_links();
-    if (!checking) begin
-    end else if (!rst_n) begin
+    if (checking && !rst_n) begin
       if (frag_ready !== 1'b0)
         fail("frag_ready is not low during the core reset");
       if (color_valid !== 1'b0)
         fail("color_valid is not low during the core reset");
-    end else if ($isunknown({frag_ready, color_valid})) begin
+    end else if (checking && $isunknown({frag_ready, color_valid})) begin
       fail("frag_ready or color_valid unknown after reset");
     end
 
