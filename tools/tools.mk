@@ -8,6 +8,7 @@ EQUIV_TOOL  := eqcheck
 
 SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 4
+ROUTE_THREADS ?= 8
 EQUIV_THREADS ?= 4
 
 # Versions enter every stage's input record, so a new tool reruns the flow.
@@ -36,10 +37,11 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# $(call place_route,SCRIPT,DIR,LOG,SETTINGS), the last as NAME=VALUE words
+# $(call place_route,SCRIPT,DIR,LOG,SETTINGS,THREADS), settings as NAME=VALUE
+# words, and threads PNR_THREADS unless given
 define place_route
 	mkdir -p $(2)/logs $(2)/reports
-	$(4) $(PNR_TOOL) -exit -no_init -no_splash -threads $(PNR_THREADS) $(1) \
+	$(4) $(PNR_TOOL) -exit -no_init -no_splash -threads $(or $(5),$(PNR_THREADS)) $(1) \
 	  > $(2)/logs/$(3).log 2>&1 || { tail -30 $(2)/logs/$(3).log; exit 1; }
 endef
 
