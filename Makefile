@@ -50,7 +50,17 @@ TOP_LIBS  := $(CELL_LIB) $(call SRAM_LIB,RM_IHPSG13_2P_256x32_c2_bm_bist)
 LANE := $(BUILD)/flu_lane
 TOP  := $(BUILD)/flu_top
 
+# Layouts of the kit's cells and memories, merged into each level's GDS
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_LEF := $(foreach name,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist,$(firstword $(wildcard $(PLATFORM)/lef/$(name).lef) \
+              $(KIT)/lef/$(name).lef))
+SRAM_GDS := $(foreach name,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+              RM_IHPSG13_2P_256x32_c2_bm_bist,$(firstword $(wildcard $(PLATFORM)/gds/$(name).gds) \
+              $(KIT)/gds/$(name).gds))
+
 FLOW_COMMON := flow/common.tcl flow/chip.tcl
+FLOW_LATE   := $(FLOW_COMMON) flow/corners.tcl
 
 # ----------------------------------------------------------------------------
 # Input records
@@ -105,6 +115,35 @@ $(1)/6_dpl.odb: $(1)/6_dpl.inputs
 	$$(call place_route,flow/6_dpl.tcl,$(1),6_dpl)
 endef
 
+# Clock tree, routing and the final database of one level
+# $(call route_stages,DIR,SDC,CLOCK_TREE,SETTINGS,VIEW_INPUTS)
+define route_stages
+$(1)/7_cts.inputs: $(1)/6_dpl.odb $(3) $(4) $(2) $(FLOW_LATE) $(5) FORCE
+	$$(call record_inputs)
+$(1)/7_cts.odb: $(1)/7_cts.inputs
+	$$(call place_route,$(3),$(1),7_cts)
+
+$(1)/8_grt.inputs: $(1)/7_cts.odb flow/8_grt.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
+	$$(call record_inputs)
+$(1)/8_grt.odb: $(1)/8_grt.inputs
+	$$(call place_route,flow/8_grt.tcl,$(1),8_grt)
+
+$(1)/9_drt.inputs: $(1)/8_grt.odb flow/9_drt.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
+	$$(call record_inputs)
+$(1)/9_drt.odb: $(1)/9_drt.inputs
+	$$(call place_route,flow/9_drt.tcl,$(1),9_drt,,$(ROUTE_THREADS))
+
+$(1)/9_eco.inputs: $(1)/9_drt.odb flow/9_eco.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
+	$$(call record_inputs)
+$(1)/9_eco.odb: $(1)/9_eco.inputs
+	$$(call place_route,flow/9_eco.tcl,$(1),9_eco,,$(ROUTE_THREADS))
+
+$(1)/10_final.inputs: $(1)/9_eco.odb flow/10_final.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
+	$$(call record_inputs)
+$(1)/final.def: $(1)/10_final.inputs
+	$$(call place_route,flow/10_final.tcl,$(1),10_final)
+endef
+
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
@@ -114,6 +153,7 @@ $(LANE)/%: export REPORTS_DIR = $(LANE)/reports
 $(LANE)/%: export SDC_FILE    = $(LANE_SDC)
 $(LANE)/%: export BLOCK_LEFS  =
 $(LANE)/%: export BLOCK_LIBS  =
+$(LANE)/%: export BLOCK_FAST_LIBS =
 
 $(LANE)/1_synth.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call record_inputs,$(LANE_LIBS) $(SYNTH_DONT_USE))
@@ -122,13 +162,18 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.inputs
 
 $(eval $(call level_stages,$(LANE),$(LANE_SDC),flow/2_floorplan_lane.tcl,flow/3_pdn_lane.tcl,flow/flu_lane.tcl,))
 
-# Views of the placed lane for the top, one corner a session
+$(eval $(call route_stages,$(LANE),$(LANE_SDC),flow/7_cts_lane.tcl,flow/flu_lane.tcl,))
+
+$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
+	$(call stream_gds,$(LANE),flu_lane,$(SRAM_GDS))
+
+# Views of the routed lane for the top, one corner a session
 LANE_CORNERS := slow fast typ
 corner_slow  := slow_1p08V_125C
 corner_fast  := fast_1p32V_m40C
 corner_typ   := typ_1p20V_25C
 
-$(LANE)/views.inputs: $(LANE)/6_dpl.odb flow/views.tcl $(LANE_SDC) $(FLOW_COMMON) FORCE
+$(LANE)/views.inputs: $(LANE)/final.def flow/views.tcl $(LANE_SDC) $(FLOW_LATE) FORCE
 	$(call record_inputs)
 $(LANE)/flu_lane_slow.lib $(LANE)/flu_lane.lef &: $(LANE)/views.inputs
 	$(call place_route,flow/views.tcl,$(LANE),views_slow,\
@@ -148,6 +193,7 @@ $(TOP)/%: export REPORTS_DIR = $(TOP)/reports
 $(TOP)/%: export SDC_FILE    = $(TOP_SDC)
 $(TOP)/%: export BLOCK_LEFS  = $(LANE)/flu_lane.lef
 $(TOP)/%: export BLOCK_LIBS  = $(LANE)/flu_lane_slow.lib
+$(TOP)/%: export BLOCK_FAST_LIBS = $(LANE)/flu_lane_fast.lib
 
 # The lane is a hardened block here, timed by its own slow view.
 $(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE)/flu_lane_slow.lib tools/synth.tcl tools/tools.mk FORCE
@@ -156,6 +202,22 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	$(call synthesize,flu_top,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(LANE)/flu_lane_slow.lib,flu_lane,$(TOP))
 
 $(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib))
+$(eval $(call route_stages,$(TOP),$(TOP_SDC),flow/7_cts_top.tcl,flow/flu_top.tcl,$(LANE_VIEWS)))
+
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/gds.py
+	$(call stream_gds,$(TOP),flu_top,$(SRAM_GDS) $(LANE)/final.gds)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# $(call stream_gds,DIR,TOP,MACRO_GDS)
+define stream_gds
+	klayout -zz -rd design=$(1)/final.def -rd out=$@ -rd top=$(2) \
+	  -rd tech=$(PLATFORM)/sg13g2.lyt -rd lefs="$(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(BLOCK_LEFS)" \
+	  -rd gds="$(CELL_GDS) $(3)" -r flow/gds.py > $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+	tail -3 $(1)/logs/gds.log
+endef
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed lane
@@ -191,6 +253,7 @@ doc/flu_top.png: $(TOP)/6_dpl.odb flow/image.tcl
 # ----------------------------------------------------------------------------
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
+        cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
         early-lane early-top bench-signoff ci clean
 
 all: place-lane views-lane place-top equiv-lane check-floorplan
@@ -200,12 +263,20 @@ floorplan-lane: $(LANE)/2_floorplan.odb
 gpl-lane:       $(LANE)/5_gpl.checked
 place-lane:     $(LANE)/6_dpl.odb
 views-lane:     $(LANE_VIEWS)
+cts-lane:       $(LANE)/7_cts.odb
+grt-lane:       $(LANE)/8_grt.odb
+route-lane:     $(LANE)/9_drt.odb
+final-lane:     $(LANE)/final.gds
 equiv-lane:     $(LANE)/equiv.passed
 
 synth-top:      $(TOP)/1_synth.v
 floorplan-top:  $(TOP)/2_floorplan.odb
 gpl-top:        $(TOP)/5_gpl.checked
 place-top:      $(TOP)/6_dpl.odb
+cts-top:        $(TOP)/7_cts.odb
+grt-top:        $(TOP)/8_grt.odb
+route-top:      $(TOP)/9_drt.odb
+final-top:      $(TOP)/final.gds
 
 check-floorplan: $(LANE)/6_dpl.odb $(TOP)/6_dpl.odb $(LANE)/flu_lane.lef
 	$(FLOORPLAN_CHECK)

@@ -83,9 +83,14 @@ proc open_stage {name} {
   read_db $results/$name.odb
 }
 
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the constraints find only once ::clock_tree_built is set.
 proc read_constraints {} {
   global dont_use_cells
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   set_dont_use $dont_use_cells
 }

@@ -34,6 +34,15 @@ set pin_groups {
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 
+# Global routing keeps back part of each layer's capacity. Metal2 is held
+# back most, because crowding it slows detailed routing the most.
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -62,3 +71,29 @@ set max_chain       1000
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The lane's share of the flat skew is 0.3 ns over flops and table clock
+# pins together. The kit's fanout limit of 8 binds the tree's leaves too.
+set cts_max_skew        0.25
+set cts_cluster_size    8
+set cts_cluster_span    60
+set cts_root_buffer     sg13g2_buf_16
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_insertion   2.0
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin        0.15
+set hold_margin         0.05
+set macro_hold_extra    0.05
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only, because the kit's decap cells break rule M1.b.
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_cell        sg13g2_antennanp

@@ -31,6 +31,17 @@ set color_pin_start 5.0
 # ----------------------------------------------------------------------------
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
+
+# Global routing keeps back part of each layer's capacity. Metal2 is held
+# back most, because crowding it slows detailed routing the most.
+set layer_adjustments {
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+  TopMetal2 0.15
+}
 set blocked_layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set lane_cover_layers {TopMetal1 TopMetal2}
 
@@ -66,3 +77,32 @@ set max_chain       1000
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The core clock runs from its west pin along the corridor's middle on a
+# trunk of large buffers, one about every 400 um, as far as the farthest
+# lane clock pin. Every sink hangs from the trunk buffer nearest to it.
+set clock_port          clk
+set trunk_buffer        sg13g2_buf_16
+set trunk_pitch         400
+set cts_max_skew        0.10
+set cts_cluster_size    8
+set cts_cluster_span    60
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_insertion   5.1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set setup_margin        0.05
+set hold_margin         0.05
+set macro_hold_extra    0.05
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only, because the kit's decap cells break rule M1.b.
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set antenna_cell        sg13g2_antennanp

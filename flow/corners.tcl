@@ -1,0 +1,220 @@
+# ============================================================================
+# corners.tcl : corners, margins and reports behind the clock tree
+# ============================================================================
+
+# Extraction takes the kit's nominal rules. Sign-off reads the slow corner
+# with 12% more wire capacitance and the fast corner with 12% less, and the
+# flow's parasitics are scaled alike.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale  {slow 1.12 fast 0.88 typ 1.0}
+
+proc extract_corners {spef scenes} {
+  global rcx_rules rc_scale
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach scene $scenes {
+    set scaled [file rootname $spef]_$scene.spef
+    set sink [open $scaled w]
+    puts -nonewline $sink [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $rc_scale $scene] PF"]
+    close $sink
+    if {[llength $scenes] > 1} {
+      read_spef -corner $scene $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# From the clock tree on, the stages time the slow and fast corners in one
+# session, so that hold is repaired where each corner needs it.
+set fast_corner      fast_1p32V_m40C
+set sram_fast_corner fast_1p32V_m55C
+
+proc read_corner_views {} {
+  global platform sram_names corner sram_corner fast_corner sram_fast_corner
+  set fast_block_libs {}
+  if {[info exists ::env(BLOCK_FAST_LIBS)]} {
+    set fast_block_libs $::env(BLOCK_FAST_LIBS)
+  }
+  define_corners slow fast
+  foreach {name cell_corner macro_corner block_libs} [list \
+      slow $corner      $sram_corner      $::env(BLOCK_LIBS) \
+      fast $fast_corner $sram_fast_corner $fast_block_libs] {
+    read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach sram $sram_names {
+      read_liberty -corner $name [macro_view $sram lib _$macro_corner.lib]
+    }
+    foreach lib $block_libs {
+      read_liberty -corner $name $lib
+    }
+  }
+}
+
+proc open_stage_corners {name} {
+  global results
+  read_corner_views
+  read_db $results/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Clock structure
+# ----------------------------------------------------------------------------
+# A macro clock pin must reach its clock port through buffers and inverters
+# alone. The first other cell on the way back is returned.
+proc gate_on_clock_path {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return "no net"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return "no driver on [$net getName]"
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
+      return "[$inst getName] ($master)"
+    }
+    set iterm [$inst findITerm A]
+  }
+  return "a chain of over 64 cells"
+}
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+# The macros' inputs need up to 0.91 ns of hold at the slow corner, and a
+# small miss there was seen to survive to sign-off. Their clock pins get a
+# larger hold uncertainty in the flow's sessions alone, so that repair keeps
+# an extra margin on them.
+proc add_macro_hold_margin {extra} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
+      continue
+    }
+    foreach pin {A_CLK B_CLK} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set_clock_uncertainty -setup 0.20 [get_pins [$inst getName]/$pin]
+        set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins [$inst getName]/$pin]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+proc report_stage {name} {
+  global reports
+  foreach scene {slow fast} {
+    report_checks -path_delay max -scene $scene -group_path_count 20 -fields {slew cap fanout} \
+      > $reports/${name}_setup_$scene.txt
+    report_checks -path_delay min -scene $scene -group_path_count 20 -fields {slew cap fanout} \
+      > $reports/${name}_hold_$scene.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/${name}_electrical.txt
+
+  set cells      0
+  set macro_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    } elseif {![$master isFiller]} {
+      incr cells
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set area [cell_area]
+
+  set metrics [open $reports/${name}_metrics.txt w]
+  foreach scene {slow fast} {
+    puts $metrics [format "wns_%s_ns    %.3f" $scene [sta::worst_slack -max -scene $scene]]
+    puts $metrics [format "tns_%s_ns    %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
+    puts $metrics [format "hold_%s_ns   %.3f" $scene [sta::worst_slack -min -scene $scene]]
+  }
+  puts $metrics [format "cells          %d" $cells]
+  puts $metrics [format "cell_um2       %.0f" $area]
+  puts $metrics [format "macro_um2      %.0f" $macro_area]
+  puts $metrics [format "core_um2       %.0f" $core_area]
+  puts $metrics [format "utilization    %.3f" [expr {($area + $macro_area) / $core_area}]]
+  close $metrics
+}
+
+# Clock arrival at every register and macro clock pin, by corner: the
+# earliest and latest insertion and the spread of the pins' mean arrivals.
+proc report_clock_sinks {file macro_pins limit} {
+  set report [open $file w]
+  puts $report [format "%-6s %-6s %-8s %6s %10s %10s %10s %10s" \
+    corner clock group pins early_ns late_ns mean_ns spread_ns]
+  foreach scene {slow fast} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+      set name [get_full_name $pin]
+      set group [expr {$name in $macro_pins ? "macro" : "flop"}]
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        dict lappend arrivals "$clock $group" [list $early $late]
+        dict lappend arrivals "$clock all" [list $early $late]
+      }
+    }
+    dict for {key values} $arrivals {
+      lassign $key clock group
+      set early  [tcl::mathfunc::min {*}[lmap value $values {lindex $value 0}]]
+      set late   [tcl::mathfunc::max {*}[lmap value $values {lindex $value 1}]]
+      set middle [lmap value $values {expr {([lindex $value 0] + [lindex $value 1]) / 2.0}}]
+      set mean   [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
+      set spread [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]
+      puts $report [format "%-6s %-6s %-8s %6d %10.3f %10.3f %10.3f %10.3f" \
+        $scene $clock $group [llength $values] $early $late $mean $spread]
+      if {$group eq "all" && $late > $limit} {
+        puts $report [format "%-6s %-6s late insertion %.3f ns is over %.3f ns" $scene $clock $late $limit]
+      }
+    }
+  }
+  close $report
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK B_CLK clk}} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
