@@ -8,12 +8,10 @@ Lane: equivalence of the placement
 The first proof of the placed lane against its RTL had not ended after
 14 minutes, and was stopped. Timing repair after global placement had
 rebuilt 3,125 cones of logic and swapped pins on 1,290 cells, so the
-checker's hints from synthesis no longer matched the placed netlist:
-
-::
-
-   [INFO RSZ-9903] Rebuilt 3125 cones of logic; equivalence checks take longer for it
-   eqcheck: the search is at work, 840 s of 1800
+checker's hints from synthesis no longer matched the placed netlist. The
+router's log counted 3,125 rebuilt cones, and the checker was still
+searching at 840 s of its 1,800 s budget. The log lines are kept in
+``tools/excerpts/lane_equivalence.txt``.
 
 2. Fix
 ======
@@ -21,13 +19,8 @@ checker's hints from synthesis no longer matched the placed netlist:
 Timing repair now keeps the logic and its pin order
 (``repair_timing -setup -skip_pin_swap``) and only sizes and buffers. The
 placed lane is then proved equal to the RTL, with ``scan_en`` held at 0
-and the scan outputs taken off both designs:
-
-::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-   replace, with registers free (not paired one to one), assuming inputs held at
-   constants: scan_en=0; ... boxes, compared at their pins alone: 4
+and the scan outputs taken off both designs. The checker's verdict was
+equivalent, exit 0, with the four tables compared at their pins.
 
 3. Result
 =========
