@@ -61,6 +61,7 @@
       "+test=apb",
       "+test=tables",
       "+test=ends",
+      "+test=precision",
       "+test=apb_reset",
       "+test=core_reset"
     ],

@@ -1087,6 +1087,115 @@ def core_reset():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Run: precision of the lane's arithmetic
+# ----------------------------------------------------------------------------
+def saw_tables():
+    """Steepest interpolation, so that one LSB of table position moves a color."""
+    tables = []
+    for table in range(3):
+        entries = [scalar_word(600, 2047) if e % 2 == 0 else scalar_word(3400, -2048) for e in range(256)]
+        entries[0] = scalar_word(4095, 0)
+        tables.append(entries)
+    tables.append([rgb_word([300 + 7 * e, 3800 - 9 * e, 2000], [127, -128, 127 if e % 2 else -128]) for e in range(256)])
+    tables[3][0] = rgb_word([4095] * 3, [0] * 3)
+    return tables
+
+
+def rsqrt_index(x):
+    k = (x.bit_length() - 1) // 2
+    return (x >> (2 * k - 14)) >> 8
+
+
+def scaled_to(direction, norm2):
+    """Integer vector along a direction whose squared length lands just above norm2."""
+    vector = [s16(c * math.sqrt(norm2)) for c in direction]
+    smallest = min(range(len(vector)), key=lambda i: abs(vector[i]))
+    while sum(c * c for c in vector) < norm2:
+        vector[smallest] += 1 if vector[smallest] >= 0 else -1
+    return tuple(vector)
+
+
+def view_with_lv(rng, direction, target):
+    """View vector whose normalized dot with a light direction is exactly target."""
+    axis = [c / UNIT for c in direction]
+    side = unit_vector(rng)
+    d = sum(a * b for a, b in zip(side, axis))
+    side = [a - d * b for a, b in zip(side, axis)]
+    norm = math.sqrt(sum(c * c for c in side))
+    cosine = max(-1.0, min(1.0, target / UNIT))
+    want = [cosine * a + math.sqrt(1 - cosine * cosine) * b / norm for a, b in zip(axis, side)]
+    return search(rng, scaled(want, 1.0), 4, lambda vv: model.dot(direction, model.normalize(vv)) == target)
+
+
+def precision():
+    case = Case("precision", 808, watchdog_us=700)
+    rng = case.rng
+    case.load_tables(saw_tables(), full=True)
+    light_dir = scaled(unit_vector(rng, upper=True), 1.0)
+    direction = model.normalize(light_dir)
+    lv_unit = [c / UNIT for c in direction]
+    full = 0xFFFFFF
+
+    def toward_light():
+        bent = [a + 0.5 * b for a, b in zip(lv_unit, unit_vector(rng))]
+        norm = math.sqrt(sum(c * c for c in bent))
+        return quat_towards([c / norm for c in bent], rng.uniform(0.6, 1.0))
+
+    def lit_fragment(view):
+        case.fragment(toward_light(), view)
+
+    # Each term alone on one table at full gain, the others held at entry 0
+    case.phase(80)
+    case.ready(200)
+    for term in (model.SEL_NH, model.SEL_VH, model.SEL_NV, model.SEL_NL, model.SEL_LV):
+        for table in range(4):
+            for mode in ((0, 1) if term in (model.SEL_NV, model.SEL_NL, model.SEL_LV) else (0,)):
+                selects = [(5, 0)] * 4
+                selects[table] = (term, mode)
+                specular = (full, 0) if table in (model.TABLE_D0, model.TABLE_FR) else (0, full)
+                case.light(0, light_dir, [0x000000, full, specular[0], specular[1]])
+                case.ctrl(1, selects)
+                for _ in range(8):
+                    lit_fragment(scaled(unit_vector(rng, upper=True), rng.uniform(0.5, 1.5)))
+                case.traffic(valid=230)
+                case.drain()
+
+    # Every seed index of each reciprocal square root, and norms with a
+    # single bit set above each threshold
+    case.phase(81)
+    case.light(0, light_dir, [0x101010, 0x808080, full, 0x7F7F7F])
+    case.ctrl(1, [(model.SEL_NH, 0), (model.SEL_NV, 1), (model.SEL_VH, 0), (model.SEL_LV, 1)])
+    by_index = {}
+    for lv in range((model.HALF_MIN - 2 * UNIT) // 2, UNIT + 1):
+        by_index.setdefault(rsqrt_index((2 * UNIT + 2 * lv) << 8), []).append(lv)
+    for index in range(64, 256):
+        view = view_with_lv(rng, direction, rng.choice(by_index[index]))
+        if view is not None:
+            lit_fragment(view)
+        k = rng.choice((13, 14))
+        norm2 = ((index << 8) + rng.randrange(256)) << (2 * k - 14)
+        lit_fragment(scaled_to(unit_vector(rng, upper=True), norm2))
+        quat_norm2 = ((index << 8) + rng.randrange(256)) << (2 * rng.choice((13, 14)) - 14)
+        q = random_quat(rng, 1.0, 1.0)
+        length = math.sqrt(sum(c * c for c in q))
+        case.fragment(scaled_to([c / length for c in q], quat_norm2), scaled(unit_vector(rng, upper=True), 1.0))
+    for bit in range(20, 32):
+        q = random_quat(rng, 1.0, 1.0)
+        length = math.sqrt(sum(c * c for c in q))
+        case.fragment(scaled_to([c / length for c in q], (1 << bit) + (1 << 17)), scaled(unit_vector(rng, upper=True), 1.0))
+    case.fragment((S16_MIN,) * 4, scaled(unit_vector(rng, upper=True), 1.0))
+    for bit in range(16, 32):
+        lit_fragment(scaled_to(unit_vector(rng, upper=True), (1 << bit) + (1 << 13)))
+    for bit in range(8, 17):
+        view = view_with_lv(rng, direction, ((1 << bit) - 2 * UNIT) // 2 + 16)
+        if view is not None:
+            lit_fragment(view)
+    case.traffic(valid=256)
+    case.drain()
+    return case
+
+
 def reached_ends(case):
     """Range ends that the case's fragments reach in the model."""
     seen = set()
@@ -1156,7 +1265,7 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)] + \
              ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
-RUNS = (workload, stalls, apb_traffic, table_load, ends, apb_reset, core_reset)
+RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset)
 
 
 def main():
