@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 
 BENCH_DIR   := build/bench
 BENCH_TOP   := flu_tb
-BENCH_TESTS := workload stalls apb tables ends apb_reset core_reset
+BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset
 BENCH_CLOCK := +period_ns=7.14
 
 # Every RTL file, the package first
