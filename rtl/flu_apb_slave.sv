@@ -4,6 +4,7 @@
 module flu_apb_slave (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        scan_mode,
   input  logic        core_async_rst_n,
 
   input  logic [13:0] apb_addr,
@@ -37,6 +38,7 @@ module flu_apb_slave (
   flu_reset_sync u_reset_sync (
     .clk        (pclk),
     .rst_n      (presetn),
+    .test_mode  (scan_mode),
     .sync_rst_n (apb_rst_n)
   );
 

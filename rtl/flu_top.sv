@@ -49,6 +49,7 @@ module flu_top
   flu_reset_sync u_core_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (scan_mode),
     .sync_rst_n (core_async_rst_n)
   );
 
@@ -87,6 +88,7 @@ module flu_top
   flu_apb_slave u_apb (
     .pclk             (pclk),
     .presetn          (presetn),
+    .scan_mode        (scan_mode),
     .core_async_rst_n (core_async_rst_n),
     .apb_addr         (apb_addr),
     .apb_sel          (apb_sel),
