@@ -64,8 +64,9 @@ module flu_tb;
   // (one more edge).
   localparam real FLAG_SEEN = 4.0 * PCLK_PERIOD;
 
-  // The pclk side clears the flag within three pclk cycles.
-  localparam real FLAG_CLEAR = 3.0 * PCLK_PERIOD;
+  // The pclk side clears the flag within three pclk cycles, and the slave
+  // sees it cleared through its synchronizer within five more.
+  localparam real FLAG_CLEAR = 8.0 * PCLK_PERIOD;
 
   // The acknowledge can fall only after the pclk side has seen it high
   // through two flops and dropped its request, so an access is certainly
@@ -549,6 +550,13 @@ module flu_tb;
     apb_addr   = noise();
     apb_wdata  = noise();
   endtask
+
+  // An APB reset during a core reset delays the flag's clear until both
+  // have ended.
+  always @(posedge presetn) begin
+    if ((in_core_reset || $realtime < flag_clear_time) && $realtime + FLAG_CLEAR > flag_clear_time)
+      flag_clear_time = $realtime + FLAG_CLEAR;
+  end
 
   always @(negedge presetn) begin
     apb_resets++;

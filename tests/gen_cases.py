@@ -1026,6 +1026,8 @@ def core_reset():
     for step, delay in enumerate(range(0, 520, 13)):
         events.append((targets[step % 4], delay * 1000 + 377 * (step % 7), (2700, 16000, 90000, 8300, 41000)[step % 5]))
     events.append(("during", 100000, 400000))
+    events.append(("both", 20000, 300000))
+    events.append(("both", 150000, 60000))
 
     case.random_fragments(len(events) * 20 + 30, e0=0)
     case.ready(180)
@@ -1053,6 +1055,14 @@ def core_reset():
             case.op(OP_DELAY, count=ps_odd(delay))
             case.op(OP_WRITE, F_ERROR, 0, light_addr(7, AMBIENT), 0x00ABCDEF)
             case.op(OP_WAIT_RESET)
+        elif target == "both":
+            # An APB reset during or just after a core reset, with an access caught by both
+            case.write_unapplied(light_addr(6, SPECULAR1), 0x00C0FFEE)
+            case.op(OP_CORE_RESET, F_BACKGROUND, case.dark, count=ps_odd(width))
+            case.op(OP_DELAY, count=ps_odd(delay))
+            case.op(OP_APB_RESET, count=ps_odd(80000))
+            case.op(OP_WAIT_APB)
+            case.op(OP_WAIT_RESET)
         else:
             case.op(OP_DELAY, count=ps_odd(delay))
             case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(width) - 3)
@@ -1061,7 +1071,7 @@ def core_reset():
 
         # First access after the release, then past the flag
         case.read(model.CTRL_ADDR)
-        case.op(OP_IDLE_PCLK, count=6)
+        case.op(OP_IDLE_PCLK, count=9)
         case.read(model.CTRL_ADDR)
         if step in (0, 2):
             register_reads(case, range(8))
@@ -1069,6 +1079,8 @@ def core_reset():
             case.read(caught)
         if target == "during":
             case.read(light_addr(7, AMBIENT))
+        if target == "both":
+            case.read(light_addr(6, SPECULAR1))
         case.op(OP_STREAM_STOP)
         case.drain()
 
