@@ -114,7 +114,8 @@ Address          Register                     Access  Fields
 
 Each 4-bit table field of CTRL holds the input select in bits [2:0] and
 the mode in bit 3. A light count above 8 is stored as 8. Every register
-resets to 0, so after reset no light is enabled.
+and the RR staging register reset to 0 on a core reset, so after reset no
+light is enabled. Unused bits read as 0.
 
 A write to LIGHTn_DIR_XY stores x and y as written. A write to
 LIGHTn_DIR_Z stores z and replaces (x, y, z) by its normalized value
@@ -205,7 +206,12 @@ light registers to 0. Table contents are kept.
 The core reset also sets a flag in the ``pclk`` domain asynchronously, so
 a pulse of any length is seen. The flag reaches the ``pclk`` logic through
 a synchronizer. An access that is pending when the flag is seen, or that
-starts while it is set, ends with ``apb_slverr``. A light or control write
+starts while it is set, ends with ``apb_slverr``. Because the flag and the
+acknowledge cross separately, an access ends with ``apb_slverr`` for
+certain when the reset asserts less than 2 ``pclk`` cycles after its
+setup phase, or when the access completes more than 4 ``pclk`` cycles
+after the reset asserts. Between these bounds it may end either way, and
+an access that ends without an error was applied whole. A light or control write
 in such an access has no lasting effect, because the reset restores those
 registers. A table write in it may or may not have been applied. The
 ``pclk`` side clears the flag when it is idle and has seen it set, at most

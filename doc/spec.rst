@@ -94,8 +94,10 @@ Each component lies within two LSB of M_i / S.
 3.4 Dot products and half-vector terms
 --------------------------------------
 
-dot(a, b) = (ax*bx + ay*by + az*bz) >> 14, kept in 17 bits. Every input
-of a dot product in the lane lies within +-1.0, so the sum always fits.
+dot(a, b) = (ax*bx + ay*by + az*bz) >> 14, kept in 17 bits. N and V are
+unit vectors, and a light direction is one after its DIR_Z write. Before
+that write its x and y are stored as written, so its length can reach 3,
+and the sums still fit in 17 bits.
 Every light cycle forms N.L, N.V and L.V. The sum s = 2.0 + 2 L.V is
 formed with 14 fraction bits, s = 2^15 + 2 L.V:
 
