@@ -210,8 +210,7 @@ starts while it is set, ends with ``apb_slverr``. Because the flag and the
 acknowledge cross separately, an access ends with ``apb_slverr`` for
 certain when the reset asserts less than 2 ``pclk`` cycles after its
 setup phase, or when the access completes more than 4 ``pclk`` cycles
-after the reset asserts. Between these bounds it may end either way, and
-an access that ends without an error was applied whole. A light or control write
+after the reset asserts. Between these bounds it may end either way. A light or control write
 in such an access has no lasting effect, because the reset restores those
 registers. A table write in it may or may not have been applied. The
 ``pclk`` side clears the flag when it is idle and has seen it set, at most
