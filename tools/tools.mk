@@ -37,6 +37,9 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
+# The flow reads the global route's overflow through this file.
+export PNR_CHECKS := tools/route_checks.tcl
+
 # $(call place_route,SCRIPT,DIR,LOG,SETTINGS,THREADS), settings as NAME=VALUE
 # words, and threads PNR_THREADS unless given
 define place_route
