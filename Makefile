@@ -123,7 +123,7 @@ $(1)/7_cts.inputs: $(1)/6_dpl.odb $(3) $(4) $(2) $(FLOW_LATE) $(5) FORCE
 $(1)/7_cts.odb: $(1)/7_cts.inputs
 	$$(call place_route,$(3),$(1),7_cts)
 
-$(1)/8_grt.inputs: $(1)/7_cts.odb flow/8_grt.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
+$(1)/8_grt.inputs: $(1)/7_cts.odb flow/8_grt.tcl $(PNR_CHECKS) $(4) $(2) $(FLOW_LATE) $(5) FORCE
 	$$(call record_inputs)
 $(1)/8_grt.odb: $(1)/8_grt.inputs
 	$$(call place_route,flow/8_grt.tcl,$(1),8_grt)

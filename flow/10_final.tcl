@@ -34,5 +34,20 @@ foreach net {VDD VSS} {
 extract_corners $results/final.spef {slow fast}
 
 report_stage 10_final
+set shift_hold [shift_hold_slack 0.0]
+set violations 0
+set drc [open $reports/10_final_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $drc
+set metrics [open $reports/10_final_metrics.txt a]
+foreach scene {slow fast} {
+  puts $metrics [format "shift_hold_%s_ns %.3f" $scene [dict get $shift_hold $scene]]
+}
+puts $metrics [format "router_violations %d" $violations]
+close $metrics
 report_clock_sinks $reports/10_final_clock.txt [macro_clock_pins] $cts_max_insertion
 report_clock_skew -digits 3 > $reports/10_final_skew.txt

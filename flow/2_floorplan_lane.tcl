@@ -65,11 +65,13 @@ make_tracks TopMetal2 -x_pitch 4.0 -y_pitch 4.0 -x_offset 2.0 -y_offset 2.0
 # row. D0 and FR stand at the two ends of the second row, which leaves a
 # gap above the middle of the first row's pins, and D1 stands above D0, so
 # that the pins under a table reach the logic through the gap or the free
-# east half.
+# east half. Between two rows of tables a band of cell rows lies beyond both
+# halos, so that the read data of a table whose pins face another table's
+# back meets its first cell close to the pins.
 set core_llx $core_margin_x
 set core_lly $core_margin_y
 set core_urx [expr {$die_width - $core_margin_x}]
-set row_pitch_tables [expr {2.0 * $macro_halo}]
+set row_pitch_tables [expr {2.0 * $macro_halo + $table_channel}]
 
 set table_rr [lindex [find_insts $table_64] 0]
 lassign [find_insts $table_32] table_d0 table_d1 table_fr

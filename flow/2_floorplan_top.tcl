@@ -125,10 +125,18 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
 }
 
+# The color pins end at the corner's west edge on their layer. There the
+# corner's obstruction starts one track further east, because the router
+# counts a wire's end on the pin's edge as a short to an obstruction that
+# abuts it.
 set corner_box [list [dbu $corner_x] [dbu $corner_y] [dbu $die_width] [dbu $die_height]]
 odb::dbBlockage_create $block {*}$corner_box
 foreach name $blocked_layers {
-  odb::dbObstruction_create $block [$tech findLayer $name] {*}$corner_box
+  set box $corner_box
+  if {$name eq $color_pin_layer} {
+    lset box 0 [expr {[dbu $corner_x] + [[$tech findLayer $name] getPitch]}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer $name] {*}$box
 }
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,9 @@ foreach inst $tables {
 }
 puts "Clock: [llength $tables] table clock pins reach $clock_pin ungated"
 
+tie_macro_inputs
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
@@ -54,6 +57,7 @@ detailed_placement
 estimate_parasitics -placement
 set area_setup [cell_area]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_shift_hold $hold_margin $macro_hold_extra
 detailed_placement
 check_placement
 set area_hold [cell_area]

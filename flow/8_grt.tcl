@@ -25,9 +25,25 @@ if {[info exists lane_master]} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Routing stops here on any overflow, so that detailed routing only starts
-# on a route that fits.
+# The stage fails where any gcell edge has more wires than free tracks, so
+# that detailed routing only starts on a route that fits.
+source $::env(PNR_CHECKS)
+proc check_overflow {text label} {
+  global reports
+  set overflow [global_route_overflow $text]
+  set report [open $reports/8_grt_overflow.txt a]
+  puts $report [format "%-8s over_adjusted_tracks %6d  short_edges %4d" $label \
+    [dict get $overflow over_tracks] [dict get $overflow short_edges]]
+  close $report
+  if {[dict get $overflow short_edges] > 0} {
+    error "global route $label leaves [dict get $overflow short_edges] gcell edges short of tracks"
+  }
+}
+file delete $reports/8_grt_overflow.txt
+
+utl::teeStringBegin
 global_route -congestion_report_file $reports/8_grt_congestion.rpt -verbose
+check_overflow [utl::teeStringEnd] first
 
 # ----------------------------------------------------------------------------
 # Repair on routed wires
@@ -39,8 +55,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+repair_shift_hold $hold_margin $macro_hold_extra
 detailed_placement
+utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repair.rpt
+check_overflow [utl::teeStringEnd] repaired
 
 # ----------------------------------------------------------------------------
 # Antennas

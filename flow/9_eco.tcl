@@ -57,7 +57,7 @@ proc upsize_slowest_stages {} {
 }
 
 proc eco_round {round} {
-  global block reports min_routing_layer max_routing_layer fill_cells
+  global block reports min_routing_layer max_routing_layer fill_cells macro_hold_extra
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -68,6 +68,7 @@ proc eco_round {round} {
   upsize_slowest_stages
   repair_timing -setup -skip_pin_swap -setup_margin 0.03 -sequence {size buffer}
   repair_timing -hold -skip_pin_swap -hold_margin 0.0
+  repair_shift_hold 0.0 $macro_hold_extra
   detailed_placement
 
   set changed 0
@@ -109,8 +110,10 @@ for {set round 1} {$round <= 3} {incr round} {
   report_stage 9_eco_round$round
   set worst_setup [sta::worst_slack -max]
   set worst_hold  [sta::worst_slack -min]
-  puts [format "ECO: round %d starts at setup %.3f ns, hold %.3f ns" $round $worst_setup $worst_hold]
-  if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
+  set shift_hold  [tcl::mathfunc::min {*}[dict values [shift_hold_slack $macro_hold_extra]]]
+  puts [format "ECO: round %d starts at setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
+    $round $worst_setup $worst_hold $shift_hold]
+  if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $shift_hold >= 0.0} {
     break
   }
   eco_round $round

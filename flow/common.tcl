@@ -36,6 +36,25 @@ proc macro_view {name kind suffix} {
   return $kit/$kind/$name$suffix
 }
 
+# The platform's copies of the macros' Liberty give the read data's
+# capacitance limit in farads, in files whose unit is pF, so the flow reads a
+# copy with the kit's own value of 0.064 pF.
+proc macro_liberty {name corner} {
+  set path [macro_view $name lib _$corner.lib]
+  set source [open $path]
+  set text [read $source]
+  close $source
+  if {![regexp {max_capacitance\s*:\s*"6\.4e-14"} $text]} {
+    return $path
+  }
+  file mkdir $::env(RESULTS_DIR)/views
+  set copy $::env(RESULTS_DIR)/views/[file tail $path]
+  set sink [open $copy w]
+  puts -nonewline $sink [regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064}]
+  close $sink
+  return $copy
+}
+
 # Cells that placement and repair leave alone
 set dont_use_cells {
   sg13g2_lgcp_1
@@ -56,7 +75,7 @@ proc read_views {} {
   }
   read_liberty $cell_liberty
   foreach name $sram_names {
-    read_liberty [macro_view $name lib _$sram_corner.lib]
+    read_liberty [macro_liberty $name $sram_corner]
   }
   foreach lib $::env(BLOCK_LIBS) {
     read_liberty $lib
@@ -67,7 +86,7 @@ proc read_liberty_only {} {
   global cell_liberty sram_names sram_corner
   read_liberty $cell_liberty
   foreach name $sram_names {
-    read_liberty [macro_view $name lib _$sram_corner.lib]
+    read_liberty [macro_liberty $name $sram_corner]
   }
   foreach lib $::env(BLOCK_LIBS) {
     read_liberty $lib

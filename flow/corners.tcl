@@ -1,5 +1,5 @@
 # ============================================================================
-# corners.tcl : corners, margins and reports behind the clock tree
+# corners.tcl : corners, margins, ties and reports behind placement
 # ============================================================================
 
 # Extraction takes the kit's nominal rules. Sign-off reads the slow corner
@@ -48,7 +48,7 @@ proc read_corner_views {} {
       fast $fast_corner $sram_fast_corner $fast_block_libs] {
     read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
     foreach sram $sram_names {
-      read_liberty -corner $name [macro_view $sram lib _$macro_corner.lib]
+      read_liberty -corner $name [macro_liberty $sram $macro_corner]
     }
     foreach lib $block_libs {
       read_liberty -corner $name $lib
@@ -117,6 +117,135 @@ proc add_macro_hold_margin {extra} {
   }
 }
 
+# Hold in shift mode is repaired in the same session: the constraints are
+# read again for shift, repaired, and read again for func.
+proc repair_shift_hold {margin extra} {
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints
+  add_macro_hold_margin $extra
+  repair_timing -hold -skip_pin_swap -hold_margin $margin
+  set ::env(SIGNOFF_MODE) func
+  read_constraints
+  add_macro_hold_margin $extra
+}
+
+proc shift_hold_slack {extra} {
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints
+  add_macro_hold_margin $extra
+  set slack [dict create]
+  foreach scene {slow fast} {
+    dict set slack $scene [sta::worst_slack -min -scene $scene]
+  }
+  set ::env(SIGNOFF_MODE) func
+  read_constraints
+  add_macro_hold_margin $extra
+  return $slack
+}
+
+# ----------------------------------------------------------------------------
+# Macro ties
+# ----------------------------------------------------------------------------
+# Synthesis drives the macros' tied inputs (BIST and delay pins) from a few
+# tie cells through buffers and inverters, and those long nets break the
+# macros' slew limit. Every such pin gets a tie cell of its own at the pin,
+# and the chains left without loads are removed.
+proc constant_value {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    switch -glob [[$driver getMaster] getName] {
+      sg13g2_tielo { return [expr {$inversions % 2}] }
+      sg13g2_tiehi { return [expr {1 - $inversions % 2}] }
+      sg13g2_inv_* { incr inversions }
+      sg13g2_buf_* { }
+      default      { return "" }
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc tie_macro_inputs {} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set count 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set value [constant_value $net]
+      if {$value eq ""} {
+        continue
+      }
+      set master [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set output [expr {$value ? "L_HI" : "L_LO"}]
+      set tie [odb::dbInst_create $block $master macro_tie_$count]
+      set box [$iterm getBBox]
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block macro_tie_$count]
+      [$tie findITerm $output] connect $tie_net
+      $iterm disconnect
+      $iterm connect $tie_net
+      dict set old_nets [$net getName] $net
+      incr count
+    }
+  }
+
+  # Drivers left without loads, back to the first shared net
+  set removed 0
+  set names [dict keys $old_nets]
+  while {[llength $names] > 0} {
+    set next {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+        continue
+      }
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend next [[$input getNet] getName]
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set names [lsort -unique $next]
+  }
+  global_connect
+  puts "Ties: $count macro pins tied at the pin, $removed cells without loads removed"
+}
+
 # ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
@@ -178,7 +307,14 @@ proc report_clock_sinks {file macro_pins limit} {
     corner clock group pins early_ns late_ns mean_ns spread_ns]
   foreach scene {slow fast} {
     set arrivals {}
-    foreach pin [all_registers -clock_pins] {
+    set pins [all_registers -clock_pins]
+    set names [lmap pin $pins {get_full_name $pin}]
+    foreach name $macro_pins {
+      if {$name ni $names} {
+        lappend pins [get_pins $name]
+      }
+    }
+    foreach pin $pins {
       set name [get_full_name $pin]
       set group [expr {$name in $macro_pins ? "macro" : "flop"}]
       with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]

@@ -13,6 +13,7 @@ set core_margin_y   11.34
 source $::env(FLOW_DIR)/chip.tcl
 
 set macro_halo      40
+set table_channel   30.24
 set table_64        RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_32        RM_IHPSG13_1P_256x32_c2_bm_bist
 

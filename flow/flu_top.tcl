@@ -23,8 +23,10 @@ set scan_pins       {scan_mode scan_en scan_in* scan_out*}
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
 set color_pin_layer Metal3
-set color_pin_pitch 0.84
-set color_pin_start 5.0
+# Color pins stand six Metal3 tracks apart and start clear of the
+# corridor's mouth, where the lane 2 buses turn into the band.
+set color_pin_pitch 2.52
+set color_pin_start 40.0
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -32,15 +34,17 @@ set color_pin_start 5.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 
-# Global routing keeps back part of each layer's capacity. Metal2 is held
-# back most, because crowding it slows detailed routing the most.
+# Global routing keeps back part of each layer's capacity. The lane's
+# heavy cuts on Metal2 and Metal3 would leave the corridor under the blocked
+# corner too few horizontal tracks for the lane 2 buses, so the top keeps
+# back less.
 set layer_adjustments {
-  Metal2    0.65
-  Metal3    0.50
+  Metal2    0.30
+  Metal3    0.15
   Metal4    0.15
-  Metal5    0.15
-  TopMetal1 0.15
-  TopMetal2 0.15
+  Metal5    0.10
+  TopMetal1 0.10
+  TopMetal2 0.10
 }
 set blocked_layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 set lane_cover_layers {TopMetal1 TopMetal2}
@@ -81,10 +85,8 @@ set place_density   0.55
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The core clock runs from its west pin along the corridor's middle on a
-# trunk of large buffers, one about every 400 um, as far as the farthest
-# lane clock pin. Every sink hangs from the trunk buffer nearest to it.
-set clock_port          clk
+# The core clock runs from its west pin on a trunk of large buffers, one
+# about every 400 um, as far as the farthest lane clock pin.
 set trunk_buffer        sg13g2_buf_16
 set trunk_pitch         400
 set cts_max_skew        0.10

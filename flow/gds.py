@@ -29,9 +29,11 @@ lefdef = options.lefdef_config
 # The technology's layer map is named relative to it, not to the DEF.
 if lefdef.map_file and not os.path.isabs(lefdef.map_file):
     lefdef.map_file = os.path.join(os.path.dirname(os.path.abspath(tech)), lefdef.map_file)
-lefdef.lef_files = lefs.split()
+# The reader takes relative paths from the DEF's folder, so every path is
+# made absolute first.
+lefdef.lef_files = [os.path.abspath(path) for path in lefs.split()]
 lefdef.read_lef_with_def = False
-lefdef.macro_layout_files = gds.split()
+lefdef.macro_layout_files = [os.path.abspath(path) for path in gds.split()]
 lefdef.macro_resolution_mode = 0
 
 layout = pya.Layout()
