@@ -6,9 +6,9 @@
     "rtl/flu_sram_1p_256x32.sv",
     "rtl/flu_sram_1p_256x64.sv",
     "rtl/flu_rsqrt_seed.sv",
-    "rtl/flu_rsqrt.sv",
-    "rtl/flu_view_norm.sv",
-    "rtl/flu_quat_normal.sv",
+    "rtl/flu_front_mac.sv",
+    "rtl/flu_front_squares.sv",
+    "rtl/flu_front.sv",
     "rtl/flu_dot.sv",
     "rtl/flu_half.sv",
     "rtl/flu_lut_index.sv",

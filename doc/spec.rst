@@ -84,7 +84,7 @@ S = x^2 + y^2 + z^2 + w^2, so that a quaternion of any length gives a
 unit normal:
 
 * Mx = 2(xz + wy), My = 2(yz - wx), Mz = w^2 + z^2 - x^2 - y^2.
-* If S < 2^20 (|q| below 1/16) the normal is (0, 0, 1.0). This covers
+* If S < 2^20 (length of q below 1/16) the normal is (0, 0, 1.0). This covers
   q = 0 and the midpoint of q and -q.
 * Otherwise y and k come from 3.1 for X = S, r = (y * y) >> 17, and
   N_i = clamp(rshift((M_i >> (2k - 17)) * r, 20), -1.0, +1.0).
@@ -161,8 +161,8 @@ Step                                     Unit       Cycles
 =======================================  =========  ===================
 Dealer, fragment bus register            top        1
 Lane port registers                      lane       1
-Quaternion to normal, view normalization lane       6
-N.L, N.V, L.V                            lane       2
+Normal and view vector (front)           lane       7
+N.L, L.V                                 lane       2
 N.H, V.H                                 lane       2
 Table position                           lane       1
 Table read, data registered              lane       2
@@ -173,16 +173,16 @@ Output register                          top        1
 Transfer                                 link       1
 =======================================  =========  ===================
 
-The latency through an idle unit is 21 + max(N, 1) cycles, 29 with eight
+The latency through an idle unit is 22 + max(N, 1) cycles, 30 with eight
 lights. A fragment that finds its lane still busy waits up to 4 more
 cycles, so the worst latency of a fragment accepted into an empty FIFO is
-33 cycles with eight lights, within the limit of 36.
+34 cycles with eight lights, within the limit of 36.
 
-Within the lane, slot j of a fragment (j = 0 to S - 1, with
-S = max(N, 1) * ``CYCLES_PER_LIGHT``) uses the light on the broadcast
-port registers j cycles after the front's result is registered, and the
-result register is loaded S cycles after the last slot enters the
-accumulator.
+Within the lane, edges are counted from the one that loads the port
+registers. The front registers N and V at edge 7 and N.V at edge 8, in
+time for the half-vector terms. Slot j of a fragment (j = 0 to S - 1, with
+S = max(N, 1) * ``CYCLES_PER_LIGHT``) uses the light held in the broadcast
+port registers after edge 7 + j, and ``res_valid`` rises at edge 18 + S.
 
 5. Clocks and test
 ==================
@@ -210,5 +210,13 @@ pin is behind a clock gate.
 light for two cycles and raises ``bc_valid`` in the second only, the lane
 sums max(N, 1) * 2 slots, and the dealer's interval doubles. Throughput
 then halves and the latency exceeds 36 cycles, so only 1 meets the
-targets. The lane's arithmetic is the same at both settings: a lane that
-shares its multipliers over two cycles is not built.
+targets. The per-light arithmetic (N.L, L.V, the half-vector terms, the
+tables and the light terms) is the same at both settings and is not
+shared.
+
+The per-fragment front (``flu_front``) shares its multipliers over four
+cycles, because a lane receives a fragment at most once in any four
+cycles. The dealer serves the four lanes in strict round robin and deals
+at most one fragment a cycle. One Newton unit, three scale units and four
+squarers form the normal, the view vector and N.V of one fragment in
+turn. An assertion in ``flu_front`` flags a fragment that arrives sooner.

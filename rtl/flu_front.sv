@@ -12,7 +12,10 @@ module flu_front
   output logic        out_valid,
   output logic [47:0] out_normal,
   output logic [47:0] out_view,
-  output logic [16:0] out_nv
+  output logic [16:0] out_nv,
+  output logic        early_valid,
+  output logic [47:0] early_normal,
+  output logic [47:0] early_view
 );
 
   localparam int LATENCY = 8;
@@ -355,11 +358,18 @@ module flu_front
 
   assign dot_sum = 31'(scale_sum[0]) + 31'(scale_sum[1]) + 31'(scale_sum[2]);
 
+  // N and V also leave one cycle early, from the cycle after edge 7 and held
+  // as the result registers hold them. They are those registers' next values,
+  // so the early outputs add no register.
+  assign early_valid  = phase[7];
+  assign early_normal = phase[7] ? {16'(scale_a[2]), 16'(scale_a[1]), 16'(scale_a[0])} : out_normal;
+  assign early_view   = phase[7] ? {16'(scale_b[2]), 16'(scale_b[1]), 16'(scale_b[0])} : out_view;
+
   always_ff @(posedge clk) begin
+    out_normal <= early_normal;
+    out_view   <= early_view;
     if (phase[7]) begin
-      out_normal <= {16'(scale_a[2]), 16'(scale_a[1]), 16'(scale_a[0])};
-      out_view   <= {16'(scale_b[2]), 16'(scale_b[1]), 16'(scale_b[0])};
-      out_nv     <= dot_sum[30:14];
+      out_nv <= dot_sum[30:14];
     end
   end
 

@@ -41,8 +41,8 @@ module flu_lane
   localparam int SLOT_BITS = $clog2(SLOT_MAX);
 
   // The datapath clock runs on until the longest fragment has cleared
-  // res_valid, 18 + SLOT_MAX edges after its port registers were loaded.
-  localparam int GATE_HOLD      = 17 + SLOT_MAX;
+  // res_valid, 19 + SLOT_MAX edges after its port registers were loaded.
+  localparam int GATE_HOLD      = 18 + SLOT_MAX;
   localparam int GATE_HOLD_BITS = $clog2(GATE_HOLD + 1);
 
   // Scan chains are stitched after synthesis
@@ -127,36 +127,36 @@ module flu_lane
   );
 
   // --------------------------------------------------------------------------
-  // Normal and view vector (edges 1 to 6)
+  // Normal, view vector and N.V (edges 1 to 8)
   // --------------------------------------------------------------------------
 
+  // The light slots take N and V from the front's early outputs at edge 7,
+  // one cycle before its result registers, and N.V from those registers.
   logic        front_valid;
   logic [47:0] normal;
   logic [47:0] view;
+  logic [16:0] front_nv;
 
-  flu_quat_normal u_quat_normal (
-    .clk        (datapath_clk),
-    .rst_n      (rst_n),
-    .in_valid   (fragment_start),
-    .in_quat    (frag_quat_q),
-    .out_valid  (front_valid),
-    .out_normal (normal)
+  flu_front u_front (
+    .clk          (datapath_clk),
+    .rst_n        (rst_n),
+    .in_valid     (fragment_start),
+    .in_quat      (frag_quat_q),
+    .in_view      (frag_view_q),
+    .out_valid    (),
+    .out_normal   (),
+    .out_view     (),
+    .out_nv       (front_nv),
+    .early_valid  (front_valid),
+    .early_normal (normal),
+    .early_view   (view)
   );
 
-  flu_view_norm u_view_norm (
-    .clk        (datapath_clk),
-    .rst_n      (rst_n),
-    .in_valid   (fragment_start),
-    .in_vector  (frag_view_q),
-    .out_valid  (),
-    .out_vector (view)
-  );
-
-  // Tag delay, edges 1 to 16
-  logic [15:0][15:0] tag_line;
+  // Tag delay, edges 1 to 17
+  logic [16:0][15:0] tag_line;
 
   always_ff @(posedge datapath_clk) begin
-    tag_line <= {tag_line[14:0], frag_tag_q};
+    tag_line <= {tag_line[15:0], frag_tag_q};
   end
 
   // --------------------------------------------------------------------------
@@ -164,7 +164,7 @@ module flu_lane
   // --------------------------------------------------------------------------
 
   // A fragment takes max(N, 1) * CYCLES_PER_LIGHT slots, one per cycle, from
-  // the cycle after edge 6.
+  // the cycle after edge 7.
   logic [SLOT_BITS-1:0] slot_final;
   logic [SLOT_BITS-1:0] slot_count;
   logic [SLOT_BITS-1:0] slot_number;
@@ -216,7 +216,7 @@ module flu_lane
   end
 
   // --------------------------------------------------------------------------
-  // Dot products and half-vector terms (edges 7 to 10)
+  // Dot products and half-vector terms (edges 8 to 11)
   // --------------------------------------------------------------------------
 
   logic signed [16:0] nl;
@@ -230,13 +230,6 @@ module flu_lane
     .a   (normal),
     .b   (bc_dir_q),
     .dot (nl)
-  );
-
-  flu_dot u_dot_nv (
-    .clk (datapath_clk),
-    .a   (normal),
-    .b   (view),
-    .dot (nv)
   );
 
   flu_dot u_dot_lv (
@@ -255,19 +248,24 @@ module flu_lane
     .vh  (vh)
   );
 
-  // N.L to the table position (edge 10) and the light terms (edge 14)
+  // N.L to the table position (edge 11) and the light terms (edge 15). N.V
+  // passes one more register than the other terms, because the front's
+  // result register holds it only until the next fragment's edge 8, which
+  // can come before this fragment's last slot reaches the half-vector terms.
   logic [5:0][16:0] nl_line;
-  logic [1:0][16:0] nv_line;
+  logic [2:0][16:0] nv_line;
   logic [1:0][16:0] lv_line;
+
+  assign nv = nv_line[0];
 
   always_ff @(posedge datapath_clk) begin
     nl_line <= {nl_line[4:0], nl};
-    nv_line <= {nv_line[0], nv};
+    nv_line <= {nv_line[1:0], front_nv};
     lv_line <= {lv_line[0], lv};
   end
 
   // --------------------------------------------------------------------------
-  // Tables (edges 11 to 14)
+  // Tables (edges 12 to 15)
   // --------------------------------------------------------------------------
 
   logic [3:0][7:0]    index;
@@ -283,7 +281,7 @@ module flu_lane
     .mode     (mode_q),
     .nh       (nh),
     .vh       (vh),
-    .nv       ($signed(nv_line[1])),
+    .nv       ($signed(nv_line[2])),
     .nl       ($signed(nl_line[1])),
     .lv       ($signed(lv_line[1])),
     .index    (index),
@@ -309,10 +307,10 @@ module flu_lane
   );
 
   // --------------------------------------------------------------------------
-  // Light terms and accumulation (edges 15 to 17 + S)
+  // Light terms and accumulation (edges 16 to 18 + S)
   // --------------------------------------------------------------------------
 
-  // Light colors and enable, edges 7 to 14
+  // Light colors and enable, edges 8 to 15
   logic [7:0][95:0] color_line;
   logic [7:0]       light_valid_line;
 
@@ -342,7 +340,7 @@ module flu_lane
     .rst_n      (rst_n),
     .term_first (first_line[9]),
     .term_last  (last_line[9]),
-    .term_tag   (tag_line[15]),
+    .term_tag   (tag_line[16]),
     .primary    (primary),
     .secondary  (secondary),
     .res_valid  (res_valid),
