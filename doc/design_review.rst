@@ -86,5 +86,5 @@ C1     The lane synthesized to about 60,000 cells,      serious   One front (``f
        view vector and N.V each on their own                      lane receiving a fragment at most once in any four     ``stalls`` (light counts 0 to 8, spacing
        multipliers                                                cycles, which strict round robin over four lanes       down to 4); lane synthesis cell count
                                                                   with one deal a cycle ensures. Latency grows by one
-                                                                  cycle
+                                                                  cycle                                                  (43,195 cells); all eight runs pass
 =====  ===============================================  ========  =====================================================  ===========================================  =========

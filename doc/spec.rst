@@ -98,7 +98,8 @@ dot(a, b) = (ax*bx + ay*by + az*bz) >> 14, kept in 17 bits. N and V are
 unit vectors, and a light direction is one after its DIR_Z write. Before
 that write its x and y are stored as written, so its length can reach 3,
 and the sums still fit in 17 bits.
-Every light cycle forms N.L, N.V and L.V. The sum s = 2.0 + 2 L.V is
+The front forms N.V once for each fragment, and every light cycle forms
+N.L and L.V. The sum s = 2.0 + 2 L.V is
 formed with 14 fraction bits, s = 2^15 + 2 L.V:
 
 * If s < 2^8, the light is opposite the view and N.H = V.H = 0.
