@@ -239,13 +239,13 @@ FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow $(FLOW_DIR) \
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-doc/flu_lane.png: $(LANE)/6_dpl.odb flow/image.tcl
+doc/flu_lane.png: $(LANE)/final.def flow/image.tcl
 	LEVEL=flu_lane RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports BLOCK_LEFS= BLOCK_LIBS= \
-	IMAGE_DEF=$(LANE)/6_dpl.def IMAGE_FILE=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(LANE)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(PNR_THREADS) flow/image.tcl > $(LANE)/logs/image.log 2>&1
-doc/flu_top.png: $(TOP)/6_dpl.odb flow/image.tcl
+doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 	LEVEL=flu_top RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports BLOCK_LEFS=$(LANE)/flu_lane.lef BLOCK_LIBS= \
-	IMAGE_DEF=$(TOP)/6_dpl.def IMAGE_FILE=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(PNR_THREADS) flow/image.tcl > $(TOP)/logs/image.log 2>&1
 
 # ----------------------------------------------------------------------------

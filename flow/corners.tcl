@@ -110,11 +110,21 @@ proc add_macro_hold_margin {extra} {
     }
     foreach pin {A_CLK B_CLK} {
       if {[$inst findITerm $pin] ne "NULL"} {
-        set_clock_uncertainty -setup 0.20 [get_pins [$inst getName]/$pin]
-        set_clock_uncertainty -hold [expr {0.05 + $extra}] [get_pins [$inst getName]/$pin]
+        set clock_pin [pin_named [$inst getName]/$pin]
+        set_clock_uncertainty -setup 0.20 $clock_pin
+        set_clock_uncertainty -hold [expr {0.05 + $extra}] $clock_pin
       }
     }
   }
+}
+
+# The database's names escape their brackets, so they serve as patterns.
+proc pin_named {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "no pin $name"
+  }
+  return $pin
 }
 
 # Hold in shift mode is repaired in the same session: the constraints are
@@ -309,14 +319,17 @@ proc report_clock_sinks {file macro_pins limit} {
     set arrivals {}
     set pins [all_registers -clock_pins]
     set names [lmap pin $pins {get_full_name $pin}]
+    set macro_names {}
     foreach name $macro_pins {
-      if {$name ni $names} {
-        lappend pins [get_pins $name]
+      set pin [pin_named $name]
+      lappend macro_names [get_full_name $pin]
+      if {[get_full_name $pin] ni $names} {
+        lappend pins $pin
       }
     }
     foreach pin $pins {
       set name [get_full_name $pin]
-      set group [expr {$name in $macro_pins ? "macro" : "flop"}]
+      set group [expr {$name in $macro_names ? "macro" : "flop"}]
       with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
       foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
         dict lappend arrivals "$clock $group" [list $early $late]
@@ -346,9 +359,9 @@ proc macro_clock_pins {} {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK B_CLK clk}} {
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    foreach name {A_CLK B_CLK clk} {
+      if {[$inst findITerm $name] ne "NULL"} {
+        lappend pins [$inst getName]/$name
       }
     }
   }

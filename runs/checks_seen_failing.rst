@@ -48,3 +48,25 @@ chains, which hold about 1,115 flops each against the limit of 1,000
 (``top_scan_chains.rst``). A row of ``signoff/pending`` whose key (with
 ``*``) matches a failing check turns it into an open item, and a row that
 matches no failing check fails.
+
+3. Checks of the clock tree, route and GDS stages
+=================================================
+
+Each check below was run once on a bad input and failed as listed.
+
+=====================================  ==========================================  ===============================================
+Check                                  Bad input                                   Outcome
+=====================================  ==========================================  ===============================================
+Ungated table clock pins (``7_cts``)   D0's clock pin moved onto the output of     ``u_datapath_gate.u_cell (sg13g2_slgcp_1)``
+                                       the light datapath's clock gate             returned for D0 alone, which stops the stage
+Global route overflow (``8_grt``)      The top's first global route log, with 14   14 edges short of tracks returned, which stops
+                                       gcell edges short of tracks                 the stage, and an empty log fails as unread
+Placed cells without layout            The lane's placed DEF with the kit's        Failed, naming the kit memories' empty corner
+(``gds.py``)                           memories, before only placed masters were   and edge cells, and later the top's DEF with
+                                       judged, and the top with a relative lane    the lane's LEF unread: ``1 placed cells have no
+                                       LEF path                                    layout, such as ['flu_lane']``, exit 1
+=====================================  ==========================================  ===============================================
+
+KLayout ends a script that raises ``SystemExit`` with status 0, so the GDS
+script leaves through ``sys.exit(1)`` instead. This was seen with a probe
+script before the GDS script relied on it.
