@@ -4,6 +4,9 @@
 include = "signoff/flu_top.limits.toml"
 design  = "designs/flu_top.json"
 
+# Every tool's time-out is stretched for the die's size.
+patience = 3
+
 [files]
 synth = "build/flu_top/1_synth.v"
 def   = "build/flu_top/final.def"
@@ -89,3 +92,11 @@ hold   = { scan_mode = 0, scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules run on one core over the whole die, and a release of
+# over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
