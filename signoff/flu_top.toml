@@ -50,7 +50,16 @@ lib  = { slow = "build/flu_lane/flu_lane_slow.lib", typical = "build/flu_lane/fl
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
+modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
+
+# scan_mode bypasses both reset synchronizers, so in shift the reset ports
+# reach every asynchronous reset pin directly.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the reset ports drive the asynchronous resets directly and are held inactive by the tester while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,7 +81,7 @@ reason = "set when the core decodes the access and stable until it takes the nex
 # above, in both domains.
 [[crossing]]
 scheme = "other"
-from   = ["u_core_reset_sync.sync_rst_n"]
+from   = ["u_core_reset_sync.second_stage"]
 to     = ["u_apb.core_reset_flag"]
 reason = "the core reset sets the flag asynchronously, and the flag is read only through two-flop synchronizers"
 
