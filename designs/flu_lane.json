@@ -63,7 +63,8 @@
       "+test=ends",
       "+test=precision",
       "+test=apb_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=half"
     ],
     "instance": "dut.u_lane0"
   },

@@ -72,7 +72,8 @@
       "+test=ends",
       "+test=precision",
       "+test=apb_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=half"
     ]
   },
   "spec": "doc/spec.rst",

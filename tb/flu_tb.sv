@@ -44,8 +44,8 @@ module flu_tb;
   localparam logic [15:0] NO_EPOCH = 16'hFFFF;
 
   localparam int OPS_MAX       = 4096;
-  localparam int FRAG_MAX      = 4096;
-  localparam int COLOR_MAX     = 16384;
+  localparam int FRAG_MAX      = 65536;
+  localparam int COLOR_MAX     = 65536;
   localparam int TABLE_WORDS   = 2048;
   localparam int SHOWN_DEFAULT = 40;
 

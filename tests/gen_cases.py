@@ -1208,7 +1208,150 @@ def precision():
             lit_fragment(view)
     case.traffic(valid=256)
     case.drain()
+
+    # Quaternions and views of the smallest norms that are not discarded,
+    # where the lowest bits of the rotated axis and of the view reach the
+    # result. With the light along +Z, N.L is the normal's z. Four copies of
+    # each, so that every lane forms them.
+    case.phase(82)
+    case.light(0, (0, 0, UNIT), [0x000000, 0xFFFFFF, 0xFF0000, 0x00FF00])
+    case.ctrl(1, [(model.SEL_NL, 0), (model.SEL_NV, 0), (5, 0), (5, 0)])
+    smallest = math.sqrt(model.QUAT_MIN_NORM2) / UNIT
+    shortest = math.sqrt(model.VECTOR_MIN_NORM2) / UNIT
+    small = 0
+    while small < 512:
+        quat = random_quat(rng, smallest * 1.0001, 2 * smallest)
+        if model.quat_normal(quat)[2] < 64:
+            continue
+        view = scaled(unit_vector(rng, upper=True), rng.uniform(shortest * 1.0001, 2 * shortest))
+        for _ in range(4):
+            case.fragment(quat, view)
+        small += 1
+    case.traffic(valid=256)
+    case.drain()
     return case
+
+
+# ----------------------------------------------------------------------------
+# Run: half-vector terms at every L.V
+# ----------------------------------------------------------------------------
+def view_at(rng, target):
+    """View vector whose normalized z is exactly target, so L.V = target for L = +Z."""
+    for _ in range(32):
+        length = rng.uniform(0.6, 1.6)
+        angle = rng.uniform(0.0, 2.0 * math.pi)
+        for step in range(16):
+            z = target + (step + 1) // 2 * (1 if step % 2 else -1)
+            radius = math.sqrt(max(0.0, UNIT * UNIT - z * z))
+            view = scaled((radius * math.cos(angle) / UNIT, radius * math.sin(angle) / UNIT, z / UNIT), length)
+            if model.normalize(view)[2] == target:
+                return view
+    raise RuntimeError("no view vector with L.V = %d" % target)
+
+
+def rounding_residue(total, y1, k):
+    """Remainder of the rounding shift that forms N.H or V.H."""
+    return (total * y1 + (1 << (k + 5))) % (1 << (k + 6))
+
+
+def half_sweep():
+    """Every L.V from -1 to +1, with one fragment whose N.H rounds up and one
+    whose N.H rounds down when the reciprocal square root is one LSB off."""
+    case = Case("half", 909, watchdog_us=1500)
+    rng = case.rng
+
+    # D0 and D1 are saw-tooth, so one LSB of N.H or V.H moves the color.
+    # FR and RR read entry 0 through unused selects, and every other entry
+    # differs from it, so a select that reads a term instead shows.
+    saw = [scalar_word(600, 2047) if e % 2 == 0 else scalar_word(3400, -2048) for e in range(256)]
+    fresnel = [scalar_word(4095, 0)] + [scalar_word(3000 - 8 * e, 0) for e in range(1, 256)]
+    reflection = [rgb_word([4095] * 3, [0] * 3)] + [rgb_word([16 * e, 4095 - 16 * e, 1000], [0] * 3)
+                                                    for e in range(1, 256)]
+    case.load_tables([saw, list(saw), fresnel, reflection], full=True)
+
+    # Light along +Z: N.H in red, V.H in green, both in blue, N.L in primary
+    case.light(0, (0, 0, UNIT), [0x000000, 0xFFFFFF, 0xFF007F, 0x00FF7F])
+    case.ctrl(1, [(model.SEL_NH, 0), (model.SEL_VH, 0), (7, 0), (6, 0)])
+    direction = (0, 0, UNIT)
+
+    pool = []
+    while len(pool) < 4096:
+        quat = quat_towards(unit_vector(rng, upper=True), rng.uniform(0.6, 1.0))
+        normal = model.quat_normal(quat)
+        if normal[2] > 0:
+            pool.append((quat, normal))
+
+    # Near L = -V the term is small, and at some L.V no normal moves the
+    # rounding. The fragment nearest to moving it stands there.
+    def normal_for(view, lv, side):
+        v = model.normalize(view)
+        s = 2 * UNIT + 2 * lv
+        if s < model.HALF_MIN:
+            return pool[rng.randrange(len(pool))][0]
+        y1, k = model.rsqrt(s << 8)
+        best = None
+        for _ in range(600):
+            quat, normal = pool[rng.randrange(len(pool))]
+            nl = model.dot(normal, direction)
+            nv = model.dot(normal, v)
+            nh, _ = model.half_terms(nl, nv, lv)
+            if not 512 <= nh <= UNIT - 512:
+                continue
+            total = nl + nv
+            residue = rounding_residue(total, y1, k)
+            distance = (1 << (k + 6)) - total - residue if side > 0 else residue - total + 1
+            if distance <= 0:
+                return quat
+            if best is None or distance < best[0]:
+                best = (distance, quat)
+        if best is None:
+            raise RuntimeError("no normal for L.V = %d" % lv)
+        return best[1]
+
+    case.phase(90)
+    case.ready(256)
+    case.sides = []
+    for lv in range(-UNIT, UNIT + 1):
+        sides = (1, -1) if 2 * UNIT + 2 * lv >= model.HALF_MIN else (0,)
+        for side in sides:
+            view = view_at(rng, lv)
+            case.fragment(normal_for(view, lv, side), view)
+            case.sides.append(side)
+    case.traffic(valid=256)
+    case.drain()
+    case.sensitive = rsqrt_sensitivity(case)
+    return case
+
+
+def rsqrt_sensitivity(case):
+    """Fragments whose color moves when the reciprocal square root of the
+    half-vector terms is one LSB off towards their side."""
+    rsqrt = model.rsqrt
+    half_terms = model.half_terms
+    moved = 0
+    for (quat, view, tag, e0, window), side in zip(case.frags, case.sides):
+        if not side:
+            continue
+        config, lights, tables = case.epochs[e0]
+        expected = model.shade(quat, view, config, lights, tables)
+
+        def off_by_one(x):
+            y1, k = rsqrt(x)
+            return y1 + side, k
+
+        def shifted_half_terms(nl, nv, lv):
+            model.rsqrt = off_by_one
+            try:
+                return half_terms(nl, nv, lv)
+            finally:
+                model.rsqrt = rsqrt
+
+        model.half_terms = shifted_half_terms
+        try:
+            moved += model.shade(quat, view, config, lights, tables) != expected
+        finally:
+            model.half_terms = half_terms
+    return moved
 
 
 def reached_ends(case):
@@ -1280,7 +1423,7 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)] + \
              ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
-RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset)
+RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep)
 
 
 def main():
@@ -1295,6 +1438,9 @@ def main():
               % (case.name, len(case.ops) + 1, fragments, epochs, window, size))
         for item in getattr(case, "missing", []):
             print("%-11s not found by the search: %s" % (case.name, item))
+        if case.name == "half":
+            print("%-11s %d of %d fragments move their color with one LSB of the reciprocal"
+                  % (case.name, case.sensitive, sum(1 for side in case.sides if side)))
         if case.name == "ends":
             reached = reached_ends(case)
             lost = [point for point in END_POINTS if point not in reached]
