@@ -7,3 +7,12 @@ lane-3,flu_lane,Newton step folded into the seed table,6_dpl,60372,0.474,0.000,-
 lane-4,flu_lane,Newton step folded into the seed table,6_dpl,60372,0.400,0.000,-0.607,not routed,not routed,825521,0.479,lane_equivalence.rst
 top-3,flu_top,shared light normalizer,6_dpl,14145,0.221,0.000,-0.190,not routed,not routed,425108,0.635,top_scan_chains.rst
 top-4,flu_top,shared light normalizer,6_dpl,14145,0.295,0.000,-0.217,not routed,not routed,425841,0.635,top_corner_rows.rst
+lane-5,flu_lane,Newton step folded into the seed table,final,60372,-0.011,-0.011,0.054,0 edges short (290 tracks over adjusted),0,836780,0.484,lane_route.rst
+lane-6,flu_lane,Newton step folded into the seed table,final,60372,0.011,0.000,0.092,0 edges short (250 tracks over adjusted),0,838079,0.484,lane_route.rst
+lane-7,flu_lane,Newton step folded into the seed table,final,60372,0.052,0.000,0.093,0 edges short (178 tracks over adjusted),0,846465,0.488,lane_route.rst
+lane-8,flu_lane,shared-multiplier front,final,43195,0.044,0.000,0.086,0 edges short (203 tracks over adjusted),0,643132,0.499,lane_route.rst
+top-5,flu_top,shared light normalizer,7_cts,14219,0.207,0.000,0.080,not routed,not routed,469452,0.638,top_clock_tree.rst
+top-6,flu_top,shared light normalizer,8_grt,14219,,,,14 edges short (4097 tracks over adjusted),not routed,,,top_corridor.rst
+top-7,flu_top,shared light normalizer,final,14219,0.115,0.000,0.095,0 edges short (880 tracks over adjusted),66,484301,0.639,top_corridor.rst
+top-8,flu_top,shared light normalizer,final,14219,0.049,0.000,0.104,0 edges short (1009 tracks over adjusted),0,483959,0.639,top_corridor.rst
+top-9,flu_top,shared light normalizer with the shared-multiplier lane,final,14219,0.029,0.000,0.093,0 edges short (998 tracks over adjusted),0,482396,0.643,top_corridor.rst

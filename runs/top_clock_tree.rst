@@ -55,3 +55,8 @@ top flops. The lane pins lie within the plan's 2.5 ns for the top's share,
 and the flat insertion of about 3.4 ns lies within the specification's
 5.1 ns. The flat skew over both levels is not measured yet, because no flat
 timing run has been made.
+
+In the routed top of record, with extracted wires, the top flops are
+clocked from 3.091 to 3.605 ns at the slow corner (spread of means
+0.180 ns), the lane pins from 1.802 ns, and the APB clock's 92 flops within
+0.009 ns of each other.
