@@ -211,7 +211,7 @@ proc tie_macro_inputs {} {
       set box [$iterm getBBox]
       $tie setLocation [$box xMin] [$box yMin]
       $tie setPlacementStatus PLACED
-      set tie_net [odb::dbNet_create $block macro_tie_$count]
+      set tie_net [odb::dbNet_create $block macro_tied_$count]
       [$tie findITerm $output] connect $tie_net
       $iterm disconnect
       $iterm connect $tie_net
