@@ -70,3 +70,40 @@ Placed cells without layout            The lane's placed DEF with the kit's     
 KLayout ends a script that raises ``SystemExit`` with status 0, so the GDS
 script leaves through ``sys.exit(1)`` instead. This was seen with a probe
 script before the GDS script relied on it.
+
+4. Scan shift and four-state reset checks
+=========================================
+
+``make scan-check`` was run on three bad inputs of the lane, each in a
+build folder of its own given by ``SCAN_BUILD``. Every run failed, with
+exit code 2 from make:
+
+=====================================  ==========================================  ===============================================
+Bad input                              Change                                      Outcome
+=====================================  ==========================================  ===============================================
+Netlist with a broken link             Flop 500 of chain 1 takes its scan data     ``scan_out[1] is 0 after 844 shifts, expected
+                                       from flop 498, so flop 499 drops out        1``, and the flops after it hold the wrong bits
+Chain record with two flops swapped    Flops 101 and 102 of chain 0 exchanged in   ``flop 101 of the record holds 1 after pass 3``,
+                                       the record, netlist unchanged               19 failures in all
+Chain record newer than the netlist    The record written after the netlist, as    ``scan_chains.txt is newer than final.v``
+                                       in a rerun of placement                     before any simulation
+=====================================  ==========================================  ===============================================
+
+The second case shifts correctly at ``scan_out``, since a swap inside a
+chain keeps its length. Only the per-flop codes of the passes catch it.
+
+``make reset-check`` was run with ``RESET_RTL_DIR`` on a copy of the RTL in
+which the lane's ``slot_busy`` flop had lost its reset. Both benches failed
+in the traffic phase, while the idle phase after reset still passed,
+because the light datapath's clock is gated while the lane is idle:
+
+::
+
+   RESET FAIL color_valid is unknown (phase 3, 3391.500 ns)
+   RESET FAIL frag_ready is unknown (phase 3, 3405.780 ns)
+   RESET FAIL res_valid is unknown (phase 3, 2349.060 ns)
+   0 passed, 2 failed
+
+A first attempt removed the reset of ``finished`` in ``flu_accum`` instead.
+That copy passed, and rightly, because ``finished`` is loaded in every
+cycle from a flop that is reset, so it is known one edge after the reset.
