@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 
 BENCH_DIR   := build/bench
 BENCH_TOP   := flu_tb
-BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset
+BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half
 BENCH_CLOCK := +period_ns=7.14
 
 # Every RTL file, the package first
@@ -71,3 +71,83 @@ bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_TESTS)))
 
 bench-cases:
 	python3 tests/gen_cases.py
+
+# ============================================================================
+# Own checks in four states
+# ============================================================================
+FOUR_STATE_TOOL  := poppy sim
+FOUR_STATE_FLAGS := --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS)
+
+# The kit's cell models, read as a library
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS    := -v $(CELL_MODEL_DIR)/sg13g2_stdcell.v -v $(CELL_MODEL_DIR)/sg13g2_udp.v
+
+# A log passes when it holds the check's pass line and no failure. The
+# simulator's own closing warnings may follow the pass line. A crash or a
+# time-out prints no pass line, and a nonzero exit is logged as a failure.
+# $(call own_verdict,LOG,WORD,NAME)
+define own_verdict
+if grep -q "^$(2) FAIL" $(1) || ! grep -q "^$(2) PASS" $(1); then \
+  echo "$(3): FAIL"; grep -h "^$(2) FAIL\|error" $(1) | head -5; false; \
+else \
+  echo "$(3): PASS $$(grep "^$(2) PASS" $(1) | cut -d' ' -f3-)"; \
+fi
+endef
+
+# ----------------------------------------------------------------------------
+# Reset check
+# ----------------------------------------------------------------------------
+# RESET_RTL_DIR points the check at another copy of the RTL.
+RESET_DIR     ?= build/reset_check
+RESET_RTL_DIR ?= rtl
+RESET_RTL      = $(RESET_RTL_DIR)/flu_pkg.sv \
+                 $(filter-out $(RESET_RTL_DIR)/flu_pkg.sv,$(sort $(wildcard $(RESET_RTL_DIR)/*.sv)))
+RESET_BENCHES := flu_reset_tb flu_lane_reset_tb
+
+.PHONY: reset-check
+reset-check:
+	@mkdir -p $(RESET_DIR)
+	@failed=0; for bench in $(RESET_BENCHES); do \
+	  $(FOUR_STATE_TOOL) --top $$bench $(FOUR_STATE_FLAGS) $(CELL_MODELS) $(BENCH_SRAM) $(RESET_RTL) tb/$$bench.sv \
+	    > $(RESET_DIR)/$$bench.log 2>&1; \
+	  status=$$?; \
+	  test $$status -eq 0 || echo "RESET FAIL simulator exit $$status" >> $(RESET_DIR)/$$bench.log; \
+	  $(call own_verdict,$(RESET_DIR)/$$bench.log,RESET,reset check $$bench) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words $(RESET_BENCHES)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Scan shift check
+# ----------------------------------------------------------------------------
+# Each level's latest placed or routed netlist is shifted through, with the
+# chains that the flow recorded when it stitched them. The top holds the
+# lanes by their ports alone and shifts its own five chains. SCAN_BUILD
+# points the check at another build folder.
+SCAN_DIR    ?= build/scan_check
+SCAN_BUILD  ?= build
+SCAN_LEVELS ?= flu_lane flu_top
+
+scan_netlist = $(firstword $(shell ls -t $(SCAN_BUILD)/$(1)/final.v $(SCAN_BUILD)/$(1)/6_dpl.v 2>/dev/null) \
+                 $(SCAN_BUILD)/$(1)/final.v)
+
+scan_ports_flu_lane := --clock clk --hold rst_n=1 --hold scan_en=1
+scan_ports_flu_top   = --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 --hold scan_mode=1 \
+                       --hold scan_en=1 --block flu_lane=$(call scan_netlist,flu_lane) --stubs $(SCAN_DIR)/flu_top_blocks.v
+scan_blocks_flu_top := $(SCAN_DIR)/flu_top_blocks.v
+
+$(SCAN_DIR)/%.log: FORCE
+	@mkdir -p $(SCAN_DIR)
+	-python3 tests/scan_shift.py --netlist $(call scan_netlist,$*) --chains $(SCAN_BUILD)/$*/reports/scan_chains.txt \
+	  --top $* $(scan_ports_$*) -o $(SCAN_DIR)/$*_tb.sv > $@ 2>&1 \
+	  && { $(FOUR_STATE_TOOL) --top scan_shift_tb $(FOUR_STATE_FLAGS) $(CELL_MODELS) $(BENCH_SRAM) \
+	         $(scan_blocks_$*) $(call scan_netlist,$*) $(SCAN_DIR)/$*_tb.sv >> $@ 2>&1 \
+	       || echo "SCAN FAIL simulator exit $$?" >> $@; }
+
+.PHONY: scan-check
+scan-check: $(addprefix $(SCAN_DIR)/,$(addsuffix .log,$(SCAN_LEVELS)))
+	@failed=0; for level in $(SCAN_LEVELS); do \
+	  $(call own_verdict,$(SCAN_DIR)/$$level.log,SCAN,scan check $$level) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words $(SCAN_LEVELS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
