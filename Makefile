@@ -298,3 +298,4 @@ ci: bench-signoff gpl-lane equiv-lane early-lane early-top check-floorplan
 
 clean:
 	rm -rf $(LANE) $(TOP)
+-include scripts/flat.mk
