@@ -107,3 +107,32 @@ because the light datapath's clock is gated while the lane is idle:
 A first attempt removed the reset of ``finished`` in ``flu_accum`` instead.
 That copy passed, and rightly, because ``finished`` is loaded in every
 cycle from a flop that is reset, so it is known one edge after the reset.
+
+5. Flat checks across the levels
+================================
+
+Each flat check was run once on a bad input made under ``build/flat/bad``
+from the routed levels, by overriding ``LANE``, ``TOP`` or ``FLAT`` on the
+make command line or by calling the script on a changed DEF. Every run
+exited non-zero, as listed below.
+
+=====================================  ==========================================  ===============================================
+Check                                  Bad input                                   Outcome
+=====================================  ==========================================  ===============================================
+Flat timing (``flat-timing``)          The top's slow SPEF with ``*C_UNIT 20 PF``  Twelve misses at the slow corner, such as
+                                       in place of 1.12                            ``flat_setup_wns_func_slow_ns -179.350``
+Flat clock (``flat-clock``)            The lane's fast SPEF with ``*C_UNIT 12 PF``  ``flat_clock_skew_fast_ns 1.258 is above 0.6``
+                                       in place of 0.88                            and seven more misses
+Flat clock, reading                    The lane's placed netlist (``6_dpl.v``)     ``driver u_lane0/_39999_/Y has loads but no
+                                       beside its routed SPEF                      extracted wire``, before any figure
+Figures of a session                   A figure written as ``n/a``, and one        ``line not understood`` and seven figures
+                                       session's file removed                      missing, each a failure
+Hold buffers (``hold-buffers``)        The lane's DEF with every synthesized cell  ``hold_buffer_share_flu_lane 0.5801 is not
+                                       renamed ``hold<N>``                         under 0.1``
+Channels (``channels``)                The top's DEF with ``u_lane1`` 20 um east   ``channel_u_lane0_u_lane1_um 80.00 is over 60``,
+                                                                                   and a missing DEF fails as unread
+=====================================  ==========================================  ===============================================
+
+On the real levels the clock check misses the top sinks' offset against the
+lanes' mean at the slow corner, and the channel check misses the lane's
+utilization at its first placement (``flat_analysis.rst``).
