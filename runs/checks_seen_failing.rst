@@ -119,9 +119,9 @@ exited non-zero, as listed below.
 =====================================  ==========================================  ===============================================
 Check                                  Bad input                                   Outcome
 =====================================  ==========================================  ===============================================
-Flat timing (``flat-timing``)          The top's slow SPEF with ``*C_UNIT 20 PF``  Twelve misses at the slow corner, such as
+Flat timing (``flat-timing``)          The top's slow SPEF, ``*C_UNIT 20 PF``      Twelve misses at the slow corner, such as
                                        in place of 1.12                            ``flat_setup_wns_func_slow_ns -179.350``
-Flat clock (``flat-clock``)            The lane's fast SPEF with ``*C_UNIT 12 PF``  ``flat_clock_skew_fast_ns 1.258 is above 0.6``
+Flat clock (``flat-clock``)            The lane's fast SPEF, ``*C_UNIT 12 PF``     ``flat_clock_skew_fast_ns 1.258 is above 0.6``
                                        in place of 0.88                            and seven more misses
 Flat clock, reading                    The lane's placed netlist (``6_dpl.v``)     ``driver u_lane0/_39999_/Y has loads but no
                                        beside its routed SPEF                      extracted wire``, before any figure
