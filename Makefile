@@ -254,9 +254,9 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
-        early-lane early-top bench-signoff ci clean
+        early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean
 
-all: place-lane views-lane place-top equiv-lane check-floorplan
+all: final-lane views-lane final-top equiv-lane check-floorplan images
 
 synth-lane:     $(LANE)/1_synth.v
 floorplan-lane: $(LANE)/2_floorplan.odb
@@ -293,6 +293,14 @@ early-top: $(TOP)/6_dpl.odb $(LANE_VIEWS)
 bench-signoff:
 	signoff run signoff/flu_lane.toml --only lock,design,bench
 	signoff run signoff/flu_top.toml --only lock,design,bench
+
+# Whole sign-off runs, the lane first, because the top's check of levels
+# reads the lane's run. Each takes tens of minutes.
+signoff: signoff-top
+signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
+	signoff run signoff/flu_lane.toml --record -j $(PNR_THREADS)
+signoff-top: $(TOP)/final.gds signoff-lane
+	signoff run signoff/flu_top.toml --record -j $(PNR_THREADS)
 
 ci: bench-signoff gpl-lane equiv-lane early-lane early-top check-floorplan
 

@@ -25,6 +25,9 @@ foreach inst $tables {
 }
 puts "Clock: [llength $tables] table clock pins reach $clock_pin ungated"
 
+# Every port that switches gets a buffer of its own, which sign-off asks
+# for, and every tied macro input a tie cell.
+buffer_ports -inputs -outputs
 tie_macro_inputs
 detailed_placement
 

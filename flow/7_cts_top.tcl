@@ -23,6 +23,9 @@ foreach inst [find_insts $fifo_master] {
   }
 }
 
+# Every port that switches gets a buffer of its own, which sign-off asks
+# for, and every tied macro input a tie cell.
+buffer_ports -inputs -outputs
 tie_macro_inputs
 detailed_placement
 
