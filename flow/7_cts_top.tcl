@@ -27,6 +27,52 @@ foreach inst [find_insts $fifo_master] {
 # for, and every tied macro input a tie cell.
 buffer_ports -inputs -outputs
 tie_macro_inputs
+
+# The fragment pins stand 0.46 um apart in a 60 um channel, and their
+# buffers, legalized side by side next to the pins, left the router over a
+# hundred spacing faults there. Each port buffer is moved inward from its
+# pin instead, by a distance that steps through several rows from one pin
+# to the next along the edge, so that neighbouring buffers stand in
+# different rows.
+set die [$block getDieArea]
+set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($center_x - $x) * [$die dy] > abs($center_y - $y) * [$die dx]} {
+    set edge [expr {$x < $center_x ? "west" : "east"}]
+    set along $y
+  } else {
+    set edge [expr {$y < $center_y ? "south" : "north"}]
+    set along $x
+  }
+  lappend port_buffers [list $edge $along $x $y $inst]
+}
+foreach entry [lsort -index 1 -integer $port_buffers] {
+  lassign $entry edge along x y inst
+  dict incr stagger_index $edge
+  set step [dict get $stagger_index $edge]
+  set depth [dbu [expr {$port_buffer_depth + ($step % $port_buffer_rows) * 2 * 3.78}]]
+  switch $edge {
+    west  { set x [expr {$x + $depth}] }
+    east  { set x [expr {$x - $depth}] }
+    south { set y [expr {$y + $depth}] }
+    north { set y [expr {$y - $depth}] }
+  }
+  $inst setLocation $x $y
+}
+puts "Ports: [llength $port_buffers] port buffers stepped inward"
 detailed_placement
 
 # ----------------------------------------------------------------------------

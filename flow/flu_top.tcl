@@ -83,6 +83,13 @@ set max_chain       1000
 set place_density   0.55
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Depth of the first port buffer from its pin, and the rows stepped through
+set port_buffer_depth   20.0
+set port_buffer_rows    12
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The core clock runs from its west pin on a trunk of large buffers, one
