@@ -16,3 +16,6 @@ top-6,flu_top,shared light normalizer,8_grt,14219,,,,14 edges short (4097 tracks
 top-7,flu_top,shared light normalizer,final,14219,0.115,0.000,0.095,0 edges short (880 tracks over adjusted),66,484301,0.639,top_corridor.rst
 top-8,flu_top,shared light normalizer,final,14219,0.049,0.000,0.104,0 edges short (1009 tracks over adjusted),0,483959,0.639,top_corridor.rst
 top-9,flu_top,shared light normalizer with the shared-multiplier lane,final,14219,0.029,0.000,0.093,0 edges short (998 tracks over adjusted),0,482396,0.643,top_corridor.rst
+lane-9,flu_lane,shared-multiplier front,final,43195,0.019,0.000,0.090,0 edges short (243 tracks over adjusted),0,641173,0.498,lane_signoff.rst
+top-10,flu_top,shared light normalizer with buffered lane ports,9_drt,14171,,,,0 edges short (639 tracks over adjusted),about 120 (stopped),,,top_port_buffers.rst
+top-11,flu_top,shared light normalizer with buffered lane ports,final,14171,0.052,0.000,0.087,0 edges short (0 tracks over adjusted),0,485129,0.643,top_port_buffers.rst
