@@ -52,18 +52,35 @@ that switches now gets a buffer before the tree. The routed lane then
 meets setup by 0.019 ns and hold by 0.090 ns in the flow. The record check
 failed only on its pending row, which that run filled.
 
-4. Figures
+4. Fourth run
+=============
+
+The fourth run, on the lane with a buffer at every port, passed every
+check:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 429 s
+   PASS  slack        30 of 30 items passed, 431 s
+   PASS  drc          3 of 3 items passed, 1390 s
+   SIGNOFF PASS flu_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The mutants check passed on the testbench of that time, which had gained
+cases since the third run. The kit's extra DRC rules and the density rules
+were not run.
+
+5. Figures
 ==========
 
-The third run's figures are listed below.
+The figures of the last two runs are listed below.
 
-==========================  ==============
-Figure                      Third run
-==========================  ==============
-Setup slack (ns)            0.088
-Hold slack (ns)             0.042
-Power (mW)                  16.1
-Cell area (um2)             643,130
-Wire length (um)            2,058,900
-Mutants caught              24 of 30
-==========================  ==============
+==========================  ==============  ==============
+Figure                      Third run       Fourth run
+==========================  ==============  ==============
+Setup slack (ns)            0.088           0.054
+Hold slack (ns)             0.042           0.068
+Power (mW)                  16.1            16.3
+Cell area (um2)             643,130         641,170
+Wire length (um)            2,058,900       2,050,800
+Verdict                     FAIL            PASS
+==========================  ==============  ==============
