@@ -58,6 +58,10 @@ foreach bterm [$block getBTerms] {
     set along $x
   }
   lappend port_buffers [list $edge $along $x $y $inst]
+
+  # Setup repair on global routes removed two of these buffers, so the net
+  # from each port to its buffer is kept as it is.
+  $net setDoNotTouch 1
 }
 foreach entry [lsort -index 1 -integer $port_buffers] {
   lassign $entry edge along x y inst
