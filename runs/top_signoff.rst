@@ -1,0 +1,56 @@
+==========================
+Top: whole sign-off runs
+==========================
+
+1. First run
+============
+
+The first whole run of the top judged the routed top of record around the
+signed-off lane. It passed 27 checks, DRC, LVS, IR drop, routing, slack at
+every corner and mode and the check of levels among them, and failed
+three:
+
+::
+
+   FAIL  structure    7 of 8 items passed, 21 s
+           fail pending/*: nothing fails under the pending row flu_top:structure: remove the row
+   FAIL  electrical   18 of 19 items passed, 589 s
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: frag_quat[50], frag_view[44]
+   PASS  slack        45 of 45 items passed, 595 s
+   FAIL  gatesim      0 of 18 items passed, 1101 s
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error: flu_front.sv:46: Assertion failed in flu_tb.dut.u_u_lane0.u_front
+   SIGNOFF FAIL flu_top (not signed off): 27 passed; failed: gatesim, structure, electrical
+
+Sign-off read a setup slack of 0.058 ns and a hold slack of 0.089 ns, with
+the lanes timed by their Liberty views.
+
+2. Causes and fixes
+===================
+
+The structure row of the pending list was stale, and it was removed.
+
+Both unbuffered ports had had a buffer after the tree. Setup repair on
+global routes removed it, and hold repair does not put one back. The net
+from each top port to its buffer is now kept as it is (held from repair),
+and the rebuilt top meets setup by 0.110 ns in the flow.
+
+The gate-level runs stop on an assertion of the lane's front in the first
+cycles, before any fragment, with every seed on the synthesized top and
+with seed 3 on the final netlist. The lane's own run passed the same bench
+on its netlists. The assertion is the RTL's and is listed as open.
+
+3. Figures
+==========
+
+The figures of the first run are listed below.
+
+==========================  ==============
+Figure                      First run
+==========================  ==============
+Setup slack (ns)            0.058
+Hold slack (ns)             0.089
+Power (mW)                  89.4
+Cell area (um2)             485,130
+Wire length (um)            3,546,200
+Timed endpoints             21,482
+==========================  ==============
