@@ -19,3 +19,4 @@ top-9,flu_top,shared light normalizer with the shared-multiplier lane,final,1421
 lane-9,flu_lane,shared-multiplier front,final,43195,0.019,0.000,0.090,0 edges short (243 tracks over adjusted),0,641173,0.498,lane_signoff.rst
 top-10,flu_top,shared light normalizer with buffered lane ports,9_drt,14171,,,,0 edges short (639 tracks over adjusted),about 120 (stopped),,,top_port_buffers.rst
 top-11,flu_top,shared light normalizer with buffered lane ports,final,14171,0.052,0.000,0.087,0 edges short (0 tracks over adjusted),0,485129,0.643,top_port_buffers.rst
+top-12,flu_top,shared light normalizer with buffered lane ports,final,14163,0.110,0.000,0.097,0 edges short (903 tracks over adjusted),0,492301,0.644,top_signoff.rst
