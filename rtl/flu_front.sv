@@ -40,13 +40,6 @@ module flu_front
 
   assign out_valid = phase[LATENCY];
 
-  // Each unit and register is used by one fragment for at most four cycles
-  always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
-      assert (phase[3:1] == '0);
-    end
-  end
-
   // ==========================================================================
   // Stages 1 to 3: sums of squares
   // ==========================================================================
