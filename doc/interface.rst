@@ -98,19 +98,19 @@ used inside the lane, which follows the broadcast's order alone.
 The APB address is a byte address. Every register is 32 bits wide and
 word aligned, and ``apb_addr[1:0]`` is ignored. The map is listed below.
 
-===============  ===========================  ======  ============================================
-Address          Register                     Access  Fields
-===============  ===========================  ======  ============================================
-0x0000           CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
-                                                      [15:12] FR, [19:16] RR
-0x0100 + 0x20 n  LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
-0x0104 + 0x20 n  LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
-0x0108 + 0x20 n  LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
-0x010C + 0x20 n  LIGHTn_DIFFUSE               RW      as AMBIENT
-0x0110 + 0x20 n  LIGHTn_SPECULAR0             RW      as AMBIENT
-0x0114 + 0x20 n  LIGHTn_SPECULAR1             RW      as AMBIENT
-0x2000 + 0x800 t TABLEt, entry e at + 8 e     W       word 0 at + 0, word 1 at + 4
-===============  ===========================  ======  ============================================
+=================  ===========================  ======  ============================================
+Address            Register                     Access  Fields
+=================  ===========================  ======  ============================================
+0x0000             CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
+                                                        [15:12] FR, [19:16] RR
+0x0100 + 0x20 n    LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
+0x0104 + 0x20 n    LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
+0x0108 + 0x20 n    LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
+0x010C + 0x20 n    LIGHTn_DIFFUSE               RW      as AMBIENT
+0x0110 + 0x20 n    LIGHTn_SPECULAR0             RW      as AMBIENT
+0x0114 + 0x20 n    LIGHTn_SPECULAR1             RW      as AMBIENT
+0x2000 + 0x800 t   TABLEt, entry e at + 8 e     W       word 0 at + 0, word 1 at + 4
+=================  ===========================  ======  ============================================
 
 Each 4-bit table field of CTRL holds the input select in bits [2:0] and
 the mode in bit 3. A light count above 8 is stored as 8. Every register

@@ -21,21 +21,21 @@ specification's limit (1.5 times the limits file's ``cells`` of 36,000) is
 A synthesis with the hierarchy kept splits the count by module as listed
 below (later RTL, 61,807 cells in all).
 
-=====================  ======  ==========
-Module                 Cells   Area (um2)
-=====================  ======  ==========
-flu_quat_normal        13,068  148,889
-flu_shade               8,089   85,161
-flu_half                7,496   78,790
-flu_view_norm           7,391   85,290
-flu_dot (three)        10,597  114,765
-flu_rsqrt_seed (three)  4,418   38,934
-flu_rsqrt (two)         5,362   59,873
-flu_lut                 2,306   35,228
-flu_lane (own)          1,822   77,711
-flu_accum                 594   11,614
-flu_lut_index             566    7,469
-=====================  ======  ==========
+========================  ======  ==========
+Module                     Cells  Area (um2)
+========================  ======  ==========
+flu_quat_normal           13,068     148,889
+flu_shade                  8,089      85,161
+flu_half                   7,496      78,790
+flu_view_norm              7,391      85,290
+flu_dot (three)           10,597     114,765
+flu_rsqrt_seed (three)     4,418      38,934
+flu_rsqrt (two)            5,362      59,873
+flu_lut                    2,306      35,228
+flu_lane (own)             1,822      77,711
+flu_accum                    594      11,614
+flu_lut_index                566       7,469
+========================  ======  ==========
 
 2. Consequence
 ==============
