@@ -220,4 +220,112 @@ cycles, because a lane receives a fragment at most once in any four
 cycles. The dealer serves the four lanes in strict round robin and deals
 at most one fragment a cycle. One Newton unit, three scale units and four
 squarers form the normal, the view vector and N.V of one fragment in
-turn. An assertion in ``flu_front`` flags a fragment that arrives sooner.
+turn. A formal proof of the dealer shows that no lane receives a fragment
+sooner (``tests/formal``).
+
+The first synthesis of each level is compared with the plan's estimate
+below. The lane's planned size is corrected to its synthesized size,
+because ``CYCLES_PER_LIGHT`` = 1 is the only setting that meets the
+targets, and nothing is padded or cut.
+
+===================  ==============  ==========================  ==============
+Level                Plan estimate   First complete synthesis    Current
+===================  ==============  ==========================  ==============
+``flu_lane``         18,000 cells    59,090 cells                43,195 cells
+``flu_top`` (own)    12,000 cells    22,449 cells                14,219 cells
+===================  ==============  ==========================  ==============
+
+The lane's size is set by its multipliers: about 30 products of 12 to 20
+bits for each light and fragment, each about 1,000 cells in this library,
+which has no full-adder cell. The top's own logic fell once the light
+directions were normalized by a sequential unit with one multiplier. The
+limits allow 54,000 cells in the lane and 36,000 in the top.
+
+7. Floorplan
+============
+
+7.1 Lane
+--------
+
+The lane's outline follows from its synthesized cell area. Scan flops, the
+clock tree and repair are allowed for by a growth of 25% on that area, and
+cells and tables then take 52% of the core. The top's 3:2 die ties the
+lane's height to its width: three lanes, two 60 um channels and two 20 um
+margins span the die's width, while two lanes, the 300 um band and the
+margins span its height. The core is the outline less 10.08 um at each
+side and 11.34 um at the top and bottom. The run of record gives the
+outline below.
+
+==========================  ==============  ====================
+Quantity                    Plan estimate   Run of record
+==========================  ==============  ====================
+Synthesized cell area       about 290,000   542,068 um2
+Tables                      241,650 um2     241,646 um2
+Outline                     1,141 x 1,025   1,411.2 x 1,296.5 um
+Utilization, first place    52%             48.6%
+==========================  ==============  ====================
+
+The scan swap and the repair at placement add only about 14% to the cell
+area, so the first placement lies at 48.6%, below the planned 52%. This is
+listed as open.
+
+The reflection table is 784.5 um wide and the scalar tables 416.6 um, so
+they stand in three rows in the south half, all mirrored so that the pins
+on the macros' bottom edge face north toward the logic. Each table keeps a
+40 um halo and the rows lie 80 um apart. The signal pins are spread along
+the north edge with ``clk`` at its middle. The lane routes on Metal1 to
+Metal5, its grid is Metal5 straps across the tables' supply pins, and its
+supply pins are TopMetal1 straps.
+
+7.2 Top
+-------
+
+The die is a 3:2 rectangle, 4,393.9 x 2,933.3 um in the run of record,
+whose north-east corner (40% of the width by half the height, from
+x = 2,636 um and y = 1,467 um) is a placement and routing blockage held for
+the texture unit. ``u_lane0``, ``u_lane1`` and ``u_lane2`` form the south
+row, 60 um apart. ``u_lane3`` stands mirrored in the north-west, facing
+the band. The band of top logic runs between them, 300 um tall, and a
+150 um corridor continues it under the blocked corner to ``u_lane2``. The
+FIFO macros stand in back-to-back pairs in the north-east region beside
+the corner, with the APB slave and the light and control registers. The
+fragment pins lie on the south edge in the channel between ``u_lane0`` and
+``u_lane1``, the color pins on the corner's west edge, APB, clocks and
+resets on the west edge at the band, and the scan pins on the north edge.
+The top routes up to TopMetal2 and keeps its signals off the lanes.
+
+The wires crossing each narrow place are compared below with the tracks on
+Metal3 and Metal5 (0.42 um) for a horizontal run and Metal2 and Metal4
+(0.48 um) for a vertical one. The counts are nets whose pins lie on both
+sides of the cut in the routed top, from ``scripts/crossings_tracks.py``.
+The router also has TopMetal1 and TopMetal2 there, and the top's global
+route has no overflow.
+
+==========================================  ======  ======  =====
+Place                                       Wires   Tracks  Use
+==========================================  ======  ======  =====
+Band east of ``u_lane0`` and ``u_lane3``    729     1,428   51%
+Corridor at the blocked corner              592     714     83%
+Channel between ``u_lane0`` and ``u_lane1`` 131     250     52%
+==========================================  ======  ======  =====
+
+8. Clock tree and power
+=======================
+
+``clk`` enters on the west edge at the band. A placed trunk of
+``sg13g2_buf_16`` runs along the band and the corridor to the four lane
+clock pins, the top's flops and the FIFO macros. Each lane's own tree is
+built once inside the abstract. The top balances each lane's clock pin
+against the lane's latency to its flops, so the farthest lane sets the
+insertion. The skew target of 0.6 ns over every core flop and SRAM clock
+pin is shared out as 0.3 ns inside a lane, 0.1 ns between the four lane
+clock pins, 0.1 ns between the top's own sinks and the lanes' mean and
+0.1 ns in reserve. Insertion is at most 2.0 ns in the lane and 2.5 ns in
+the top, against 5.1 ns in all. The partition budget
+(``doc/partition_budget.rst``) gives the lane's latencies and port delays.
+
+The static IR-drop limit of 3% is split into 1.5% in the lane and 1.5% in
+the top. TopMetal2 straps cross the south half of the die from west to
+east. North of the band they stop at the blocked corner and are fed from
+the west edge, and TopMetal1 straps in the top logic tie them to the south
+half. Every lane's TopMetal1 straps join the TopMetal2 straps above them.
