@@ -301,13 +301,13 @@ sides of the cut in the routed top, from ``scripts/crossings_tracks.py``.
 The router also has TopMetal1 and TopMetal2 there, and the top's global
 route has no overflow.
 
-==========================================  ======  ======  =====
-Place                                       Wires   Tracks  Use
-==========================================  ======  ======  =====
-Band east of ``u_lane0`` and ``u_lane3``    729     1,428   51%
-Corridor at the blocked corner              592     714     83%
-Channel between ``u_lane0`` and ``u_lane1`` 131     250     52%
-==========================================  ======  ======  =====
+===========================================  ======  ======  =====
+Place                                        Wires   Tracks  Use
+===========================================  ======  ======  =====
+Band east of ``u_lane0`` and ``u_lane3``     729     1,428   51%
+Corridor at the blocked corner               592     714     83%
+Channel between ``u_lane0`` and ``u_lane1``  131     250     52%
+===========================================  ======  ======  =====
 
 8. Clock tree and power
 =======================
