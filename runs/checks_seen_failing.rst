@@ -136,3 +136,43 @@ Channels (``channels``)                The top's DEF with ``u_lane1`` 20 um east
 On the real levels the clock check misses the top sinks' offset against the
 lanes' mean at the slow corner, and the channel check misses the lane's
 utilization at its first placement (``flat_analysis.rst``).
+
+6. Dealer spacing proof
+=======================
+
+``make prove-spacing`` proves by k-induction that a fragment deal to a lane
+(``bus_valid`` set and ``bus_write`` clear) is never followed by another to
+the same lane in the next three cycles, and that at most one lane is dealt
+a fragment in a cycle. Reset is asserted in the first cycle, and every
+input of the dealer is free after it, reset included. A reset clears the
+record of recent deals, because the lanes share the dealer's reset and
+drop a fragment in flight. On the dealer as it stands both the basecase and
+the induction pass, and the induction closes at step 4:
+
+::
+
+   engine_0.induction: ##   0:00:00  Temporal induction successful.
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+The target was then run on three bad inputs made under ``build/formal/bad``,
+each given by ``SPACING_JOB`` as a copy of the job file with one change.
+Every run failed, with exit code 2 from make, as listed below.
+
+=====================================  ==========================================  ===============================================
+Bad input                              Change                                      Outcome
+=====================================  ==========================================  ===============================================
+Dealer with a stuck pointer            A copy of the dealer in which               ``DONE (FAIL, rc=2)``, with lane 0 dealt a
+                                       ``next_lane`` never advances                fragment in steps 2 and 3 at zero lights
+Spacing tightened to five cycles       ``SPACING`` set to 5 by ``read_slang -G``   ``DONE (FAIL, rc=2)``, with lanes 0 to 3 dealt
+                                                                                   in steps 2 to 5 and lane 0 again in step 6
+Induction too shallow                  ``depth 2`` in place of 8                   ``DONE (UNKNOWN, rc=4)``, the basecase passing
+                                                                                   and the induction failing on an unreached state
+=====================================  ==========================================  ===============================================
+
+The second counterexample shows that a spacing of exactly four cycles is
+reached, so the proof is not vacuous. With fewer than four lights the
+lane interval does not hold the dealer back, and it deals one fragment
+every cycle. The proof covers the dealer alone, with ``light_count`` free
+up to 15. The lane's port registers and the front after them are not in
+it.
