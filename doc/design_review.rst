@@ -84,7 +84,7 @@ Case   Failing case                                     Severity  Fix           
 C1     The lane synthesized to about 60,000 cells,      serious   One front (``flu_front``) forms N, V and N.V on        Bench runs ``workload`` (spacing of 8) and   closed
        over the limit of 54,000, with the normal, the             multipliers shared over four cycles. It relies on a    ``stalls`` (light counts 0 to 8, spacing
        view vector and N.V each on their own                      lane receiving a fragment at most once in any four     down to 4); lane synthesis cell count
-       multipliers                                                cycles, which strict round robin over four lanes       (43,195 cells); all eight runs pass. The
+       multipliers                                                cycles, which strict round robin over four lanes       (43,195 cells); all nine runs pass. The
                                                                   with one deal a cycle ensures. Latency grows by one    k-induction proof ``make prove-spacing``
                                                                   cycle                                                  shows that the dealer never deals a
                                                                                                                          fragment to one lane twice in four cycles

@@ -221,7 +221,9 @@ cycles. The dealer serves the four lanes in strict round robin and deals
 at most one fragment a cycle. One Newton unit, three scale units and four
 squarers form the normal, the view vector and N.V of one fragment in
 turn. A formal proof of the dealer shows that no lane receives a fragment
-sooner (``tests/formal``).
+sooner between two resets (``tests/formal``). A reset clears the lanes
+together with the dealer, so a deal just before it and one just after it
+never meet in a front.
 
 The first synthesis of each level is compared with the plan's estimate
 below. The lane's planned size is corrected to its synthesized size,
