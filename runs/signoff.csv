@@ -19,16 +19,16 @@ flu_top,bench_cycles_per_fragment,2
 flu_top,bench_latency_cycles,34
 flu_top,bench_power_from_ns,265172
 flu_top,bench_power_to_ns,286735
-flu_top,cell_area_um2,485129
+flu_top,cell_area_um2,492301
 flu_top,core_area_um2,1.27303e+07
 flu_top,die_area_um2,1.28886e+07
 flu_top,excepted_endpoints,394
 flu_top,exceptions,8
-flu_top,hold_slack_ns,0.088533
+flu_top,hold_slack_ns,0.082351
 flu_top,max_delays_ns,7
 flu_top,period_ns,7.14
-flu_top,power_mw,89.3636
-flu_top,setup_slack_ns,0.057796
+flu_top,power_mw,90.7152
+flu_top,setup_slack_ns,0.089156
 flu_top,synth_cells,14163
 flu_top,timed_endpoints,21482
-flu_top,wire_length_um,3.54621e+06
+flu_top,wire_length_um,3.5693e+06

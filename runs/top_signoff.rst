@@ -39,18 +39,40 @@ cycles, before any fragment, with every seed on the synthesized top and
 with seed 3 on the final netlist. The lane's own run passed the same bench
 on its netlists. The assertion is the RTL's and is listed as open.
 
-3. Figures
+3. Second run
+=============
+
+The second run judged the rebuilt top and passed 28 checks, electrical
+among them:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 630 s
+   PASS  slack        45 of 45 items passed, 636 s
+   PASS  drc          3 of 3 items passed, 1357 s
+   OPEN  gatesim      0 of 18 items passed, 1083 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail flu_lane: /var/cache/flu/build/signoff_lane_full/report.json says PASS, but changed since: rtl/flu_front.sv
+   SIGNOFF FAIL flu_top (not signed off): 28 passed; failed: levels; open: gatesim
+
+The gate-level runs still stopped on the front's assertion, which was
+listed as open. The front's RTL lost that assertion while the run went on,
+so the lane's passing run no longer matched the RTL, and the check of
+levels failed. A new whole run of the lane followed.
+
+4. Figures
 ==========
 
-The figures of the first run are listed below.
+The figures of both runs are listed below.
 
-==========================  ==============
-Figure                      First run
-==========================  ==============
-Setup slack (ns)            0.058
-Hold slack (ns)             0.089
-Power (mW)                  89.4
-Cell area (um2)             485,130
-Wire length (um)            3,546,200
-Timed endpoints             21,482
-==========================  ==============
+==========================  ==============  ==============
+Figure                      First run       Second run
+==========================  ==============  ==============
+Setup slack (ns)            0.058           0.089
+Hold slack (ns)             0.089           0.082
+Power (mW)                  89.4            90.7
+Cell area (um2)             485,130         492,300
+Wire length (um)            3,546,200       3,569,300
+Timed endpoints             21,482          21,482
+Verdict                     FAIL            FAIL
+==========================  ==============  ==============
