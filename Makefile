@@ -14,6 +14,7 @@ export FLOW_DIR     := flow
 export SIGNOFF_MODE := func
 
 BUILD       := build
+CI_THREADS  ?= 8
 SIGNOFF_DIR := /opt/signoff
 
 # The views that sign-off reads: the platform's, and the kit's own macro
@@ -254,7 +255,8 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
-        early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean
+        early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean \
+        prove-spacing
 
 all: final-lane views-lane final-top equiv-lane check-floorplan images
 
@@ -290,9 +292,13 @@ early-lane: $(LANE)/6_dpl.odb
 early-top: $(TOP)/6_dpl.odb $(LANE_VIEWS)
 	signoff run signoff/flu_top.toml --early $(TOP)/6_dpl.def
 
+# The function checks of CI: the bench with its mutants and, since the RTL
+# freeze, its coverage. Each level's run has its own folder.
+CI_CHECKS := lock,design,bench,coverage,mutants
+
 bench-signoff:
-	signoff run signoff/flu_lane.toml --only lock,design,bench
-	signoff run signoff/flu_top.toml --only lock,design,bench
+	signoff run signoff/flu_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_lane -j $(CI_THREADS)
+	signoff run signoff/flu_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_top -j $(CI_THREADS)
 
 # Whole sign-off runs, the lane first, because the top's check of levels
 # reads the lane's run. Each takes tens of minutes.
@@ -302,8 +308,9 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 signoff-top: $(TOP)/final.gds signoff-lane
 	signoff run signoff/flu_top.toml --record -j $(PNR_THREADS)
 
-ci: bench-signoff gpl-lane equiv-lane early-lane early-top check-floorplan
+ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
 
 clean:
 	rm -rf $(LANE) $(TOP)
 -include scripts/flat.mk
+include tests/formal/formal.mk
