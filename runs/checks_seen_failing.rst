@@ -176,3 +176,15 @@ lane interval does not hold the dealer back, and it deals one fragment
 every cycle. The proof covers the dealer alone, with ``light_count`` free
 up to 15. The lane's port registers and the front after them are not in
 it.
+
+7. Abstract signal layers
+=========================
+
+The floorplan check read every ``LAYER`` word inside a pin of the lane's
+abstract, so the routed lane's antenna lines (``ANTENNAMAXCUTCAR ... LAYER
+TopVia1``) counted as pin layers and failed it. It now reads only the
+layers of the pin shapes, and passes on the routed lane (Metal2 and
+Metal4). A copy of the abstract with its Metal4 pin shapes moved to
+TopMetal1 fails it::
+
+   FAIL  floorplan.flu_lane.abstract_signal_layers  Metal2 TopMetal1

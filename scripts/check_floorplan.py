@@ -115,7 +115,8 @@ def read_lef_sizes(paths):
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
-            pins[name] = {pin: re.findall(r"LAYER\s+(\S+)\s*;", pin_body)
+            # Layers of the pin shapes only: antenna lines also name layers
+            pins[name] = {pin: re.findall(r"^\s*LAYER\s+(\S+)\s*;", pin_body, re.M)
                           for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S)}
     return sizes, pins
 
