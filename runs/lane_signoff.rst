@@ -69,6 +69,10 @@ The mutants check passed on the testbench of that time, which had gained
 cases since the third run. The kit's extra DRC rules and the density rules
 were not run.
 
+The fifth run repeated the fourth on the same layout after the front's
+RTL lost an assertion, since the top's check of levels ties the lane's
+run to its RTL. It passed again, with the same figures.
+
 5. Figures
 ==========
 
