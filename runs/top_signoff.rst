@@ -60,6 +60,12 @@ listed as open. The front's RTL lost that assertion while the run went on,
 so the lane's passing run no longer matched the RTL, and the check of
 levels failed. A new whole run of the lane followed.
 
+A partial run of the gate-level and levels checks alone, after the
+lane's fifth whole run, passed all 18 gate-level items and the check of
+levels, and failed only on the pending row for the gate-level runs, which
+was then removed. No whole run of the top has followed, so the top is not
+signed off. Every other check passed in the second run on the same layout.
+
 4. Figures
 ==========
 
