@@ -66,19 +66,43 @@ levels, and failed only on the pending row for the gate-level runs, which
 was then removed. No whole run of the top has followed, so the top is not
 signed off. Every other check passed in the second run on the same layout.
 
-4. Figures
+4. Third run
+============
+
+The third whole run (``signoff run signoff/flu_top.toml --out
+build/signoff_top_full --record -j 10``, at commit ``c7d1f4b``) judged the
+same routed top, with the lane's fifth run passing on the front without
+its assertion. Every check passed:
+
+::
+
+   PASS  gatesim      18 of 18 items passed, 382 s
+   PASS  slack        45 of 45 items passed, 198 s
+   PASS  ir           2 of 2 items passed, 660 s
+   PASS  lvs          11 of 11 items passed, 979 s
+   PASS  drc          3 of 3 items passed, 987 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS flu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The kit's extra DRC rules and its density rules were left out
+(``[decks] extra_rules = false``), as a release of over 10,000 cells
+leaves them out too. The figures it recorded equal those already in
+``runs/signoff.csv``.
+
+5. Figures
 ==========
 
-The figures of both runs are listed below.
+The figures of the three runs are listed below.
 
-==========================  ==============  ==============
-Figure                      First run       Second run
-==========================  ==============  ==============
-Setup slack (ns)            0.058           0.089
-Hold slack (ns)             0.089           0.082
-Power (mW)                  89.4            90.7
-Cell area (um2)             485,130         492,300
-Wire length (um)            3,546,200       3,569,300
-Timed endpoints             21,482          21,482
-Verdict                     FAIL            FAIL
-==========================  ==============  ==============
+==========================  ==============  ==============  ==============
+Figure                      First run       Second run      Third run
+==========================  ==============  ==============  ==============
+Setup slack (ns)            0.058           0.089           0.089
+Hold slack (ns)             0.089           0.082           0.082
+Static IR drop (%)                                          0.20
+Power (mW)                  89.4            90.7            90.7
+Cell area (um2)             485,130         492,300         492,300
+Wire length (um)            3,546,200       3,569,300       3,569,300
+Timed endpoints             21,482          21,482          21,482
+Verdict                     FAIL            FAIL            PASS
+==========================  ==============  ==============  ==============
