@@ -16,6 +16,43 @@ routed databases. The checks were run with ``make flat-all`` at commit
 (input record hash ``b50f232d7b39``), from the lane views of 08:50. The four
 checks took 78 s together on 4 threads.
 
+Second run
+----------
+
+The checks were run again with ``make flat-all`` at commit ``83e8081``, on
+the routed levels that passed their whole sign-off runs: the lane with
+every port buffered and the shared-multiplier front, and the top with its
+port buffers moved inward and its clock built as one tree from the port.
+Timing, hold buffers and channels still meet their targets. The clock
+split now misses in two places, as listed below in ns at the slow corner.
+
+====================================  ==========  ==========  ========  =======
+Figure                                First run   Second run  Target    Result
+====================================  ==========  ==========  ========  =======
+Setup WNS, flat, func slow            0.029       0.019       0         met
+Hold WNS, flat, func fast             0.093       0.071       0         met
+Setup across a lane edge              0.049       0.221       0         met
+Hold across a lane edge, fast         0.203       0.280       0         met
+Insertion to any sink                 3.605       4.059       5.1       met
+Skew over all sinks                   0.441       0.495       0.6       met
+Skew inside a lane (worst lane)       0.231       0.221       0.3       met
+Skew between the lane clock pins      0.053       0.160       0.1       missed
+Top sinks against the lanes' mean     0.115       0.134       0.1       missed
+Hold buffers, lane                    0.9%        0.7%        10%       met
+Hold buffers, top                     1.5%        1.4%        10%       met
+Lane utilization, first placement     48.6%       48.6%       52%       missed
+====================================  ==========  ==========  ========  =======
+
+The farthest lane's clock pin (``u_lane2``, 2.560 ns) now arrives 0.16 ns
+after the other three (2.401 to 2.442 ns), because the tree from the port
+no longer balances the corridor's length against the band. The lanes'
+mean therefore lies 0.134 ns before the top's own sinks. Delay cells on
+the clock pins of ``u_lane0``, ``u_lane1`` and ``u_lane3``, about 0.14 ns,
+would bring the pins within 0.02 ns and the offset to about 0.03 ns, at
+the cost of about 0.14 ns of setup on the lanes' results into the
+collector (0.221 ns now) and of hold on the broadcast into those lanes
+(0.280 ns now at the fast corner). That ECO has not been made.
+
 2. Flat timing
 ==============
 
