@@ -54,11 +54,11 @@ Inputs but ``clk``, and outputs             0.0         10.0        ``shift``
 ===============================
 
 The flat run of the routed top with the four routed lanes
-(``runs/flat_analysis.rst``) times every path across a lane's edge in all
-four placements. Every one meets setup and hold at both corners and in
-both modes. The narrowest crossings were the broadcast into ``u_lane2``,
-the farthest lane (0.049 ns of setup slack at the slow corner), and the
-result of ``u_lane2`` into the collector (0.116 ns). The narrowest hold
-across an edge was 0.203 ns at the fast corner. The four lane clock pins
-lay within 0.053 ns of each other. The budget therefore holds in every
-placement.
+(``runs/flat_analysis.rst``, second run) times every path across a lane's
+edge in all four placements. Every one meets setup and hold at both
+corners and in both modes: the narrowest crossing had 0.221 ns of setup
+slack at the slow corner and 0.280 ns of hold slack at the fast corner.
+The port budget therefore holds in every placement. The clock budget does
+not yet: the lane clock pins lay 0.160 ns apart, because the farthest
+lane's pin (``u_lane2``) arrives late, against the 0.1 ns allowed. This is
+listed as open.
