@@ -73,7 +73,8 @@ S3     A write dropped by a core reset completes        serious   The flag passe
 The covering runs and their results are listed below. The bench figures
 come from ``make bench`` at commit ``d477ccf``, the layout figures from the
 routed levels of record and their whole sign-off runs (``runs/``), and the
-flat figures from ``make flat-all`` (``runs/flat_analysis.rst``).
+flat figures from ``make flat-all`` at commit ``83e8081``
+(``runs/flat_analysis.rst``, second run).
 
 =====  ==================================================================  =========
 Case   Result                                                              Status
@@ -87,8 +88,8 @@ R3     Runs ``ends``, ``precision`` and ``half`` pass, with 27 of 27       close
 R4     Run ``apb_reset`` passes, ``presetn`` at each handshake phase       closed
 R5     Run ``core_reset`` passes, short and long pulses at each phase      closed
 R6     Run ``workload``: worst latency 34 cycles, limit 36                 closed
-R7     Flat skew 0.441 ns of 0.6; lane 0.231 of 0.3; lane pins 0.053 of    open
-       0.1; top sinks against the lanes' mean 0.115 of 0.1
+R7     Flat skew 0.495 ns of 0.6; lane 0.221 of 0.3; lane pins 0.160 of    open
+       0.1; top sinks against the lanes' mean 0.134 of 0.1
 R8     Run ``tables`` passes                                               closed
 R9     Setting 2 simulated once outside the bench (37 cycles, 3.995        open
        cycles a fragment); no recorded run
@@ -96,7 +97,7 @@ R10    ``signoff run --early`` clean at both levels in both modes          close
 R11    Top global route without overflow; corridor 83% of its Metal3       closed
        and Metal5 tracks, with TopMetal1 and TopMetal2 also free there
 R12    Top's static drop within its 1.5% share in its whole sign-off run   closed
-R13    Flat insertion 3.605 ns at the slow corner, limit 5.1               closed
+R13    Flat insertion 4.059 ns at the slow corner, limit 5.1               closed
 S1     Run ``core_reset`` passes with tables kept; crossings check passes  closed
 S2     Run ``ends`` passes zero lights right after reset                   closed
 S3     Run ``core_reset`` passes short pulses at each handshake phase      closed
