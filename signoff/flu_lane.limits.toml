@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40
 uncertainty_ns = [0.05, 0.2]
+
+# outline at RTL freeze: cells and tables at 52% of the core at first placement
+[[goal]]
+figure = "die_area_um2"
+max = 1720000

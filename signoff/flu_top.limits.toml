@@ -85,3 +85,8 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# outline at RTL freeze: three lanes at 52%, two 60 um channels, 3:2 die
+[[goal]]
+figure = "die_area_um2"
+max = 12200000
