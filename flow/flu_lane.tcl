@@ -6,7 +6,7 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 set utilization     0.52
-set growth          0.25
+set growth          0.14
 set core_margin_x   10.08
 set core_margin_y   11.34
 
