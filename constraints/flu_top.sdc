@@ -99,10 +99,10 @@ set_output_delay {*}$apb -max $apb_budget $apb_out
 set_input_delay  {*}$core -min 0.0        [get_ports {scan_mode scan_en}]
 set_input_delay  {*}$core -max $core_test [get_ports {scan_mode scan_en}]
 
-# Scan chains: 20 on clk (lanes and top), the last on pclk
+# Scan chains: 21 on clk (16 in the lanes, 5 in the top), the last on pclk
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -112,10 +112,10 @@ set_input_delay  {*}$core -min 0.0        $core_scan_in
 set_input_delay  {*}$core -max $core_test $core_scan_in
 set_output_delay {*}$core -min 0.0        $core_scan_out
 set_output_delay {*}$core -max $core_test $core_scan_out
-set_input_delay  {*}$apb  -min 0.0        [get_ports {scan_in[20]}]
-set_input_delay  {*}$apb  -max $apb_test  [get_ports {scan_in[20]}]
-set_output_delay {*}$apb  -min 0.0        [get_ports {scan_out[20]}]
-set_output_delay {*}$apb  -max $apb_test  [get_ports {scan_out[20]}]
+set_input_delay  {*}$apb  -min 0.0        [get_ports {scan_in[21]}]
+set_input_delay  {*}$apb  -max $apb_test  [get_ports {scan_in[21]}]
+set_output_delay {*}$apb  -min 0.0        [get_ports {scan_out[21]}]
+set_output_delay {*}$apb  -max $apb_test  [get_ports {scan_out[21]}]
 
 # ----------------------------------------------------------------------------
 # Resets

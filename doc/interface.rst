@@ -41,8 +41,8 @@ Port                          Dir    Clock  Function
 ``apb_slverr``                out    pclk   APB PSLVERR, valid with ``apb_ready``
 ``scan_mode``                 in            test mode
 ``scan_en``                   in            scan shift enable
-``scan_in[20:0]``             in            chain inputs
-``scan_out[20:0]``            out           chain outputs
+``scan_in[21:0]``             in            chain inputs
+``scan_out[21:0]``            out           chain outputs
 ============================  =====  =====  ===========================================
 
 1.2 Lane

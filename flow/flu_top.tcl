@@ -72,7 +72,8 @@ set scan_chains {
   {clk  scan_in[17] scan_out[17]}
   {clk  scan_in[18] scan_out[18]}
   {clk  scan_in[19] scan_out[19]}
-  {pclk scan_in[20] scan_out[20]}
+  {clk  scan_in[20] scan_out[20]}
+  {pclk scan_in[21] scan_out[21]}
 }
 set scan_enable     scan_en
 set max_chain       1000

@@ -31,8 +31,8 @@ module flu_top
 
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [20:0]  scan_in,
-  output logic [20:0]  scan_out
+  input  logic [21:0]  scan_in,
+  output logic [21:0]  scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -360,6 +360,6 @@ module flu_top
   // --------------------------------------------------------------------------
 
   // The top's own chains are stitched after placement
-  assign scan_out[20:16] = 5'd0;
+  assign scan_out[21:16] = 6'd0;
 
 endmodule

@@ -38,8 +38,8 @@ module flu_reset_tb;
   logic        apb_slverr;
   logic        scan_mode;
   logic        scan_en;
-  logic [20:0] scan_in;
-  logic [20:0] scan_out;
+  logic [21:0] scan_in;
+  logic [21:0] scan_out;
 
   flu_top dut (
     .clk         (clk),

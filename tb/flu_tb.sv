@@ -102,8 +102,8 @@ module flu_tb;
   logic        apb_slverr;
   logic        scan_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [20:0] scan_in = '0;
-  logic [20:0] scan_out;
+  logic [21:0] scan_in = '0;
+  logic [21:0] scan_out;
 
   flu_top dut (
     .clk         (clk),
