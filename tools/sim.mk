@@ -122,7 +122,7 @@ reset-check:
 # ----------------------------------------------------------------------------
 # Each level's latest placed or routed netlist is shifted through, with the
 # chains that the flow recorded when it stitched them. The top holds the
-# lanes by their ports alone and shifts its own five chains. SCAN_BUILD
+# lanes by their ports alone and shifts its own six chains. SCAN_BUILD
 # points the check at another build folder.
 SCAN_DIR    ?= build/scan_check
 SCAN_BUILD  ?= build
@@ -151,3 +151,56 @@ scan-check: $(addprefix $(SCAN_DIR)/,$(addsuffix .log,$(SCAN_LEVELS)))
 	done; \
 	echo "$$(( $(words $(SCAN_LEVELS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Bench at CYCLES_PER_LIGHT = 2
+# ============================================================================
+# Outside CI. The package constant is set to 2 in a copy of rtl/. The bench
+# stays at setting 1 in its deal model and case files, so a run that it
+# fails is reported and does not fail the target. A build failure, a run
+# without a verdict line (crash, exit code, time-out) or a missing workload
+# figure does.
+CPL2_DIR         := build/cpl2
+CPL2_RTL         := $(patsubst rtl/%,$(CPL2_DIR)/rtl/%,$(BENCH_RTL))
+CPL2_FIGURES     := cycles_per_fragment latency_cycles
+CPL2_FIGURE_TEST ?= workload
+CPL2_TIMEOUT     ?= 600
+
+.PHONY: bench-cpl2
+bench-cpl2: $(BENCH_SRAM) $(BENCH_SOURCES) $(BENCH_CASES)
+	rm -rf $(CPL2_DIR)/rtl $(CPL2_DIR)/obj $(CPL2_DIR)/logs
+	mkdir -p $(CPL2_DIR)/rtl $(CPL2_DIR)/logs
+	cp $(BENCH_RTL) $(CPL2_DIR)/rtl/
+
+	sed -i 's/^\( *localparam int CYCLES_PER_LIGHT *= *\)1;/\12;/' $(CPL2_DIR)/rtl/flu_pkg.sv
+	grep -q "^ *localparam int CYCLES_PER_LIGHT *= *2;" $(CPL2_DIR)/rtl/flu_pkg.sv \
+	  || { echo "bench-cpl2: CYCLES_PER_LIGHT not set to 2 in the copy"; exit 1; }
+
+	$(SIM_TOOL) $(BENCH_FLAGS) --Mdir $(CPL2_DIR)/obj -o $(BENCH_TOP) \
+	  $(BENCH_SRAM) $(CPL2_RTL) $(BENCH_SOURCES) > $(CPL2_DIR)/logs/build.log 2>&1 \
+	  || { tail -30 $(CPL2_DIR)/logs/build.log; exit 1; }
+
+	@broken=0; failed=0; for test in $(BENCH_TESTS); do \
+	  log=$(CPL2_DIR)/logs/$$test.log; \
+	  timeout $(CPL2_TIMEOUT) $(CPL2_DIR)/obj/$(BENCH_TOP) +test=$$test $(BENCH_CLOCK) > $$log 2>&1; \
+	  status=$$?; \
+	  test $$status -eq 0 || echo "simulator exit $$status" >> $$log; \
+	  verdict=$$(grep -v "^- " $$log | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-cpl2 $$test: PASS $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  elif echo "$$verdict" | grep -q "^BENCH FAIL $$test: [0-9]* errors$$"; then \
+	    echo "bench-cpl2 $$test: FAIL $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	    grep "^BENCH FAIL" $$log | head -3; failed=$$((failed + 1)); \
+	  else \
+	    echo "bench-cpl2 $$test: NO VERDICT"; tail -5 $$log; broken=$$((broken + 1)); \
+	  fi; \
+	done; \
+	echo "bench-cpl2: $$(( $(words $(BENCH_TESTS)) - failed - broken )) passed, $$failed failed, $$broken without verdict"; \
+	test $$broken -eq 0
+
+	@missing=0; for figure in $(CPL2_FIGURES); do \
+	  line=$$(grep -h "^FIGURE $$figure " $(CPL2_DIR)/logs/$(CPL2_FIGURE_TEST).log); \
+	  if [ -n "$$line" ]; then echo "bench-cpl2 $$line"; \
+	  else echo "bench-cpl2: no $$figure figure in run $(CPL2_FIGURE_TEST)"; missing=$$((missing + 1)); fi; \
+	done; \
+	test $$missing -eq 0
