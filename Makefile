@@ -183,7 +183,12 @@ $(LANE)/flu_lane_%.lib: $(LANE)/views.inputs
 	$(call place_route,flow/views.tcl,$(LANE),views_$*,\
 	  VIEW_CORNER=$(corner_$*) VIEW_LIB=$@ VIEW_LEF=)
 
-LANE_VIEWS := $(LANE)/flu_lane.lef $(addprefix $(LANE)/flu_lane_,$(addsuffix .lib,$(LANE_CORNERS)))
+# Each view session also writes the lane's sink latencies beside its view.
+$(LANE)/flu_lane_%.latency: $(LANE)/flu_lane_%.lib
+	test -s $@
+
+LANE_VIEWS := $(LANE)/flu_lane.lef $(addprefix $(LANE)/flu_lane_,$(addsuffix .lib,$(LANE_CORNERS))) \
+              $(addprefix $(LANE)/flu_lane_,$(addsuffix .latency,$(LANE_CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -195,6 +200,7 @@ $(TOP)/%: export SDC_FILE    = $(TOP_SDC)
 $(TOP)/%: export BLOCK_LEFS  = $(LANE)/flu_lane.lef
 $(TOP)/%: export BLOCK_LIBS  = $(LANE)/flu_lane_slow.lib
 $(TOP)/%: export BLOCK_FAST_LIBS = $(LANE)/flu_lane_fast.lib
+$(TOP)/%: export BLOCK_TREE_LATENCY = mean
 
 # The lane is a hardened block here, timed by its own slow view.
 $(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE)/flu_lane_slow.lib tools/synth.tcl tools/tools.mk FORCE
@@ -202,7 +208,7 @@ $(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE)/flu_lane_slow.lib tools/syn
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	$(call synthesize,flu_top,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(LANE)/flu_lane_slow.lib,flu_lane,$(TOP))
 
-$(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib))
+$(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib $(LANE)/flu_lane_slow.latency))
 $(eval $(call route_stages,$(TOP),$(TOP_SDC),flow/7_cts_top.tcl,flow/flu_top.tcl,$(LANE_VIEWS)))
 
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/gds.py

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 global_placement -density $place_density -timing_driven
 
 # ----------------------------------------------------------------------------

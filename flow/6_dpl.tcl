@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 open_stage 5_gpl
 read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legal places

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 open_stage_corners 6_dpl
 read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 set block [ord::get_db_block]
 

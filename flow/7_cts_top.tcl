@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/corners.tcl
 
 open_stage_corners 6_dpl
 read_constraints
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 
 set block [ord::get_db_block]
 
@@ -85,8 +85,8 @@ detailed_placement
 # One tree is built from each clock port. The core clock's root and trunk
 # are large buffers no more than a trunk pitch apart, which carry it along
 # the band and corridor to the far lane. The tree balances each lane's
-# clock pin against the latency inside the lane that its timing views give,
-# so the latest lane sets the insertion.
+# clock pin against the lane's mean sink latency, which the flow's copy of
+# its timing views gives, so the far lane sets the insertion.
 estimate_parasitics -placement
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_span
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list $cts_buffers \

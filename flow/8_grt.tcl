@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints
 add_macro_hold_margin $macro_hold_extra
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_level_routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

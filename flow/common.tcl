@@ -55,6 +55,65 @@ proc macro_liberty {name corner} {
   return $copy
 }
 
+# A block's view gives the clock-tree delay to its earliest and latest sink,
+# and the tree builder balances the block's clock pin against that. Where
+# BLOCK_TREE_LATENCY is mean, the flow reads a copy whose two delays are both
+# moved to the block's mean sink, from the latency record written beside the
+# view, so that the block's sinks line up with the level's own on average.
+# Only the clock-tree delays differ from the view itself.
+proc block_liberty {path} {
+  if {![info exists ::env(BLOCK_TREE_LATENCY)] || $::env(BLOCK_TREE_LATENCY) ne "mean"} {
+    return $path
+  }
+  set record [file rootname $path].latency
+  if {![file exists $record]} {
+    error "no latency record $record beside the view $path"
+  }
+  set source [open $record]
+  set figures [dict create {*}[read $source]]
+  close $source
+  foreach name {mean min max} {
+    if {![dict exists $figures $name]} {
+      error "$record gives no $name"
+    }
+  }
+  set later   [expr {[dict get $figures max] - [dict get $figures mean]}]
+  set earlier [expr {[dict get $figures mean] - [dict get $figures min]}]
+
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set copy_text ""
+  set shift 0.0
+  set moved 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(timing|pin|bus|internal_power)\s*\(} $line]} {
+      set shift 0.0
+    } elseif {[regexp {timing_type\s*:\s*max_clock_tree_path} $line]} {
+      set shift [expr {-$later}]
+    } elseif {[regexp {timing_type\s*:\s*min_clock_tree_path} $line]} {
+      set shift $earlier
+    }
+    if {$shift != 0.0 && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line match head values tail]} {
+      set values [lmap value [split $values ","] {format %.5f [expr {$value + $shift}]}]
+      set line "$head[join $values ,]$tail"
+      incr moved
+    }
+    append copy_text $line "\n"
+  }
+  if {$moved == 0} {
+    error "$path has no clock-tree delay to move"
+  }
+  file mkdir $::env(RESULTS_DIR)/views
+  set copy $::env(RESULTS_DIR)/views/[file tail $path]
+  set sink [open $copy w]
+  puts -nonewline $sink [string range $copy_text 0 end-1]
+  close $sink
+  puts [format "Views: %s clock-tree delays moved to the mean sink (%.3f later, %.3f earlier)" \
+    [file tail $path] $later $earlier]
+  return $copy
+}
+
 # Cells that placement and repair leave alone
 set dont_use_cells {
   sg13g2_lgcp_1
@@ -78,7 +137,7 @@ proc read_views {} {
     read_liberty [macro_liberty $name $sram_corner]
   }
   foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
+    read_liberty [block_liberty $lib]
   }
 }
 
@@ -89,7 +148,7 @@ proc read_liberty_only {} {
     read_liberty [macro_liberty $name $sram_corner]
   }
   foreach lib $::env(BLOCK_LIBS) {
-    read_liberty $lib
+    read_liberty [block_liberty $lib]
   }
 }
 
@@ -112,6 +171,17 @@ proc read_constraints {} {
   }
   source $::platform/setRC.tcl
   set_dont_use $dont_use_cells
+}
+
+# A level may route its clock trunk on layers of its own. Nets that reach a
+# register or macro clock pin stay on the signal layers.
+proc set_level_routing_layers {} {
+  global min_routing_layer max_routing_layer
+  if {[info exists ::clock_routing_layers]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $::clock_routing_layers
+  } else {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  }
 }
 
 proc save_stage {name} {

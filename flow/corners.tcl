@@ -51,7 +51,7 @@ proc read_corner_views {} {
       read_liberty -corner $name [macro_liberty $sram $macro_corner]
     }
     foreach lib $block_libs {
-      read_liberty -corner $name $lib
+      read_liberty -corner $name [block_liberty $lib]
     }
   }
 }

@@ -103,6 +103,13 @@ set cts_cluster_span    60
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_insertion   5.1
 
+# Lane clock pins are balanced again on the routed wires to within half of
+# their 0.1 ns share, by sizing buffers that drive at most four loads, one
+# buffer a routed step.
+set lane_pin_goal       0.05
+set lane_pin_steps      10
+set branch_loads        4
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -36,3 +36,33 @@ write_timing_model -library_name flu_lane_$view_corner $::env(VIEW_LIB)
 if {$::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# ----------------------------------------------------------------------------
+# Sink latency
+# ----------------------------------------------------------------------------
+# The view's clock-tree delays give the earliest and latest sink. The top's
+# tree is balanced against the mean sink instead, so the mean, earliest and
+# latest latency from the clock port are written beside the view. Each
+# sink's latency is the mean of its early and late arrival, and the mean
+# late arrival is written too.
+set latencies {}
+set late_latencies {}
+foreach pin [all_registers -clock_pins -edge_triggered -clock clk] {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  lappend latencies [expr {($early + $late) / 2.0}]
+  lappend late_latencies $late
+}
+if {[llength $latencies] == 0} {
+  error "no clock sink in the lane"
+}
+set record [open [file rootname $::env(VIEW_LIB)].latency w]
+puts $record [format "sinks %d" [llength $latencies]]
+puts $record [format "mean  %.4f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+puts $record [format "min   %.4f" [tcl::mathfunc::min {*}$latencies]]
+puts $record [format "max   %.4f" [tcl::mathfunc::max {*}$latencies]]
+puts $record [format "late  %.4f" [expr {[tcl::mathop::+ {*}$late_latencies] / [llength $late_latencies]}]]
+close $record
