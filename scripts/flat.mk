@@ -7,7 +7,7 @@
 FLAT         := $(BUILD)/flat
 FLAT_THREADS := 4
 FLAT_MODES   := func shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typ fast
 FLAT_INPUTS   = LANE_DIR=$(LANE) TOP_DIR=$(TOP) FLAT_DIR=$(FLAT)
 FLAT_LEFS     = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
 

@@ -11,7 +11,7 @@ import re
 import sys
 
 MODES = ("func", "shift")
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 
 # Clock targets (ns): the specification's insertion and skew, and the plan's

@@ -15,6 +15,7 @@ set sdc      constraints/flu_top.sdc
 # The macros' fast corner is characterized at -55 C, the cells' at -40 C.
 set corner_views {
   slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 if {![dict exists $corner_views $corner]} {
@@ -52,8 +53,10 @@ foreach name $macros {
 # and compared once the session has read and timed them.
 set lane_netlist $lane_dir/final.v
 set top_netlist  $top_dir/final.v
-set lane_spef    $lane_dir/final_$corner.spef
-set top_spef     $top_dir/final_$corner.spef
+# The typical corner reads the nominal extraction as it stands.
+set spef_name    [expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
+set lane_spef    $lane_dir/$spef_name
+set top_spef     $top_dir/$spef_name
 
 set input_times {}
 foreach path [concat $lefs $libraries [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc]] {
