@@ -307,12 +307,30 @@ bench-signoff:
 	signoff run signoff/flu_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_top -j $(CI_THREADS)
 
 # Whole sign-off runs, the lane first, because the top's check of levels
-# reads the lane's run. Each takes tens of minutes.
-signoff: signoff-top
+# reads the lane's recorded run. Each takes tens of minutes.
+SIGNOFF_THREADS ?= 10
+
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_lane.toml --record -j $(PNR_THREADS)
-signoff-top: $(TOP)/final.gds signoff-lane
-	signoff run signoff/flu_top.toml --record -j $(PNR_THREADS)
+	signoff run signoff/flu_lane.toml --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
+signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
+	signoff run signoff/flu_top.toml --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
+
+# The whole sign-off: both levels to GDS, the command at both levels and
+# every own check. Each step runs, whatever the ones before it gave, and
+# the target fails if any of them failed.
+SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan
+
+signoff: final-lane views-lane final-top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "==== summary"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  case " $$failed " in *" $$step "*) echo "$$step: FAIL";; *) echo "$$step: PASS";; esac; \
+	done; \
+	test -z "$$failed"
 
 ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
 
