@@ -120,16 +120,18 @@ reset-check:
 # ----------------------------------------------------------------------------
 # Scan shift check
 # ----------------------------------------------------------------------------
-# Each level's latest placed or routed netlist is shifted through, with the
-# chains that the flow recorded when it stitched them. The top holds the
-# lanes by their ports alone and shifts its own six chains. SCAN_BUILD
-# points the check at another build folder.
+# Each level's routed netlist, or its placed one before routing, is
+# shifted through with the chains that the flow recorded when it stitched
+# them. The top holds the lanes by their ports alone and shifts its own six
+# chains. SCAN_BUILD points the check at another build folder.
 SCAN_DIR    ?= build/scan_check
 SCAN_BUILD  ?= build
 SCAN_LEVELS ?= flu_lane flu_top
 
-scan_netlist = $(firstword $(shell ls -t $(SCAN_BUILD)/$(1)/final.v $(SCAN_BUILD)/$(1)/6_dpl.v 2>/dev/null) \
-                 $(SCAN_BUILD)/$(1)/final.v)
+# The routed netlist is taken where it exists. A stage that the flow
+# skips on unchanged inputs leaves its files' dates behind, so the dates
+# cannot pick the latest.
+scan_netlist = $(firstword $(wildcard $(SCAN_BUILD)/$(1)/final.v) $(SCAN_BUILD)/$(1)/6_dpl.v)
 
 scan_ports_flu_lane := --clock clk --hold rst_n=1 --hold scan_en=1
 scan_ports_flu_top   = --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 --hold scan_mode=1 \
