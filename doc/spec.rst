@@ -198,9 +198,12 @@ APB      pclk    20 ns         40 ns           APB3 slave
 =======  ======  ============  ==============  ====================================
 
 Every flop is replaced by a scan flop. Each lane has 4 chains and the top
-has 4 on ``clk`` and 1 on ``pclk``, 21 chains in all. ``scan_in[4k+3:4k]``
-and ``scan_out[4k+3:4k]`` belong to lane k, ``scan_in[19:16]`` to the
-top's ``clk`` chains and ``scan_in[20]`` to its ``pclk`` chain. Clock gates
+has 5 on ``clk`` and 1 on ``pclk``, 22 chains in all, none longer than
+1,000 flops. ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to
+lane k, ``scan_in[20:16]`` to the top's ``clk`` chains and ``scan_in[21]``
+to its ``pclk`` chain. The top's 4,462 ``clk`` flops give its five chains
+892 to 894 flops each, near the lanes' 843 or 844. Chains are stitched by
+placement, and no chain ends on a synchronizer's first stage. Clock gates
 are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No SRAM clock
 pin is behind a clock gate.
 
@@ -209,11 +212,16 @@ pin is behind a clock gate.
 
 ``CYCLES_PER_LIGHT`` in ``flu_pkg`` is 1. At 2 the sequencer holds each
 light for two cycles and raises ``bc_valid`` in the second only, the lane
-sums max(N, 1) * 2 slots, and the dealer's interval doubles. Throughput
-then halves and the latency exceeds 36 cycles, so only 1 meets the
-targets. The per-light arithmetic (N.L, L.V, the half-vector terms, the
-tables and the light terms) is the same at both settings and is not
-shared.
+sums max(N, 1) * 2 slots, and the dealer's interval doubles. The lane's
+per-light arithmetic (N.L, L.V, the half-vector terms, the tables and the
+light terms) is neither shared nor halved at 2. Every light is evaluated
+in both of its slots and the first result is dropped, so the lane keeps
+its size (43,300 cells in synthesis against 43,195, as two counters gain
+a bit each). Throughput halves to one fragment every 4 cycles with eight
+lights, the latency through an idle unit becomes 22 + 2 max(N, 1) cycles
+(38 with eight lights), and the worst latency into an empty FIFO becomes
+50 cycles. Both exceed the limit of 36, so only 1 meets the targets. The
+bench at 2 is recorded in ``runs/cycles_per_light_2.rst``.
 
 The per-fragment front (``flu_front``) shares its multipliers over four
 cycles, because a lane receives a fragment at most once in any four
@@ -234,7 +242,7 @@ targets, and nothing is padded or cut.
 Level                Plan estimate   First complete synthesis    Current
 ===================  ==============  ==========================  ==============
 ``flu_lane``         18,000 cells    59,090 cells                43,195 cells
-``flu_top`` (own)    12,000 cells    22,449 cells                14,219 cells
+``flu_top`` (own)    12,000 cells    22,449 cells                14,154 cells
 ===================  ==============  ==========================  ==============
 
 The lane's size is set by its multipliers: about 30 products of 12 to 20
@@ -249,82 +257,123 @@ limits allow 54,000 cells in the lane and 36,000 in the top.
 7.1 Lane
 --------
 
-The lane's outline follows from its synthesized cell area. Scan flops, the
-clock tree and repair are allowed for by a growth of 25% on that area, and
-cells and tables then take 52% of the core. The top's 3:2 die ties the
-lane's height to its width: three lanes, two 60 um channels and two 20 um
-margins span the die's width, while two lanes, the 300 um band and the
-margins span its height. The core is the outline less 10.08 um at each
-side and 11.34 um at the top and bottom. The run of record gives the
-outline below.
+The lane's outline is fixed at RTL freeze so that cells and tables take
+52% of the core at the first global placement. Scan swap and placement
+repair grow the synthesized cell area before that placement, and the
+growth was measured on the earlier, larger outline: 618,000 um2 of cells
+at first placement against 542,237 um2 synthesized, or 14%. The outline
+therefore allows 14% growth on the synthesized area, and the core is
+(1.14 x cells + tables) / 0.52. The top's 3:2 die ties the lane's height
+to its width: three lanes, two 60 um channels and two 20 um margins span
+the die's width, while two lanes, the 300 um band and the margins span
+its height. The core is the outline less 10.08 um at each side and
+11.34 um at the top and bottom.
 
-==========================  ==============  ====================
-Quantity                    Plan estimate   Run of record
-==========================  ==============  ====================
-Synthesized cell area       about 290,000   542,068 um2
-Tables                      241,650 um2     241,646 um2
-Outline                     1,141 x 1,025   1,411.2 x 1,296.5 um
-Utilization, first place    52%             48.6%
-==========================  ==============  ====================
+The utilization check (``make channels``) passes when the first placement
+lies within half a point of 52%, that is from 51.5% to 52.5%. The run of
+record gives the figures below.
 
-The scan swap and the repair at placement add only about 14% to the cell
-area, so the first placement lies at 48.6%, below the planned 52%. This is
-listed as open.
+==========================  ==============  ======================  ======================
+Quantity                    Plan estimate   Earlier outline         Run of record
+==========================  ==============  ======================  ======================
+Synthesized cell area       about 290,000   542,237 um2             542,237 um2
+Cells at first placement                    about 618,000 um2       622,851 um2
+Tables                      241,650 um2     241,646 um2             241,646 um2
+Outline                     1,141 x 1,025   1,411.2 x 1,296.5 um    1,367.0 x 1,251.2 um
+Die area                                    1,829,677 um2           1,710,413 um2
+Utilization, first place    52%             48.6%                   52.2%
+==========================  ==============  ======================  ======================
 
 The reflection table is 784.5 um wide and the scalar tables 416.6 um, so
 they stand in three rows in the south half, all mirrored so that the pins
-on the macros' bottom edge face north toward the logic. Each table keeps a
-40 um halo and the rows lie 80 um apart. The signal pins are spread along
-the north edge with ``clk`` at its middle. The lane routes on Metal1 to
-Metal5, its grid is Metal5 straps across the tables' supply pins, and its
-supply pins are TopMetal1 straps.
+on the macros' bottom edge face north toward the logic. The reflection
+table fills the west of the first row. D0 and FR stand at the two ends of
+the second row, and D1 above D0 in the third. Each table keeps a 40 um
+halo and the rows lie 80 um apart, so the pins of every table meet cell
+rows within 40 um, either in the band between two rows or in the free
+east half of the first and third rows, which holds logic. The signal pins
+are spread along the north edge with ``clk`` at its middle. The lane
+routes on Metal1 to Metal5, its grid is Metal5 straps across the tables'
+supply pins, and its supply pins are TopMetal1 straps.
 
 7.2 Top
 -------
 
-The die is a 3:2 rectangle, 4,393.9 x 2,933.3 um in the run of record,
-whose north-east corner (40% of the width by half the height, from
-x = 2,636 um and y = 1,467 um) is a placement and routing blockage held for
-the texture unit. ``u_lane0``, ``u_lane1`` and ``u_lane2`` form the south
-row, 60 um apart. ``u_lane3`` stands mirrored in the north-west, facing
-the band. The band of top logic runs between them, 300 um tall, and a
-150 um corridor continues it under the blocked corner to ``u_lane2``. The
-FIFO macros stand in back-to-back pairs in the north-east region beside
-the corner, with the APB slave and the light and control registers. The
-fragment pins lie on the south edge in the channel between ``u_lane0`` and
-``u_lane1``, the color pins on the corner's west edge, APB, clocks and
-resets on the west edge at the band, and the scan pins on the north edge.
-The top routes up to TopMetal2 and keeps its signals off the lanes.
+The die is a 3:2 rectangle, 4,261.4 x 2,842.6 um (12.11 mm2) in the run
+of record, whose north-east corner (40% of the width by half the height,
+from x = 2,556.5 um and y = 1,421.3 um) is a placement and routing
+blockage held for the texture unit. ``u_lane0``, ``u_lane1`` and
+``u_lane2`` form the south row, 60 um apart. ``u_lane3`` stands mirrored
+in the north-west, facing the band. The band of top logic runs between
+them from y = 1,271.2 um to 1,571.4 um, 300 um tall, and a 150 um corridor
+continues it under the blocked corner to ``u_lane2``. The FIFO macros
+stand in back-to-back pairs in the north-east region beside the corner,
+with the APB slave and the light and control registers. The fragment pins
+lie on the south edge in the channel between ``u_lane0`` and ``u_lane1``,
+the color pins on the corner's west edge, APB, clocks and resets on the
+west edge at the band, and the scan pins on the north edge. The top
+routes up to TopMetal2 and keeps its signals off the lanes.
 
 The wires crossing each narrow place are compared below with the tracks on
 Metal3 and Metal5 (0.42 um) for a horizontal run and Metal2 and Metal4
 (0.48 um) for a vertical one. The counts are nets whose pins lie on both
-sides of the cut in the routed top, from ``scripts/crossings_tracks.py``.
-The router also has TopMetal1 and TopMetal2 there, and the top's global
-route has no overflow.
+sides of the cut in the routed top of record, from
+``scripts/crossings_tracks.py``. The router also has TopMetal1 and
+TopMetal2 there, and the top's global route has no overflow.
 
 ===========================================  ======  ======  =====
 Place                                        Wires   Tracks  Use
 ===========================================  ======  ======  =====
-Band east of ``u_lane0`` and ``u_lane3``     729     1,428   51%
-Corridor at the blocked corner               592     714     83%
+Band east of ``u_lane0`` and ``u_lane3``     672     1,428   47%
+Corridor at the blocked corner               604     714     85%
 Channel between ``u_lane0`` and ``u_lane1``  131     250     52%
 ===========================================  ======  ======  =====
 
 8. Clock tree and power
 =======================
 
-``clk`` enters on the west edge at the band. A placed trunk of
-``sg13g2_buf_16`` runs along the band and the corridor to the four lane
-clock pins, the top's flops and the FIFO macros. Each lane's own tree is
-built once inside the abstract. The top balances each lane's clock pin
-against the lane's latency to its flops, so the farthest lane sets the
-insertion. The skew target of 0.6 ns over every core flop and SRAM clock
-pin is shared out as 0.3 ns inside a lane, 0.1 ns between the four lane
-clock pins, 0.1 ns between the top's own sinks and the lanes' mean and
-0.1 ns in reserve. Insertion is at most 2.0 ns in the lane and 2.5 ns in
-the top, against 5.1 ns in all. The partition budget
-(``doc/partition_budget.rst``) gives the lane's latencies and port delays.
+``clk`` enters on the west edge at the band. A tree of ``sg13g2_buf_16``
+and smaller buffers, no more than 400 um apart, runs along the band and
+the corridor to the four lane clock pins, the top's flops and the FIFO
+macros. Each lane's own tree is built once inside the abstract. The top's
+tree balances each lane's clock pin against the lane's mean sink latency,
+which the flow reads from a copy of the lane's timing view whose
+clock-tree delays are moved from the earliest and latest sink to the mean
+(``flow/common.tcl``). The routed branches to the far lanes run longer
+than their placement estimate where the band and corridor are crowded, so
+after routing the clock buffers that drive at most four loads on the way
+to the latest or earliest lane pin are sized, one a routed step, until
+the pins lie within 0.05 ns (``flow/9_eco.tcl``).
+
+The skew target of 0.6 ns over every core flop and SRAM clock pin is
+shared out as 0.3 ns inside a lane, 0.1 ns between the four lane clock
+pins, 0.1 ns between the top's own sinks and the lanes' mean and 0.1 ns
+in reserve. Insertion is at most 2.0 ns in the lane and 2.5 ns in the
+top, against 5.1 ns in all. The flat run of record gives the figures
+below, from ``make flat-clock`` with extracted parasitics.
+
+========================================  ======  =====  =======  =====
+Quantity                                  Target  Slow   Typical  Fast
+========================================  ======  =====  =======  =====
+Insertion to the latest sink (ns)         5.1     3.710  2.272    1.472
+Skew over every sink (ns)                 0.6     0.325  0.199    0.119
+Skew inside a lane, worst lane (ns)       0.3     0.225  0.146    0.091
+Lane clock pins apart (ns)                0.1     0.016  0.012    0.009
+Top's sinks against the lanes' mean (ns)  0.1     0.016  0.001    0.004
+Latest lane clock pin (ns)                2.5     2.069  1.261    0.816
+========================================  ======  =====  =======  =====
+
+Three ways to meet the two 0.1 ns shares were tried on this outline. A
+tree balanced against the latest sink of the lane's view left the pins
+0.114 ns apart and the top 0.117 ns after the lanes. The mean-sink view
+brought the top to 0.059 ns but left the pins 0.114 ns apart. A trunk
+routed on TopMetal1 and TopMetal2 gave longer routed branches, pins
+0.110 ns apart and the top 0.156 ns late, and was dropped. The routed
+sizing step closes both shares without added cells, so no lane result
+loses setup slack to delay cells on the lane clock pins.
+
+The partition budget (``doc/partition_budget.rst``) gives the lane's
+latencies and port delays.
 
 The static IR-drop limit of 3% is split into 1.5% in the lane and 1.5% in
 the top. TopMetal2 straps cross the south half of the die from west to
