@@ -22,7 +22,7 @@ lights, the control register and four interpolated tables in every lane.
 The bit-exact behaviour of every datapath step is given by the reference
 model, ``model/flu_model.py``, which follows the rules of this document.
 The ports, registers and the behaviour seen at them are given in
-``doc/interface.rst``.
+*Lisbon-FLU ports and registers*.
 
 2. Number formats
 =================
@@ -221,7 +221,7 @@ a bit each). Throughput halves to one fragment every 4 cycles with eight
 lights, the latency through an idle unit becomes 22 + 2 max(N, 1) cycles
 (38 with eight lights), and the worst latency into an empty FIFO becomes
 50 cycles. Both exceed the limit of 36, so only 1 meets the targets. The
-bench at 2 is recorded in ``runs/cycles_per_light_2.rst``.
+bench at 2 is recorded in the run record *Bench at CYCLES_PER_LIGHT = 2*.
 
 The per-fragment front (``flu_front``) shares its multipliers over four
 cycles, because a lane receives a fragment at most once in any four
@@ -258,10 +258,10 @@ limits allow 54,000 cells in the lane and 36,000 in the top.
 --------
 
 The lane's outline is fixed at RTL freeze so that cells and tables take
-52% of the core at the first global placement. Scan swap and placement
-repair grow the synthesized cell area before that placement, and the
-growth was measured on the earlier, larger outline: 618,000 um2 of cells
-at first placement against 542,237 um2 synthesized, or 14%. The outline
+52% of the core at the first global placement, counted after the scan
+swap and the repair that the placement step makes. That growth was
+measured on the earlier, larger outline: 618,000 um2 of cells at first
+placement against 542,237 um2 synthesized, or 14%. The outline
 therefore allows 14% growth on the synthesized area, and the core is
 (1.14 x cells + tables) / 0.52. The top's 3:2 die ties the lane's height
 to its width: three lanes, two 60 um channels and two 20 um margins span
@@ -270,8 +270,9 @@ its height. The core is the outline less 10.08 um at each side and
 11.34 um at the top and bottom.
 
 The utilization check (``make channels``) passes when the first placement
-lies within half a point of 52%, that is from 51.5% to 52.5%. The run of
-record gives the figures below.
+lies within half a point of 52%, that is from 51.5% to 52.5%. On the new
+outline the cells grew by 14.9%, and the first placement lies at 52.2%.
+The run of record gives the figures below.
 
 ==========================  ==============  ======================  ======================
 Quantity                    Plan estimate   Earlier outline         Run of record
@@ -280,7 +281,7 @@ Synthesized cell area       about 290,000   542,237 um2             542,237 um2
 Cells at first placement                    about 618,000 um2       622,851 um2
 Tables                      241,650 um2     241,646 um2             241,646 um2
 Outline                     1,141 x 1,025   1,411.2 x 1,296.5 um    1,367.0 x 1,251.2 um
-Die area                                    1,829,677 um2           1,710,413 um2
+Lane die area                               1,829,677 um2           1,710,413 um2
 Utilization, first place    52%             48.6%                   52.2%
 ==========================  ==============  ======================  ======================
 
@@ -288,10 +289,12 @@ The reflection table is 784.5 um wide and the scalar tables 416.6 um, so
 they stand in three rows in the south half, all mirrored so that the pins
 on the macros' bottom edge face north toward the logic. The reflection
 table fills the west of the first row. D0 and FR stand at the two ends of
-the second row, and D1 above D0 in the third. Each table keeps a 40 um
-halo and the rows lie 80 um apart, so the pins of every table meet cell
-rows within 40 um, either in the band between two rows or in the free
-east half of the first and third rows, which holds logic. The signal pins
+the second row, and D1 above D0 in the third. The tables are 118.8 um
+tall, each keeps a 40 um halo, and the rows lie 110.2 um apart, so a
+30.2 um band of cell rows runs between two rows of tables beyond both
+halos. The pins of every table therefore meet cell rows 40 um away, in
+that band or in the free east part of the first and third rows. The band
+holds the registers that take each table's read data. The signal pins
 are spread along the north edge with ``clk`` at its middle. The lane
 routes on Metal1 to Metal5, its grid is Metal5 straps across the tables'
 supply pins, and its supply pins are TopMetal1 straps.
@@ -338,12 +341,16 @@ the corridor to the four lane clock pins, the top's flops and the FIFO
 macros. Each lane's own tree is built once inside the abstract. The top's
 tree balances each lane's clock pin against the lane's mean sink latency,
 which the flow reads from a copy of the lane's timing view whose
-clock-tree delays are moved from the earliest and latest sink to the mean
-(``flow/common.tcl``). The routed branches to the far lanes run longer
-than their placement estimate where the band and corridor are crowded, so
-after routing the clock buffers that drive at most four loads on the way
-to the latest or earliest lane pin are sized, one a routed step, until
-the pins lie within 0.05 ns (``flow/9_eco.tcl``).
+clock-tree delays are moved from the earliest and latest sink to the mean.
+Only the flow reads that copy. Sign-off and the flat checks read the
+lane's own views and netlist. The routed branches to the far lanes run
+longer than their placement estimate where the band and corridor are
+crowded. After detailed routing, in the flow's repair stage on the routed
+database, the clock buffers that drive at most four loads on the way to
+the latest or earliest lane pin are therefore sized, one buffer at a
+time, each step routed and extracted again and judged on the slow
+corner's late arrivals, until the pins lie within 0.05 ns or ten steps
+have been made. The run of record took three steps.
 
 The skew target of 0.6 ns over every core flop and SRAM clock pin is
 shared out as 0.3 ns inside a lane, 0.1 ns between the four lane clock
@@ -372,8 +379,8 @@ routed on TopMetal1 and TopMetal2 gave longer routed branches, pins
 sizing step closes both shares without added cells, so no lane result
 loses setup slack to delay cells on the lane clock pins.
 
-The partition budget (``doc/partition_budget.rst``) gives the lane's
-latencies and port delays.
+The lane's latencies and port delays, and their check in all four
+placements, are given in *Lisbon-FLU partition budget*, sections 2 to 4.
 
 The static IR-drop limit of 3% is split into 1.5% in the lane and 1.5% in
 the top. TopMetal2 straps cross the south half of the die from west to
