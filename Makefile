@@ -338,3 +338,4 @@ clean:
 	rm -rf $(LANE) $(TOP)
 -include scripts/flat.mk
 include tests/formal/formal.mk
+include scripts/handoff.mk
