@@ -6,7 +6,7 @@ Design review results
 ========
 
 The plan was reviewed twice by readers who had only the requirements and
-the plan. Each finding below was worked through a concrete case, and the
+the plan, and its revised floorplan and clock once more. Each finding below was worked through a concrete case, and the
 plan or the specification now carries its fix. The status column says
 whether the test or run that covers a finding has been run on the design
 as it stands. The runs are recorded in ``runs/``.
@@ -67,19 +67,77 @@ S3     A write dropped by a core reset completes        serious   The flag passe
                                                                   only once ``pclk`` has cleared the flag
 =====  ===============================================  ========  =====================================================  ===========================================  =========
 
-4. Status of the covering runs
+4. Third review
+===============
+
+The third review read only the requirements and sections 7 and 8 of the
+specification, revised for the 52% outline, the top's five ``clk`` scan
+chains and the clock balanced against the lanes' mean sink. Its serious
+cases are listed below.
+
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+Case   Failing case                                     Severity  Fix                                                    Covered by                                   Status
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+T1     The color outputs cannot meet their 2.9 ns       serious   None needed. The constraints count every port delay    Top whole sign-off run, slack on every       closed
+       budget with up to 3.7 ns of clock latency                  from the mean clock arrival at the port registers, as  port; flat timing at three corners in both
+       inside the unit                                            the plan's port table says, so the latency inside the  modes
+                                                                  unit is not spent from the budget
+T2     The top is a rectangle with a blocked corner,    serious   The plan makes the die the rectangle and the corner a  The hand-off check of the top's abstract     closed
+       not an L, so its abstract claims the texture               blockage. The top's abstract obstructs the corner on   (corner obstructed, strip open, every color
+       unit's corner and its color pins lie inside it             every routing layer but a 20 um pin-access strip on    pin on the strip)
+                                                                  Metal2 and Metal3 along its west edge, and the
+                                                                  integration notes say what may use the corner
+T3     Stacked tables leave no cell rows between them,  serious   The specification misstated the spacing. Rows of       Lane whole sign-off run, setup on the table  closed
+       so a table whose pins face another table's back            tables lie 110.2 um apart, which leaves a 30.2 um      read paths; the floorplan check's table
+       has no logic within reach                                  band of cell rows beyond both 40 um halos, and the     rules
+                                                                  text now says so
+T4     The corridor at the blocked corner uses 85% of   serious   None needed. The router also has TopMetal1 and         Top global route with no edge short of       closed
+       its Metal3 and Metal5 tracks, with supply                  TopMetal2 there, and the routed top is clean           tracks, detailed route with no violation,
+       straps, clock and hold cells still to fit                                                                         sign-off DRC; hold-buffer share 1.4% in the
+                                                                                                                         top
+T5     No boundary timing is shown, and the tree reads  serious   The partition budget gives the narrowest crossing at   Flat timing of every crossing in all four    closed
+       a lane view with its clock-tree delays moved to            three corners. The moved view is a run-time copy that  placements (setup 0.220 ns, hold 0.262 ns);
+       the mean, which could hide the spread behind               only the flow reads. Sign-off and the flat checks      hold-buffer shares
+       port hold                                                  read the lane's own views and netlists
+T6     The power grid has no IR-drop figure             serious   None needed in the plan. Each level's sign-off run     Lane and top whole sign-off runs, static IR  closed
+                                                                  judges its drop against its 1.5% share                 drop
+T7     The lane's area is 87% over the plan's           serious   None needed. The planned sizes are corrected to the    Lane and top synthesis cell counts against   closed
+       estimate, and the die grows with it                        first synthesis in section 6 of the specification,     the limits
+                                                                  and nothing is padded or cut
+T8     The 300 um band between the lanes breaks the 60  serious   None needed. The band is top logic that the lanes'     ``make channels`` (60.0 um between the       closed
+       um channel limit                                           pin edges face, not a channel, as the plan says. The   south lanes)
+                                                                  channels check counts only gaps that no pin edge
+                                                                  faces
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+
+Its minor cases were settled as follows. The sizing step of the clock
+after routing now states its corner, its limit of ten steps and that the
+flow runs it on every build. The utilization text now says that growth
+is counted after the scan swap and the placement step's repair, and gives
+the 14.9% of the run of record. The lane's die area is named as such, and
+the partition budget is cited by its title. The die's width and height
+differ from the sum of lanes, channels and margins by less than a site
+and a row, from snapping, and the corner starts on the site grid nearest
+60% of the width. The plan gives ``pclk`` no tree of its own beyond the
+92 flops of the APB slave, which the crossings check and the top's
+sign-off cover. The top's own sinks have no share of the skew of their
+own: the total of 0.6 ns is judged over every sink, and the flat run
+gives 0.325 ns at the slow corner.
+
+5. Status of the covering runs
 ==============================
 
 The covering runs and their results are listed below. The bench figures
-come from ``make bench`` at commit ``d477ccf``, the layout figures from the
-routed levels of record and their whole sign-off runs (``runs/``), and the
-flat figures from ``make flat-all`` at commit ``83e8081``
-(``runs/flat_analysis.rst``, second run).
+come from ``make bench`` at commit ``d477ccf`` and the run record *Bench
+at CYCLES_PER_LIGHT = 2*, the layout figures from the routed levels on
+the 52% outline and their whole sign-off runs, and the flat figures from
+``make flat-all`` on those levels (run record *Closure on the 52%
+outline*).
 
 =====  ==================================================================  =========
 Case   Result                                                              Status
 =====  ==================================================================  =========
-R1     Top global route without overflow; band 51% of its Metal3 and       closed
+R1     Top global route without overflow; band 47% of its Metal3 and       closed
        Metal5 tracks by the specification's wires-against-tracks table
 R2     Run ``tables`` passes: every entry loaded after a long idle and     closed
        checked through fragments
@@ -88,22 +146,36 @@ R3     Runs ``ends``, ``precision`` and ``half`` pass, with 27 of 27       close
 R4     Run ``apb_reset`` passes, ``presetn`` at each handshake phase       closed
 R5     Run ``core_reset`` passes, short and long pulses at each phase      closed
 R6     Run ``workload``: worst latency 34 cycles, limit 36                 closed
-R7     Flat skew 0.495 ns of 0.6; lane 0.221 of 0.3; lane pins 0.160 of    open
-       0.1; top sinks against the lanes' mean 0.134 of 0.1
+R7     Flat skew 0.325 ns of 0.6; lane 0.225 of 0.3; lane pins 0.016 of    closed
+       0.1; top sinks against the lanes' mean 0.016 of 0.1 (slow corner)
 R8     Run ``tables`` passes                                               closed
-R9     Setting 2 simulated once outside the bench (37 cycles, 3.995        open
-       cycles a fragment); no recorded run
+R9     ``make bench-cpl2``: 7 of 9 runs pass at setting 2, the other two   closed
+       miss only setting 1's latency and rate; 4.000 cycles a fragment,
+       38 cycles idle, 50 into an empty FIFO
 R10    ``signoff run --early`` clean at both levels in both modes          closed
-R11    Top global route without overflow; corridor 83% of its Metal3       closed
+R11    Top global route without overflow; corridor 85% of its Metal3       closed
        and Metal5 tracks, with TopMetal1 and TopMetal2 also free there
-R12    Top's static drop within its 1.5% share in its whole sign-off run   closed
-R13    Flat insertion 4.059 ns at the slow corner, limit 5.1               closed
+R12    Static drop 0.21% in the top and 0.18% in the lane, within their    closed
+       1.5% shares, in the whole sign-off runs
+R13    Flat insertion 3.710 ns at the slow corner, limit 5.1               closed
 S1     Run ``core_reset`` passes with tables kept; crossings check passes  closed
 S2     Run ``ends`` passes zero lights right after reset                   closed
 S3     Run ``core_reset`` passes short pulses at each handshake phase      closed
+T1     Top whole sign-off run passes slack at every port; flat timing      closed
+       met in both modes at three corners
+T2     Hand-off check of the top's abstract passes (corner obstructed,     closed
+       pin-access strip open, 66 color pins on it)
+T3     Lane whole sign-off run passes setup (0.041 ns); floorplan check's  closed
+       table rules pass
+T4     Top global route with no edge short; no router violation;           closed
+       sign-off DRC passes; hold-buffer share 1.36%
+T5     Narrowest flat crossing 0.220 ns setup, 0.262 ns hold               closed
+T6     Static drop 0.18% in the lane and 0.21% in the top                  closed
+T7     Lane 43,195 cells, top 14,154, within the limits                    closed
+T8     ``make channels``: 60.0 um between the south lanes                  closed
 =====  ==================================================================  =========
 
-5. Changes after the first synthesis
+6. Changes after the first synthesis
 ====================================
 
 The architecture change below answers a limit that the first synthesis of

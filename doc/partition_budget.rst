@@ -16,20 +16,22 @@ clock tree and placement must meet.
 
 Latency counts from the lane's ``clk`` pin. The budget and the figures of
 the routed lane are listed below, at the slow corner with extracted
-parasitics.
+parasitics, from the flat run of record (run record *Closure on the 52%
+outline*). The four placements give the same figures within 3 ps.
 
 =====================================  ==============  =========================
 Quantity                               Budget          Routed lane, flat run
 =====================================  ==============  =========================
-Mean latency to the lane's flops       1.3 ns          1.29 ns
-Latency to the table clock pins        1.1 to 1.3 ns   about 1.13 ns mean
-Skew inside the lane                   0.3 ns          0.231 ns (worst lane)
-Latest sink in the lane                2.0 ns          about 1.5 ns (u_lane1)
+Mean latency to the lane's flops       1.3 ns          1.34 ns
+Latency to the table clock pins        1.1 to 1.3 ns   1.17 ns mean
+Skew inside the lane                   0.3 ns          0.225 ns (worst lane)
+Latest sink in the lane                2.0 ns          1.55 ns (u_lane3)
 =====================================  ==============  =========================
 
-The top balances each lane's clock pin against the lane's mean latency to
-its flops, so that the lane flops arrive with the top's own sinks. The
-four lane clock pins must lie within 0.1 ns of each other at every corner.
+The top balances each lane's clock pin against the lane's mean sink
+latency, so that the lane flops arrive with the top's own sinks. The four
+lane clock pins must lie within 0.1 ns of each other at every corner, and
+the top's sinks within 0.1 ns of the lanes' mean.
 
 3. Port delays
 ==============
@@ -53,12 +55,20 @@ Inputs but ``clk``, and outputs             0.0         10.0        ``shift``
 4. Check in all four placements
 ===============================
 
-The flat run of the routed top with the four routed lanes
-(``runs/flat_analysis.rst``, second run) times every path across a lane's
-edge in all four placements. Every one meets setup and hold at both
-corners and in both modes: the narrowest crossing had 0.221 ns of setup
-slack at the slow corner and 0.280 ns of hold slack at the fast corner.
-The port budget therefore holds in every placement. The clock budget does
-not yet: the lane clock pins lay 0.160 ns apart, because the farthest
-lane's pin (``u_lane2``) arrives late, against the 0.1 ns allowed. This is
-listed as open.
+The flat run of the routed top with the four routed lanes (run record
+*Closure on the 52% outline*) times every path across a lane's edge in
+all four placements, at the slow, typical and fast corners and in both
+modes. Every one meets setup and hold. The narrowest crossing had
+0.220 ns of setup slack at the slow corner and 0.262 ns of hold slack at
+the fast corner, so the port budget holds in every placement. The clock
+budget holds too, as listed below.
+
+=========================================  ======  =======  ======  ======
+Quantity                                   Slow    Typical  Fast    Budget
+=========================================  ======  =======  ======  ======
+Lane clock pins apart (ns)                 0.016   0.012    0.009   0.1
+Top's sinks against the lanes' mean (ns)   0.016   0.001    0.004   0.1
+Skew inside a lane, worst lane (ns)        0.225   0.146    0.091   0.3
+Narrowest crossing, setup (ns)             0.220   1.669    2.284   0
+Narrowest crossing, hold (ns)              0.789   0.451    0.262   0
+=========================================  ======  =======  ======  ======

@@ -20,3 +20,9 @@ lane-9,flu_lane,shared-multiplier front,final,43195,0.019,0.000,0.090,0 edges sh
 top-10,flu_top,shared light normalizer with buffered lane ports,9_drt,14171,,,,0 edges short (639 tracks over adjusted),about 120 (stopped),,,top_port_buffers.rst
 top-11,flu_top,shared light normalizer with buffered lane ports,final,14171,0.052,0.000,0.087,0 edges short (0 tracks over adjusted),0,485129,0.643,top_port_buffers.rst
 top-12,flu_top,shared light normalizer with buffered lane ports,final,14163,0.110,0.000,0.097,0 edges short (903 tracks over adjusted),0,492301,0.644,top_signoff.rst
+lane-10,flu_lane,shared-multiplier front on the 52% outline,final,43195,0.032,0.000,0.085,0 edges short (185 tracks over adjusted),0,644063,0.535,closure_outline.rst
+top-13,flu_top,five top clk chains on the new outline,final,14154,0.031,0.000,0.089,0 edges short (596 tracks over adjusted),0,483556,0.645,closure_outline.rst
+top-14,flu_top,tree against the lanes' mean sink,final,14154,0.135,0.000,0.090,0 edges short,0,482685,0.645,closure_outline.rst
+top-15,flu_top,clock trunk on TopMetal1 and TopMetal2,final,14154,0.011,0.000,0.089,0 edges short (1202 tracks over adjusted),0,484115,0.645,closure_outline.rst
+top-16,flu_top,lane pin sizing on stale parasitics,final,14154,0.023,0.000,0.089,0 edges short,0,,0.645,closure_outline.rst
+top-17,flu_top,lane pin sizing on routed and extracted steps,final,14154,0.119,0.000,0.081,0 edges short (663 tracks over adjusted),0,482616,0.645,closure_outline.rst
