@@ -85,7 +85,7 @@ class Report:
 def expected_views():
     views = ["gds/flu_lane.gds", "gds/flu_top.gds", "lef/flu_lane.lef", "lef/flu_top.lef",
              "netlist/flu_top.v", "netlist/flu_top_power.v",
-             "clock/clock_slow.rpt", "clock/clock_fast.rpt"]
+             "clock/clock_slow.rpt", "clock/clock_typ.rpt", "clock/clock_fast.rpt"]
     for level in LEVELS:
         for corner in CORNERS:
             views.append(f"lib/{level}_{corner}.lib")
@@ -100,6 +100,7 @@ def copied_views(lane, top, flat):
         "gds/flu_top.gds": os.path.join(top, "final.gds"),
         "lef/flu_lane.lef": os.path.join(lane, "flu_lane.lef"),
         "clock/clock_slow.rpt": os.path.join(flat, "clock_slow.rpt"),
+        "clock/clock_typ.rpt": os.path.join(flat, "clock_typ.rpt"),
         "clock/clock_fast.rpt": os.path.join(flat, "clock_fast.rpt"),
     }
     for corner in CORNERS:
@@ -967,8 +968,10 @@ def check_clock_report(handoff, lane, top, corner):
     inputs = re.findall(r"^\s+(\d{4}-\d\d-\d\d \d\d:\d\d:\d\d)\s+(\S+)$", text, re.M)
     require(inputs, "no input list")
     listed = {os.path.realpath(name) for stamp, name in inputs}
+    # The typical corner reads the nominal extraction.
+    spef = "final.spef" if corner == "typ" else f"final_{corner}.spef"
     needed = [os.path.join(lane, "final.v"), os.path.join(top, "final.v"),
-              os.path.join(lane, f"final_{corner}.spef"), os.path.join(top, f"final_{corner}.spef")]
+              os.path.join(lane, spef), os.path.join(top, spef)]
     absent = [name for name in needed if os.path.realpath(name) not in listed]
     require(not absent, f"not made from {', '.join(absent)}")
     for stamp, name in inputs:
@@ -1033,7 +1036,7 @@ def main():
         report.run(f"sdc.{mode}", check_sdc, handoff, mode)
     report.run("sdc.flat", check_sdc_flat, handoff, arguments.liberty, arguments.sta)
 
-    for corner in ("slow", "fast"):
+    for corner in CORNERS:
         report.run(f"clock.{corner}", check_clock_report, handoff, lane, top, corner)
 
     print(f"check_handoff: {report.passed} passed, {report.failed} failed")

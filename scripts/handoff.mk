@@ -16,7 +16,7 @@ HANDOFF_LANE_FILES := final.def final.odb final.v final.gds final.spef final_slo
 HANDOFF_TOP_FILES  := final.def final.odb final.v final.gds final.spef final_slow.spef \
   final_fast.spef
 HANDOFF_INPUTS = $(addprefix $(LANE)/,$(HANDOFF_LANE_FILES)) $(addprefix $(TOP)/,$(HANDOFF_TOP_FILES)) \
-  $(FLAT)/clock_slow.rpt $(FLAT)/clock_fast.rpt $(TOP_SDC)
+  $(FLAT)/clock_slow.rpt $(FLAT)/clock_typ.rpt $(FLAT)/clock_fast.rpt $(TOP_SDC)
 
 HANDOFF_LANE = LEVEL=flu_lane ROUTED_DIR=$(LANE) RESULTS_DIR=$(HANDOFF)/work/flu_lane \
   REPORTS_DIR=$(HANDOFF)/reports SDC_FILE=$(LANE_SDC) BLOCK_LEFS= BLOCK_LIBS=
@@ -74,7 +74,7 @@ handoff:
 	cp $(TOP)/final_slow.spef $(HANDOFF)/spef/flu_top_slow.spef
 	cp $(TOP)/final_fast.spef $(HANDOFF)/spef/flu_top_fast.spef
 	cat $(LANE)/final.v $(TOP)/final.v > $(HANDOFF)/netlist/flu_top.v
-	cp $(FLAT)/clock_slow.rpt $(FLAT)/clock_fast.rpt $(HANDOFF)/clock/
+	cp $(FLAT)/clock_slow.rpt $(FLAT)/clock_typ.rpt $(FLAT)/clock_fast.rpt $(HANDOFF)/clock/
 
 # ----------------------------------------------------------------------------
 # Power netlists and typical parasitics
