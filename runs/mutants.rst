@@ -80,7 +80,10 @@ Top 21: first flop of the APB reset        An access right after ``presetn`` sta
 synchronizer never reset                   earlier with the same outcome. The specification gives no exact
                                            access length.
 Top control 100: RR staging register       The same word is written one cycle later within the same access,
-written outside the decode state           before any access can use it.
+written outside the decode state           before any access can use it. This missed a core reset between the
+                                           two word writes of an entry, which the ``core_reset`` run now
+                                           covers and which catches the mutant (run record *Surviving mutants
+                                           of the bench*).
 Lane control 96 and 108                    A read enable raised during an FR write, and slot-first flags
                                            without reset, which shift out before any fragment reaches them.
 =========================================  ==================================================================

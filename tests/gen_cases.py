@@ -1099,7 +1099,46 @@ def core_reset():
         case.ready(rng.choice((120, 200, 256)))
     case.traffic(20, valid=256, relative=True)
     case.drain()
+
+    # RR staging register through a core reset. Word 0 is staged by the last
+    # access before the reset, and word 1 is written alone after it, so the
+    # entry must hold zero in its word 0.
+    case.phase(700 + len(events))
+    case.traffic(valid=256)
+    case.drain()
+    entry = rng.randrange(16, 240)
+    word = case.unit.tables[3][entry]
+    staged = rgb_word([4000, 4000, 0], [0, 0, 0]) & 0xFFFFFFFF
+    case.write(table_addr(3, entry), staged)
+    case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(41000) - 3)
+    case.op(OP_WAIT_APB)
+    case.unit.reset_core()
+    case.read(model.CTRL_ADDR)
+    case.op(OP_IDLE_PCLK, count=9)
+    case.read(model.CTRL_ADDR)
+    program_scene(case, lights)
+    case.ctrl(2, selects)
+    case.write(table_addr(3, entry, 1), word >> 32)
+    probes = [case.fragment((0, 0, 0, UNIT), sweep_view(case, entry, rng.randrange(64))) for _ in range(8)]
+    case.ready(256)
+    case.traffic(valid=256)
+    case.drain()
+    case.staging_probes = staging_sensitivity(case, probes, entry, staged)
     return case
+
+
+def staging_sensitivity(case, probes, entry, staged):
+    """Probes whose color moves when the staged word survives the reset."""
+    moved = 0
+    for index in probes:
+        quat, view, tag, e0, window = case.frags[index]
+        config, lights, tables = case.epochs[e0]
+        kept = copy.deepcopy(tables)
+        kept[model.TABLE_RR][entry] |= staged
+        moved += model.shade(quat, view, config, lights, tables) != model.shade(quat, view, config, lights, kept)
+    if not moved:
+        sys.exit("core_reset: no probe shows the RR staging register")
+    return moved, len(probes)
 
 
 # ----------------------------------------------------------------------------
@@ -1441,6 +1480,9 @@ def main():
         if case.name == "half":
             print("%-11s %d of %d fragments move their color with one LSB of the reciprocal"
                   % (case.name, case.sensitive, sum(1 for side in case.sides if side)))
+        if case.name == "core_reset":
+            print("%-11s %d of %d staging probes move their color with word 0 kept through the reset"
+                  % ((case.name,) + case.staging_probes))
         if case.name == "ends":
             reached = reached_ends(case)
             lost = [point for point in END_POINTS if point not in reached]

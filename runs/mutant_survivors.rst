@@ -1,0 +1,219 @@
+=================================
+Surviving mutants of the bench
+=================================
+
+1. Cause
+========
+
+Sign-off's mutant check passed on both levels with the testbench as it
+stood, but left seven survivors. The lines below are from
+``signoff run signoff/flu_lane.toml --only mutants -j 4`` and the same run
+of ``signoff/flu_top.toml``:
+
+::
+
+   survivor 7 (all): rtl/flu_lut.sv:40: u_lut.read stuck at 1 in 'read || (write && (write_table == 2'(table_number)))', in the logic of u_lut.macro_enable
+   survivor 14 (all): rtl/flu_half.sv:123: u_half.lifted_half_s1[5] stuck at 0 in 'carry ? 40'(lifted_half_s1) : 40'sd0', in the logic of u_half.product_vh (Yosys's $mux, pin B, bit 5 of 22)
+   survivor 15 (all): rtl/flu_half.sv:133: bit 14 of a constant inverted in 'rounded_vh > HIGH', in the logic of u_half.vh (Yosys's $gt, pin B, bit 14 of 17)
+   survivor 96 (control): rtl/flu_sram_1p_256x32.sv:17: '~write' stuck at 1 in 'enable & ~write', in the logic of u_lut.u_fr.rdata
+   survivor 108 (control): rtl/flu_lane.sv:207: u_accum.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of first_line
+   survivor 21 (all): rtl/flu_reset_sync.sv:14: u_apb.u_reset_sync.first_stage is never reset
+   survivor 100 (control): rtl/flu_config.sv:232: 'state == DECODE' inverted, in the logic of u_config.staging
+
+Each mutant was traced from its RTL to the ports of ``flu_top``. The top's
+control survivor 100 changes a color after a core reset and is now caught.
+The other six change nothing that the ports show where the specification
+defines it (section 4).
+
+2. Fix
+======
+
+The RR staging register is loaded in the decode state of a word 0 write
+(``rtl/flu_config.sv``, lines 232 to 234):
+
+::
+
+   if ((state == DECODE) && staging_write) begin
+     staging <= wdata;
+   end
+
+With the test inverted, the register is loaded in every other state for
+as long as the last access taken is a word 0 write of RR. Within that
+access this only delays the load by one cycle. The address and data
+registers of the access have no reset, however, so after a core reset the
+mutant loads the staged word again over the 0 that the reset wrote. The
+earlier judgement of this survivor (Mutants of the half-vector terms,
+section 4) missed the reset.
+
+The run ``core_reset`` now ends with phase 750. An RR word 0 is staged by
+the last access before an idle core reset of 41 ns. CTRL is read at the
+release and 9 ``pclk`` cycles later, the lights and CTRL are restored, and
+word 1 of the same entry is then written alone. Eight fragments with N =
++Z read that entry through N.V in mode 1. Because a core reset clears the
+staging register (Lisbon-FLU ports and registers, section 2), the entry
+must hold 0 in its word 0, which carries the red value and delta and the
+green value. The generator confirms that all eight fragments change color
+when the staged word survives the reset. In the top's mutant run the
+bench fails on each of them:
+
+::
+
+   BENCH FAIL core_reset: fragment 1030 tag 9825: expected color 222c2a181830, got 222c2a4f4830 (cycle 64773, phase 750, op 1491, 462475.650 ns)
+   BENCH FAIL core_reset: 8 errors
+
+3. Result
+=========
+
+The draws did not move between the runs, because the RTL did not change.
+The caught counts are listed below (bars: 26 of 30 over all modules and 14
+of 20 in control logic).
+
+=========  ========  =====================  =====================
+Level      Draw      Before                 After
+=========  ========  =====================  =====================
+flu_lane   all       27 of 30               27 of 30
+flu_lane   control   18 of 20               18 of 20
+flu_top    all       29 of 30               29 of 30
+flu_top    control   19 of 20               20 of 20
+=========  ========  =====================  =====================
+
+The verdict lines before the change were:
+
+::
+
+   flu_lane  all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   flu_lane  control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   flu_top   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The verdict lines after it are:
+
+::
+
+   flu_lane  all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   flu_lane  control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   flu_top   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+``make bench`` passed all nine runs, built in its own folder
+(``BENCH_DIR=build/tb_mutants/bench``). In the sign-off builds of the runs
+above, the nine runs took 8.4 s (lane) and 8.0 s (top) together on a
+loaded machine, against 7.6 s and 7.5 s before. ``core_reset`` grew from
+0.96 s to 1.32 s in the lane's runs.
+
+4. Survivors that the ports cannot show
+=======================================
+
+4.1 Table reads outside the slots
+---------------------------------
+
+Survivors 7 and 96 of the lane add macro reads. With ``read`` stuck at 1
+every table is read in each cycle in which it is not written
+(``rtl/flu_lut.sv``, line 40). With ``~write`` stuck at 1 the FR macro
+writes through to its output on a table write (``rtl/flu_sram_1p_256x32.sv``,
+line 17):
+
+::
+
+   macro_enable[table_number] <= read || (write && (write_table == 2'(table_number)));
+   .A_REN       (enable & ~write),
+
+The output of each macro is sampled on the edge after its read, with no
+logic in between (``rtl/flu_lut.sv``, lines 113 to 120). An added read or
+write-through changes the output only after that edge, so it never
+replaces the word that a slot reads. The words that it does place reach
+the light sums in cycles outside every fragment's slots. The sums are
+restarted by each fragment's first slot (``rtl/flu_accum.sv``, lines 35 to
+43), and the top's collector takes a lane's color only with its
+``res_valid`` (``rtl/flu_collector.sv``, lines 37, 94 and 128 to 134). A
+table write is applied only while no lane holds a fragment (Lisbon-FLU
+ports and registers, section 7), so a write never meets a slot's read.
+What changes is the lane's ``res_color`` while ``res_valid`` is low, which
+the specification leaves undefined.
+
+4.2 V.H above 1.0
+-----------------
+
+Survivors 14 and 15 of the lane sit in the last stage of V.H
+(``rtl/flu_half.sv``, lines 123 and 133):
+
+::
+
+   assign product_vh = lifted_half_s1 * $signed({1'b0, reciprocal}) + (carry ? 40'(lifted_half_s1) : 40'sd0) + ROUND;
+   vh <= rounded_vh > HIGH ? 17'(HIGH) : rounded_vh < LOW ? 17'(LOW) : 17'(rounded_vh);
+
+V.H depends on L.V alone. ``flu_half`` was simulated in Verilator over all
+131,072 values of its 17-bit ``lv`` input, as written and with each
+mutant in a copy of the file, in a scratch harness that is not part of the
+repository. As written it matched the model at every value, and its
+largest V.H was 25,905. Survivor 14 changed V.H only at L.V = 20,258
+(17,325 against 17,326), which a light reaches only when its DIR_XY is
+written after its DIR_Z. Survivor 15 moves the upper saturation bound from
+65,535 to 49,151, which V.H never reaches, and changed nothing. V.H feeds
+only the table index (``rtl/flu_lane.sv``, line 283), whose clamp maps
+every V.H from 16,383 up to the last table position in both modes
+(``rtl/flu_lut_index.sv``, lines 41 to 53). The values 17,325 and 17,326
+therefore give the same color.
+
+4.3 Slot-first flags without reset
+----------------------------------
+
+Survivor 108 of the lane leaves the first-slot flags without their reset
+(``rtl/flu_lane.sv``, lines 206 to 216):
+
+::
+
+   if (!rst_n) begin
+     valid_line <= '0;
+     first_line <= '0;
+     last_line  <= '0;
+   end else begin
+
+The datapath clock runs during a reset, and the front's valid flags are
+reset, so zeros shift into ``first_line``. A flag left from before the
+reset reaches the end of ``first_line`` at the latest 9 edges after the
+release. A fragment that the lane takes at the first edge after the
+release reaches the front's early outputs 7 edges later and the end of
+``first_line`` 17 edges later, at edge 18. A stale flag therefore only
+restarts the sums and takes a tag between fragments, and the next real
+first slot restarts them again. ``last_line`` keeps its reset, so no
+result is raised from the stale flags. As with 4.1, only the lane's
+``res_color`` and ``res_tag`` while ``res_valid`` is low change.
+
+4.4 APB reset synchronizer of one stage
+---------------------------------------
+
+Survivor 21 of the top leaves the first flop of the APB reset synchronizer
+without its reset (``rtl/flu_reset_sync.sv``, lines 14 to 22):
+
+::
+
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       first_stage  <= 1'b0;
+       second_stage <= 1'b0;
+     end else begin
+       first_stage  <= 1'b1;
+       second_stage <= first_stage;
+
+The flop then holds 1 from its first ``pclk`` edge on, and the APB side
+leaves each later reset one ``pclk`` edge after ``presetn`` rises instead
+of two. The assertion is still asynchronous. An access whose setup phase
+falls in the first two ``pclk`` cycles after the release is taken one
+cycle sooner and ends with the same response and effect. The
+specification gives the length of an access only as about 9 ``pclk``
+cycles, and the clear of the core reset flag and the windows after it
+only as upper bounds (Lisbon-FLU ports and registers, sections 5 and 6),
+so a release one cycle sooner breaks none of them. The second stage serves
+metastability, which a zero-delay simulation does not model.
+
+5. Not checked
+==============
+
+The judgements in section 4 rest on the RTL, on the bench passing under
+each mutant in sign-off's runs, and for 14 and 15 on the exhaustive
+simulation of ``flu_half``. No proof was run on them. The lane's outputs
+while ``res_valid`` is low are not checked by any run, because the bench
+sees the lane only through the top and the specification does not define
+them. The bench at ``CYCLES_PER_LIGHT`` = 2 (``make bench-cpl2``) was not
+run with the new case.
