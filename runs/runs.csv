@@ -26,3 +26,5 @@ top-14,flu_top,tree against the lanes' mean sink,final,14154,0.135,0.000,0.090,0
 top-15,flu_top,clock trunk on TopMetal1 and TopMetal2,final,14154,0.011,0.000,0.089,0 edges short (1202 tracks over adjusted),0,484115,0.645,closure_outline.rst
 top-16,flu_top,lane pin sizing on stale parasitics,final,14154,0.023,0.000,0.089,0 edges short,0,,0.645,closure_outline.rst
 top-17,flu_top,lane pin sizing on routed and extracted steps,final,14154,0.119,0.000,0.081,0 edges short (663 tracks over adjusted),0,482616,0.645,closure_outline.rst
+release-lane,flu_lane,release 1.0 from a clean checkout,final,43195,0.032,0.000,0.085,0 edges short (185 tracks over adjusted),0,644063,0.535,release_1_0.rst
+release-top,flu_top,release 1.0 from a clean checkout,final,14154,0.119,0.000,0.081,0 edges short (663 tracks over adjusted),0,482616,0.645,release_1_0.rst
