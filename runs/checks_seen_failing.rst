@@ -74,9 +74,9 @@ script before the GDS script relied on it.
 4. Scan shift and four-state reset checks
 =========================================
 
-``make scan-check`` was run on three bad inputs of the lane, each in a
-build folder of its own given by ``SCAN_BUILD``. Every run failed, with
-exit code 2 from make:
+``make scan-check`` was run on three bad inputs of the lane and one of the
+routed top with its six chains, each in a build folder of its own given
+by ``SCAN_BUILD``. Every run failed, with exit code 2 from make:
 
 =====================================  ==========================================  ===============================================
 Bad input                              Change                                      Outcome
@@ -87,6 +87,9 @@ Chain record with two flops swapped    Flops 101 and 102 of chain 0 exchanged in
                                        the record, netlist unchanged               19 failures in all
 Chain record newer than the netlist    The record written after the netlist, as    ``scan_chains.txt is newer than final.v``
                                        in a rerun of placement                     before any simulation
+Top netlist with a broken link         Flop 400 of the top's chain 20 takes its    ``scan_out[20] is 0 after 892 shifts, expected
+                                       scan data from flop 398, so flop 399 drops  1``, and the later shifts of that chain fail
+                                       out
 =====================================  ==========================================  ===============================================
 
 The second case shifts correctly at ``scan_out``, since a swap inside a

@@ -100,6 +100,7 @@ Total negative slack (ns)          0                      0                     
 Hold slack, sign-off (ns)          0.068                  0.077                  0.082                  0.076
 Global route, edges short          0                      0                      0                      0
 Router violations                  0                      0                      0                      0
+Sign-off DRC                       pass                   pass                   pass                   pass
 Hold-buffer share of cell area     0.7%                   0.75%                  1.4%                   1.36%
 Static IR drop                     0.15%                  0.18%                  0.20%                  0.21%
 Flat lane pins apart, slow (ns)                                                  0.160                  0.016
