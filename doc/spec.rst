@@ -129,6 +129,23 @@ reflection table (RR) is 64 bits: channel c (R = 0, G = 1, B = 2) has its
 value in [20c+11:20c] and an 8-bit signed delta in [20c+19:20c+12];
 [63:60] are unused. Each channel is interpolated as above.
 
+Every table is one single-port macro in each lane. The accesses of each
+macro are listed below, with N the number of enabled lights. Because a
+table write waits until the unit is drained, no fragment is in any lane
+while a table is written.
+
+====================================  =========================================
+Event                                 Accesses of each table macro of the lane
+====================================  =========================================
+Fragment dealt to the lane            max(N, 1) x ``CYCLES_PER_LIGHT`` reads,
+                                      one in each light slot
+Table write over APB (D0, D1, FR)     one write of that table in every lane
+RR word 1 written over APB            one write of RR in every lane
+RR word 0 written over APB            none (the word is staged in the top)
+Cycle of a table write                no read of the macro written
+Cycle with no fragment in the lane    no read
+====================================  =========================================
+
 3.6 Light terms and accumulation
 --------------------------------
 

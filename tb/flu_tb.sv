@@ -1,6 +1,24 @@
 // ============================================================================
 // flu_tb.sv : self-checking testbench of the lighting unit
 // ============================================================================
+
+// ============================================================================
+// Table macro access counts
+// ============================================================================
+// One slot per table macro, numbered 4 x lane + table. Every monitor writes
+// only its own slot, and the bench reads them all at the end of a run.
+package flu_tb_tables;
+
+  localparam int MACROS = 16;
+
+  int    monitors   [MACROS];
+  int    reads      [MACROS];
+  int    writes     [MACROS];
+  int    collisions [MACROS];
+  string unplaced   [$];
+
+endpackage
+
 module flu_tb;
 
   // ==========================================================================
@@ -73,8 +91,11 @@ module flu_tb;
   // still pending when the core reset comes sooner than this after setup.
   localparam real ACK_LOW_EARLIEST = 2.0 * PCLK_PERIOD;
 
-  localparam int CYCLES_PER_LIGHT = 1;
-  localparam int LANES            = 4;
+  // The ideal dealer stays at setting 1, as the case files do. The table
+  // counts take the setting from the package.
+  localparam int DEAL_CYCLES_PER_LIGHT = 1;
+  localparam int LANES                 = 4;
+  localparam int TABLES                = 4;
 
   // ==========================================================================
   // Design under test
@@ -150,6 +171,7 @@ module flu_tb;
   int    epoch_count = 0;
   real   watchdog_ns = 0.0;
   bit    script_ready = 1'b0;
+  bit    script_done = 1'b0;
 
   // Run state
   longint cycle = 0;
@@ -235,6 +257,127 @@ module flu_tb;
   endfunction
 
   // ==========================================================================
+  // Table macro accounting
+  // ==========================================================================
+  // A fragment costs max(N, 1) x CYCLES_PER_LIGHT reads of each table of its
+  // lane. Where the outcome is open, the count is held to a range: fragments
+  // dropped by a core reset, a light count lost with an aborted control
+  // write, and table writes caught by either reset.
+  int     light_count = 0;
+  bit     light_count_known = 1'b1;
+  longint reads_least  [LANES]  = '{default: 0};
+  longint reads_most   [LANES]  = '{default: 0};
+  longint writes_least [TABLES] = '{default: 0};
+  longint writes_most  [TABLES] = '{default: 0};
+  int     reads_start      [flu_tb_tables::MACROS];
+  int     writes_start     [flu_tb_tables::MACROS];
+  int     collisions_start [flu_tb_tables::MACROS];
+
+  function automatic int fragment_reads(int lights);
+    return (lights > 0 ? lights : 1) * flu_pkg::CYCLES_PER_LIGHT;
+  endfunction
+
+  function automatic void control_value(logic [31:0] value);
+    light_count = value[3:0] > 4'(flu_pkg::MAX_LIGHTS) ? flu_pkg::MAX_LIGHTS : int'(value[3:0]);
+    light_count_known = 1'b1;
+  endfunction
+
+  // Word 0 of a scalar table and word 1 of RR write the macro in every lane
+  function automatic void table_write_outcome(logic [13:0] addr, bit certain);
+    int table_number;
+    if (addr < flu_pkg::TABLE_BASE)
+      return;
+    table_number = int'(addr[12:11]);
+    if (addr[2] != (table_number == int'(flu_pkg::TABLE_RR)))
+      return;
+    if (certain)
+      writes_least[table_number]++;
+    writes_most[table_number]++;
+  endfunction
+
+  function automatic void table_counts_start();
+    for (int index = 0; index < flu_tb_tables::MACROS; index++) begin
+      reads_start[index]      = flu_tb_tables::reads[index];
+      writes_start[index]     = flu_tb_tables::writes[index];
+      collisions_start[index] = flu_tb_tables::collisions[index];
+    end
+  endfunction
+
+  function automatic string table_name(int table_number);
+    case (table_number)
+      0:       return "D0";
+      1:       return "D1";
+      2:       return "FR";
+      default: return "RR";
+    endcase
+  endfunction
+
+  function automatic string range_text(longint least, longint most);
+    if (least == most)
+      return $sformatf("%0d", least);
+    return $sformatf("%0d to %0d", least, most);
+  endfunction
+
+  function automatic string count_text(longint counted, longint least, longint most);
+    if (least == most)
+      return $sformatf("%0d", counted);
+    return $sformatf("%0d (%s)", counted, range_text(least, most));
+  endfunction
+
+  function automatic void check_tables();
+    int     index;
+    int     matched;
+    longint reads;
+    longint writes;
+    longint collisions;
+    string  problems;
+    string  lane_reads;
+    string  table_writes;
+
+    foreach (flu_tb_tables::unplaced[i])
+      fail($sformatf("table macro %s has no lane and table in its path", flu_tb_tables::unplaced[i]));
+
+    matched = 0;
+    lane_reads = "";
+    table_writes = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int table_number = 0; table_number < TABLES; table_number++) begin
+        index      = TABLES * lane + table_number;
+        reads      = flu_tb_tables::reads[index] - reads_start[index];
+        writes     = flu_tb_tables::writes[index] - writes_start[index];
+        collisions = flu_tb_tables::collisions[index] - collisions_start[index];
+
+        problems = "";
+        if (flu_tb_tables::monitors[index] != 1) begin
+          problems = $sformatf(", %0d monitors bound, expected one", flu_tb_tables::monitors[index]);
+        end else begin
+          if (reads < reads_least[lane] || reads > reads_most[lane])
+            problems = {problems, $sformatf(", %0d reads, expected %s", reads,
+                                            range_text(reads_least[lane], reads_most[lane]))};
+          if (writes < writes_least[table_number] || writes > writes_most[table_number])
+            problems = {problems, $sformatf(", %0d writes, expected %s", writes,
+                                            range_text(writes_least[table_number], writes_most[table_number]))};
+          if (collisions != 0)
+            problems = {problems, $sformatf(", %0d reads in a write cycle, expected none", collisions)};
+        end
+        // Drop the comma before the first problem
+        if (problems != "")
+          fail($sformatf("table macro of lane %0d %s:%s", lane, table_name(table_number),
+                         problems.substr(1, problems.len() - 1)));
+        else
+          matched++;
+
+        if (table_number == 0)
+          lane_reads = {lane_reads, " ", count_text(reads, reads_least[lane], reads_most[lane])};
+        if (lane == 0)
+          table_writes = {table_writes, " ", count_text(writes, writes_least[table_number], writes_most[table_number])};
+      end
+    end
+    $display("run %s: %0d of %0d table macros as specified, reads per lane%s, writes per table%s",
+             test, matched, flu_tb_tables::MACROS, lane_reads, table_writes);
+  endfunction
+
+  // ==========================================================================
   // Fragment stream and scoreboard
   // ==========================================================================
   typedef struct packed {
@@ -247,6 +390,9 @@ module flu_tb;
     logic [15:0] write_epoch;
     logic [15:0] latency;
     logic [63:0] cycle;
+    logic [1:0]  lane;
+    logic [7:0]  reads_least;
+    logic [7:0]  reads_most;
   } entry_t;
 
   entry_t board [$];
@@ -312,7 +458,13 @@ module flu_tb;
       deal = lane_free[deal_lane];
     entry.empty_fifo = last_deal <= cycle;
     last_deal = deal;
-    lane_free[deal_lane] = deal + longint'((deal_lights > 0 ? deal_lights : 1) * CYCLES_PER_LIGHT);
+
+    entry.lane = 2'(deal_lane);
+    entry.reads_least = 8'(fragment_reads(light_count_known ? light_count : 0));
+    entry.reads_most  = 8'(fragment_reads(light_count_known ? light_count : flu_pkg::MAX_LIGHTS));
+    reads_least[deal_lane] += entry.reads_least;
+    reads_most[deal_lane]  += entry.reads_most;
+    lane_free[deal_lane] = deal + longint'((deal_lights > 0 ? deal_lights : 1) * DEAL_CYCLES_PER_LIGHT);
     deal_lane = (deal_lane + 1) % LANES;
 
     if (epoch == NO_EPOCH && !epoch_either)
@@ -509,6 +661,7 @@ module flu_tb;
     foreach (board[i]) begin
       dropped[int'(frag_tag_of(int'(board[i].index)))] = 1'b1;
       dropped_count++;
+      reads_least[board[i].lane] -= board[i].reads_least;
     end
     board.delete();
     hold_pending = 1'b0;
@@ -519,6 +672,8 @@ module flu_tb;
     last_deal = 0;
     foreach (lane_free[i])
       lane_free[i] = 0;
+    light_count = 0;
+    light_count_known = 1'b1;
     force_offer = 1'b1;
     #0.1;
     if (checking && (frag_ready !== 1'b0 || color_valid !== 1'b0))
@@ -640,6 +795,11 @@ module flu_tb;
 
     if (apb_aborted) begin
       last_aborted = 1'b1;
+      if (is_write) begin
+        table_write_outcome(addr, 1'b0);
+        if (addr[13:2] == flu_pkg::CTRL_ADDR[13:2])
+          light_count_known = 1'b0;
+      end
       if (is_write && flags[F_ADVANCE])
         write_pending = 1'b0;
       apb_busy = 1'b0;
@@ -701,6 +861,18 @@ module flu_tb;
       end
     end
 
+    // Table writes and light count left by the access. A core reset
+    // restores the control register itself.
+    if (hit) begin
+      if (is_write)
+        table_write_outcome(addr, 1'b0);
+    end else if (slverr === 1'b0) begin
+      if (is_write)
+        table_write_outcome(addr, 1'b1);
+      if (addr[13:2] == flu_pkg::CTRL_ADDR[13:2])
+        control_value(is_write ? data : rdata);
+    end
+
     if (is_write) begin
       last_aborted = 1'b0;
       if (flags[F_ADVANCE]) begin
@@ -747,12 +919,14 @@ module flu_tb;
   task automatic finish_run();
     if (finished)
       return;
-    finished = 1'b1;
     $display("run %s: %0d fragments accepted, %0d colors checked, %0d dropped by core resets",
              test, accepted, transferred, dropped_count);
     $display("run %s: %0d APB accesses (%0d with slverr) of %0.0f to %0.0f pclk cycles, %0d core resets, %0d APB resets",
              test, accesses, slverr_seen, access_shortest / PCLK_PERIOD, access_longest / PCLK_PERIOD,
              core_resets - 1, apb_resets - 1);
+    if (script_done)
+      check_tables();
+    finished = 1'b1;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -997,6 +1171,7 @@ module flu_tb;
     presetn = 1'b1;
     #200.0;
     checking = 1'b1;
+    table_counts_start();
 
     for (op_index = 1; op_index < OPS_MAX; op_index++) begin
       op = ops[op_index];
@@ -1013,7 +1188,81 @@ module flu_tb;
       fail($sformatf("%0d fragments never returned a color", board.size()));
     if (offering || stream_next < stream_end)
       fail("fragments were still waiting to be offered at the end");
+    script_done = 1'b1;
     finish_run();
   end
 
 endmodule
+
+// ============================================================================
+// Table macro monitor
+// ============================================================================
+// Bound to the kit's single-port models, so the same count is taken at the
+// macro pins in the RTL and in the netlists.
+module flu_table_monitor (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN
+);
+
+  string path;
+  int    lane = -1;
+  int    table_number = -1;
+  int    found;
+  int    macro = -1;
+
+  function automatic int find(string text, string pattern);
+    for (int i = 0; i + pattern.len() <= text.len(); i++)
+      if (text.substr(i, i + pattern.len() - 1) == pattern)
+        return i;
+    return -1;
+  endfunction
+
+  // The path holds u_laneN and u_TABLE.u_macro in the RTL
+  // (dut.u_lane0.u_lut.u_d0.u_macro) and in a netlist, where the names below
+  // the lane are joined into one escaped name.
+  initial begin
+    path = $sformatf("%m");
+    found = find(path, "u_lane");
+    if (found >= 0 && found + 6 < path.len() && path[found + 6] >= "0" && path[found + 6] <= "3")
+      lane = int'(path[found + 6]) - int'("0");
+    table_number = find(path, "u_d0.u_macro") >= 0 ? 0 :
+                   find(path, "u_d1.u_macro") >= 0 ? 1 :
+                   find(path, "u_fr.u_macro") >= 0 ? 2 :
+                   find(path, "u_rr.u_macro") >= 0 ? 3 : -1;
+    if (lane < 0 || table_number < 0) begin
+      flu_tb_tables::unplaced.push_back(path);
+    end else begin
+      macro = 4 * lane + table_number;
+      flu_tb_tables::monitors[macro]++;
+    end
+  end
+
+  // Accesses
+  always @(posedge A_CLK) begin
+    if (macro >= 0 && A_MEN === 1'b1) begin
+      if (A_REN === 1'b1)
+        flu_tb_tables::reads[macro]++;
+      if (A_WEN === 1'b1)
+        flu_tb_tables::writes[macro]++;
+      if (A_REN === 1'b1 && A_WEN === 1'b1)
+        flu_tb_tables::collisions[macro]++;
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist flu_table_monitor table_monitor (
+  .A_CLK (A_CLK),
+  .A_MEN (A_MEN),
+  .A_WEN (A_WEN),
+  .A_REN (A_REN)
+);
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist flu_table_monitor table_monitor (
+  .A_CLK (A_CLK),
+  .A_MEN (A_MEN),
+  .A_WEN (A_WEN),
+  .A_REN (A_REN)
+);
