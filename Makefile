@@ -339,3 +339,4 @@ clean:
 -include scripts/flat.mk
 include tests/formal/formal.mk
 include scripts/handoff.mk
+include scripts/eco.mk

@@ -103,6 +103,7 @@ Address            Register                     Access  Fields
 =================  ===========================  ======  ============================================
 0x0000             CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
                                                         [15:12] FR, [19:16] RR
+0x0004             STATUS (release 1.1)         R       [0] IDLE, [12:4] FIFO_LEVEL, [21:16] IN_FLIGHT
 0x0100 + 0x20 n    LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
 0x0104 + 0x20 n    LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
 0x0108 + 0x20 n    LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
@@ -128,8 +129,55 @@ write of word 1 stores {word 1, staged word 0} as the entry. Table
 contents are kept through a core reset and are undefined after power-up.
 
 An access ends with ``apb_slverr`` and has no effect when it addresses no
-register, reads a table, writes word 1 of a scalar table, or meets a core
-reset (section 6).
+register, reads a table, writes word 1 of a scalar table, writes STATUS,
+or meets a core reset (section 6).
+
+2.1 STATUS
+----------
+
+STATUS is added in release 1.1. It shows whether the unit holds any
+fragment and where the fragments wait, so that software can see the unit
+idle before it stops ``clk`` between frames, and see how far the FIFO has
+filled behind a stalled color link. Its fields and the registers that they
+are formed from are listed below. Bits [3:1], [15:13] and [31:22] read as 0.
+
+==========  ============  ===========  =====================================================
+Bits        Field         Range        Formed from
+==========  ============  ===========  =====================================================
+[0]         IDLE          0 or 1       1 when FIFO_LEVEL and IN_FLIGHT are 0 and
+                                       ``color_valid`` is low
+[12:4]      FIFO_LEVEL    0 to 258     Fragments accepted and not yet dealt: the FIFO's fill
+                                       count (input register and macro entries) plus the
+                                       macro reads in flight and the two-entry skid buffer
+[21:16]     IN_FLIGHT     0 to 33      Fragments dealt and not yet taken at the color port:
+                                       the dealer's count of results owed (lanes, collector
+                                       and the 32-entry output queue) plus the output
+                                       register
+==========  ============  ===========  =====================================================
+
+FIFO_LEVEL plus IN_FLIGHT is the number of fragments accepted and not yet
+taken at the color port. With ``color_ready`` held low the unit fills to
+291 fragments, and STATUS then reads FIFO_LEVEL = 258 and IN_FLIGHT = 33.
+
+A read of STATUS needs no drain and never stops the fragment stream. It
+returns the counts as they stand after the ``clk`` edge on which the core
+takes the request, as every register read does. A read taken while the
+unit empties shows the counts at that edge, and IDLE is 1 from the edge on
+which the last color has been taken. Because APB3 issues one access at a
+time, STATUS cannot be read while a write waits for its drain behind a
+stalled color link (section 4), so software reads STATUS before it issues
+the write.
+
+A write to STATUS ends with ``apb_slverr`` and has no effect, as a write
+to an address without a register did in release 1.0. Such a write is not
+ordered with the fragment stream, so it starts no drain and does not hold
+``frag_ready`` low.
+
+After a core reset STATUS reads IDLE = 1 and both counts 0, from the first
+access that the cleared core reset flag lets through (section 6.1) until
+the first fragment is accepted. An access that meets the core reset ends
+with ``apb_slverr`` as any other. An APB reset leaves the counts as they
+are.
 
 3. Fragment and color links
 ===========================
@@ -246,7 +294,10 @@ Case                                          Outcome
 APB write against fragment traffic            Ordered: fragments accepted before the access completes use the
                                               old value, those after it the new (section 4)
 APB read against fragment traffic             Free: a read does not stop the fragment stream and returns the
-                                              value in force when the core takes the request
+                                              value in force when the core takes the request; for STATUS,
+                                              the counts after that ``clk`` edge (section 2.1)
+STATUS read against a write on a stalled      Never meet: APB3 issues one access at a time, so the read
+color link                                    waits until the write has completed
 Two APB accesses                              Never overlap: APB3 issues one access at a time
 Table write against table reads               Never meet: the write is applied only while no lane holds a
                                               fragment, so no read is in flight
