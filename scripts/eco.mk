@@ -83,7 +83,7 @@ $(ECO_TOP)/reports/scan_chains.txt: $(TOP)/reports/scan_chains.txt
 	mkdir -p $(@D)
 	cp -p $< $@
 $(ECO)/flu_lane: | $(LANE)/final.def
-	ln -sfn $(abspath $(LANE)) $@
+	ln -sfn ../$(notdir $(LANE)) $@
 
 # ----------------------------------------------------------------------------
 # Targets

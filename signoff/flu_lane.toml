@@ -27,10 +27,12 @@ sdc  = ["constraints/flu_lane.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/flu_table_models.v"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/flu_table_models.v"
 
 # The lane is tested inside the top's testbench, which holds the FIFO macros
 [[macro]]

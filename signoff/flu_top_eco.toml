@@ -58,10 +58,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Lane tables
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/flu_table_models.v"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/flu_table_models.v"
 
 # Hardened lane
 [[macro]]

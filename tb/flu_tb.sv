@@ -2,22 +2,6 @@
 // flu_tb.sv : self-checking testbench of the lighting unit
 // ============================================================================
 
-// ============================================================================
-// Table macro access counts
-// ============================================================================
-// One slot per table macro, numbered 4 x lane + table. Every monitor writes
-// only its own slot, and the bench reads them all at the end of a run.
-package flu_tb_tables;
-
-  localparam int MACROS = 16;
-
-  int    monitors   [MACROS];
-  int    reads      [MACROS];
-  int    writes     [MACROS];
-  int    collisions [MACROS];
-  string unplaced   [$];
-
-endpackage
 
 module flu_tb;
 
@@ -1193,76 +1177,3 @@ module flu_tb;
   end
 
 endmodule
-
-// ============================================================================
-// Table macro monitor
-// ============================================================================
-// Bound to the kit's single-port models, so the same count is taken at the
-// macro pins in the RTL and in the netlists.
-module flu_table_monitor (
-  input logic A_CLK,
-  input logic A_MEN,
-  input logic A_WEN,
-  input logic A_REN
-);
-
-  string path;
-  int    lane = -1;
-  int    table_number = -1;
-  int    found;
-  int    macro = -1;
-
-  function automatic int find(string text, string pattern);
-    for (int i = 0; i + pattern.len() <= text.len(); i++)
-      if (text.substr(i, i + pattern.len() - 1) == pattern)
-        return i;
-    return -1;
-  endfunction
-
-  // The path holds u_laneN and u_TABLE.u_macro in the RTL
-  // (dut.u_lane0.u_lut.u_d0.u_macro) and in a netlist, where the names below
-  // the lane are joined into one escaped name.
-  initial begin
-    path = $sformatf("%m");
-    found = find(path, "u_lane");
-    if (found >= 0 && found + 6 < path.len() && path[found + 6] >= "0" && path[found + 6] <= "3")
-      lane = int'(path[found + 6]) - int'("0");
-    table_number = find(path, "u_d0.u_macro") >= 0 ? 0 :
-                   find(path, "u_d1.u_macro") >= 0 ? 1 :
-                   find(path, "u_fr.u_macro") >= 0 ? 2 :
-                   find(path, "u_rr.u_macro") >= 0 ? 3 : -1;
-    if (lane < 0 || table_number < 0) begin
-      flu_tb_tables::unplaced.push_back(path);
-    end else begin
-      macro = 4 * lane + table_number;
-      flu_tb_tables::monitors[macro]++;
-    end
-  end
-
-  // Accesses
-  always @(posedge A_CLK) begin
-    if (macro >= 0 && A_MEN === 1'b1) begin
-      if (A_REN === 1'b1)
-        flu_tb_tables::reads[macro]++;
-      if (A_WEN === 1'b1)
-        flu_tb_tables::writes[macro]++;
-      if (A_REN === 1'b1 && A_WEN === 1'b1)
-        flu_tb_tables::collisions[macro]++;
-    end
-  end
-
-endmodule
-
-bind RM_IHPSG13_1P_256x32_c2_bm_bist flu_table_monitor table_monitor (
-  .A_CLK (A_CLK),
-  .A_MEN (A_MEN),
-  .A_WEN (A_WEN),
-  .A_REN (A_REN)
-);
-
-bind RM_IHPSG13_1P_256x64_c2_bm_bist flu_table_monitor table_monitor (
-  .A_CLK (A_CLK),
-  .A_MEN (A_MEN),
-  .A_WEN (A_WEN),
-  .A_REN (A_REN)
-);
