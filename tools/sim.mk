@@ -13,12 +13,12 @@ BENCH_CLOCK := +period_ns=7.14
 # Every RTL file, the package first
 BENCH_RTL := rtl/flu_pkg.sv $(filter-out rtl/flu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Kit memories in their functional form, behind the RTL wrappers
+# Kit memories in their functional form, behind the RTL wrappers. The table
+# macros come from the bench's own models, which count their accesses.
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_SRAM := $(addprefix $(BENCH_SRAM_DIR)/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-  RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+  RM_IHPSG13_2P_256x32_c2_bm_bist.v) tb/flu_table_models.v
 
 BENCH_SOURCES := tb/sg13g2_slgcp_1.v tb/flu_tb.sv
 BENCH_CASES   := $(foreach test,$(BENCH_TESTS),$(addprefix tests/cases/$(test)_,ops.hex frag.hex color.hex tables.hex))
