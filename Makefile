@@ -332,7 +332,7 @@ signoff: final-lane views-lane final-top
 	done; \
 	test -z "$$failed"
 
-ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
+ci: bench-signoff bench-signoff-eco reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
 
 clean:
 	rm -rf $(LANE) $(TOP)

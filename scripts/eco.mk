@@ -131,3 +131,10 @@ handoff-eco: eco
 	test -s $(HANDOFF_1_0)/lef/flu_top.lef || $(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff TOP=$(ECO_TOP) FLAT=$(ECO)/flat HANDOFF=$(HANDOFF_1_1)
 	python3 scripts/compare_lef.py $(HANDOFF_1_0)/lef/flu_top.lef $(HANDOFF_1_1)/lef/flu_top.lef --macro flu_top
+
+# ----------------------------------------------------------------------------
+# Function checks of the patched copy, in CI
+# ----------------------------------------------------------------------------
+.PHONY: bench-signoff-eco
+bench-signoff-eco: $(ECO_SRC)/applied
+	signoff run signoff/flu_top_eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_eco -j $(CI_THREADS)
