@@ -192,3 +192,39 @@ C1     The lane synthesized to about 60,000 cells,      serious   One front (``f
                                                                   cycle                                                  shows that the dealer never deals a
                                                                                                                          fragment to one lane twice in four cycles
 =====  ===============================================  ========  =====================================================  ===========================================  =========
+
+7. Review of the release 1.1 change
+===================================
+
+The STATUS register of release 1.1 (specification, section 9) changes the
+architecture, so the change was reviewed in the same way by a reader who
+had only the requirements and the plan with the change. Its cases are
+listed below.
+
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+Case   Failing case                                     Severity  Fix                                                    Covered by                                   Status
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+E1     A resynthesized read-data cone renames every     serious   The release read select is kept. The gated STATUS      The ECO's whole sign-off run: equivalence    closed
+       gate of the read select, so about 1,000 cells              value is ORed into the D inputs of read data bits      with the patched RTL, frozen placement and
+       around the light registers would be placed and             [21:0] by a small netlist edit, proved equal to the    clock tree, goals on cells added and nets
+       routed again                                               patched RTL synthesized again                          routed again
+E2     A write to STATUS seemed to need a new error     serious   None in the design. A write to 0x0004 ends with        Bench case writing 0x0004 in mid-traffic,    closed
+       source                                                     ``apb_slverr`` and no effect, as an address without a  checked against the model
+                                                                  register did in release 1.0, and starts no drain
+E3     IN_FLIGHT reaches 33 behind a stalled color      minor     IN_FLIGHT counts the output queue and the output       Bench case reading STATUS behind a stalled   closed
+       link, not 32                                               register; the specification names the registers of     link at a full FIFO
+                                                                  each field
+E4     STATUS cannot be read while a write waits on a   minor     The specification states it, and software reads        *Lisbon-FLU ports and registers*,            closed
+       stalled color link                                         STATUS before a write                                  sections 2.1 and 7
+E5     The first read after a core reset ends with      minor     STATUS reads its reset values from the first access    Bench case reading STATUS in the first       closed
+       ``apb_slverr``                                             that the cleared core reset flag lets through          access after the flag clears
+E6     A filled, routed top has no free sites, and      minor     The ECO removes fill only around the new cells and     The ECO's frozen check (placement of every   closed
+       removing cells breaks the frozen placement                 fills the gaps again; sign-off does not compare fill,  release cell unchanged)
+                                                                  so no exception is needed
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+
+While the change was built, the FIFO was found to hold 258 fragments
+before the dealer, not the 257 of the plan, because its read pipeline and
+two-entry skid buffer hold fragments beside the 256 macro entries and the
+input register's count. The specification gives 0 to 258 for FIFO_LEVEL,
+and the field's 9 bits hold it.

@@ -404,3 +404,69 @@ the top. TopMetal2 straps cross the south half of the die from west to
 east. North of the band they stop at the blocked corner and are fed from
 the west edge, and TopMetal1 straps in the top logic tie them to the south
 half. Every lane's TopMetal1 straps join the TopMetal2 straps above them.
+
+9. Release 1.1: STATUS register by ECO
+======================================
+
+Release 1.1 adds the read-only STATUS register at 0x0004 (*Lisbon-FLU
+ports and registers*, section 2.1). It is made as an ECO on the routed top
+of release 1.0, because that top is signed off and already placed in the
+chip. The lane, its views and every port stay as they are.
+
+9.1 What changes
+----------------
+
+STATUS is formed from registers that release 1.0 already holds, so no
+flip-flop is added and the clock tree is unchanged. The changes in the
+RTL are listed below.
+
+==================  ========================================================
+Unit                Change
+==================  ========================================================
+``flu_frag_fifo``   Fill level out: fill count plus reads in flight and
+                    skid buffer
+``flu_dealer``      Results owed out: the credit count
+``flu_collector``   Output register full out
+``flu_config``      Decode of 0x0004 as a valid read, STATUS value into the
+                    read data; a write there is still an error
+``flu_top``         Connections
+==================  ========================================================
+
+9.2 Method
+----------
+
+The RTL, model and testbench changes are patches in ``eco/``, and
+``make eco`` applies them to a copy under the build folder, so ``rtl/``,
+``model/``, ``tb/`` and the flow of release 1.0 are unchanged and
+``make signoff`` still rebuilds release 1.0. The ECO stage starts only
+from a routed top whose DEF has the hash of the release run.
+
+A new synthesis of the patched top would name every gate of the read
+select afresh and replace about 1,000 cells around the light registers.
+The release read select is kept instead, and the change is a small edit at
+its last stage: the STATUS value, gated by the decode of a read of 0x0004
+in the decode state, is ORed into the D inputs of read data bits [21:0],
+and the same decode clears that access's error bit. The edit's gates are
+written as one small module, synthesized alone, and connected by the ECO
+stage to the release registers by their names. Equivalence is proved
+against the patched RTL synthesized again.
+
+The ECO stage reads the routed release top, removes fill only around the
+places of the new cells, and places each new cell next to the registers
+it reads or feeds while every release cell is locked. Repair may then
+size the new cells and buffer the nets that the edit touches, and nothing
+else. The changed nets are routed incrementally and the gaps are filled
+again. The stage repeats repair and routing on extracted wires until
+setup and hold are met, at most twice.
+
+9.3 What stays frozen
+---------------------
+
+Sign-off's frozen check compares the ECO top with the routed release top.
+Ports, pin shapes, pin order, outline, the placement of every release
+cell and the clock tree must be unchanged, because chip integration holds
+the block's abstract and its clock budget from release 1.0. The check
+does not compare fill, so the fill removed around the new cells needs no
+exception. The goals of the ECO's own configuration bound the cells added
+and the nets routed again; the figures are recorded in *Release 1.1:
+STATUS register by ECO* (run record).

@@ -107,7 +107,10 @@ loaded machine, against 7.6 s and 7.5 s before. ``core_reset`` grew from
 4.1 Table reads outside the slots
 ---------------------------------
 
-Survivors 7 and 96 of the lane add macro reads. With ``read`` stuck at 1
+Survivors 7 and 96 are caught since the specification states when each
+table macro is read and written (section 3.5) and the bench counts every
+table macro's accesses against it (section 6). The judgement below is
+kept as it was made. Survivors 7 and 96 of the lane add macro reads. With ``read`` stuck at 1
 every table is read in each cycle in which it is not written
 (``rtl/flu_lut.sv``, line 40). With ``~write`` stuck at 1 the FR macro
 writes through to its output on a table write (``rtl/flu_sram_1p_256x32.sv``,
@@ -207,7 +210,35 @@ only as upper bounds (Lisbon-FLU ports and registers, sections 5 and 6),
 so a release one cycle sooner breaks none of them. The second stage serves
 metastability, which a zero-delay simulation does not model.
 
-5. Not checked
+6. Table access counts
+======================
+
+Section 3.5 of the specification now lists the reads and writes of each
+table macro: one read of every table in each light slot of a fragment,
+one write in every lane for each table write, none while a table is
+written and none while the lane holds no fragment. The bench's models of
+the two single-port macros count reads and writes at the pins, and every
+run checks all 16 table macros against that count. The lane's mutant run
+(``signoff run signoff/flu_lane.toml --only mutants -j 4``, at commit
+``82b1027``, with the count taken through a bound monitor that commit
+``d279768`` moved into the macro models) caught both survivors, and left
+three:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 185 s
+   survivor 14 (all): rtl/flu_half.sv:123: ...
+   survivor 15 (all): rtl/flu_half.sv:133: ...
+   survivor 108 (control): rtl/flu_lane.sv:207: ...
+
+In scratch copies of the RTL, survivor 7's change failed all nine runs on
+counts such as ``table macro of lane 0 D0: 39918 reads, expected 2400``,
+and survivor 96's on ``2656 reads, expected 2400, 256 reads in a write
+cycle, expected none``, the latter again with the macro models in place.
+Survivors 14, 15 and 108 of the lane and 21 of the top stay listed with
+the reasons of section 4.
+
+7. Not checked
 ==============
 
 The judgements in section 4 rest on the RTL, on the bench passing under
