@@ -44,7 +44,28 @@ set instance_count [regexp -all {\n\s*sg13g2_\w+\s+\S+\s*\(} $text]
 if {$instance_count == 0 || $instance_count != [llength $edit_cells]} {
   error "read [llength $edit_cells] of $instance_count cells of the edit netlist"
 }
-puts "ECO: [llength $edit_cells] cells in the edit netlist"
+
+# Synthesis puts a buffer between an input and an output port that are
+# equal, as on the read data bits that STATUS leaves at 0. Such a bit keeps
+# its release D input, so its buffer is not added.
+set kept_cells {}
+set unchanged_bits 0
+foreach cell $edit_cells {
+  lassign $cell name master pins
+  if {[string match sg13g2_buf_* $master] && [llength $pins] == 4} {
+    set connections [dict create {*}$pins]
+    if {[dict exists $connections A] && [dict exists $connections X]
+        && [regexp {^(\w+)_d(\[[0-9]+\])?$} [dict get $connections A] match d_base d_bit]
+        && [regexp {^(\w+)_next(\[[0-9]+\])?$} [dict get $connections X] match next_base next_bit]
+        && $d_base eq $next_base && $d_bit eq $next_bit} {
+      incr unchanged_bits
+      continue
+    }
+  }
+  lappend kept_cells $cell
+}
+set edit_cells $kept_cells
+puts "ECO: [llength $edit_cells] cells in the edit netlist, $unchanged_bits register inputs left as they are"
 
 # ----------------------------------------------------------------------------
 # Registers of the release netlist
@@ -128,8 +149,8 @@ foreach cell $edit_cells {
     }
   }
 }
-if {[dict size $d_inputs] != 23} {
-  error "the edit takes over [dict size $d_inputs] D inputs, not 23"
+if {[dict size $d_inputs] + $unchanged_bits != 23} {
+  error "the edit takes over [dict size $d_inputs] D inputs and leaves $unchanged_bits, not 23 in all"
 }
 
 # Release nets that gain pins or lose a D input
@@ -392,7 +413,7 @@ place_new_cells
 # Repair sees every release cell and every release net that the edit does
 # not touch as untouchable, so it can size the new cells and buffer the
 # nets that gained loads, and nothing else.
-proc protected_repair {touched_nets} {
+proc protected_repair {touched_nets setup_margin} {
   global block new_names
   set open_nets {}
   foreach net $touched_nets {
@@ -421,7 +442,7 @@ proc protected_repair {touched_nets} {
   }
 
   repair_design
-  repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin 0.03 -sequence {size buffer}
+  repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $setup_margin -sequence {size buffer}
   repair_timing -hold -skip_pin_swap -skip_cell_moves -hold_margin 0.0
 
   foreach inst $held_insts {
@@ -487,7 +508,7 @@ proc reroute {touched_nets} {
 
 estimate_parasitics -placement
 set before [inst_names]
-protected_repair $touched_nets
+protected_repair $touched_nets 0.03
 collect_new_cells $before
 place_new_cells
 reroute $touched_nets
@@ -496,13 +517,18 @@ reroute $touched_nets
 # Further rounds
 # ----------------------------------------------------------------------------
 # Each round is judged on freshly extracted wires, at most two more times.
+# The edit's paths must leave as much setup slack as sign-off took off the
+# flow's figure in release 1.0 (0.023 ns), with room to spare, so repair
+# on extracted wires aims further than that.
+set eco_setup_goal 0.08
+set eco_routed_margin 0.15
 for {set round 1} {$round <= 2} {incr round} {
   extract_corners $results/11_status.spef {slow fast}
   report_stage 11_status_round$round
   set worst_setup [sta::worst_slack -max]
   set worst_hold  [sta::worst_slack -min]
   puts [format "ECO: round %d starts at setup %.3f ns, hold %.3f ns" $round $worst_setup $worst_hold]
-  if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
+  if {$worst_setup >= $eco_setup_goal && $worst_hold >= 0.0} {
     break
   }
   set points {}
@@ -514,7 +540,7 @@ for {set round 1} {$round <= 2} {incr round} {
   incr removed_fillers [free_room $points $areas]
   global_route -start_incremental
   set before [inst_names]
-  protected_repair $touched_nets
+  protected_repair $touched_nets $eco_routed_margin
   collect_new_cells $before
   place_new_cells
   reroute $touched_nets

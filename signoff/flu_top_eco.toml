@@ -24,21 +24,20 @@ gds   = "build/eco/flu_top/final.gds"
 start = "build/flu_top/final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# The edit's 97 gates and at most one repair buffer or resized cell on
-# each of the 36 nets that run between the FIFO, the dealer, the collector
-# and the register access
+# The edit's 91 gates, and at most one repair buffer for each of the 37
+# release registers whose outputs now also run to it
 [[goal]]
 figure = "cells_added"
-max    = 133
+max    = 128
 
-# The edit touches 182 nets: its own, the release nets that it reads, the
-# D inputs that it takes over and the nets of its repair buffers. Each of
-# its two incremental routing rounds may re-wire neighbours of those nets
-# (a trial of the same edit re-wired 219), so the bound is 2.5 times the
-# edit's nets.
+# The edit touches 171 nets: its own, the outputs of the registers that it
+# reads, the D inputs that it takes over and the nets of its repair
+# buffers. Each routing round of the ECO also re-wires neighbours of those
+# nets, 1.2 to 1.6 for each of them in trials of the same edit, so the
+# bound is three times the edit's nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 455
+max    = 513
 
 # ----------------------------------------------------------------------------
 # Modes
