@@ -197,8 +197,10 @@ and the collector checks the lane number of each against its record of
 the deal order. ``color_valid`` stays high until the color is taken.
 
 ``frag_ready`` is low while the FIFO is full, during a core reset, and
-from the moment the core takes a write request until the ``pclk`` side has
-completed that access (sections 4 and 5). The latency of a fragment is
+from the moment the core takes a write request that is ordered with the
+stream until the core sees access pending low through its synchronizer,
+a few ``clk`` cycles after the ``pclk`` side completes that access
+(sections 4 and 5). The latency of a fragment is
 given in section 4 of the specification.
 
 4. Writes and the fragment stream

@@ -191,3 +191,41 @@ Metal4). A copy of the abstract with its Metal4 pin shapes moved to
 TopMetal1 fails it::
 
    FAIL  floorplan.flu_lane.abstract_signal_layers  Metal2 TopMetal1
+
+8. Abstract of release 1.1 against release 1.0
+==============================================
+
+``scripts/compare_lef.py``, which ``make handoff-eco`` runs on the top's
+abstracts of the two releases, was run on release 1.0's abstract against
+itself and then against three bad copies: every rectangle's first
+coordinate shifted, one obstruction rectangle removed, and a file that
+does not exist. It passed the first and failed each bad copy, with exit
+code 1:
+
+::
+
+   LEF PASS flu_top: 331 pins and 13 obstruction shapes equal
+   LEF FAIL pin VDD differs in its shapes or direction
+   LEF FAIL obstructions differ: 12 shapes against 13
+   LEF FAIL [Errno 2] No such file or directory: '/tmp/nonexist.lef'
+
+A statement that it does not read fails it too, so a new kind of shape
+cannot pass unseen.
+
+9. ECO stage
+============
+
+``flow/11_status.tcl`` stops before it changes the database when a
+register that the edit reads is missing. Its first run named the
+registers without the escaped brackets of the database and stopped so::
+
+   Error: 11_status.tcl, 129 no register u_fifo.skid_count[0] in the start database
+
+The stage also stops on an edit netlist with an assign statement or a
+constant, on a cell that it cannot read, and when the taken-over and
+unchanged D inputs do not add up to 23. The make target checks the
+start DEF's hash before the stage runs. The same check, run on a DEF of
+other content and on a missing DEF, failed with exit code 1::
+
+   build/flu_top/final.def: FAILED
+   build/flu_top/final.def: FAILED open or read
