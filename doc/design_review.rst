@@ -127,7 +127,9 @@ gives 0.325 ns at the slow corner.
 5. Status of the covering runs
 ==============================
 
-The covering runs and their results are listed below. The bench figures
+The covering runs and their results are listed below. The figures of
+E1 to E6 come from the clean checkout of release 1.1 (run record
+*Release 1.1: STATUS register by ECO*). The other bench figures
 come from ``make bench`` at commit ``d477ccf`` and the run record *Bench
 at CYCLES_PER_LIGHT = 2*, the layout figures from the routed levels on
 the 52% outline and their whole sign-off runs, and the flat figures from
@@ -173,6 +175,17 @@ T5     Narrowest flat crossing 0.220 ns setup, 0.262 ns hold               close
 T6     Static drop 0.18% in the lane and 0.21% in the top                  closed
 T7     Lane 43,195 cells, top 14,154, within the limits                    closed
 T8     ``make channels``: 60.0 um between the south lanes                  closed
+E1     The ECO's whole and release runs pass, with equivalence to the      closed
+       patched RTL, the frozen check, 117 cells added (goal 128) and 435
+       nets routed again (goal 513)
+E2     The patched bench passes writes to 0x0004 in mid-traffic (runs      closed
+       ``workload`` and ``apb``) and behind a stalled link (``stalls``)
+E3     The patched bench's ``stalls`` run reads FIFO_LEVEL 258 and         closed
+       IN_FLIGHT 33 behind a stalled link
+E4     Stated in *Lisbon-FLU ports and registers*, sections 2.1 and 7      closed
+E5     The patched bench's ``core_reset`` run reads the reset values in    closed
+       the first access after the flag clears
+E6     The ECO's frozen check passes on placement, with no exception       closed
 =====  ==================================================================  =========
 
 6. Changes after the first synthesis

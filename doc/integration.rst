@@ -584,8 +584,51 @@ simulated. The lane chains were not shifted through the top's netlist, so
 the wiring from ``scan_in[15:0]`` to the lanes and from the lanes to
 ``scan_out[15:0]`` is not covered by a shift simulation.
 
-9. Open points
+9. Release 1.1
 ==============
+
+Release 1.1 adds the read-only STATUS register at 0x0004 (*Lisbon-FLU
+ports and registers*, section 2.1). Software can read it to see that the
+unit holds no fragment before ``clk`` is stopped between frames, and how
+far the FIFO has filled behind a stalled color link. It is made as an ECO
+on the routed top of release 1.0 (specification, section 9). The ports,
+pin shapes, outline, blocked corner, supply pins, clock entry, resets,
+scan chains and port budgets are those of release 1.0, so the block's
+place and wiring in the chip do not change.
+
+``make handoff-eco`` writes the views of release 1.1 into
+``build/handoff_1_1`` by the same recipe and checks, and compares the
+top's abstract with release 1.0's. The views are listed below by whether
+they changed, from the hashes of the two hand-offs of one clean build.
+
+===============================================  =========  ====================================================
+Views                                            Release    Difference from release 1.0
+                                                 1.1
+===============================================  =========  ====================================================
+``gds/flu_top.gds``                              changed    The ECO's cells and wires
+``netlist/flu_top.v``, ``flu_top_power.v``       changed    The ECO's cells in the top module
+``spef/flu_top_{slow,typ,fast}.spef``            changed    New and re-wired nets
+``lib/flu_top_{slow,typ,fast}.lib``              changed    Arc values of the re-wired port and clock nets
+``sdc/flu_top_func.sdc``, ``flu_top_shift.sdc``  changed    Same delays, counted from another reference
+                                                            register nearer the clock's new mean arrival
+``clock/clock_{slow,typ,fast}.rpt``              changed    Lane clock pins 0.022 ns apart (0.016 before)
+``lef/flu_top.lef``                              changed    Antenna figures of pin ``scan_mode`` only; pins,
+                                                            obstructions and outline equal, as checked
+``gds/flu_lane.gds``, ``lef/flu_lane.lef``,      same       The lane is untouched
+``lib/flu_lane_*.lib``,
+``spef/flu_lane_*.spef``
+===============================================  =========  ====================================================
+
+The top's timing differs from release 1.0 by the ECO's new paths, which
+end at the read data register inside the unit, and by the neighbouring
+nets that the router wired again. Setup at the top's worst path, the
+broadcast into ``u_lane2``, is 0.084 ns against 0.096 ns, and the lane
+clock pins lie 0.022 ns apart against 0.016 ns; every figure of sections
+3 and 4 stays within its limit, and the flat clock reports give the new
+values.
+
+10. Open points
+===============
 
 Both levels pass sign-off, and no target of the unit is open. The
 following were not run, or are left to the chip:
@@ -600,3 +643,7 @@ following were not run, or are left to the chip:
   (section 7).
 * ATPG, capture, and a shift of the lane chains through the top's
   netlist (section 8.4).
+* The strict antenna deck on the stream of release 1.1, whose ECO
+  re-wired 435 nets of the top.
+* Holding the release's wires during the ECO. The router re-wired 264
+  neighbouring nets, four of them clock nets (section 9).

@@ -107,25 +107,128 @@ during repair, except the nets that the edit touches.
 4. Checks in the working build
 ==============================
 
-On the working build, before the clean checkout, ``make flat-eco`` passed
-36 of 36 timing and 57 of 57 clock figures, both hold-buffer levels and
-the channels, ``make scan-check-eco`` shifted all 22 chains, and
-``make reset-check-eco`` passed both four-state benches on the patched
-RTL. The bench, coverage and mutant checks of the patched copy passed
-(29 of 30 caught over all modules, 20 of 20 in control logic; survivor 21
-of release 1.0 remains), and so did gate simulation (18 of 18).
+Before the clean checkout, the working build ran every check of the
+ECO's configuration but the function and project groups on the final
+edit (``--only logic,timing,layout,goals``, with the goals on the bench's
+figures left unmeasured), and every one passed with the figures of
+section 6. ``make flat-eco`` and ``make scan-check-eco`` passed there
+too. An earlier edit of 97 gates, before the six pass-through buffers
+were dropped, had passed the same checks but the macro check. Its run of
+the kit's DRC and LVS decks, which without the levels check read the
+lanes' contents as well, was stopped unfinished after about 70 minutes,
+when the edit changed, so DRC of the lanes' contents inside the top
+remains unrun.
 
 5. Release run
 ==============
 
-To be completed from the clean checkout.
+Commit ``4c264d6`` was cloned into an empty folder with an empty build
+folder, and the sequence below was run there in this order, with no file
+of the checkout changed by hand. The first commit of the clone was
+``bd0cd6e``, and the clone was brought to ``4c264d6`` while ``make
+signoff`` was still signing off the lane; the commits between them change
+only the ECO stage and the ECO's configuration, which ``make signoff``
+does not read.
+
+=============================================  ==========  ===========================================
+Step                                           Minutes     Result
+=============================================  ==========  ===========================================
+``make signoff``                               47          SIGNOFF PASS at both levels, every own
+                                                           check passes
+``make signoff-eco``                           21          SIGNOFF PASS, flat, scan and reset checks
+                                                           pass
+Release run of the ECO                         14          SIGNOFF PASS
+``make handoff-eco``                           3           31 of 31 checks of each hand-off, the
+                                                           abstracts equal
+=============================================  ==========  ===========================================
+
+The routed DEFs of both levels that ``make signoff`` built are byte for
+byte those of release 1.0 (top ``ebec31f1...``, the hash in
+``eco/release_1_0.sha256``, which the ECO stage checked before it ran).
+The ECO's DEF has the same hash as the working build's (``296159d7...``).
+The verdict lines are listed below::
+
+   SIGNOFF PASS flu_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS flu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS flu_top_eco: 31 passed; not applicable: rebuilt, faults, record
+   flat timing: 36 of 36 figures within target, 0 missed, 0 failures to run
+   flat clock: 57 of 57 figures within target, 0 missed, 0 failures to run
+   hold buffers: 2 of 2 levels under 10%, 0 missed, 0 failures to run
+   scan check flu_top: PASS 6 chains, 4554 flops, 12454 shifts
+   reset check flu_reset_tb: PASS flu_top: 1480 core and 529 APB samples known, 12 colors
+   SIGNOFF PASS flu_top_eco: 32 passed; not applicable: rebuilt, faults
+   check_handoff: 31 passed, 0 failed
+   LEF PASS flu_top: 331 pins and 13 obstruction shapes equal
+
+The release run of the ECO is ``signoff run signoff/flu_top_eco.toml
+--release``. The first of the three ECO verdicts above is the whole run
+with ``--record``,
+which wrote the ECO's rows of ``runs/signoff.csv``; the release run then
+passed the record check against them. In the whole run, equivalence with
+the patched RTL synthesized again passed, the frozen check passed on
+ports, pins, pin order, outline, placement and clock tree, and the goals
+passed (117 cells added of 128, 435 nets routed again of 513). The
+patched bench's nine runs passed on the RTL and in gate simulation (18 of
+18), coverage passed, and the mutant draws caught 29 of 30 over all
+modules and 20 of 20 in control logic; the one survivor is release 1.0's
+survivor 21 of the APB reset synchronizer. ``make signoff``'s lane run
+left the three lane survivors 14, 15 and 108, with 7 and 96 caught.
 
 6. Before and after
 ===================
 
-To be completed from the clean checkout.
+The figures of release 1.0 and of release 1.1 are listed below, from the
+whole sign-off runs and ``make flat-all`` and ``make flat-eco`` of the
+clean checkout. Slack is the worst over both modes and all three corners.
+
+==========================================  ============  ============
+Figure                                      Release 1.0   Release 1.1
+==========================================  ============  ============
+Top setup slack (ns)                        0.096         0.084
+Top hold slack (ns)                         0.076         0.076
+Top total negative slack (ns)               0             0
+Top port paths at slow, in / out (ns)       0.256, 0.375  0.223, 0.379
+Flat setup, slow (ns)                       0.032         0.032
+Flat hold, fast (ns)                        0.085         0.085
+Flat insertion, slow (ns)                   3.710         3.711
+Flat skew, slow (ns)                        0.325         0.325
+Lane clock pins apart, slow (ns)            0.016         0.022
+Top sinks against the lanes' mean (ns)      0.016         0.017
+Hold buffers of the top's cell area         1.36%         1.36%
+Top static IR drop                          0.21%         0.21%
+DRC and LVS of the top                      clean         clean
+Top cell area (um2)                         482,616       483,741
+Top die (um2)                               12,113,399    12,113,399
+==========================================  ============  ============
+
+The top's worst setup path is the broadcast from ``u_broadcast.bc_color``
+into ``u_lane2`` in both releases. Its net is unchanged. The router
+re-wired the clock nets ``clknet_11_3_0_clk`` and ``clknet_11_5_0_clk`` as
+neighbours of new wires, which moved the lane clock pins 0.006 ns further
+apart and took 0.012 ns from that path. The input port paths lost
+0.033 ns, because the written constraints count port delays from the
+reference register's clock arrival, which moved with the same nets.
 
 7. Failed or not checked
 ========================
 
-To be completed from the clean checkout.
+Trial runs that failed are described in section 3: two placements that
+missed setup by 2.4 and 4.4 ns, a run that stopped at +0.042 ns, a first
+repair with 0.8 ns in hand, a wire length limit, and a repair that moved a
+release buffer, which the frozen check failed.
+
+Not checked: the router's re-wiring of neighbouring nets is not held
+back. The closing notes of the sign-off command describe making held nets
+special in a scratch session and splicing the changed nets' wires into
+the DEF, which was not tried. The strict antenna deck was not run on the
+ECO's GDS, and the top's abstract changed in the antenna figures of
+``scan_mode``, whose net was re-wired. The mutant draws fell on no line
+of the STATUS logic; the STATUS cases were seen to fail on faults planted
+by hand (the bench's README lists them), except two that no port test
+can see: IDLE without its ``color_valid`` term, which differs from the
+output register's valid only during a core reset, when every access ends
+with ``apb_slverr``, and a STATUS value taken one ``clk`` edge late, since
+the edge on which the core takes a request is not visible at the ports.
+The kit's extra DRC and density rules, scan capture and ATPG, and DRC and
+LVS of the lanes' contents inside the top were not run, as in release
+1.0.

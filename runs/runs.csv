@@ -28,3 +28,10 @@ top-16,flu_top,lane pin sizing on stale parasitics,final,14154,0.023,0.000,0.089
 top-17,flu_top,lane pin sizing on routed and extracted steps,final,14154,0.119,0.000,0.081,0 edges short (663 tracks over adjusted),0,482616,0.645,closure_outline.rst
 release-lane,flu_lane,release 1.0 from a clean checkout,final,43195,0.032,0.000,0.085,0 edges short (185 tracks over adjusted),0,644063,0.535,release_1_0.rst
 release-top,flu_top,release 1.0 from a clean checkout,final,14154,0.119,0.000,0.081,0 edges short (663 tracks over adjusted),0,482616,0.645,release_1_0.rst
+eco-1,flu_top,STATUS edit at the mean of every pin on its nets,11_status round 2,14263,-2.410,,0.048,0 edges short,,,0.645,eco_status.rst
+eco-2,flu_top,source nets averaged over all their pins and a 250 um wire limit,11_status (stopped in legalization),14263,-4.425,-29.4,,,,,,eco_status.rst
+eco-3,flu_top,97 gates placed by the drivers of their release nets,final,14263,0.119,0.000,0.078,0 edges short,0,483779,0.645,eco_status.rst
+eco-4,flu_top,first repair with 0.8 ns in hand,11_status round 2,14263,0.119,0.000,0.078,0 edges short,0,,0.645,eco_status.rst
+eco-5,flu_top,300 um limit on the edit's wires,11_status round 3,14263,-0.188,,0.048,0 edges short,,,0.645,eco_status.rst
+eco-6,flu_top,"91 gates, stop at any positive slack",final,14263,0.042,0.000,0.079,0 edges short,0,,0.645,eco_status.rst
+release-1.1,flu_top,release 1.1 from a clean checkout,final,14263,0.120,0.000,0.078,0 edges short,0,483741,0.645,eco_status.rst
