@@ -456,8 +456,10 @@ places of the new cells, and places each new cell next to the registers
 it reads or feeds while every release cell is locked. Repair may then
 size the new cells and buffer the nets that the edit touches, and nothing
 else. The changed nets are routed incrementally and the gaps are filled
-again. The stage repeats repair and routing on extracted wires until
-setup and hold are met, at most twice.
+again. The stage repeats repair and routing on extracted wires, at most
+twice, until hold is met and setup leaves 0.08 ns, more than the 0.023 ns
+by which sign-off read release 1.0 below the flow. Read data bits [3:1]
+and [15:13], where STATUS reads 0, keep their release D inputs.
 
 9.3 What stays frozen
 ---------------------
