@@ -643,7 +643,5 @@ following were not run, or are left to the chip:
   (section 7).
 * ATPG, capture, and a shift of the lane chains through the top's
   netlist (section 8.4).
-* The strict antenna deck on the stream of release 1.1, whose ECO
-  re-wired 435 nets of the top.
 * Holding the release's wires during the ECO. The router re-wired 264
   neighbouring nets, four of them clock nets (section 9).

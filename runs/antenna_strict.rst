@@ -44,7 +44,20 @@ ratio over 180: 96 in the top's own logic and 24 inside the lane cell,
 which the deck reports once for the cell rather than once an instance.
 The via and contact rules (Ant.a, Ant.c, Ant.d) gave no item in any run.
 
-3. Not run
+3. Release 1.1
+==============
+
+The same two copies of the deck (limits 200 and 150) were run on the top's
+GDS of release 1.1, streamed from the ECO's routed DEF of the working
+build, whose hash equals that of the clean checkout's (run record
+*Release 1.1: STATUS register by ECO*). Each run took 44 minutes on one
+core and 3.7 GB. The limit of 200 again gave no item. At the limit of
+150 the report holds 1,511 items against 1,485 of release 1.0, from the
+ECO's new and re-wired nets. Read the same way for both reports, taking
+each item's largest metal ratio, 178 items lie over 180 against 168, and
+the worst item is the same in both streams.
+
+4. Not run
 ==========
 
 The strict copy was not run on the lane's own GDS. The lane's nets are

@@ -220,9 +220,10 @@ release buffer, which the frozen check failed.
 Not checked: the router's re-wiring of neighbouring nets is not held
 back. The closing notes of the sign-off command describe making held nets
 special in a scratch session and splicing the changed nets' wires into
-the DEF, which was not tried. The strict antenna deck was not run on the
-ECO's GDS, and the top's abstract changed in the antenna figures of
-``scan_mode``, whose net was re-wired. The mutant draws fell on no line
+the DEF, which was not tried. The top's abstract changed in the antenna
+figures of ``scan_mode``, whose net was re-wired. The strict antenna deck,
+run on the ECO's GDS after the release run, found no net over its limit
+(run record *Strict antenna check of the top's GDS*, section 3). The mutant draws fell on no line
 of the STATUS logic; the STATUS cases were seen to fail on faults planted
 by hand (the bench's README lists them), except two that no port test
 can see: IDLE without its ``color_valid`` term, which differs from the
