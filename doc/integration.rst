@@ -633,11 +633,17 @@ values.
 Both levels pass sign-off, and no target of the unit is open. The
 following were not run, or are left to the chip:
 
-* DRC and LVS of the top's stream with the lane's contents in place.
-  Sign-off checks the lane's stream alone and takes the lane as a black
-  box in the top's. The hand-off's streams are copies of those two
-  streams. The kit's extra rules and its density rules were run on
-  neither level.
+* LVS of the top's stream with the lane's contents in place. Sign-off
+  checks the lane's stream alone and takes the lane as a black box in the
+  top's. The hand-off's streams are copies of those two streams. The
+  kit's extra rules and its density rules were run on neither level.
+* DRC of the top's stream with the lane's contents in place was run on
+  release 1.1 only. It fails rule 3.1 (metal1_pin_Offgrid) on 10,240 pin
+  shapes inside the kit's single-port SRAM layouts in the lanes, which
+  lie on a 1 nm grid and which sign-off does not check inside a kit macro
+  at a level's own layout. A chip-level DRC that reads the lanes flat
+  will report them unless it takes the kit's macros as black boxes too
+  (run record *Release 1.1: STATUS register by ECO*, section 7).
 * A flat IR-drop analysis of both levels (section 6.3).
 * A chip-level route to the color pins through the pin-access strip
   (section 7).

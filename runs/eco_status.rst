@@ -116,8 +116,8 @@ too. An earlier edit of 97 gates, before the six pass-through buffers
 were dropped, had passed the same checks but the macro check. Its run of
 the kit's DRC and LVS decks, which without the levels check read the
 lanes' contents as well, was stopped unfinished after about 70 minutes,
-when the edit changed, so DRC of the lanes' contents inside the top
-remains unrun.
+when the edit changed. That DRC was run on the final edit after the
+release run (section 7).
 
 5. Release run
 ==============
@@ -230,6 +230,19 @@ can see: IDLE without its ``color_valid`` term, which differs from the
 output register's valid only during a core reset, when every access ends
 with ``apb_slverr``, and a STATUS value taken one ``clk`` edge late, since
 the edge on which the core takes a request is not visible at the ports.
-The kit's extra DRC and density rules, scan capture and ATPG, and DRC and
-LVS of the lanes' contents inside the top were not run, as in release
-1.0.
+After the release run, the kit's DRC deck was run on the ECO's top with
+the lanes' contents in place (``signoff run signoff/flu_top_eco.toml
+--only drc``, which without the levels check does not take the lane as a
+signed-off black box; 67 minutes). One rule failed::
+
+   fail rule/metal1_pin_Offgrid: 10240 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1268.72, 2495.46) in flu_top, ...
+
+The items fall 2,560 in each lane, at the same places in each. The one
+traced, at (1,248.72, 327.10) um in ``u_lane3``, lies inside the FR table,
+a kit SRAM, at an x of 1,268.721 um, on a 1 nm grid. Sign-off does not
+check inside the kit's macros where they stand in a level's own layout,
+which is why neither level's run reports them; nested in the lane cell
+they are read as the lane's shapes. The other rules of the deck passed.
+The lane is unchanged, so release 1.0 holds the same shapes. The kit's
+extra DRC and density rules, scan capture and ATPG, and LVS of the lanes'
+contents inside the top were not run, as in release 1.0.
