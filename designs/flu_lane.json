@@ -3,6 +3,7 @@
   "files": [
     "rtl/flu_pkg.sv",
     "rtl/flu_clock_gate.sv",
+    "rtl/flu_spare_cluster.sv",
     "rtl/flu_sram_1p_256x32.sv",
     "rtl/flu_sram_1p_256x64.sv",
     "rtl/flu_rsqrt_seed.sv",
@@ -37,6 +38,7 @@
       "rtl/flu_sync.sv",
       "rtl/flu_reset_sync.sv",
       "rtl/flu_clock_gate.sv",
+      "rtl/flu_spare_cluster.sv",
       "rtl/flu_sram_2p_256x32.sv",
       "rtl/flu_rsqrt_seed.sv",
       "rtl/flu_apb_slave.sv",

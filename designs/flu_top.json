@@ -5,6 +5,7 @@
     "rtl/flu_sync.sv",
     "rtl/flu_reset_sync.sv",
     "rtl/flu_clock_gate.sv",
+    "rtl/flu_spare_cluster.sv",
     "rtl/flu_sram_1p_256x32.sv",
     "rtl/flu_sram_1p_256x64.sv",
     "rtl/flu_sram_2p_256x32.sv",
@@ -56,7 +57,8 @@
   "bench": {
     "top": "flu_tb",
     "files": [
-      "tb/flu_tb.sv"
+      "tb/flu_tb.sv",
+      "rtl/flu_spare_cluster.sv"
     ],
     "inc": [],
     "data": [

@@ -24,14 +24,14 @@ module flu_apb_slave (
   input  logic        acknowledge,
   input  logic [31:0] core_rdata,
   input  logic        core_error,
-  output logic        core_reset_flag
+  output logic        core_reset_flag,
+  output logic        apb_rst_n
 );
 
   // --------------------------------------------------------------------------
   // Reset and synchronizers
   // --------------------------------------------------------------------------
 
-  logic apb_rst_n;
   logic ack_sync;
   logic flag_sync;
 

@@ -15,6 +15,7 @@ module flu_collector
 
   output logic                   result_arrive,
   output logic                   result_release,
+  output logic                   output_full,
 
   output logic                   color_valid,
   input  logic                   color_ready,
@@ -62,6 +63,7 @@ module flu_collector
   logic                               push;
 
   assign queue_empty = (queue_count == '0);
+  assign output_full = out_valid;
 
   // color_valid is forced low at once by the asynchronous reset, while
   // out_valid keeps the synchronous reset for the logic behind it.

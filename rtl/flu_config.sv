@@ -22,6 +22,10 @@ module flu_config
   output logic                  hold_fragments,
   input  logic                  fifo_drained,
   input  logic                  lanes_idle,
+  input  logic [8:0]            fifo_level,
+  input  logic [5:0]            results_owed,
+  input  logic                  output_full,
+  input  logic                  color_valid,
 
   output logic                  write_request,
   output logic [1:0]            write_table,
@@ -106,6 +110,7 @@ module flu_config
   logic [2:0] light_index;
   logic [2:0] light_field;
   logic       is_ctrl;
+  logic       is_status;
   logic       is_light;
   logic       is_table;
   logic       is_dir_z;
@@ -120,11 +125,12 @@ module flu_config
   assign write_entry   = addr[10:3];
 
   assign is_ctrl       = (addr[13:2] == 12'd0);
+  assign is_status     = (addr[13:2] == 12'd1);
   assign is_light      = (addr[13:8] == 6'd1) && (light_field <= 3'd5);
   assign is_table      = addr[13];
   assign is_dir_z      = is_light && (light_field == 3'd1);
   assign staging_write = write && is_table && (write_table == TABLE_RR) && !addr[2];
-  assign valid_read    = !write && (is_ctrl || is_light);
+  assign valid_read    = !write && (is_ctrl || is_status || is_light);
   assign valid_write   = write && (is_ctrl || is_light
                                    || (is_table && ((write_table == TABLE_RR) || !addr[2])));
   assign needs_drain   = valid_write && !staging_write;
@@ -349,10 +355,19 @@ module flu_config
   // --------------------------------------------------------------------------
 
   logic [31:0] read_value;
+  logic [5:0]  in_flight;
+  logic        unit_idle;
+  logic [31:0] status;
+
+  assign in_flight = results_owed + 6'(output_full);
+  assign unit_idle = (fifo_level == 9'd0) && (in_flight == 6'd0) && !color_valid;
+  assign status    = {10'd0, in_flight, 3'd0, fifo_level, 3'd0, unit_idle};
 
   always_comb begin
     read_value = 32'd0;
-    if (is_ctrl) begin
+    if (is_status) begin
+      read_value = status;
+    end else if (is_ctrl) begin
       read_value[3:0] = light_count;
       for (int table_number = 0; table_number < 4; table_number++) begin
         read_value[4 + 4*table_number +: 4] = {table_mode[table_number], table_select[table_number]};

@@ -21,6 +21,7 @@ module flu_dealer
   input  logic         result_arrive,
   input  logic         result_release,
   output logic         lanes_idle,
+  output logic [5:0]   results_owed,
 
   output logic [3:0]   bus_valid,
   output logic         bus_write,
@@ -66,6 +67,9 @@ module flu_dealer
 
   assign credit_free = (credit_used < CREDIT_BITS'(RESULT_QUEUE));
   assign lanes_idle  = (in_flight == '0);
+
+  // Dealt and not yet loaded into the output register
+  assign results_owed = 6'(credit_used);
 
   // --------------------------------------------------------------------------
   // Deal

@@ -14,6 +14,7 @@ module flu_frag_fifo (
 
   input  logic         hold,
   output logic         drained,
+  output logic [8:0]   fill_level,
 
   output logic         head_valid,
   output logic [127:0] head_data,
@@ -144,6 +145,10 @@ module flu_frag_fifo (
   assign level_next = level + 9'(accept) - 9'(read) - 9'(take_input);
   assign ready_next = rst_n && !hold && !level_next[8];
   assign drained    = !ready_q && (level == 9'd0) && pipe_empty;
+
+  // Accepted and not yet dealt: the input register and the macros count in
+  // level, the reads in flight and the skid buffer in pipe_count.
+  assign fill_level = level + 9'(pipe_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -42,6 +42,8 @@ module flu_tb;
   localparam int F_RESOLVE    = 4;
   localparam int F_BACKGROUND = 5;
   localparam int F_RELATIVE   = 6;
+  localparam int F_STATUS     = 7;
+  localparam int F_OPEN       = 8;
 
   localparam logic [15:0] NO_EPOCH = 16'hFFFF;
 
@@ -50,6 +52,12 @@ module flu_tb;
   localparam int COLOR_MAX     = 65536;
   localparam int TABLE_WORDS   = 2048;
   localparam int SHOWN_DEFAULT = 40;
+
+  // STATUS fields and ranges
+  localparam logic [31:0] STATUS_FIELDS   = 32'h003F_1FF1;
+  localparam int          FIFO_LEVEL_MAX  = 258;
+  localparam int          IN_FLIGHT_MAX   = 33;
+  localparam int          FIFO_DEPTH      = 256;
 
   // ==========================================================================
   // Clocks, resets and timing rules
@@ -148,6 +156,7 @@ module flu_tb;
   int           color_base [FRAG_MAX];
 
   string test;
+  string cases_dir = "tests/cases";
   int    shown_max = SHOWN_DEFAULT;
   real   clk_period = 7.14;
   int    frag_count = 0;
@@ -593,13 +602,43 @@ module flu_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Fragments held, edge by edge, during a STATUS access
+  // ==========================================================================
+  // Each entry holds what the ports show after one clk edge inside the
+  // access: fragments accepted and not yet taken, and color_valid. The
+  // core samples STATUS on one of these edges, which the ports do not show.
+  typedef struct packed {
+    logic [15:0] held;
+    logic        color_valid;
+    logic        ready_low;
+  } status_edge_t;
+
+  bit           status_watch = 1'b0;
+  status_edge_t status_trace [$];
+  real          write_end_time = 0.0;
+  int           status_reads = 0;
+  int           status_exact = 0;
+
   initial begin : clk_domain
+    bit ready_low;
     cycle = 0;
     forever begin
       @(posedge clk);
       cycle++;
+
+      // frag_ready low with fewer fragments held than the FIFO has entries
+      // can only come from a drain or a reset. The core lifts the hold of an
+      // ordered write once it has seen access pending low through its
+      // synchronizer, so the first two pclk cycles after a write are not
+      // judged.
+      ready_low = frag_ready === 1'b0 && board.size() < FIFO_DEPTH &&
+                  $realtime > write_end_time + 2.0 * PCLK_PERIOD;
       sample_links();
       #(DRIVE_DELAY);
+      if (status_watch)
+        status_trace.push_back('{held: 16'(board.size()), color_valid: color_valid === 1'b1,
+                                 ready_low: ready_low});
       drive_links();
     end
   end
@@ -669,6 +708,67 @@ module flu_tb;
     if ($realtime + FLAG_CLEAR > flag_clear_time)
       flag_clear_time = $realtime + FLAG_CLEAR;
   end
+
+  // ==========================================================================
+  // STATUS checks
+  // ==========================================================================
+  // A value must match the ports at one edge of the access: FIFO_LEVEL plus
+  // IN_FLIGHT equal to the fragments held, IN_FLIGHT at least 1 while
+  // color_valid is high, and IDLE exactly when nothing is held and
+  // color_valid is low.
+  function automatic void check_status(string what, logic [31:0] value);
+    int fifo_level;
+    int in_flight;
+    int held;
+    int least;
+    int most;
+    int matched;
+    bit idle;
+
+    fifo_level = int'(value[12:4]);
+    in_flight  = int'(value[21:16]);
+    held       = fifo_level + in_flight;
+    idle       = value[0];
+
+    if ((value & ~STATUS_FIELDS) != 32'd0)
+      fail($sformatf("%s: STATUS %h sets unused bits", what, value));
+    if (fifo_level > FIFO_LEVEL_MAX)
+      fail($sformatf("%s: FIFO_LEVEL %0d, more than %0d", what, fifo_level, FIFO_LEVEL_MAX));
+    if (in_flight > IN_FLIGHT_MAX)
+      fail($sformatf("%s: IN_FLIGHT %0d, more than %0d", what, in_flight, IN_FLIGHT_MAX));
+    if (status_trace.size() == 0) begin
+      fail($sformatf("%s: no clk edge recorded during the access", what));
+      return;
+    end
+
+    least = int'(status_trace[0].held);
+    most = least;
+    matched = 0;
+    foreach (status_trace[i]) begin
+      if (int'(status_trace[i].held) < least)
+        least = int'(status_trace[i].held);
+      if (int'(status_trace[i].held) > most)
+        most = int'(status_trace[i].held);
+      if (int'(status_trace[i].held) == held &&
+          (!status_trace[i].color_valid || in_flight > 0) &&
+          idle == (held == 0 && !status_trace[i].color_valid))
+        matched++;
+    end
+    if (matched == 0)
+      fail($sformatf("%s: FIFO_LEVEL %0d + IN_FLIGHT %0d with IDLE %0b matches no clk edge of the access, where %0d to %0d fragments were held",
+                     what, fifo_level, in_flight, idle, least, most));
+  endfunction
+
+  // Reads and a write to STATUS need no drain, so frag_ready stays high
+  // unless the FIFO is full.
+  function automatic void check_no_drain(string what);
+    int low;
+    low = 0;
+    foreach (status_trace[i])
+      low += status_trace[i].ready_low;
+    if (low != 0)
+      fail($sformatf("%s: frag_ready low in %0d cycles with fewer than %0d fragments held", what, low, FIFO_DEPTH));
+  endfunction
 
   // ==========================================================================
   // APB master
@@ -750,6 +850,8 @@ module flu_tb;
     @(posedge pclk or posedge apb_aborted);
     setup_time = $realtime;
     started_in_reset = in_core_reset || core_resets != resets_at_start;
+    status_trace.delete();
+    status_watch = flags[F_STATUS];
     if (!apb_aborted)
       #(DRIVE_DELAY);
     if (!apb_aborted)
@@ -774,6 +876,9 @@ module flu_tb;
       end
     end
     done_time = $realtime;
+    status_watch = 1'b0;
+    if (is_write)
+      write_end_time = done_time;
     rdata  = apb_rdata;
     slverr = apb_slverr;
 
@@ -840,10 +945,17 @@ module flu_tb;
           epoch = choice == 0 ? op[135:120] : op[15:0];
           epoch_either = 1'b0;
         end
-      end else if (rdata !== expect_data) begin
+      end else if (!flags[F_OPEN] && rdata !== expect_data) begin
         fail($sformatf("%s: data %h, expected %h", what, rdata, expect_data));
       end
+      if (flags[F_STATUS]) begin
+        check_status(what, rdata);
+        status_reads++;
+        status_exact += !flags[F_OPEN];
+      end
     end
+    if (flags[F_STATUS] && !hit && !may_error)
+      check_no_drain(what);
 
     // Table writes and light count left by the access. A core reset
     // restores the control register itself.
@@ -908,6 +1020,9 @@ module flu_tb;
     $display("run %s: %0d APB accesses (%0d with slverr) of %0.0f to %0.0f pclk cycles, %0d core resets, %0d APB resets",
              test, accesses, slverr_seen, access_shortest / PCLK_PERIOD, access_longest / PCLK_PERIOD,
              core_resets - 1, apb_resets - 1);
+    if (status_reads > 0)
+      $display("run %s: %0d STATUS reads checked against the ports, %0d of them also against the model",
+               test, status_reads, status_exact);
     if (script_done)
       check_tables();
     finished = 1'b1;
@@ -1084,12 +1199,12 @@ module flu_tb;
       ops[i] = '0;
     foreach (tables[i])
       tables[i] = '0;
-    $readmemh({"tests/cases/", test, "_ops.hex"}, ops);
-    $readmemh({"tests/cases/", test, "_frag.hex"}, frags);
-    $readmemh({"tests/cases/", test, "_color.hex"}, colors);
-    $readmemh({"tests/cases/", test, "_tables.hex"}, tables);
+    $readmemh({cases_dir, "/", test, "_ops.hex"}, ops);
+    $readmemh({cases_dir, "/", test, "_frag.hex"}, frags);
+    $readmemh({cases_dir, "/", test, "_color.hex"}, colors);
+    $readmemh({cases_dir, "/", test, "_tables.hex"}, tables);
     if (ops[0][159:152] !== OP_HEADER) begin
-      fail($sformatf("no case files for test '%s' in tests/cases", test));
+      fail($sformatf("no case files for test '%s' in %s", test, cases_dir));
       finish_run();
     end
     frag_count  = int'(ops[0][39:0]);
@@ -1139,6 +1254,8 @@ module flu_tb;
       test = "workload";
     if (!$value$plusargs("max_errors=%d", shown_max))
       shown_max = SHOWN_DEFAULT;
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
     load_case();
     apb_idle();
     script_ready = 1'b1;

@@ -55,6 +55,8 @@ F_SAME = 1 << 3         # alternative reads must agree with the previous one
 F_RESOLVE = 1 << 4      # the read's choice selects the epoch
 F_BACKGROUND = 1 << 5   # start and go on with the script
 F_RELATIVE = 1 << 6     # counts are relative to the stream position
+F_STATUS = 1 << 7       # STATUS access, checked against the ports and for no drain
+F_OPEN = 1 << 8         # STATUS value not known to the model, ports only
 
 NO_EPOCH = 0xFFFF
 PS = 1000               # picoseconds per nanosecond
@@ -290,6 +292,7 @@ class Case:
         self.op(OP_WRITE, F_BACKGROUND if background else 0, 0, addr, data)
 
     def read(self, addr, alt=None, same=False, resolve=None, background=False):
+        assert addr & 0x3FFC != model.STATUS_ADDR, "STATUS is read with status_read"
         data, error = self.unit.read(addr)
         flags = (F_ERROR if error else 0) | (F_BACKGROUND if background else 0)
         count = 0
@@ -303,6 +306,25 @@ class Case:
             epoch, count = resolve
         self.op(OP_READ, flags, epoch, addr, alt or 0, data, count)
         return data
+
+    def status_read(self, held=None, background=False):
+        """STATUS read. With held, the unit has stood with color_ready low
+        since it was last empty and has taken that many fragments, so the
+        model gives the value. Without, only the ports judge it."""
+        flags = F_STATUS | (F_BACKGROUND if background else 0)
+        if held is None:
+            flags |= F_OPEN
+            expect = 0
+        else:
+            expect = model.stalled_status(held)
+            fifo_level, in_flight = (expect >> 4) & 0x1FF, (expect >> 16) & 0x3F
+            assert self.unit.read(model.STATUS_ADDR, (fifo_level, in_flight, held > 0)) == (expect, False)
+        self.op(OP_READ, flags, 0, model.STATUS_ADDR, 0, expect, 0)
+
+    def status_write(self, data):
+        """Write to STATUS, an error without effect and without a drain."""
+        assert not self.unit.write(model.STATUS_ADDR, data)
+        self.op(OP_WRITE, F_ERROR | F_STATUS, 0, model.STATUS_ADDR, data)
 
     def read_expect(self, addr, expect):
         self.op(OP_READ, 0, 0, addr, 0, expect, 0)
@@ -443,23 +465,38 @@ def workload():
         else:
             case.drain()
     case.drain()
+    case.status_read(held=0)
 
-    # Saturated input
+    # Saturated input, with STATUS read as the FIFO fills and as the unit
+    # empties after the stream ends
     case.phase(2)
     start = len(case.frags)
     case.random_fragments(700)
     case.traffic()
     case.op(OP_WAIT_ACCEPTED, count=start + 100)
     case.op(OP_THROUGHPUT_START)
+    for _ in range(10):
+        case.status_read()
     case.op(OP_WAIT_ACCEPTED, count=start + 640)
     case.op(OP_THROUGHPUT_STOP, expect=2000)
+    case.op(OP_WAIT_ACCEPTED, count=len(case.frags))
+    for _ in range(24):
+        case.status_read()
     case.drain()
+    case.status_read(held=0)
 
-    # Bursty traffic below the peak rate
+    # Bursty traffic below the peak rate, with a write to STATUS
     case.phase(3)
     case.random_fragments(450)
     case.traffic(valid=256, burst=6, gap=10)
+    case.op(OP_WAIT_ACCEPTED, count=len(case.frags) - 400)
+    case.status_read()
+    case.status_write(0x003F1FF1)
+    case.status_read()
+    case.read(model.CTRL_ADDR)
+    case.status_read()
     case.drain()
+    case.status_read(held=0)
     case.op(OP_LATENCY_WINDOW, data=8, count=0)
     case.op(OP_POWER_MARK, count=1)
     return case
@@ -493,12 +530,33 @@ def stalls():
             case.phase(20)
             case.ready(0)
             case.op(OP_MARK_ACCEPTED)
+            start = len(case.frags)
             case.random_fragments(310)
+
+            # STATUS with one color waiting at the port, the output queue
+            # part full, then the FIFO part full
+            for part in (1, 20, 100):
+                case.op(OP_TRAFFIC, 0, 0, 0, 256, 1, start + part)
+                case.op(OP_WAIT_ACCEPTED, count=start + part)
+                case.op(OP_IDLE, count=300)
+                case.status_read(held=part)
             case.traffic()
             case.op(OP_IDLE, count=700)
             case.op(OP_CHECK_ACCEPTED, count=256 + 32)
+            case.status_read(held=310)
+
+            # A write to STATUS must not wait for a drain that the stalled
+            # link would never finish
+            case.status_write(0)
+            case.status_read(held=310)
+            case.read(model.CTRL_ADDR)
+
+            # STATUS read down as the unit empties
             case.ready(128)
+            for _ in range(16):
+                case.status_read()
             case.drain()
+            case.status_read(held=0)
     return case
 
 
@@ -530,6 +588,7 @@ def register_reads(case, lights):
 def apb_traffic():
     case = Case("apb", 303, watchdog_us=900, recurring=False)
     rng = case.rng
+    case.status_read(held=0)
     register_reads(case, range(8))
     case.load_tables(random_tables(rng))
     program_scene(case, scene_lights(rng))
@@ -542,8 +601,12 @@ def apb_traffic():
     case.ready(200)
     case.traffic(60, valid=160)
     for addr in (0x0004, 0x00FC, 0x0118, 0x011C, 0x0200, 0x0FFC, 0x1000, 0x1FFC):
-        case.write(addr, rng.randrange(1 << 32))
-        case.read(addr)
+        if addr == model.STATUS_ADDR:
+            case.status_write(rng.randrange(1 << 32))
+            case.status_read()
+        else:
+            case.write(addr, rng.randrange(1 << 32))
+            case.read(addr)
     for addr in (table_addr(0, 0), table_addr(1, 77, 1), table_addr(2, 128), table_addr(3, 255, 1)):
         case.read(addr)
     for table in range(3):
@@ -571,6 +634,7 @@ def apb_traffic():
         case.ready(0)
         case.op(OP_IDLE, count=80)
         case.read(model.CTRL_ADDR)
+        case.status_read()
         case.read(light_addr(3, DIR_XY) | 2)
         case.write(table_addr(3, 9), 0x12345678)
         case.write(light_addr(0, SPECULAR0), 0x80FF40, background=True)
@@ -590,7 +654,8 @@ def apb_traffic():
         case.write(table_addr(3, rr_entry[-1], 1), word >> 32)
 
     rr_word = rgb_word([4000, 100, 2500], [-100, 90, 0])
-    chunk(lambda: case.ctrl(6, [(model.SEL_NH, 0), (model.SEL_NL, 1), (model.SEL_VH, 0), (model.SEL_NV, 1)]))
+    chunk(lambda: case.ctrl(6, [(model.SEL_NH, 0), (model.SEL_NL, 1), (model.SEL_VH, 0), (model.SEL_NV, 1)]),
+          lambda: case.status_read())
     chunk(lambda: case.write(light_addr(2, AMBIENT), 0x301020), lambda: case.read(light_addr(2, AMBIENT)))
     chunk(lambda: case.write(light_addr(1, DIR_XY), (s16(0.3 * UNIT) & 0xFFFF) | ((s16(-0.2 * UNIT) & 0xFFFF) << 16)))
     chunk(lambda: case.write(light_addr(1, DIR_Z), s16(0.5 * UNIT) & 0xFFFF),
@@ -996,6 +1061,38 @@ def apb_reset():
         case.write(table_addr(3, entry, 1), word >> 32)
     case.op(OP_TRAFFIC, 0, 0, 0, 256, 77, len(case.frags))
     case.drain()
+
+    # STATUS through APB resets, first behind a stalled color link, where the
+    # counts stand still, with reads aborted at each step of the handshake
+    case.phase(62)
+    case.ready(0)
+    held = 120
+    case.random_fragments(held)
+    case.traffic(valid=256)
+    case.op(OP_IDLE, count=400)
+    case.status_read(held=held)
+    case.op(OP_APB_RESET, count=ps_odd(9000))
+    case.status_read(held=held)
+    for delay in (3, 23003, 47003, 89003, 131003, 173003):
+        case.status_read(held=held, background=True)
+        case.op(OP_DELAY, count=delay)
+        case.op(OP_APB_RESET, count=ps_odd(13000))
+        case.op(OP_WAIT_APB)
+        case.status_read(held=held)
+
+    # Then in mid-traffic
+    case.ready(150)
+    case.random_fragments(200)
+    case.traffic(valid=200)
+    for delay in (3, 61003, 131003):
+        case.status_read()
+        case.status_read(background=True)
+        case.op(OP_DELAY, count=delay)
+        case.op(OP_APB_RESET, count=ps_odd(11000))
+        case.op(OP_WAIT_APB)
+        case.status_read()
+    case.drain()
+    case.status_read(held=0)
     return case
 
 
@@ -1072,8 +1169,10 @@ def core_reset():
             case.op(OP_WAIT_APB)
         case.unit.reset_core()
 
-        # First access after the release, then past the flag
+        # First access after the release, then STATUS as the stream goes
+        # on, then past the flag
         case.read(model.CTRL_ADDR)
+        case.status_read()
         case.op(OP_IDLE_PCLK, count=9)
         case.read(model.CTRL_ADDR)
         if step in (0, 2):
@@ -1124,6 +1223,58 @@ def core_reset():
     case.traffic(valid=256)
     case.drain()
     case.staging_probes = staging_sensitivity(case, probes, entry, staged)
+
+    # STATUS around core resets (release 1.1). The entry that the staging
+    # probes changed is restored first.
+    case.write(table_addr(3, entry), word & 0xFFFFFFFF)
+    case.write(table_addr(3, entry, 1), word >> 32)
+    assert case.epoch() == lit
+    case.phase(700 + len(events) + 1)
+
+    # Reset in mid-traffic with the stream going on, read before and after
+    case.random_fragments(60, e0=case.dark)
+    case.ready(150)
+    case.traffic(valid=220)
+    case.op(OP_WAIT_ACCEPTED, F_RELATIVE, count=20)
+    case.status_read()
+    case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(23000) - 3)
+    case.op(OP_WAIT_APB)
+    case.unit.reset_core()
+    case.status_read()
+    case.op(OP_IDLE_PCLK, count=9)
+    case.status_read()
+    case.drain()
+
+    # Reset with fragments held behind a stalled color link and the stream
+    # stopped, so that the first access let through reads the reset values
+    for width in (2300, 41000, 300000):
+        program_scene(case, lights)
+        case.ctrl(2, selects)
+        assert case.epoch() == lit
+        case.random_fragments(50, e0=case.dark)
+        case.ready(0)
+        case.traffic(valid=256)
+        case.op(OP_WAIT_ACCEPTED, count=len(case.frags))
+        case.op(OP_IDLE, count=60)
+        case.status_read(held=50)
+        case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(width) - 3)
+        case.op(OP_WAIT_APB)
+        case.unit.reset_core()
+        case.status_read(held=0)
+        case.status_read(held=0)
+        case.op(OP_IDLE_PCLK, count=9)
+        case.status_read(held=0)
+        case.read(model.CTRL_ADDR)
+
+    # STATUS reads that meet a core reset end with slverr
+    for delay in (3, 23003, 43003, 68003, 93003, 113003):
+        case.status_read(background=True)
+        case.op(OP_DELAY, count=delay)
+        case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(9000) - 3)
+        case.op(OP_WAIT_APB)
+        case.status_read(held=0)
+        case.op(OP_IDLE_PCLK, count=9)
+        case.status_read(held=0)
     return case
 
 
