@@ -11,9 +11,15 @@ read_constraints
 
 set block [ord::get_db_block]
 
+# Spare clusters stay whole from here to the end of routing
+mark_spares 1
+
 # ----------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ----------------------------------------------------------------------------
+# The outline was sized at RTL freeze from the synthesized area and stays as
+# released, so that the top's floorplan and the lane's abstract keep their
+# shape. The figure below shows how far the cells have moved from that size.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,26 +31,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * (1.0 + $growth) + $macro_area) / $utilization}]
-
-# The top's die ties the lane's height to its width. From
-# 2 H + band + 2 margins = 2/3 (3 W + 2 channels + 2 margins),
-# the height is the width less a fixed amount.
-set height_less [expr {($band_height + 2.0 * $die_margin
-                        - $die_aspect * (2.0 * $lane_channel + 2.0 * $die_margin)) / 2.0}]
-set a [expr {2.0 * $core_margin_x}]
-set b [expr {$height_less + 2.0 * $core_margin_y}]
-set width [expr {(($a + $b) + sqrt(($a + $b) ** 2 - 4.0 * ($a * $b - $core_area))) / 2.0}]
 
 set site_width 0.48
 set row_height 3.78
-set core_width  [expr {ceil(($width - $a) / $site_width) * $site_width}]
-set core_height [expr {ceil(($width - $b) / $row_height) * $row_height}]
-set die_width   [expr {$core_width + $a}]
-set die_height  [expr {$core_height + 2.0 * $core_margin_y}]
+lassign $lane_die die_width die_height
+set core_width  [expr {$die_width - 2.0 * $core_margin_x}]
+set core_height [expr {$die_height - 2.0 * $core_margin_y}]
+set sized [expr {($cell_area * (1.0 + $growth) + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "Outline: cells %.0f um2, tables %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
-puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
+puts [format "Outline: cells %.0f um2, tables %.0f um2, die %.2f x %.2f um" \
+  $cell_area $macro_area $die_width $die_height]
+puts [format "Outline: %.1f%% of the core with %.0f%% growth, sized for %.0f%%" \
+  [expr {100.0 * $sized}] [expr {100.0 * $growth}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -110,20 +108,6 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-place_pin -pin_name $clock_pin -layer Metal4 \
-  -location [list [snap_site [expr {$die_width / 2.0}]] $die_height] -force_to_die_boundary
-
-foreach group $pin_groups {
-  set start [expr {[lindex $group end-1] * $die_width}]
-  set end   [expr {[lindex $group end] * $die_width}]
-  set names {}
-  foreach pattern [lrange $group 0 end-2] {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
-    }
-  }
-  set_io_pin_constraint -pin_names $names -region top:$start-$end
-}
-place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+place_recorded_pins $pin_record
 
 save_stage 2_floorplan

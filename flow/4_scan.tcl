@@ -51,6 +51,10 @@ proc replace_with_twin {inst twin} {
   return $new
 }
 
+# The spare flops are swapped like any other, so their marks are lifted
+# for this step.
+mark_spares 0
+
 set swapped 0
 set left    0
 foreach inst [$block getInsts] {
@@ -66,6 +70,7 @@ foreach inst [$block getInsts] {
     incr left
   }
 }
+mark_spares 1
 global_connect
 puts "Scan: $swapped flops swapped, $left sequential cells left as they are"
 

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-open_stage 5_gpl
+open_stage 5_spares
 read_constraints
 set_level_routing_layers
 

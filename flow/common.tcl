@@ -211,3 +211,117 @@ proc microns {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
+
+# ----------------------------------------------------------------------------
+# Recorded pins
+# ----------------------------------------------------------------------------
+# Each line of the record gives a pin's name, layer and box in microns. Every
+# signal port must have exactly one line.
+proc place_recorded_pins {path} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set placed {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pin record $path: cannot read '$line'"
+    }
+    lassign $line name layer_name llx lly urx ury
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || [dict exists $placed $name]} {
+      error "pin record $path: '$line' names no port or layer, or repeats a port"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+    $pin setPlacementStatus FIRM
+    dict set placed $name 1
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pin record $path holds no pin for port [$bterm getName]"
+    }
+  }
+  puts "Pins: [dict size $placed] placed from $path"
+}
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The cells of the clusters u_spare_<n>, and the nets that join only cells
+# of one cluster: its ties and its open outputs. Layout holds them all as
+# untouchable, so that no repair removes, buffers or splits them.
+proc spare_clusters {} {
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_spare_([0-9]+)[./]} [$inst getName] -> index]} {
+      dict lappend clusters $index $inst
+    }
+  }
+  return $clusters
+}
+
+proc spare_nets {} {
+  set nets {}
+  dict for {index insts} [spare_clusters] {
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+          continue
+        }
+        set inside 1
+        foreach other [$net getITerms] {
+          if {![regexp "^u_spare_${index}\[./\]" [[$other getInst] getName]]} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc is_spare_flop {inst} {
+  expr {[regexp {^u_spare_[0-9]+[./]} [$inst getName]] && [[$inst getMaster] isSequential]}
+}
+
+# mark_spares 1|0 ?cells?: all cells and nets, or the flops and the nets on
+# their pins alone
+proc mark_spares {value {cells all}} {
+  set count 0
+  dict for {index insts} [spare_clusters] {
+    foreach inst $insts {
+      if {$cells eq "all" || [is_spare_flop $inst]} {
+        $inst setDoNotTouch $value
+        incr count
+      }
+    }
+  }
+  set nets 0
+  foreach net [spare_nets] {
+    set on_flop [expr {$cells eq "all"}]
+    foreach iterm [$net getITerms] {
+      if {[is_spare_flop [$iterm getInst]]} {
+        set on_flop 1
+      }
+    }
+    if {$on_flop} {
+      $net setDoNotTouch $value
+      incr nets
+    }
+  }
+  puts "Spares: $count cells and $nets nets [expr {$value ? {held} : {released}}]"
+}

@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 set utilization     0.52
 set growth          0.14
+set lane_die        {1367.04 1251.18}
 set core_margin_x   10.08
 set core_margin_y   11.34
 
@@ -17,8 +18,9 @@ set table_channel   30.24
 set table_64        RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_32        RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# Pin groups along the north edge: name patterns, start and end as shares
-# of the edge. The clock pin sits alone at the middle.
+# Pins stay where release 1.1 placed them, along the north edge in groups
+# as below: name patterns, start and end as shares of the edge.
+set pin_record      floorplan/flu_lane.pins
 set clock_pin       clk
 set pin_layers      {Metal2 Metal4}
 set pin_groups {
@@ -72,6 +74,16 @@ set max_chain       1000
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.62
+
+# Spare clusters go first to the placed centres of these groups, then
+# wherever a flop lies beyond the reach of every cluster.
+set spare_reach     250
+set spare_margin    0.95
+set spare_groups {
+  {control     {gate_count* slot_* valid_line* first_line* last_line*}}
+  {table_index {u_lut_index.*}}
+  {accumulate  {u_accum.*}}
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree

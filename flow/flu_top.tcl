@@ -27,6 +27,7 @@ set color_pin_layer Metal3
 # corridor's mouth, where the lane 2 buses turn into the band.
 set color_pin_pitch 2.52
 set color_pin_start 40.0
+set pin_record      floorplan/flu_top.pins
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -82,6 +83,18 @@ set max_chain       1000
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.55
+
+# Spare clusters go first to the placed centres of these groups, then
+# wherever a flop lies beyond the reach of every cluster. The first group's
+# cluster is u_spare_0, which holds the APB clock's spare flops.
+set spare_reach     250
+set spare_margin    0.95
+set spare_groups {
+  {register_access {u_apb.*}}
+  {dealer          {u_dealer.*}}
+  {collector       {u_collector.*}}
+  {broadcast       {u_broadcast.*}}
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers
