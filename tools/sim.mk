@@ -20,6 +20,13 @@ BENCH_SRAM := $(addprefix $(BENCH_SRAM_DIR)/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_2P_256x32_c2_bm_bist.v) tb/flu_table_models.v
 
+# Kit cells that the RTL instantiates (the spare clusters), read in place
+# as libraries. The bench's own clock gate model is read as a source, so it
+# is the one that the simulator takes.
+CELL_MODEL_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODEL_FILES := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v
+CELL_MODELS      := $(addprefix -v ,$(CELL_MODEL_FILES))
+
 BENCH_SOURCES := tb/sg13g2_slgcp_1.v tb/flu_tb.sv
 BENCH_CASES   := $(foreach test,$(BENCH_TESTS),$(addprefix tests/cases/$(test)_,ops.hex frag.hex color.hex tables.hex))
 
@@ -31,9 +38,10 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SRAM) $(BENCH_RTL) $(BENCH_SOURCES)
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SRAM) $(BENCH_RTL) $(BENCH_SOURCES) $(CELL_MODEL_FILES)
 	mkdir -p $(BENCH_DIR)
-	$(SIM_TOOL) $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $^ \
+	$(SIM_TOOL) $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
+	  $(BENCH_SRAM) $(BENCH_RTL) $(BENCH_SOURCES) $(CELL_MODELS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -77,10 +85,6 @@ bench-cases:
 # ============================================================================
 FOUR_STATE_TOOL  := poppy sim
 FOUR_STATE_FLAGS := --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS)
-
-# The kit's cell models, read as a library
-CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-CELL_MODELS    := -v $(CELL_MODEL_DIR)/sg13g2_stdcell.v -v $(CELL_MODEL_DIR)/sg13g2_udp.v
 
 # A log passes when it holds the check's pass line and no failure. The
 # simulator's own closing warnings may follow the pass line. A crash or a
@@ -179,7 +183,7 @@ bench-cpl2: $(BENCH_SRAM) $(BENCH_SOURCES) $(BENCH_CASES)
 	  || { echo "bench-cpl2: CYCLES_PER_LIGHT not set to 2 in the copy"; exit 1; }
 
 	$(SIM_TOOL) $(BENCH_FLAGS) --Mdir $(CPL2_DIR)/obj -o $(BENCH_TOP) \
-	  $(BENCH_SRAM) $(CPL2_RTL) $(BENCH_SOURCES) > $(CPL2_DIR)/logs/build.log 2>&1 \
+	  $(BENCH_SRAM) $(CPL2_RTL) $(BENCH_SOURCES) $(CELL_MODELS) > $(CPL2_DIR)/logs/build.log 2>&1 \
 	  || { tail -30 $(CPL2_DIR)/logs/build.log; exit 1; }
 
 	@broken=0; failed=0; for test in $(BENCH_TESTS); do \

@@ -15,6 +15,17 @@ EQUIV_THREADS ?= 4
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null; $(PNR_TOOL) -version 2>/dev/null; \
                          $(EQUIV_TOOL) --version 2>/dev/null)
 
+# The same versions under the step's name, for records kept outside tools/.
+# Each is the version command's words without the tool's own name, joined
+# by commas, and is empty when the command fails.
+# $(call tool_release,KEY,NAME,COMMAND)
+tool_release = $(1)=$(subst $(space),$(comma),$(strip $(filter-out $(2),$(shell $(3) 2>/dev/null))))
+
+TOOL_RELEASES = $(call tool_release,synthesis,$(SYNTH_TOOL),$(SYNTH_TOOL) --version) \
+                $(call tool_release,layout,$(PNR_TOOL),$(PNR_TOOL) -version) \
+                $(call tool_release,equivalence,$(EQUIV_TOOL),$(EQUIV_TOOL) --version) \
+                $(call tool_release,simulator,$(firstword $(SIM_TOOL)),$(firstword $(SIM_TOOL)) --version)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
