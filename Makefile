@@ -84,7 +84,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 # $(call level_stages,DIR,SDC,FLOORPLAN,PDN,SETTINGS,VIEW_INPUTS)
 define level_stages
-$(1)/2_floorplan.inputs: $(1)/1_synth.v $(3) $(5) $(2) $(FLOW_COMMON) $(6) FORCE
+$(1)/2_floorplan.inputs: $(1)/1_synth.v $(3) $(5) $(2) floorplan/$$(notdir $(1)).pins $(FLOW_COMMON) $(6) FORCE
 	$$(call record_inputs)
 $(1)/2_floorplan.odb: $(1)/2_floorplan.inputs
 	$$(call place_route,$(3),$(1),2_floorplan)
@@ -104,13 +104,18 @@ $(1)/5_gpl.inputs: $(1)/4_scan.odb flow/5_gpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
 $(1)/5_gpl.odb: $(1)/5_gpl.inputs
 	$$(call place_route,flow/5_gpl.tcl,$(1),5_gpl)
 
-$(1)/5_gpl_check.inputs: $(1)/5_gpl.odb flow/check_gpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
+$(1)/5_spares.inputs: $(1)/5_gpl.odb flow/5_spares.tcl $(5) $(2) $(FLOW_COMMON) FORCE
+	$$(call record_inputs)
+$(1)/5_spares.odb: $(1)/5_spares.inputs
+	$$(call place_route,flow/5_spares.tcl,$(1),5_spares)
+
+$(1)/5_gpl_check.inputs: $(1)/5_spares.odb flow/check_gpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
 	$$(call record_inputs)
 $(1)/5_gpl.checked: $(1)/5_gpl_check.inputs
 	$$(call place_route,flow/check_gpl.tcl,$(1),5_gpl_check)
 	touch $$@
 
-$(1)/6_dpl.inputs: $(1)/5_gpl.odb flow/6_dpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
+$(1)/6_dpl.inputs: $(1)/5_spares.odb flow/6_dpl.tcl $(5) $(2) $(FLOW_COMMON) FORCE
 	$$(call record_inputs)
 $(1)/6_dpl.odb: $(1)/6_dpl.inputs
 	$$(call place_route,flow/6_dpl.tcl,$(1),6_dpl)
@@ -165,7 +170,13 @@ $(eval $(call level_stages,$(LANE),$(LANE_SDC),flow/2_floorplan_lane.tcl,flow/3_
 
 $(eval $(call route_stages,$(LANE),$(LANE_SDC),flow/7_cts_lane.tcl,flow/flu_lane.tcl,))
 
-$(LANE)/final.gds: $(LANE)/final.def flow/gds.py
+# The stream's record holds the kit's layouts and abstracts too.
+GDS_INPUTS := flow/gds.py $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+              $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS)
+
+$(LANE)/gds.inputs: $(LANE)/final.def $(GDS_INPUTS) FORCE
+	$(call record_inputs)
+$(LANE)/final.gds: $(LANE)/gds.inputs
 	$(call stream_gds,$(LANE),flu_lane,$(SRAM_GDS))
 
 # Views of the routed lane for the top, one corner a session
@@ -179,9 +190,11 @@ $(LANE)/views.inputs: $(LANE)/final.def flow/views.tcl $(LANE_SDC) $(FLOW_LATE) 
 $(LANE)/flu_lane_slow.lib $(LANE)/flu_lane.lef &: $(LANE)/views.inputs
 	$(call place_route,flow/views.tcl,$(LANE),views_slow,\
 	  VIEW_CORNER=$(corner_slow) VIEW_LIB=$(LANE)/flu_lane_slow.lib VIEW_LEF=$(LANE)/flu_lane.lef)
+	$(call record_result,$(LANE)/flu_lane_slow.lib $(LANE)/flu_lane.lef)
 $(LANE)/flu_lane_%.lib: $(LANE)/views.inputs
 	$(call place_route,flow/views.tcl,$(LANE),views_$*,\
 	  VIEW_CORNER=$(corner_$*) VIEW_LIB=$@ VIEW_LEF=)
+	$(call record_result,$@)
 
 # Each view session also writes the lane's sink latencies beside its view.
 $(LANE)/flu_lane_%.latency: $(LANE)/flu_lane_%.lib
@@ -211,7 +224,9 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 $(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib $(LANE)/flu_lane_slow.latency))
 $(eval $(call route_stages,$(TOP),$(TOP_SDC),flow/7_cts_top.tcl,flow/flu_top.tcl,$(LANE_VIEWS)))
 
-$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/gds.py
+$(TOP)/gds.inputs: $(TOP)/final.def $(LANE)/final.gds $(LANE)/flu_lane.lef $(GDS_INPUTS) FORCE
+	$(call record_inputs)
+$(TOP)/final.gds: $(TOP)/gds.inputs
 	$(call stream_gds,$(TOP),flu_top,$(SRAM_GDS) $(LANE)/final.gds)
 
 # ----------------------------------------------------------------------------
@@ -224,6 +239,14 @@ define stream_gds
 	  -rd gds="$(CELL_GDS) $(3)" -r flow/gds.py > $(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(1)/logs/gds.log; exit 1; }
 	tail -3 $(1)/logs/gds.log
+	$(call record_result,$@)
+endef
+
+# A result's own record is the input record that built it, followed by the
+# result's hashes, so that a check can tell a stale result by content.
+# $(call record_result,OUTPUTS), written beside the first output
+define record_result
+	{ cat $<; sha256sum $(1); } > $(firstword $(1)).built
 endef
 
 # ----------------------------------------------------------------------------
@@ -262,7 +285,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
         early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean \
-        prove-spacing
+        prove-spacing check-abstract
 
 all: final-lane views-lane final-top equiv-lane check-floorplan images
 
@@ -288,6 +311,10 @@ final-top:      $(TOP)/final.gds
 
 check-floorplan: $(LANE)/6_dpl.odb $(TOP)/6_dpl.odb $(LANE)/flu_lane.lef
 	$(FLOORPLAN_CHECK)
+
+# The lane's abstract keeps release 1.1's outline, pins and obstructions.
+check-abstract: $(LANE)/flu_lane.lef
+	python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json $(LANE)/flu_lane.lef --macro flu_lane
 
 images: doc/flu_lane.png doc/flu_top.png
 
@@ -318,7 +345,8 @@ signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
 # The whole sign-off: both levels to GDS, the command at both levels and
 # every own check. Each step runs, whatever the ones before it gave, and
 # the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan
+SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
+                 check-abstract check-spares
 
 signoff: final-lane views-lane final-top
 	@failed=""; \
@@ -332,11 +360,12 @@ signoff: final-lane views-lane final-top
 	done; \
 	test -z "$$failed"
 
-ci: bench-signoff bench-signoff-eco reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
+ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
 
 clean:
 	rm -rf $(LANE) $(TOP)
 -include scripts/flat.mk
 include tests/formal/formal.mk
 include scripts/handoff.mk
-include scripts/eco.mk
+include scripts/release.mk
+include scripts/spares.mk

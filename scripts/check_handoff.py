@@ -11,7 +11,6 @@ import re
 import subprocess
 import sys
 import tempfile
-import time
 from collections import Counter
 
 LEVELS = ("flu_lane", "flu_top")
@@ -120,10 +119,6 @@ def digest(*paths):
     return hasher.hexdigest()
 
 
-def utc_seconds(path):
-    return time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(int(os.stat(path).st_mtime)))
-
-
 def check_views_present(handoff):
     missing = [view for view in expected_views()
                if not os.path.isfile(os.path.join(handoff, view))
@@ -170,41 +165,70 @@ def check_copies(handoff, lane, top, flat):
 # ----------------------------------------------------------------------------
 # Freshness
 # ----------------------------------------------------------------------------
-# The lane's views are current when the routed lane still has the hash that
-# their input record gives it, and each view was written after the record.
-# Scripts changed since then are named, since the views stay those of the
-# routed lane.
+# The flow writes beside each result a record of its own: the input record
+# that built it, followed by the result's hashes. A result is current when
+# its input record has not changed since, the result still has its hash and
+# the routed files that it was made from still have theirs. Other inputs
+# changed since then (scripts, kit views) are named, since the result stays
+# that of the routed files.
+def hash_lines(text, path, settings):
+    hashes = {}
+    lines = text.splitlines()
+    for number, line in enumerate(lines):
+        match = re.fullmatch(r"([0-9a-f]{64})\s+\*?(\S+)", line.strip())
+        if match:
+            hashes[os.path.realpath(match.group(2))] = match.group(1)
+        else:
+            require(settings and number == len(lines) - 1, f"{path}: line not understood: {line.strip()[:80]}")
+    return hashes
+
+
+def check_built(results, record, routed):
+    result = results[0]
+    built = result + ".built"
+    with open(record) as source:
+        inputs = source.read()
+    with open(built) as source:
+        text = source.read()
+    require(inputs.strip(), f"{record} is empty")
+    require(text.startswith(inputs), f"{record} changed after {result} was made from it")
+    recorded = hash_lines(inputs, record, True)
+    outputs = hash_lines(text[len(inputs):], built, False)
+    absent = [path for path in results if os.path.realpath(path) not in outputs]
+    require(not absent, f"{built} gives no hash of {', '.join(absent)}")
+    differing = [path for path, value in outputs.items() if not os.path.isfile(path) or digest(path) != value]
+    require(not differing, f"changed after {built} was written: {', '.join(differing)}")
+    for path in routed:
+        require(os.path.realpath(path) in recorded, f"{record} gives no hash of {path}")
+        require(digest(path) == recorded[os.path.realpath(path)],
+                f"{path} changed after {result} was made from it")
+    routed = {os.path.realpath(path) for path in routed}
+    return [path for path, value in recorded.items()
+            if path not in routed and (not os.path.isfile(path) or digest(path) != value)]
+
+
+def changed_note(changed):
+    return f", changed since: {', '.join(sorted(changed))}" if changed else ""
+
+
 def check_lane_views_current(lane):
     record = os.path.join(lane, "views.inputs")
-    database = os.path.normpath(os.path.join(lane, "final.def"))
-    recorded = {}
-    with open(record) as source:
-        for line in source:
-            match = re.fullmatch(r"([0-9a-f]{64})\s+(\S+)", line.strip())
-            if match:
-                recorded[os.path.normpath(match.group(2))] = match.group(1)
-    require(database in recorded, f"{record} gives no hash of {database}")
-    require(digest(database) == recorded[database], f"{database} changed after the lane's views were written")
-    views = ["flu_lane.lef"] + [f"flu_lane_{corner}.lib" for corner in CORNERS]
-    older = [view for view in views
-             if os.path.getmtime(os.path.join(lane, view)) < os.path.getmtime(record)]
-    require(not older, f"older than their input record: {', '.join(older)}")
-    changed = [path for path, value in recorded.items()
-               if path != database and (not os.path.isfile(path) or digest(path) != value)]
-    note = f", changed since: {', '.join(changed)}" if changed else ""
-    return f"{len(views)} views of the routed lane, written after their record{note}"
+    database = os.path.join(lane, "final.def")
+    changed = set()
+    for corner in CORNERS:
+        views = [os.path.join(lane, f"flu_lane_{corner}.lib")]
+        if corner == "slow":
+            views.append(os.path.join(lane, "flu_lane.lef"))
+        changed.update(check_built(views, record, [database]))
+    return f"{len(CORNERS)} views and the abstract made from the routed lane's {database}{changed_note(changed)}"
 
 
 def check_gds_current(lane, top):
-    pairs = [
-        (os.path.join(lane, "final.gds"), os.path.join(lane, "final.def")),
-        (os.path.join(top, "final.gds"), os.path.join(top, "final.def")),
-        (os.path.join(top, "final.gds"), os.path.join(lane, "final.gds")),
-    ]
-    for stream, source in pairs:
-        require(os.path.getmtime(stream) >= os.path.getmtime(source),
-                f"{stream} ({utc_seconds(stream)}) is older than {source} ({utc_seconds(source)})")
-    return "each GDS streamed after its DEF, the top after the lane's GDS"
+    lane_gds = os.path.join(lane, "final.gds")
+    changed = set(check_built([lane_gds], os.path.join(lane, "gds.inputs"), [os.path.join(lane, "final.def")]))
+    changed.update(check_built([os.path.join(top, "final.gds")], os.path.join(top, "gds.inputs"),
+                               [os.path.join(top, "final.def"), lane_gds]))
+    return f"each GDS streamed from its DEF as it stands, the top with the lane's GDS{changed_note(changed)}"
 
 
 # ----------------------------------------------------------------------------
@@ -956,7 +980,7 @@ def check_sdc_flat(handoff, liberties, sta):
 # ----------------------------------------------------------------------------
 # Flat clock reports
 # ----------------------------------------------------------------------------
-# A report is current when every input that it lists still has the time
+# A report is current when every input that it lists still has the hash
 # that the report gives it, and it lists the routed netlists and parasitics
 # of both levels that the hand-off holds.
 def check_clock_report(handoff, lane, top, corner):
@@ -965,19 +989,24 @@ def check_clock_report(handoff, lane, top, corner):
         text = source.read()
     require(re.search(rf"^Flat clock arrival on clk, {corner} corner", text, re.M),
             f"{path} is not the {corner} corner's flat clock report")
-    inputs = re.findall(r"^\s+(\d{4}-\d\d-\d\d \d\d:\d\d:\d\d)\s+(\S+)$", text, re.M)
+    section = re.search(r"^Inputs:\n(.*?)^\s*$", text, re.M | re.S)
+    require(section, "no input list")
+    inputs = []
+    for line in section.group(1).splitlines():
+        match = re.fullmatch(r"\s+([0-9a-f]{64})\s+(\S+)", line)
+        require(match, f"input line not understood: {line.strip()[:80]}")
+        inputs.append(match.groups())
     require(inputs, "no input list")
-    listed = {os.path.realpath(name) for stamp, name in inputs}
+    listed = {os.path.realpath(name) for value, name in inputs}
     # The typical corner reads the nominal extraction.
     spef = "final.spef" if corner == "typ" else f"final_{corner}.spef"
     needed = [os.path.join(lane, "final.v"), os.path.join(top, "final.v"),
               os.path.join(lane, spef), os.path.join(top, spef)]
     absent = [name for name in needed if os.path.realpath(name) not in listed]
     require(not absent, f"not made from {', '.join(absent)}")
-    for stamp, name in inputs:
+    for value, name in inputs:
         require(os.path.isfile(name), f"input {name} no longer exists")
-        require(utc_seconds(name) == stamp,
-                f"stale: {name} is of {utc_seconds(name)}, the report was made from that of {stamp}")
+        require(digest(name) == value, f"stale: {name} differs from the one that the report was made from")
 
     groups = dict(re.findall(r"^(top_\w+|u_lane\d+_\w+)\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+$",
                              text, re.M))

@@ -49,8 +49,9 @@ foreach name $macros {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# Another run of the flow may rewrite these files, so their times are kept
-# and compared once the session has read and timed them.
+# Another run of the flow may rewrite these files, so their hashes are kept
+# and compared once the session has read and timed them. A checkout gives
+# the constraints a new date and the same content, so dates are not used.
 set lane_netlist $lane_dir/final.v
 set top_netlist  $top_dir/final.v
 # The typical corner reads the nominal extraction as it stands.
@@ -58,26 +59,30 @@ set spef_name    [expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
 set lane_spef    $lane_dir/$spef_name
 set top_spef     $top_dir/$spef_name
 
-set input_times {}
+proc file_hash {path} {
+  lindex [exec sha256sum $path] 0
+}
+
+set input_hashes {}
 foreach path [concat $lefs $libraries [list $lane_netlist $top_netlist $lane_spef $top_spef $sdc]] {
   if {![file exists $path] || [file size $path] == 0} {
     error "missing or empty input $path"
   }
-  dict set input_times $path [file mtime $path]
+  dict set input_hashes $path [file_hash $path]
 }
 
 proc check_inputs_unchanged {} {
-  dict for {path time} $::input_times {
-    if {![file exists $path] || [file mtime $path] != $time} {
-      error "$path was rewritten during the session"
+  dict for {path hash} $::input_hashes {
+    if {![file exists $path] || [file_hash $path] ne $hash} {
+      error "$path changed during the session"
     }
   }
 }
 
 proc input_lines {} {
   set lines {}
-  dict for {path time} $::input_times {
-    lappend lines [format "  %-20s %s" [clock format $time -format {%Y-%m-%d %H:%M:%S} -gmt 1] $path]
+  dict for {path hash} $::input_hashes {
+    lappend lines "  $hash  $path"
   }
   join $lines "\n"
 }

@@ -11,10 +11,13 @@ HANDOFF_STA    ?= sta
 HANDOFF_MODES  := func shift
 HANDOFF_VIEWS  := gds lef lib netlist spef sdc clock
 
+# Each result's own record (.built) gives the input record and the hashes
+# that the checks compare.
 HANDOFF_LANE_FILES := final.def final.odb final.v final.gds final.spef final_slow.spef \
-  final_fast.spef flu_lane.lef flu_lane_slow.lib flu_lane_typ.lib flu_lane_fast.lib views.inputs
+  final_fast.spef flu_lane.lef flu_lane_slow.lib flu_lane_typ.lib flu_lane_fast.lib views.inputs \
+  flu_lane_slow.lib.built flu_lane_typ.lib.built flu_lane_fast.lib.built gds.inputs final.gds.built
 HANDOFF_TOP_FILES  := final.def final.odb final.v final.gds final.spef final_slow.spef \
-  final_fast.spef
+  final_fast.spef gds.inputs final.gds.built
 HANDOFF_INPUTS = $(addprefix $(LANE)/,$(HANDOFF_LANE_FILES)) $(addprefix $(TOP)/,$(HANDOFF_TOP_FILES)) \
   $(FLAT)/clock_slow.rpt $(FLAT)/clock_typ.rpt $(FLAT)/clock_fast.rpt $(TOP_SDC)
 
@@ -97,9 +100,12 @@ handoff:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# Both abstracts must keep release 1.1's outline, pins and obstructions.
 # The list of views and their hashes is written only once every check has
 # passed.
 	$(HANDOFF_PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --lane $(LANE) --top $(TOP) \
 	  --flat $(FLAT) --tech-lef $(TECH_LEF) --flow $(FLOW_DIR) --sta $(HANDOFF_STA) \
 	  --liberty $(CELL_LIB) $(filter-out $(CELL_LIB),$(LANE_LIBS) $(TOP_LIBS))
+	python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json $(HANDOFF)/lef/flu_lane.lef --macro flu_lane
+	python3 scripts/compare_lef.py release/1.1/flu_top.abstract.json $(HANDOFF)/lef/flu_top.lef --macro flu_top
 	cd $(HANDOFF) && find $(HANDOFF_VIEWS) -type f | sort | xargs sha256sum > views.sha256
