@@ -57,97 +57,16 @@ proc farthest_flop {sites} {
   list $found $worst
 }
 
-# Sites at the placed centres of the logic most likely to change
-set sites {}
-foreach group $spare_groups {
-  lassign $group name patterns
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if {[[$inst getMaster] isBlock] || [regexp {^u_spare_} $inst_name]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $inst_name]} {
-        lassign [cell_center $inst] cx cy
-        set x [expr {$x + $cx}]
-        set y [expr {$y + $cy}]
-        incr count
-        break
-      }
-    }
-  }
-  if {$count == 0} {
-    error "spare group $name matches no cell"
-  }
-  lappend sites [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
-  puts [format "Spares: site %d at the centre of %s (%d cells)" [expr {[llength $sites] - 1}] $name $count]
-}
-
-# Then wherever a flop lies beyond reach, a site between that flop and the
-# other uncovered flops around it, no farther from it than 0.9 of the reach
-# Sites are chosen for a share of the reach, so that the flops that detailed
-# placement and repair move stay within it.
-set reach [dbu [expr {$spare_margin * $spare_reach}]]
-while {1} {
-  lassign [farthest_flop $sites] flop worst
-  if {$worst <= $reach} {
-    break
-  }
-  if {[llength $sites] >= $cluster_count} {
-    error [format "the level needs more than %d spare clusters: a flop at (%.1f, %.1f) lies %.1f um from the nearest" \
-      $cluster_count [microns [lindex $flop 0]] [microns [lindex $flop 1]] [microns $worst]]
-  }
-  set x 0.0
-  set y 0.0
-  set count 0
-  foreach other $flops {
-    if {[distance $other $flop] > $reach} {
-      continue
-    }
-    set covered 0
-    foreach site $sites {
-      if {[distance $other $site] <= $reach} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      set x [expr {$x + [lindex $other 0]}]
-      set y [expr {$y + [lindex $other 1]}]
-      incr count
-    }
-  }
-  set dx [expr {$x / $count - [lindex $flop 0]}]
-  set dy [expr {$y / $count - [lindex $flop 1]}]
-  set length [expr {hypot($dx, $dy)}]
-  set limit [expr {0.9 * $reach}]
-  if {$length > $limit} {
-    set dx [expr {$dx * $limit / $length}]
-    set dy [expr {$dy * $limit / $length}]
-  }
-  lappend sites [list [expr {round([lindex $flop 0] + $dx)}] [expr {round([lindex $flop 1] + $dy)}]]
-}
-set needed [llength $sites]
-
-# Clusters beyond those needed go to the flop farthest from every site
-while {[llength $sites] < $cluster_count} {
-  lappend sites [lindex [farthest_flop $sites] 0]
-}
-puts [format "Spares: %d clusters needed for a reach of %.1f um, %d in the netlist" \
-  $needed [microns $reach] $cluster_count]
-
 # ----------------------------------------------------------------------------
-# Cluster places
+# Legal footprints
 # ----------------------------------------------------------------------------
 # A cluster fills two abutting rows side by side. A footprint must lie on
 # rows over its whole width, which keeps it clear of macros and halos, and
-# clear of blockages and of the other clusters by a gap.
-set site_width [[lindex [$block getRows] 0] getSite]
-set site_step  [$site_width getWidth]
-set row_step   [$site_width getHeight]
+# clear of blockages and of the other clusters by a gap. A site is taken at
+# the nearest such footprint, and its reach counts from there.
+set site       [[lindex [$block getRows] 0] getSite]
+set site_step  [$site getWidth]
+set row_step   [$site getHeight]
 set gap        [dbu 5]
 
 set rows_by_y {}
@@ -190,22 +109,26 @@ set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set taken {}
-set report [open $reports/spare_clusters.txt w]
-puts $report "# cluster site_x site_y x y (um) cells"
 
-foreach index [lsort -integer [dict keys $clusters]] {
+# Cells of each cluster, widest first, and the width of its footprint
+set cluster_cells {}
+set cluster_width {}
+dict for {index insts} $clusters {
   set insts [lsort -command {apply {{a b} {
     expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
-  }}} [dict get $clusters $index]]
+  }}} $insts]
   set total 0
   foreach inst $insts {
     incr total [[$inst getMaster] getWidth]
   }
-  set half [expr {(($total / 2 + $site_step - 1) / $site_step + 2) * $site_step}]
+  dict set cluster_cells $index $insts
+  dict set cluster_width $index [expr {(($total / 2 + $site_step - 1) / $site_step + 2) * $site_step}]
+}
+set order [lsort -integer [dict keys $clusters]]
 
-  lassign [lindex $sites $index] site_x site_y
-  set best ""
-  for {set ring 0} {$ring < 400 && $best eq ""} {incr ring} {
+proc footprint {site_x site_y width} {
+  global core_x0 core_y0 site_step row_step gap blocked taken
+  for {set ring 0} {$ring < 400} {incr ring} {
     set candidates {}
     for {set dy [expr {-$ring}]} {$dy <= $ring} {incr dy} {
       foreach dx [list [expr {-$ring}] $ring] {
@@ -219,25 +142,182 @@ foreach index [lsort -integer [dict keys $clusters]] {
     }
     foreach offset [lsort -unique $candidates] {
       lassign $offset dx dy
-      set x [expr {$site_x - $half / 2 + $dx * [dbu 2]}]
+      set x [expr {$site_x - $width / 2 + $dx * [dbu 2]}]
       set x [expr {$core_x0 + (($x - $core_x0) / $site_step) * $site_step}]
       set y [expr {$site_y - $row_step + $dy * $row_step}]
       set y [expr {$core_y0 + (($y - $core_y0) / $row_step) * $row_step}]
-      set box [list $x $y [expr {$x + $half}] [expr {$y + 2 * $row_step}]]
-      set wide [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $half + $gap}] [expr {$y + 2 * $row_step + $gap}]]
-      if {[row_at $x [expr {$x + $half}] $y] eq "" || [row_at $x [expr {$x + $half}] [expr {$y + $row_step}]] eq ""
-          || [overlaps $box $blocked] || [overlaps $wide $taken]} {
+      set box [list $x $y [expr {$x + $width}] [expr {$y + 2 * $row_step}]]
+      set wide [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $width + $gap}] \
+                     [expr {$y + 2 * $row_step + $gap}]]
+      if {[row_at $x [expr {$x + $width}] $y] ne ""
+          && [row_at $x [expr {$x + $width}] [expr {$y + $row_step}]] ne ""
+          && ![overlaps $box $blocked] && ![overlaps $wide $taken]} {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
+proc box_center {box} {
+  lassign $box x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# take_site X Y: the next cluster's footprint nearest to (X, Y)
+proc take_site {x y} {
+  global taken order cluster_width sites requested
+  set index [lindex $order [llength $taken]]
+  set box [footprint $x $y [dict get $cluster_width $index]]
+  if {$box eq ""} {
+    error "no place found for spare cluster $index"
+  }
+  lappend taken $box
+  lappend sites [box_center $box]
+  lappend requested [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Sites
+# ----------------------------------------------------------------------------
+# First at the placed centres of the logic most likely to change
+set sites {}
+set requested {}
+foreach group $spare_groups {
+  lassign $group name patterns
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^u_spare_} $inst_name]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        lassign [cell_center $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "spare group $name matches no cell"
+  }
+  take_site [expr {round($x / $count)}] [expr {round($y / $count)}]
+  puts [format "Spares: site %d at the centre of %s (%d cells)" [expr {[llength $sites] - 1}] $name $count]
+}
+
+# Then, while a flop lies beyond reach, a site that covers it: of points
+# around that flop, the one whose legal footprint covers the most flops
+# that no site covers yet. Sites are chosen for a share of the reach, so
+# that the flops that detailed placement and repair move stay within it.
+set reach [dbu [expr {$spare_margin * $spare_reach}]]
+
+proc uncovered {points} {
+  global sites reach
+  set left {}
+  foreach point $points {
+    set covered 0
+    foreach site $sites {
+      if {[distance $point $site] <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend left $point
+    }
+  }
+  return $left
+}
+
+proc coverage {center points} {
+  global reach
+  set count 0
+  foreach point $points {
+    if {[distance $point $center] <= $reach} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc legal_center {x y} {
+  global order cluster_width taken
+  set index [lindex $order [llength $taken]]
+  set box [footprint $x $y [dict get $cluster_width $index]]
+  if {$box eq ""} {
+    return ""
+  }
+  box_center $box
+}
+
+set left [uncovered $flops]
+while {[llength $left] > 0} {
+  if {[llength $sites] >= $cluster_count} {
+    lassign [farthest_flop $sites] flop worst
+    error [format "the level needs more than %d spare clusters: a flop at (%.1f, %.1f) lies %.1f um from the nearest" \
+      $cluster_count [microns [lindex $flop 0]] [microns [lindex $flop 1]] [microns $worst]]
+  }
+  lassign [farthest_flop $sites] flop worst
+  lassign $flop fx fy
+  set candidates {}
+  foreach share {0.0 0.3 0.6 0.85} {
+    foreach step {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+      if {$share == 0.0 && $step > 0} {
         continue
       }
-      set best $box
+      set angle [expr {$step * 3.14159265 / 8.0}]
+      set point [list [expr {round($fx + $share * $reach * cos($angle))}] \
+                      [expr {round($fy + $share * $reach * sin($angle))}]]
+      lappend candidates [list [coverage $point $left] $point]
+    }
+  }
+  set best ""
+  set best_count -1
+  foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+    lassign $candidate estimate point
+    if {$estimate <= $best_count} {
       break
+    }
+    set center [legal_center {*}$point]
+    if {$center eq "" || [distance $center $flop] > $reach} {
+      continue
+    }
+    set count [coverage $center $left]
+    if {$count > $best_count} {
+      set best $point
+      set best_count $count
     }
   }
   if {$best eq ""} {
-    error "no place found for spare cluster $index"
+    set best $flop
   }
-  lappend taken $best
-  lassign $best x0 y0 x1 y1
+  take_site {*}$best
+  set left [uncovered $left]
+}
+set needed [llength $sites]
+
+# Clusters beyond those needed go to the flop farthest from every cluster
+while {[llength $sites] < $cluster_count} {
+  lassign [lindex [farthest_flop $sites] 0] x y
+  take_site $x $y
+}
+puts [format "Spares: %d clusters needed for a reach of %.1f um, %d in the netlist" \
+  $needed [microns $reach] $cluster_count]
+
+# ----------------------------------------------------------------------------
+# Cluster places
+# ----------------------------------------------------------------------------
+set report [open $reports/spare_clusters.txt w]
+puts $report "# cluster site_x site_y x y (um) cells"
+
+foreach index $order box $taken point $requested {
+  lassign $box x0 y0 x1 y1
+  set insts [dict get $cluster_cells $index]
 
   # Cells in two rows, each in its row's orientation
   set cursor [list $x0 $x0]
@@ -254,12 +334,11 @@ foreach index [lsort -integer [dict keys $clusters]] {
   if {[lindex $cursor 0] > $x1 || [lindex $cursor 1] > $x1} {
     error "spare cluster $index does not fit its footprint"
   }
-  puts $report [format "u_spare_%d %.1f %.1f %.1f %.1f %d" $index [microns $site_x] [microns $site_y] \
-    [microns $x0] [microns $y0] [llength $insts]]
+  puts $report [format "u_spare_%d %.1f %.1f %.1f %.1f %d" $index [microns [lindex $point 0]] \
+    [microns [lindex $point 1]] [microns $x0] [microns $y0] [llength $insts]]
 }
 
-lassign [farthest_flop [lmap box $taken {list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] \
-  [expr {([lindex $box 1] + [lindex $box 3]) / 2}]}]] flop worst
+lassign [farthest_flop $sites] flop worst
 puts $report [format "# worst flop-to-cluster distance %.1f um" [microns $worst]]
 close $report
 puts [format "Spares: %d clusters fixed, worst flop %.1f um from the nearest" $cluster_count [microns $worst]]
@@ -534,6 +613,19 @@ close $chain_file
 foreach entry $chain_lists {
   lassign $entry chain order
   puts "Scan: chain [lindex $chain 1] on [lindex $chain 0], [llength $order] flops"
+}
+
+# The scan enable gets its buffer tree here, while the spare flops' marks
+# are lifted, so that they hang on the tree like every other flop. Repair
+# passes over a port under case analysis, so the enable is released first.
+unset_case_analysis [get_ports $scan_enable]
+set_level_routing_layers
+estimate_parasitics -placement
+repair_design
+foreach inst [$block getInsts] {
+  if {[is_spare_flop $inst] && [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    error "spare flop [$inst getName] became [[$inst getMaster] getName]"
+  }
 }
 
 mark_spares 1

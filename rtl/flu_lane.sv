@@ -355,12 +355,18 @@ module flu_lane
   // Every input of a cluster is tied by that cluster's own tie cells, and
   // the tie nets get no buffers, so that a fix opens only connections
   // inside the cluster that it uses.
-  (* dont_touch = "true" *) logic [15:0] spare_hi;
-  (* dont_touch = "true" *) logic [15:0] spare_lo;
+  // rst_n comes from a scan flop of the top, so the spare flops' asynchronous
+  // reset is held off while the chains shift.
+  logic spare_rst_n;
+
+  assign spare_rst_n = rst_n | scan_en;
+
+  (* dont_touch = "true" *) logic [17:0] spare_hi;
+  (* dont_touch = "true" *) logic [17:0] spare_lo;
 
   flu_spare_cluster u_spare_0 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[0]),
     .prst_n   (spare_lo[0]),
     .tie_hi   (spare_hi[0]),
@@ -401,7 +407,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_1 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[1]),
     .prst_n   (spare_lo[1]),
     .tie_hi   (spare_hi[1]),
@@ -442,7 +448,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_2 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[2]),
     .prst_n   (spare_lo[2]),
     .tie_hi   (spare_hi[2]),
@@ -483,7 +489,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_3 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[3]),
     .prst_n   (spare_lo[3]),
     .tie_hi   (spare_hi[3]),
@@ -524,7 +530,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_4 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[4]),
     .prst_n   (spare_lo[4]),
     .tie_hi   (spare_hi[4]),
@@ -565,7 +571,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_5 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[5]),
     .prst_n   (spare_lo[5]),
     .tie_hi   (spare_hi[5]),
@@ -606,7 +612,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_6 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[6]),
     .prst_n   (spare_lo[6]),
     .tie_hi   (spare_hi[6]),
@@ -647,7 +653,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_7 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[7]),
     .prst_n   (spare_lo[7]),
     .tie_hi   (spare_hi[7]),
@@ -688,7 +694,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_8 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[8]),
     .prst_n   (spare_lo[8]),
     .tie_hi   (spare_hi[8]),
@@ -729,7 +735,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_9 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[9]),
     .prst_n   (spare_lo[9]),
     .tie_hi   (spare_hi[9]),
@@ -770,7 +776,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_10 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[10]),
     .prst_n   (spare_lo[10]),
     .tie_hi   (spare_hi[10]),
@@ -811,7 +817,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_11 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[11]),
     .prst_n   (spare_lo[11]),
     .tie_hi   (spare_hi[11]),
@@ -852,7 +858,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_12 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[12]),
     .prst_n   (spare_lo[12]),
     .tie_hi   (spare_hi[12]),
@@ -893,7 +899,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_13 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[13]),
     .prst_n   (spare_lo[13]),
     .tie_hi   (spare_hi[13]),
@@ -934,7 +940,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_14 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[14]),
     .prst_n   (spare_lo[14]),
     .tie_hi   (spare_hi[14]),
@@ -975,7 +981,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_15 (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (spare_rst_n),
     .pclk     (spare_lo[15]),
     .prst_n   (spare_lo[15]),
     .tie_hi   (spare_hi[15]),
@@ -1011,6 +1017,88 @@ module flu_lane
     .dff_d    (spare_lo[15]),
     .dff_q    (),
     .pdff_d   ({2{spare_lo[15]}}),
+    .pdff_q   ()
+  );
+
+  flu_spare_cluster u_spare_16 (
+    .clk      (clk),
+    .rst_n    (spare_rst_n),
+    .pclk     (spare_lo[16]),
+    .prst_n   (spare_lo[16]),
+    .tie_hi   (spare_hi[16]),
+    .tie_lo   (spare_lo[16]),
+    .nand_a   ({2{spare_lo[16]}}),
+    .nand_b   ({2{spare_lo[16]}}),
+    .nand_y   (),
+    .nor_a    ({2{spare_lo[16]}}),
+    .nor_b    ({2{spare_lo[16]}}),
+    .nor_y    (),
+    .inv_a    ({2{spare_lo[16]}}),
+    .inv_y    (),
+    .a21oi_a1 (spare_lo[16]),
+    .a21oi_a2 (spare_lo[16]),
+    .a21oi_b1 (spare_lo[16]),
+    .a21oi_y  (),
+    .o21ai_a1 (spare_lo[16]),
+    .o21ai_a2 (spare_lo[16]),
+    .o21ai_b1 (spare_lo[16]),
+    .o21ai_y  (),
+    .xor_a    (spare_lo[16]),
+    .xor_b    (spare_lo[16]),
+    .xor_x    (),
+    .mux_a0   (spare_lo[16]),
+    .mux_a1   (spare_lo[16]),
+    .mux_s    (spare_lo[16]),
+    .mux_x    (),
+    .buf_a    (spare_lo[16]),
+    .buf_x    (),
+    .dly_a    (spare_lo[16]),
+    .dly_x    (),
+    .diode_a  (spare_lo[16]),
+    .dff_d    (spare_lo[16]),
+    .dff_q    (),
+    .pdff_d   ({2{spare_lo[16]}}),
+    .pdff_q   ()
+  );
+
+  flu_spare_cluster u_spare_17 (
+    .clk      (clk),
+    .rst_n    (spare_rst_n),
+    .pclk     (spare_lo[17]),
+    .prst_n   (spare_lo[17]),
+    .tie_hi   (spare_hi[17]),
+    .tie_lo   (spare_lo[17]),
+    .nand_a   ({2{spare_lo[17]}}),
+    .nand_b   ({2{spare_lo[17]}}),
+    .nand_y   (),
+    .nor_a    ({2{spare_lo[17]}}),
+    .nor_b    ({2{spare_lo[17]}}),
+    .nor_y    (),
+    .inv_a    ({2{spare_lo[17]}}),
+    .inv_y    (),
+    .a21oi_a1 (spare_lo[17]),
+    .a21oi_a2 (spare_lo[17]),
+    .a21oi_b1 (spare_lo[17]),
+    .a21oi_y  (),
+    .o21ai_a1 (spare_lo[17]),
+    .o21ai_a2 (spare_lo[17]),
+    .o21ai_b1 (spare_lo[17]),
+    .o21ai_y  (),
+    .xor_a    (spare_lo[17]),
+    .xor_b    (spare_lo[17]),
+    .xor_x    (),
+    .mux_a0   (spare_lo[17]),
+    .mux_a1   (spare_lo[17]),
+    .mux_s    (spare_lo[17]),
+    .mux_x    (),
+    .buf_a    (spare_lo[17]),
+    .buf_x    (),
+    .dly_a    (spare_lo[17]),
+    .dly_x    (),
+    .diode_a  (spare_lo[17]),
+    .dff_d    (spare_lo[17]),
+    .dff_q    (),
+    .pdff_d   ({2{spare_lo[17]}}),
     .pdff_q   ()
   );
 

@@ -381,7 +381,9 @@ module flu_top
 
   // Every input of a cluster is tied by that cluster's own tie cells, and
   // the tie nets get no buffers, so that a fix opens only connections
-  // inside the cluster that it uses.
+  // inside the cluster that it uses. The spare flops reset from the
+  // synchronizer's output, which scan mode bypasses, since the registered
+  // core reset shifts with its chain.
   (* dont_touch = "true" *) logic [20:0] spare_hi;
   (* dont_touch = "true" *) logic [20:0] spare_lo;
 
@@ -389,7 +391,7 @@ module flu_top
     .PCLK_FLOPS (2)
   ) u_spare_0 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (pclk),
     .prst_n   (apb_rst_n),
     .tie_hi   (spare_hi[0]),
@@ -430,7 +432,7 @@ module flu_top
 
   flu_spare_cluster u_spare_1 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[1]),
     .prst_n   (spare_lo[1]),
     .tie_hi   (spare_hi[1]),
@@ -471,7 +473,7 @@ module flu_top
 
   flu_spare_cluster u_spare_2 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[2]),
     .prst_n   (spare_lo[2]),
     .tie_hi   (spare_hi[2]),
@@ -512,7 +514,7 @@ module flu_top
 
   flu_spare_cluster u_spare_3 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[3]),
     .prst_n   (spare_lo[3]),
     .tie_hi   (spare_hi[3]),
@@ -553,7 +555,7 @@ module flu_top
 
   flu_spare_cluster u_spare_4 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[4]),
     .prst_n   (spare_lo[4]),
     .tie_hi   (spare_hi[4]),
@@ -594,7 +596,7 @@ module flu_top
 
   flu_spare_cluster u_spare_5 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[5]),
     .prst_n   (spare_lo[5]),
     .tie_hi   (spare_hi[5]),
@@ -635,7 +637,7 @@ module flu_top
 
   flu_spare_cluster u_spare_6 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[6]),
     .prst_n   (spare_lo[6]),
     .tie_hi   (spare_hi[6]),
@@ -676,7 +678,7 @@ module flu_top
 
   flu_spare_cluster u_spare_7 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[7]),
     .prst_n   (spare_lo[7]),
     .tie_hi   (spare_hi[7]),
@@ -717,7 +719,7 @@ module flu_top
 
   flu_spare_cluster u_spare_8 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[8]),
     .prst_n   (spare_lo[8]),
     .tie_hi   (spare_hi[8]),
@@ -758,7 +760,7 @@ module flu_top
 
   flu_spare_cluster u_spare_9 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[9]),
     .prst_n   (spare_lo[9]),
     .tie_hi   (spare_hi[9]),
@@ -799,7 +801,7 @@ module flu_top
 
   flu_spare_cluster u_spare_10 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[10]),
     .prst_n   (spare_lo[10]),
     .tie_hi   (spare_hi[10]),
@@ -840,7 +842,7 @@ module flu_top
 
   flu_spare_cluster u_spare_11 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[11]),
     .prst_n   (spare_lo[11]),
     .tie_hi   (spare_hi[11]),
@@ -881,7 +883,7 @@ module flu_top
 
   flu_spare_cluster u_spare_12 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[12]),
     .prst_n   (spare_lo[12]),
     .tie_hi   (spare_hi[12]),
@@ -922,7 +924,7 @@ module flu_top
 
   flu_spare_cluster u_spare_13 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[13]),
     .prst_n   (spare_lo[13]),
     .tie_hi   (spare_hi[13]),
@@ -963,7 +965,7 @@ module flu_top
 
   flu_spare_cluster u_spare_14 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[14]),
     .prst_n   (spare_lo[14]),
     .tie_hi   (spare_hi[14]),
@@ -1004,7 +1006,7 @@ module flu_top
 
   flu_spare_cluster u_spare_15 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[15]),
     .prst_n   (spare_lo[15]),
     .tie_hi   (spare_hi[15]),
@@ -1045,7 +1047,7 @@ module flu_top
 
   flu_spare_cluster u_spare_16 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[16]),
     .prst_n   (spare_lo[16]),
     .tie_hi   (spare_hi[16]),
@@ -1086,7 +1088,7 @@ module flu_top
 
   flu_spare_cluster u_spare_17 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[17]),
     .prst_n   (spare_lo[17]),
     .tie_hi   (spare_hi[17]),
@@ -1127,7 +1129,7 @@ module flu_top
 
   flu_spare_cluster u_spare_18 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[18]),
     .prst_n   (spare_lo[18]),
     .tie_hi   (spare_hi[18]),
@@ -1168,7 +1170,7 @@ module flu_top
 
   flu_spare_cluster u_spare_19 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[19]),
     .prst_n   (spare_lo[19]),
     .tie_hi   (spare_hi[19]),
@@ -1209,7 +1211,7 @@ module flu_top
 
   flu_spare_cluster u_spare_20 (
     .clk      (clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_async_rst_n),
     .pclk     (spare_lo[20]),
     .prst_n   (spare_lo[20]),
     .tie_hi   (spare_hi[20]),

@@ -5,6 +5,7 @@
 """Placed lane and top against the floorplan and scan plan."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -21,6 +22,8 @@ def kit_lef(name):
 
 KIT_LEFS = [kit_lef(name) for name in ("sg13g2_stdcell", "RM_IHPSG13_1P_256x32_c2_bm_bist",
                                         "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")]
+CELL_LIB = os.path.join(os.path.dirname(PLATFORM), "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+SPARE = re.compile(r"u_spare_(\d+)[./]")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 MIRRORED = "FS"
 PLAIN = "N"
@@ -119,6 +122,20 @@ def read_lef_sizes(paths):
             pins[name] = {pin: re.findall(r"^\s*LAYER\s+(\S+)\s*;", pin_body, re.M)
                           for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S)}
     return sizes, pins
+
+
+def read_sequential(path):
+    """Cells of the library that hold a flop or a latch."""
+    text = open(path).read()
+    cells = re.split(r"^\s*cell\s*\(", text, flags=re.M)[1:]
+    found = set()
+    for body in cells:
+        name = body.split(")", 1)[0].strip().strip('"')
+        if re.search(r"^\s*(ff|latch)\s*\(", body, re.M):
+            found.add(name)
+    if not found:
+        raise ValueError(f"{path} holds no flop or latch cell")
+    return found
 
 
 class Def:
@@ -401,6 +418,44 @@ def check_common(report, level, design, settings, sizes, chain_file):
     return core, netlist
 
 
+def check_reach(report, level, design, settings, sizes, sequential):
+    """Every flop within the spare reach of a cluster, in a straight line."""
+    reach = number(settings, "spare_reach")
+    clusters = {}
+    flops = {}
+    for name, component in design.components.items():
+        if component[1] is None:
+            continue
+        box = box_of(component, sizes)
+        spare = SPARE.match(name)
+        if spare:
+            clusters.setdefault(int(spare.group(1)), []).append(box)
+        elif component[0] in sequential:
+            flops[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    if not clusters:
+        report.check(f"{level}: spare reach", False, "no spare cluster (u_spare_<n>) in the layout")
+        return
+
+    places = {}
+    for index, boxes in clusters.items():
+        x0 = min(box[0] for box in boxes)
+        y0 = min(box[1] for box in boxes)
+        x1 = max(box[2] for box in boxes)
+        y1 = max(box[3] for box in boxes)
+        places[index] = ((x0 + x1) / 2, (y0 + y1) / 2)
+
+    worst, worst_flop, worst_cluster = 0.0, None, None
+    for name, (x, y) in flops.items():
+        distance, index = min((math.hypot(px - x, py - y), index) for index, (px, py) in places.items())
+        if distance > worst:
+            worst, worst_flop, worst_cluster = distance, name, index
+    detail = f"{worst:.1f} um (at most {reach:.0f}), {len(flops)} flops, {len(clusters)} clusters"
+    if worst_flop:
+        x, y = flops[worst_flop]
+        detail += f", worst {worst_flop} at ({x:.1f}, {y:.1f}) to u_spare_{worst_cluster}"
+    report.check(f"{level}: spare reach", worst <= reach, detail)
+
+
 def check_lane(report, design, settings, sizes, lef_pins, chain_file):
     core, _ = check_common(report, "flu_lane", design, settings, sizes, chain_file)
     die = design.die
@@ -567,8 +622,13 @@ def main():
         sizes, lef_pins = read_lef_sizes(KIT_LEFS + [arguments.lane_lef])
         lane_settings = read_settings(os.path.join(arguments.flow, "flu_lane.tcl"))
         top_settings = read_settings(os.path.join(arguments.flow, "flu_top.tcl"))
-        check_lane(report, Def(arguments.lane), lane_settings, sizes, lef_pins, arguments.lane_chains)
-        check_top(report, Def(arguments.top), top_settings, sizes, arguments.top_chains)
+        sequential = read_sequential(CELL_LIB)
+        lane = Def(arguments.lane)
+        check_lane(report, lane, lane_settings, sizes, lef_pins, arguments.lane_chains)
+        check_reach(report, "flu_lane", lane, lane_settings, sizes, sequential)
+        top = Def(arguments.top)
+        check_top(report, top, top_settings, sizes, arguments.top_chains)
+        check_reach(report, "flu_top", top, top_settings, sizes, sequential)
     except (OSError, KeyError, ValueError, AttributeError, ZeroDivisionError) as error:
         report.check("inputs", False, f"{type(error).__name__}: {error}")
 

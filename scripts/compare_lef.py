@@ -3,6 +3,7 @@
 # compare_lef.py : pins and obstructions of two abstracts are equal
 # ============================================================================
 import argparse
+import json
 import re
 import sys
 
@@ -60,17 +61,55 @@ def shapes(text, with_header):
     return sorted(records, key=str)
 
 
+def as_lists(value):
+    """Tuples as lists, so that a record read back compares equal."""
+    if isinstance(value, (list, tuple)):
+        return [as_lists(item) for item in value]
+    if isinstance(value, dict):
+        return {key: as_lists(item) for key, item in value.items()}
+    return value
+
+
+def read_abstract(path, name):
+    """A LEF file, or a record that --write wrote from one."""
+    if path.endswith(".json"):
+        with open(path) as source:
+            record = json.load(source)
+        if record.get("macro") != name:
+            raise ValueError("%s records macro %s, not %s" % (path, record.get("macro"), name))
+        return record["outline"], record["pins"], record["obstructions"]
+    return tuple(as_lists(part) for part in read_macro(path, name))
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reference")
-    parser.add_argument("candidate")
+    parser.add_argument("reference", help="a LEF, or a record written by --write")
+    parser.add_argument("candidate", nargs="?")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--write", metavar="RECORD", help="write the reference's abstract as a record")
+    parser.add_argument("--source", default="", help="what the reference is, for the record")
     args = parser.parse_args()
 
+    if args.write:
+        try:
+            outline, pins, obstructions = read_abstract(args.reference, args.macro)
+        except (OSError, ValueError, KeyError) as error:
+            print("LEF FAIL %s" % error)
+            return 1
+        with open(args.write, "w") as record:
+            json.dump({"generated_by": "scripts/compare_lef.py --write", "source": args.source,
+                       "macro": args.macro, "outline": outline, "pins": pins,
+                       "obstructions": obstructions}, record, indent=1, sort_keys=True)
+            record.write("\n")
+        print("LEF record %s: %d pins, %d obstruction shapes" % (args.write, len(pins), len(obstructions)))
+        return 0
+    if not args.candidate:
+        parser.error("a candidate LEF is needed")
+
     try:
-        ref_outline, ref_pins, ref_obs = read_macro(args.reference, args.macro)
-        new_outline, new_pins, new_obs = read_macro(args.candidate, args.macro)
-    except (OSError, ValueError) as error:
+        ref_outline, ref_pins, ref_obs = read_abstract(args.reference, args.macro)
+        new_outline, new_pins, new_obs = read_abstract(args.candidate, args.macro)
+    except (OSError, ValueError, KeyError) as error:
         print("LEF FAIL %s" % error)
         return 1
 

@@ -6,6 +6,7 @@
 lane instances of the top."""
 
 import argparse
+import re
 import sys
 
 from flat_layout import Def, LayoutError, is_block, placed_box, placed_point, read_lef
@@ -17,12 +18,13 @@ UTILIZATION_TOLERANCE = 0.005
 CHANNEL_MAX = 60.0
 
 LANE_MASTER = "flu_lane"
+SPARE = re.compile(r"u_spare_\d+[./]")
 
 
 def utilization(design, sites, masters):
     x0, y0, x1, y1 = design.core(sites)
     core_area = (x1 - x0) * (y1 - y0)
-    cell_area = macro_area = 0.0
+    cell_area = macro_area = spare_area = 0.0
     for name, component in design.components.items():
         master = masters.get(component[0])
         if master is None:
@@ -34,7 +36,9 @@ def utilization(design, sites, masters):
             macro_area += area
         else:
             cell_area += area
-    return (cell_area + macro_area) / core_area, cell_area, macro_area, core_area
+            if SPARE.match(name):
+                spare_area += area
+    return (cell_area + macro_area) / core_area, cell_area, macro_area, core_area, spare_area
 
 
 def pin_edge(component, master, box):
@@ -101,9 +105,11 @@ def main():
             raise LayoutError(f"{arguments.lane_lef} has no macro {LANE_MASTER}")
 
         # Utilization at first placement
-        share, cell_area, macro_area, core_area = utilization(Def(arguments.lane_def), sites, masters)
+        share, cell_area, macro_area, core_area, spare_area = utilization(Def(arguments.lane_def), sites, masters)
         print(f"FIGURE lane_first_utilization {share:.4f}")
-        print(f"note: cells {cell_area:.0f} um2, tables {macro_area:.0f} um2, core {core_area:.0f} um2")
+        print(f"FIGURE lane_first_utilization_without_spares {share - spare_area / core_area:.4f}")
+        print(f"note: cells {cell_area:.0f} um2 with {spare_area:.0f} um2 of spare cells, "
+              f"tables {macro_area:.0f} um2, core {core_area:.0f} um2")
         if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
             misses.append(f"lane_first_utilization {share:.4f} is not {UTILIZATION:.0%}")
 

@@ -12,6 +12,11 @@ MARGIN = 64
 PERIOD_NS = 40
 SHOWN_MAX = 40
 
+# Spare cells are known by their cluster's instance name, and a spare flop
+# by its master, so that one left unswapped is caught as well.
+SPARE = re.compile(r"u_spare_\d+\.")
+FLOP = re.compile(r"sg13g2_s?df")
+
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -44,9 +49,9 @@ def read_chains(path):
 
 
 def read_module(path, top):
-    """Ports and instance names of one module of a netlist."""
+    """Ports and instances (name to master) of one module of a netlist."""
     ports = []
-    instances = set()
+    instances = {}
     found = False
     current = None
     declaration = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\S+?)\s*;")
@@ -66,7 +71,7 @@ def read_module(path, top):
                 continue
             match = instance.match(line)
             if match and match.group(1) not in ("module", "wire", "assign"):
-                instances.add(match.group(2).lstrip("\\"))
+                instances[match.group(2).lstrip("\\")] = match.group(1)
     if not found:
         stop("%s: no module %s" % (path, top))
     return ports, instances
@@ -193,8 +198,8 @@ def write_bench(args, chains, ports, passes, pass_cycles):
     for chain in chains:
         out("    $display(\"chain %s to %s on %s: %d flops\");" % (chain["in"], chain["out"], chain["clock"], chain["length"]))
     out("    if (errors == 0)")
-    out("      $display(\"SCAN PASS %d chains, %d flops, %%0d shifts\", CYCLES);"
-        % (len(chains), sum(chain["length"] for chain in chains)))
+    out("      $display(\"SCAN PASS %d chains, %d flops with %d spare, %%0d shifts\", CYCLES);"
+        % (len(chains), sum(chain["length"] for chain in chains), args.spares))
     out("    else")
     out("      $display(\"SCAN FAIL %0d errors\", errors);")
     out("    $finish;")
@@ -230,18 +235,34 @@ def main():
     args = parser.parse_args()
     args.hold = dict(item.split("=", 1) for item in args.hold)
 
-    # The netlist must come from the stitching that the record describes.
     for path in (args.netlist, args.chains):
         if not os.path.isfile(path):
             stop("no file %s" % path)
-    if os.path.getmtime(args.chains) > os.path.getmtime(args.netlist):
-        stop("%s is newer than %s" % (args.chains, args.netlist))
 
     chains = read_chains(args.chains)
     ports, instances = read_module(args.netlist, args.top)
     missing = [flop for chain in chains for flop in chain["flops"] if flop not in instances]
     if missing:
         stop("%d flops of %s are not in %s, first %s" % (len(missing), args.chains, args.netlist, missing[0]))
+
+    # Every spare flop must be shifted through like any other flop.
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    spares = sorted(name for name, master in instances.items() if SPARE.match(name) and FLOP.match(master))
+    if not spares:
+        stop("no spare flop (u_spare_<n>.*) in %s" % args.netlist)
+    unchained = [name for name in spares if name not in chained]
+    if unchained:
+        stop("%d of %d spare flops of %s are in no chain of %s: %s"
+             % (len(unchained), len(spares), args.netlist, args.chains, " ".join(unchained[:8])))
+    args.spares = len(spares)
+
+    # The netlist must come from the stitching that the record describes. It
+    # must hold exactly the record's flops, and the shift checks their order.
+    unrecorded = sorted(name for name, master in instances.items() if FLOP.match(master) and name not in chained)
+    if unrecorded:
+        stop("%d flops of %s are in no chain of %s, first %s"
+             % (len(unrecorded), args.netlist, args.chains, unrecorded[0]))
+
     names = {name for _, name, _ in ports}
     for chain in chains:
         for port in (chain["in"], chain["out"]):
@@ -259,8 +280,9 @@ def main():
             for item in args.block:
                 name, path = item.split("=", 1)
                 stubs.write(write_stub(path, name))
-    print("%s: %d chains of %s flops, %d passes of %d shifts"
-          % (args.top, len(chains), "+".join(str(chain["length"]) for chain in chains), passes, pass_cycles))
+    print("%s: %d chains of %s flops with %d spare flops, %d passes of %d shifts"
+          % (args.top, len(chains), "+".join(str(chain["length"]) for chain in chains), args.spares,
+             passes, pass_cycles))
 
 
 if __name__ == "__main__":
