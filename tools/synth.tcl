@@ -26,6 +26,9 @@ set rtl_options [list -top $top]
 foreach box $env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
+# The spare clusters stay modules of their own, so that each is kept whole
+# and the level's logic is built as it would be without them.
+set_keep_hierarchy flu_spare_cluster
 read_rtl {*}$rtl_options {*}$env(SYNTH_RTL)
 
 # Registers pair by name with the RTL, and none holds its complement, so that
