@@ -209,7 +209,7 @@ C1     The lane synthesized to about 60,000 cells,      serious   One front (``f
 7. Review of the release 1.1 change
 ===================================
 
-The STATUS register of release 1.1 (specification, section 9) changes the
+The STATUS register of release 1.1 (specification, section 10) changes the
 architecture, so the change was reviewed in the same way by a reader who
 had only the requirements and the plan with the change. Its cases are
 listed below.
@@ -241,3 +241,54 @@ before the dealer, not the 257 of the plan, because its read pipeline and
 two-entry skid buffer hold fragments beside the 256 macro entries and the
 input register's count. The specification gives 0 to 258 for FIFO_LEVEL,
 and the field's 9 bits hold it.
+
+8. Review of the release 1.2 change
+===================================
+
+Release 1.2 is a new implementation of both levels with STATUS in the RTL
+and spare cells (specification, sections 9 and 10). It changes the
+architecture, so it was reviewed in the same way by two readers who had
+only the requirements, the plan with the change and the sign-off
+command's description of its checks. Their cases are listed below.
+
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+Case   Failing case                                     Severity  Fix                                                    Covered by                                   Status
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+F1     A metal-only ECO rebuilt from the tag can start  serious   Each level's base layer record at the release (every   Base layer records of release 1.2, and       open
+       from base layers that differ from the released             cell's master, name, place, orientation and status,    their check seen failing on a start with
+       ones, and its frozen check still passes                    fill included, the routed DEF's hash and the tool and  one cell moved (run record *Checks seen
+                                                                  kit versions), and an ECO stops unless its rebuilt     failing*)
+                                                                  start matches it
+F2     The top has no spare flop on ``pclk``, so a fix  serious   ``u_spare_0`` beside the APB slave holds two more      Scan check of the ``pclk`` chain, and the    open
+       in the register access would add an                        spare flops on ``pclk``, reset by the synchronized     crossings check of the release 1.2 sign-off
+       unsynchronized crossing or change a clock net              ``presetn`` and in the ``pclk`` chain                  run
+F3     With the ties inside the wrapper, a fix cannot   serious   The wrapper has a port for every spare input and       Trial metal-only edit on a scratch copy of   open
+       name the spare flop that it uses in its RTL,               output and for its ties, the parent ties the inputs,   release 1.2 that uses one spare flop and
+       and its equivalence proof fails                            and a fix is written on the ports of its cluster       passes equivalence
+                                                                                                                         (``runs/release_1_2.rst``)
+F4     Clusters cannot be placed beside top logic that  serious   Clusters placed after the first global placement, at   The floorplan check's reach figure at both   open
+       has no place yet, and a fixed grid needs about             the placed centres of chosen groups and then wherever  levels, and its failure on a layout with
+       23 top clusters and puts lane clusters on the              a flop lies beyond 95% of the reach, and fixed before  one cluster removed
+       tables                                                     the chains are stitched
+F5     A new implementation moves every cell and        serious   Each level signs off with its base configuration, the  Whole sign-off runs of release 1.2, and the  open
+       rebuilds the clock tree, so the release 1.1                ECO stage and its configuration leave the design, and  abstract comparison with release 1.1
+       ECO's frozen table and goals fail it                       the project's checks hold ports, pins and outlines to
+                                                                  release 1.1
+F6     A metal-only ECO has no targets of its own, and  minor     Goals of 0 on cells added, removed, moved and          Trial configuration, and the clock wire      open
+       nothing guards its clock wires                             resized, a ceiling on nets rerouted set from the       check
+                                                                  edit, and a project check of every clock net's wires
+                                                                  against the start
+F7     The flow deletes the unloaded clusters, or with  serious   Spare cells and their nets untouchable from the        Cluster check of the routed netlists, and    open
+       the cells untouchable leaves the spare flops               floorplan to the end of routing, except the spare      the scan check through the spare flops
+       out of scan and widens a fixed flop into its               flops during the scan swap and stitching, and the
+       neighbour                                                  clusters fixed only after the swap
+F8     Spare cells raise mutants that no test can       minor     Each such item is listed with its reason in the        Items listed in the sign-off configurations  open
+       catch and nets that never toggle                           sign-off configurations, and the mutant draw is left
+                                                                  as it is
+F9     A metal-only ECO cannot mend a hold miss or an   minor     Each cluster holds one ``sg13g2_dlygate4sd3_1`` and    Cells in every cluster (cluster check)       open
+       antenna violation that its own new wires create            one ``sg13g2_antennanp``
+F10    A reach measured in a straight line allows up    minor     None. The delay of a ``_1`` gate over that wire, a     Floorplan check (no change)                  open
+       to about 350 um of wire between a flop and its             few hundred picoseconds, is accepted to hold the lane
+       cluster                                                    near 52%, where a reach along the routing needs about
+                                                                  30 lane clusters
+=====  ===============================================  ========  =====================================================  ===========================================  =========

@@ -50,7 +50,10 @@ Port                          Dir    Clock  Function
 
 The ports of ``flu_lane`` are listed below. Every input lands on a flop at
 the lane's edge and every output leaves from a flop. ``rst_n`` is a
-synchronous reset, driven by a flop in the top.
+synchronous reset, driven by a flop in the top. It also resets the lane's
+spare flops asynchronously, so in scan mode the top drives it from the
+core reset synchronizer's output, which then follows the ``rst_n`` port of
+the top.
 
 ============================  =====  ==============================================
 Port                          Dir    Function
@@ -103,7 +106,7 @@ Address            Register                     Access  Fields
 =================  ===========================  ======  ============================================
 0x0000             CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
                                                         [15:12] FR, [19:16] RR
-0x0004             STATUS (release 1.1)         R       [0] IDLE, [12:4] FIFO_LEVEL, [21:16] IN_FLIGHT
+0x0004             STATUS                       R       [0] IDLE, [12:4] FIFO_LEVEL, [21:16] IN_FLIGHT
 0x0100 + 0x20 n    LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
 0x0104 + 0x20 n    LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
 0x0108 + 0x20 n    LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
@@ -135,10 +138,10 @@ or meets a core reset (section 6).
 2.1 STATUS
 ----------
 
-STATUS is added in release 1.1. It shows whether the unit holds any
-fragment and where the fragments wait, so that software can see the unit
-idle before it stops ``clk`` between frames, and see how far the FIFO has
-filled behind a stalled color link. Its fields and the registers that they
+STATUS shows whether the unit holds any fragment and where the fragments
+wait, so that software can see the unit idle before it stops ``clk``
+between frames, and see how far the FIFO has filled behind a stalled
+color link. Its fields and the registers that they
 are formed from are listed below. Bits [3:1], [15:13] and [31:22] read as 0.
 
 ==========  ============  ===========  =====================================================
@@ -169,7 +172,7 @@ stalled color link (section 4), so software reads STATUS before it issues
 the write.
 
 A write to STATUS ends with ``apb_slverr`` and has no effect, as a write
-to an address without a register did in release 1.0. Such a write is not
+to an address without a register does. Such a write is not
 ordered with the fragment stream, so it starts no drain and does not hold
 ``frag_ready`` low.
 

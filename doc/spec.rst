@@ -17,7 +17,10 @@ instances ``u_lane0`` to ``u_lane3``) and the top logic (``flu_top``). The
 top queues fragments in a 256-entry FIFO, deals them to the lanes in
 strict round robin, broadcasts one light per cycle to all lanes, and
 restores order at the output. An APB3 slave on its own clock loads the
-lights, the control register and four interpolated tables in every lane.
+lights, the control register and four interpolated tables in every lane,
+and reads back a status register that shows whether the unit holds any
+fragment and where the fragments wait. Both levels hold clusters of spare
+cells, so that a later fault can be fixed in the metal layers alone.
 
 The bit-exact behaviour of every datapath step is given by the reference
 model, ``model/flu_model.py``, which follows the rules of this document.
@@ -202,6 +205,24 @@ time for the half-vector terms. Slot j of a fragment (j = 0 to S - 1, with
 S = max(N, 1) * ``CYCLES_PER_LIGHT``) uses the light held in the broadcast
 port registers after edge 7 + j, and ``res_valid`` rises at edge 18 + S.
 
+The STATUS register (*Lisbon-FLU ports and registers*, section 2.1) holds
+no state of its own. It is formed in ``flu_config`` from counts that the
+top keeps for its own flow control, listed below, and is read through the
+same read data register as every other register.
+
+=================  ===========================================  ==============
+Unit               Count or flag                                Field
+=================  ===========================================  ==============
+``flu_frag_fifo``  Fill level: the fill count (input register   FIFO_LEVEL
+                   and macro entries) plus the macro reads in
+                   flight and the two-entry skid buffer
+``flu_dealer``     Results owed: the credit count, fragments    IN_FLIGHT
+                   dealt and not yet loaded into the output
+                   register
+``flu_collector``  Output register full                         IN_FLIGHT
+``flu_top``        ``color_valid``                              IDLE
+=================  ===========================================  ==============
+
 5. Clocks and test
 ==================
 
@@ -214,15 +235,18 @@ Core     clk     7.14 ns       40 ns           lanes, FIFO, dealer, broadcast, c
 APB      pclk    20 ns         40 ns           APB3 slave
 =======  ======  ============  ==============  ====================================
 
-Every flop is replaced by a scan flop. Each lane has 4 chains and the top
-has 5 on ``clk`` and 1 on ``pclk``, 22 chains in all, none longer than
-1,000 flops. ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to
-lane k, ``scan_in[20:16]`` to the top's ``clk`` chains and ``scan_in[21]``
-to its ``pclk`` chain. The top's 4,462 ``clk`` flops give its five chains
-892 to 894 flops each, near the lanes' 843 or 844. Chains are stitched by
-placement, and no chain ends on a synchronizer's first stage. Clock gates
-are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No SRAM clock
-pin is behind a clock gate.
+Every flop is replaced by a scan flop, the spare flops included. Each
+lane has 4 chains and the top has 5 on ``clk`` and 1 on ``pclk``, 22
+chains in all, none longer than 1,000 flops. ``scan_in[4k+3:4k]`` and
+``scan_out[4k+3:4k]`` belong to lane k, ``scan_in[20:16]`` to the top's
+``clk`` chains and ``scan_in[21]`` to its ``pclk`` chain. The lane's 3,392
+flops, 18 of them spare, give its chains 848 flops each. The top's
+4,483 ``clk`` flops, 21 of them spare, give its five chains 896 to 899
+each, and its ``pclk`` chain holds 94 flops, 2 of them spare. Chains are
+stitched by place after the spare clusters are placed (section 9.5), and
+no chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No SRAM clock pin
+is behind a clock gate.
 
 6. Sizing
 =========
@@ -256,7 +280,7 @@ because ``CYCLES_PER_LIGHT`` = 1 is the only setting that meets the
 targets, and nothing is padded or cut.
 
 ===================  ==============  ==========================  ==============
-Level                Plan estimate   First complete synthesis    Current
+Level                Plan estimate   First complete synthesis    Release 1.0
 ===================  ==============  ==========================  ==============
 ``flu_lane``         18,000 cells    59,090 cells                43,195 cells
 ``flu_top`` (own)    12,000 cells    22,449 cells                14,154 cells
@@ -267,6 +291,10 @@ bits for each light and fragment, each about 1,000 cells in this library,
 which has no full-adder cell. The top's own logic fell once the light
 directions were normalized by a sequential unit with one multiplier. The
 limits allow 54,000 cells in the lane and 36,000 in the top.
+
+The STATUS read path adds a few gates to the top, and every spare cluster
+adds 16 cells, 18 for ``u_spare_0`` of the top. The lane's 18 clusters add
+288 cells and the top's 21 add 338, well inside both limits.
 
 7. Floorplan
 ============
@@ -289,7 +317,7 @@ its height. The core is the outline less 10.08 um at each side and
 The utilization check (``make channels``) passes when the first placement
 lies within half a point of 52%, that is from 51.5% to 52.5%. On the new
 outline the cells grew by 14.9%, and the first placement lies at 52.2%.
-The run of record gives the figures below.
+The lane's run of record of releases 1.0 and 1.1 gives the figures below.
 
 ==========================  ==============  ======================  ======================
 Quantity                    Plan estimate   Earlier outline         Run of record
@@ -301,6 +329,15 @@ Outline                     1,141 x 1,025   1,411.2 x 1,296.5 um    1,367.0 x 1,
 Lane die area                               1,829,677 um2           1,710,413 um2
 Utilization, first place    52%             48.6%                   52.2%
 ==========================  ==============  ======================  ======================
+
+From release 1.2 on, the outline is no longer derived from the synthesized
+area at each run. It is fixed at its release size, 1,367.04 x 1,251.18 um,
+which is the outline of release 1.1, so that the top's floorplan and the
+lane's abstract keep their shape. The floorplan stage still prints the
+share of the core that the synthesized cells with 14% growth and the
+tables would take, to show how far the design has moved from the size
+that fixed the outline. The utilization at the first placement of release
+1.2, with the spare cells, is given in section 9.5.
 
 The reflection table is 784.5 um wide and the scalar tables 416.6 um, so
 they stand in three rows in the south half, all mirrored so that the pins
@@ -348,6 +385,19 @@ Band east of ``u_lane0`` and ``u_lane3``     672     1,428   47%
 Corridor at the blocked corner               604     714     85%
 Channel between ``u_lane0`` and ``u_lane1``  131     250     52%
 ===========================================  ======  ======  =====
+
+7.3 Pins
+--------
+
+The pins of both levels are those of release 1.1, on the sides and in the
+order given in sections 7.1 and 7.2. The floorplan reads each pin's layer
+and shape from a record, ``floorplan/flu_lane.pins`` and
+``floorplan/flu_top.pins``, which ``scripts/pin_record.py`` wrote from the
+routed DEFs of release 1.1. A pin placer run on the new netlist would move
+the pins, because the cells that they connect to have moved, and chip
+integration holds the pins of release 1.1. The floorplan stops when the
+record lacks a pin for a signal port, names a port or layer that does not
+exist, or gives a port twice.
 
 8. Clock tree and power
 =======================
@@ -405,70 +455,297 @@ east. North of the band they stop at the blocked corner and are fed from
 the west edge, and TopMetal1 straps in the top logic tie them to the south
 half. Every lane's TopMetal1 straps join the TopMetal2 straps above them.
 
-9. Release 1.1: STATUS register by ECO
-======================================
+9. Spare cells
+==============
 
-Release 1.1 adds the read-only STATUS register at 0x0004 (*Lisbon-FLU
-ports and registers*, section 2.1). It is made as an ECO on the routed top
-of release 1.0, because that top is signed off and already placed in the
-chip. The lane, its views and every port stay as they are.
+Both levels hold spare cells from release 1.2 on, so that a fault found
+after the release can be fixed by a change of the metal layers alone
+(section 9.6). The cells are grouped in clusters. A cluster is one
+instance of ``flu_spare_cluster``, named ``u_spare_<n>`` at each level,
+which instantiates library cells as the clock gate wrapper does.
+Synthesis keeps every cell of it.
 
-9.1 What changes
-----------------
+9.1 Cluster
+-----------
 
-STATUS is formed from registers that release 1.0 already holds, so no
-flip-flop is added and the clock tree is unchanged. The changes in the
-RTL are listed below.
+The cells of one cluster are listed below with the area of each cell in
+the kit's slow-corner Liberty. The flop is counted as the scan flop that
+the scan stage puts in its place.
 
-==================  ========================================================
-Unit                Change
-==================  ========================================================
-``flu_frag_fifo``   Fill level out: fill count plus reads in flight and
-                    skid buffer
-``flu_dealer``      Results owed out: the credit count
-``flu_collector``   Output register full out
-``flu_config``      Decode of 0x0004 as a valid read, STATUS value into the
-                    read data; a write there is still an error
-``flu_top``         Connections
-==================  ========================================================
+==========================  =====  ===========  ==========================================
+Cell                        Count  Each (um2)   Use in a fix
+==========================  =====  ===========  ==========================================
+``sg13g2_nand2_1``          2      7.2576       two-input logic
+``sg13g2_nor2_1``           2      7.2576       two-input logic
+``sg13g2_inv_1``            2      5.4432       inversion
+``sg13g2_a21oi_1``          1      9.0720       complex gate
+``sg13g2_o21ai_1``          1      9.0720       complex gate
+``sg13g2_xor2_1``           1      14.5152      complex gate
+``sg13g2_mux2_1``           1      18.1440      select
+``sg13g2_buf_2``            1      9.0720       repeater for a new load
+``sg13g2_dlygate4sd3_1``    1      16.3296      hold delay on a new path
+``sg13g2_antennanp``        1      5.4432       antenna diode on a new long wire
+``sg13g2_sdfrbpq_1``        1      63.5040      one state bit on ``clk``
+``sg13g2_tiehi``            1      7.2576       the cluster's own tie high
+``sg13g2_tielo``            1      7.2576       the cluster's own tie low
+==========================  =====  ===========  ==========================================
 
-9.2 Method
-----------
+A cluster holds 16 cells in 199.58 um2, and 185.07 um2 before the scan
+swap, when its flop is still a ``sg13g2_dfrbpq_1`` of 48.9888 um2. The
+top's ``u_spare_0`` holds two more scan flops on ``pclk``, 18 cells in
+326.59 um2. The delay cell serves a new path that needs hold delay, as a
+path into a table input does (up to 0.91 ns at the slow corner), and the
+diode a long new wire on a small gate input.
 
-The RTL, model and testbench changes are patches in ``eco/``, and
-``make eco`` applies them to a copy under the build folder, so ``rtl/``,
-``model/``, ``tb/`` and the flow of release 1.0 are unchanged and
-``make signoff`` still rebuilds release 1.0. The ECO stage starts only
-from a routed top whose DEF has the hash of the release run.
+9.2 Ties and open outputs
+-------------------------
 
-A new synthesis of the patched top would name every gate of the read
-select afresh and replace about 1,000 cells around the light registers.
-The release read select is kept instead, and the change is a small edit at
-its last stage: the STATUS value, gated by the decode of a read of 0x0004
-in the decode state, is ORed into the D inputs of read data bits [21:0],
-and the same decode clears that access's error bit. The edit's gates are
-written as one small module, synthesized alone, and connected by the ECO
-stage to the release registers by their names. Equivalence is proved
-against the patched RTL synthesized again.
+The wrapper has a port for every input and output of its cells and for
+its two ties (``tie_hi``, ``tie_lo``). The parent connects every input of
+a cluster to that cluster's own ``tie_lo`` and leaves every output open.
+A cluster without ``pclk`` flops has its ``pclk`` and ``prst_n`` ports
+tied in the same way. The tie nets are held untouchable from the RTL on,
+so no buffer or second tie cell is put on them.
 
-The ECO stage reads the routed release top, removes fill only around the
-places of the new cells, and places each new cell next to the registers
-it reads or feeds while every release cell is locked. Repair may then
-size the new cells and buffer the nets that the edit touches, and nothing
-else. The changed nets are routed incrementally and the gaps are filled
-again. The stage repeats repair and routing on extracted wires, at most
-twice, until hold is met and setup leaves 0.08 ns, more than the 0.023 ns
-by which sign-off read release 1.0 below the flow. Read data bits [3:1]
-and [15:13], where STATUS reads 0, keep their release D inputs.
+The ties stand in the parent, and not inside the wrapper, so that a fix
+can name the spare cells that it uses. Its RTL change is written on the
+ports of one cluster: it drives the inputs that it needs from its own
+logic in place of ``tie_lo`` and reads the outputs. The resynthesized RTL
+then holds the same cells and registers under the same names as the
+edited layout, and equivalence proves the fix register by register. With
+the ties inside the wrapper, the reference would hold the spare flop with
+D tied low beside a new register, and that proof would fail. Because every
+input is tied by the cells of its own cluster, a fix opens connections
+inside the cluster that it uses and nowhere else.
 
-9.3 What stays frozen
+The open outputs and tied inputs raise structure items in sign-off, and
+mutants and coverage items that no test can reach. The sign-off
+configuration of each level lists every such item with its reason, and
+the mutant draw is left as it is.
+
+9.3 Spare flops
+---------------
+
+The spare flop of every cluster is clocked by the level's core clock on a
+branch without a clock gate, and reset asynchronously by the level's
+synchronized core reset. In the top that is the output of the core reset
+synchronizer, which scan mode bypasses to the ``rst_n`` port, as for every
+other asynchronous reset of the top. The registered copy of it that
+resets the core shifts with its chain, and would clear the spare flops
+during a shift. In the lane it is the lane's ``rst_n`` port. The top
+drives the lanes' ``rst_n`` from the registered copy, and in scan mode
+from the synchronizer's output, so that no shift clears a lane's spare
+flops either. Its D input is tied low. The clock tree therefore
+balances it with the other sinks, and a fix that uses it changes no clock
+net. The top's ``u_spare_0``, beside the APB slave, holds two more flops
+on ``pclk``, reset by the synchronized ``presetn``. A fix in the register
+access can then add a ``pclk`` state bit or a synchronizer stage, where a
+``clk`` spare flop would add an unsynchronized crossing and the wrong
+reset.
+
+The scan stage swaps every spare flop for ``sg13g2_sdfrbpq_1``, like any
+other flop, and each joins a chain of its own clock, the two ``pclk``
+flops the ``pclk`` chain. The chains test them, and a fix rewires only the
+functional D input of the flop that it uses.
+
+From the floorplan to the end of routing the flow holds the spare cells,
+and the nets that join only cells of one cluster (its ties and open
+outputs), as untouchable. Without that, dead-logic removal would delete
+every cluster, because no output has a load, buffer removal would take
+the spare buffer, and tie repair would give each tied input a tie cell of
+its own. Scan replacement skips an untouchable flop, so the marks on the
+spare flops and their nets are lifted for the scan swap and again for the
+stitching, and set again after each. The scan enable's buffer tree is
+built during the stitching, so the spare flops hang on it like every
+other flop. The clusters are fixed only after the
+swap, because the scan flop is 16.80 um wide against 12.96 um and would
+overlap its neighbour if its place were already fixed.
+
+9.4 Reach
+---------
+
+Every flop of a level must lie within 250 um of the centre of a cluster,
+measured in a straight line, and the floorplan check
+(``scripts/check_floorplan.py``) reports the worst flop at both levels.
+Along the routing, a flop at 250 um can be up to 354 um of wire from the
+cluster (250 um at 45 degrees), which a ``_1`` gate drives in a few
+hundred picoseconds at the slow corner. That delay is accepted to hold the
+lane's utilization near 52%. A grid that held 250 um along the routing
+would need about 30 clusters in the lane.
+
+9.5 Placement and number of clusters
+------------------------------------
+
+The clusters are placed from the placed logic, in the flow's spare stage
+right after the first global placement, because no logic has a place
+before it. A site is first put at the placed centre of each group of the
+logic most likely to change, listed below. The site of the first group
+takes ``u_spare_0``, which in the top is the cluster with the ``pclk``
+flops.
+
+==============  ========================================================
+Level           Groups, in order
+==============  ========================================================
+``flu_lane``    control (``gate_count``, ``slot_*`` and the valid, first
+                and last lines), table index (``u_lut_index``),
+                accumulators (``u_accum``)
+``flu_top``     register access with the ``pclk`` flops (``u_apb``),
+                dealer, collector, broadcast
+==============  ========================================================
+
+Sites are then added one at a time while a flop lies beyond 95% of the
+reach (237.5 um) from every site. For each new site the stage takes
+points around the farthest flop, at its place and at 0.3, 0.6 and 0.85 of
+237.5 um from it in 16 directions, finds the legal footprint nearest to
+each (see below), and keeps the one that covers the farthest flop and the
+most flops that no site covers yet. Reach counts from the footprint, so a
+site that falls on a table counts from where its cluster can stand. The
+5% margin keeps within 250 um the flops that detailed placement and
+repair move later. The sites so found are the clusters that the placement
+needs. Each level holds one cluster more than the most that a placement
+of release 1.2 needed, and the extra ones go to the flop farthest from
+every site. The stage fails when the level needs more clusters than its
+netlist holds, and again when the placed clusters leave a flop beyond
+250 um.
+
+Each cluster fills two abutting rows beside its site, widest cells first,
+in a footprint of 57 sites (27.36 um) by 7.56 um, and 92 sites
+(44.16 um) for ``u_spare_0``. The footprint must lie on rows over its
+whole width, which keeps it clear of the tables, macros and their halos.
+It must also stay clear of blockages and at least 5 um from the other
+clusters. The first such place found in rings around the site is taken,
+and its cells are set firm. The scan chains are then stitched, the spare
+flops included. Fill is placed later in the flow, after the clusters, so
+a metal-only fix leaves the fill as it is. The stage lists every cluster
+with its site, place and cells, and the worst flop, in
+``build/<level>/reports/spare_clusters.txt``.
+
+The placements of release 1.2 gave the figures below. The number needed
+moves by one or two between runs as the logic's placement moves; the lane
+needed 17 in one run with an earlier choice of sites.
+
+==========================================  ==============  ==============
+Quantity                                    ``flu_lane``    ``flu_top``
+==========================================  ==============  ==============
+Clusters needed at 237.5 um, most seen      17              20
+Clusters needed at 237.5 um, release run    16              20
+Clusters in the netlist                     18              21
+Worst flop to the nearest cluster           |lane_reach|    |top_reach|
+Cluster area                                3,592 um2       4,318 um2
+Cells added                                 288             338
+==========================================  ==============  ==============
+
+The lane's clusters take 0.22% of its core of 1,654,642 um2. At the first
+placement of release 1.2 the lane lies at |lane_util| with the spare cells
+and |lane_util_without| without them, on the unchanged outline.
+
+9.6 Later metal-only ECOs
+-------------------------
+
+A fix after release 1.2 that fits the spare cells is made as a metal-only
+ECO. It may use any spare cell of the level, and of a spare flop its
+functional D input and its output. It connects them with new wires and
+removes the ties from the inputs that it uses, and it changes no cell,
+place or fill. Its RTL change is written on the ports of the clusters that
+it uses (section 9.2), and that RTL, synthesized again, is the reference
+of its equivalence check. Its start is
+the routed database of release 1.2, which the repository does not hold.
+The ECO rebuilds it from the release tag and goes on only when the
+rebuilt start matches the base layer record (section 9.7).
+
+The ECO has its own sign-off configuration, with the same locked limits
+and the settings listed below.
+
+============================================  ==============================================
+Setting                                       Value
+============================================  ==============================================
+``[frozen]`` ``start``                        The rebuilt routed DEF of release 1.2, matched
+                                              to the base layer record
+``[frozen]`` ``keep``                         ``base_layers``, ``placement``,
+                                              ``clock_tree``, ``ports``, ``pins``,
+                                              ``outline``
+``[frozen]`` ``except``                       The spare cells used, with the reason, only
+                                              where a check needs it
+Goals ``cells_added``, ``cells_removed``,     0
+``cells_moved``, ``cells_resized``
+Goal ``nets_rerouted``                        A ceiling set from the edit's nets before
+                                              the run
+============================================  ==============================================
+
+The router must leave as they are the wires of the clock nets and of every
+net that the ECO does not touch. The frozen clock tree compares cells,
+places and sinks but not wires, so a project check compares the wires of
+every clock net with the start.
+
+9.7 Base layer record
 ---------------------
 
-Sign-off's frozen check compares the ECO top with the routed release top.
-Ports, pin shapes, pin order, outline, the placement of every release
-cell and the clock tree must be unchanged, because chip integration holds
-the block's abstract and its clock budget from release 1.0. The check
-does not compare fill, so the fill removed around the new cells needs no
-exception. The goals of the ECO's own configuration bound the cells added
-and the nets routed again; the figures are recorded in *Release 1.1:
-STATUS register by ECO* (run record).
+The base layers of a level are every cell's master, name, place and
+orientation, fill included, which a metal-only ECO must not change. At
+the release, ``scripts/base_layers.py`` reads the routed DEF of each level
+and writes its record to ``release/1.2/flu_lane.base`` and
+``release/1.2/flu_top.base``. A record begins with the lines listed below.
+
+===============  ==============================================================
+Line             Value
+===============  ==============================================================
+``level``        Design name of the level
+``release``      1.2
+``def_sha256``   SHA-256 of the routed DEF file
+``base_sha256``  SHA-256 of the cell lines that follow
+``cells``        Number of cell lines
+``units``        DEF database units per micron
+``kit``          Newest heading of the kit's change log and the file's SHA-256,
+                 because the kit carries no version file
+``tools``        Versions of synthesis, layout, equivalence checker and simulator
+===============  ==============================================================
+
+A line ``components`` follows, and then one line for every component of
+the DEF, sorted by name: name, master, x and y in database units,
+orientation and placement status.
+
+A rebuild from the tag can differ from the release, because a changed
+tool, kit or thread count moves thousands of cells, and the frozen check
+of an ECO would then compare the ECO with that rebuild and pass. A later
+ECO therefore rebuilds both levels from the tag and runs
+``scripts/base_layers.py check`` on each rebuilt routed DEF against its
+record before any edit. The check passes only when every cell and the DEF
+hash match the record. Otherwise it fails and lists the cells removed,
+added, of another master, moved, turned or of another status (the first
+20), and notes any kit or tool version that differs. It also fails when
+the cells match and the DEF hash differs, since the start then differs
+from the released DEF in its wires or elsewhere, and when a file or line
+cannot be read.
+
+10. Release history
+===================
+
+The releases of the unit are listed below. Each is rebuilt from its tag
+with the commands that its README gives.
+
+=======  ===========  ==================================  ===================================
+Release  Commit       Made as                             Change
+=======  ===========  ==================================  ===================================
+1.0      ``a1729b2``  Full implementation of both levels  First release
+1.1      ``4c264d6``  ECO on the routed top of release    STATUS register at 0x0004, lane
+                      1.0                                 unchanged
+1.2                   Full implementation of both levels  STATUS in the RTL, spare cells
+                      from RTL                            (section 9), outline, pins and
+                                                          ports of release 1.1
+=======  ===========  ==================================  ===================================
+
+Release 1.1 kept the RTL and scripts of release 1.0, so that they still
+rebuilt release 1.0, and applied its RTL, model and testbench changes as
+patches to a copy. It kept the release 1.0 read select and ORed the gated
+STATUS value into the D inputs of read data bits [21:0], 117 cells added
+to the routed top, proved equal to the patched RTL synthesized again. Its
+run record is *Release 1.1: STATUS register by ECO*. Release 1.2 folds that
+change into the RTL, model and testbench and removes the ECO stage and its
+sign-off configuration. Each level signs off with its own configuration,
+and the project's floorplan and abstract checks hold the ports, pins and
+outlines of release 1.2 to those of release 1.1.
+
+.. |top_reach| replace:: (top_reach)
+.. |lane_util_without| replace:: (lane_util_without)
+.. |lane_reach| replace:: (lane_reach)
+.. |lane_util| replace:: (lane_util)

@@ -355,18 +355,12 @@ module flu_lane
   // Every input of a cluster is tied by that cluster's own tie cells, and
   // the tie nets get no buffers, so that a fix opens only connections
   // inside the cluster that it uses.
-  // rst_n comes from a scan flop of the top, so the spare flops' asynchronous
-  // reset is held off while the chains shift.
-  logic spare_rst_n;
-
-  assign spare_rst_n = rst_n | scan_en;
-
   (* dont_touch = "true" *) logic [17:0] spare_hi;
   (* dont_touch = "true" *) logic [17:0] spare_lo;
 
   flu_spare_cluster u_spare_0 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[0]),
     .prst_n   (spare_lo[0]),
     .tie_hi   (spare_hi[0]),
@@ -407,7 +401,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_1 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[1]),
     .prst_n   (spare_lo[1]),
     .tie_hi   (spare_hi[1]),
@@ -448,7 +442,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_2 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[2]),
     .prst_n   (spare_lo[2]),
     .tie_hi   (spare_hi[2]),
@@ -489,7 +483,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_3 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[3]),
     .prst_n   (spare_lo[3]),
     .tie_hi   (spare_hi[3]),
@@ -530,7 +524,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_4 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[4]),
     .prst_n   (spare_lo[4]),
     .tie_hi   (spare_hi[4]),
@@ -571,7 +565,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_5 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[5]),
     .prst_n   (spare_lo[5]),
     .tie_hi   (spare_hi[5]),
@@ -612,7 +606,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_6 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[6]),
     .prst_n   (spare_lo[6]),
     .tie_hi   (spare_hi[6]),
@@ -653,7 +647,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_7 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[7]),
     .prst_n   (spare_lo[7]),
     .tie_hi   (spare_hi[7]),
@@ -694,7 +688,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_8 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[8]),
     .prst_n   (spare_lo[8]),
     .tie_hi   (spare_hi[8]),
@@ -735,7 +729,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_9 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[9]),
     .prst_n   (spare_lo[9]),
     .tie_hi   (spare_hi[9]),
@@ -776,7 +770,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_10 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[10]),
     .prst_n   (spare_lo[10]),
     .tie_hi   (spare_hi[10]),
@@ -817,7 +811,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_11 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[11]),
     .prst_n   (spare_lo[11]),
     .tie_hi   (spare_hi[11]),
@@ -858,7 +852,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_12 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[12]),
     .prst_n   (spare_lo[12]),
     .tie_hi   (spare_hi[12]),
@@ -899,7 +893,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_13 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[13]),
     .prst_n   (spare_lo[13]),
     .tie_hi   (spare_hi[13]),
@@ -940,7 +934,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_14 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[14]),
     .prst_n   (spare_lo[14]),
     .tie_hi   (spare_hi[14]),
@@ -981,7 +975,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_15 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[15]),
     .prst_n   (spare_lo[15]),
     .tie_hi   (spare_hi[15]),
@@ -1022,7 +1016,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_16 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[16]),
     .prst_n   (spare_lo[16]),
     .tie_hi   (spare_hi[16]),
@@ -1063,7 +1057,7 @@ module flu_lane
 
   flu_spare_cluster u_spare_17 (
     .clk      (clk),
-    .rst_n    (spare_rst_n),
+    .rst_n    (rst_n),
     .pclk     (spare_lo[17]),
     .prst_n   (spare_lo[17]),
     .tie_hi   (spare_hi[17]),

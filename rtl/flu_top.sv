@@ -57,6 +57,13 @@ module flu_top
     core_rst_n <= core_async_rst_n;
   end
 
+  // The lanes' spare flops take rst_n as an asynchronous reset. The
+  // registered copy shifts with its chain, so in scan mode the lanes get the
+  // synchronizer's output, which then follows the rst_n port.
+  logic lane_rst_n;
+
+  assign lane_rst_n = scan_mode ? core_async_rst_n : core_rst_n;
+
   // --------------------------------------------------------------------------
   // APB slave and register access
   // --------------------------------------------------------------------------
@@ -233,7 +240,7 @@ module flu_top
 
   flu_lane u_lane0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n),
     .bc_valid        (bc_valid),
     .bc_light        (bc_light),
     .bc_dir          (bc_dir),
@@ -262,7 +269,7 @@ module flu_top
 
   flu_lane u_lane1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n),
     .bc_valid        (bc_valid),
     .bc_light        (bc_light),
     .bc_dir          (bc_dir),
@@ -291,7 +298,7 @@ module flu_top
 
   flu_lane u_lane2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n),
     .bc_valid        (bc_valid),
     .bc_light        (bc_light),
     .bc_dir          (bc_dir),
@@ -320,7 +327,7 @@ module flu_top
 
   flu_lane u_lane3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n),
     .bc_valid        (bc_valid),
     .bc_light        (bc_light),
     .bc_dir          (bc_dir),

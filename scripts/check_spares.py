@@ -356,10 +356,12 @@ def tie_of(layout, index, net):
 
 def check_level(report, level, layout, instances, defaults, cluster_cells, settings, sequential, masters):
     clusters = {}
+    full_name = {}
     for name, master in layout.components.items():
         spare = SPARE.match(name)
         if spare:
             clusters.setdefault(int(spare.group(1)), {})[name[spare.end():]] = master
+            full_name[(int(spare.group(1)), name[spare.end():])] = name
 
     # Clusters against the RTL
     missing = [f"u_spare_{index} is in the RTL and not in the layout" for index in sorted(set(instances) - set(clusters))]
@@ -388,7 +390,7 @@ def check_level(report, level, layout, instances, defaults, cluster_cells, setti
     flops = []
     for index, held in sorted(clusters.items()):
         for name, master in sorted(held.items()):
-            component = f"u_spare_{index}.{name}"
+            component = full_name[(index, name)]
             pins = {pin: direction for pin, direction in masters[master].items() if direction != "SUPPLY"}
             if master in sequential:
                 flops.append((index, name, component))

@@ -14,7 +14,7 @@ SHOWN_MAX = 40
 
 # Spare cells are known by their cluster's instance name, and a spare flop
 # by its master, so that one left unswapped is caught as well.
-SPARE = re.compile(r"u_spare_\d+\.")
+SPARE = re.compile(r"u_spare_\d+[./]")
 FLOP = re.compile(r"sg13g2_s?df")
 
 
