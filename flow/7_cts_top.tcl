@@ -110,6 +110,18 @@ report_clock_skew -digits 3 -include_internal_latency >> $reports/7_cts_latency_
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# In scan mode rst_n reaches every asynchronous reset pin through the
+# synchronizer's bypass, within a bound of its own. The spare flops spread
+# that net over the die, and only a repair in that mode sees it.
+set ::env(SIGNOFF_MODE) shift
+read_constraints
+add_macro_hold_margin $macro_hold_extra
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+set ::env(SIGNOFF_MODE) func
+read_constraints
+add_macro_hold_margin $macro_hold_extra
+
 detailed_placement
 estimate_parasitics -placement
 set area_setup [cell_area]
