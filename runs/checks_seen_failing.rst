@@ -229,3 +229,386 @@ other content and on a missing DEF, failed with exit code 1::
 
    build/flu_top/final.def: FAILED
    build/flu_top/final.def: FAILED open or read
+
+10. Spare reach in the floorplan check
+======================================
+
+The floorplan check measures at each level the straight-line distance from
+every flop to the nearest spare cluster, and fails above the settings'
+``spare_reach`` of 250 um or when the level holds no cluster. A flop is
+every instance of a library cell with a flop or a latch, scan flops
+included and spare flops excluded, and a cluster stands at the centre of
+the bounding box of its cells ``u_spare_<n>.*``. On the placed levels of
+release 1.2 it passes:
+
+::
+
+   pass  floorplan.flu_lane.spare_reach  239.8 um (at most 250), 3374 flops, 16 clusters,
+         worst u_lut.d0_read\[1\]$_DFF_P_ at (78.5, 410.1) to u_spare_3
+   pass  floorplan.flu_top.spare_reach  224.0 um (at most 250), 4554 flops, 21 clusters,
+         worst u_collector.g_entry\[22\].data\[17\]$_DFF_P_ at (2044.1, 1328.7) to u_spare_2
+
+It was then run on two copies of the placed DEFs in ``build/spc_test``,
+each with the other level's real DEF beside it, for example:
+
+::
+
+   python3 scripts/check_floorplan.py --flow flow \
+     --lane build/spc_test/6_dpl.def --lane-chains build/flu_lane/reports/scan_chains.txt \
+     --top build/flu_top/6_dpl.def --top-chains build/flu_top/reports/scan_chains.txt \
+     --lane-lef build/flu_lane/flu_lane.lef
+
+Both runs failed with exit code 1, as listed below.
+
+=====================================  ==========================================  ===============================================
+Bad input                              Change                                      Outcome
+=====================================  ==========================================  ===============================================
+Lane without one cluster               The 16 components of ``u_spare_3``, the     ``364.8 um (at most 250), 3374 flops, 15``
+                                       cluster nearest to the worst flop, taken    ``clusters``, worst
+                                       out of ``6_dpl.def``                        ``u_lut.rr_read\[2\]$_DFF_P_`` at (111.6,
+                                                                                   179.6) to ``u_spare_15``
+Top without any cluster                Every ``u_spare_<n>.*`` component taken     ``no spare cluster (u_spare_<n>) in the``
+                                       out of ``top_6_dpl_no_spares.def``          ``layout``
+=====================================  ==========================================  ===============================================
+
+The nets of the removed cells were left in both copies, so the chain
+check still traced the removed spare flops and failed too
+(``3390 of 3389 chained`` in the lane). The placed levels of release 1.2 fail
+``scan_enable_buffered`` at both levels (17 and 24 loads on the port's
+net), because the SCE pins of the spare flops stay on the port's net
+beside its first buffer.
+
+11. Spare clusters in the routed netlist
+========================================
+
+``scripts/check_spares.py`` (make target ``check-spares``) reads a level's
+routed DEF and holds its clusters to the RTL. The cluster count must equal
+the ``u_spare_<n>`` instances of the level's RTL, and each cluster must
+hold exactly the cells of ``flu_spare_cluster`` by name and master, with
+the flops as their scan twins. Every gate input must be on a net driven by
+its own cluster's tie, no tie net may leave its cluster, and every gate
+output must be open. Every spare flop must have CLK on the clock port that
+the RTL gives it with no clock gate on the way, RESET_B on the level's
+reset of that clock and not on a tie, SCE on ``scan_en``, D on its own
+cluster's tie, and SCD and Q in a chain of its own clock traced from the
+scan input ports. The level's reset of a clock is the one that most of its
+other reset flops take. Where none has one, as in the lane, it is the level
+port that the RTL connects, or else the one gate that resets every spare
+flop of that clock, which must not be a flop. A DEF that it cannot parse,
+a master in no LEF file and a missing file fail it. On the routed lane it
+passes all 11 checks:
+
+::
+
+   python3 scripts/check_spares.py --level flu_lane --def build/flu_lane/final.def \
+     --rtl rtl/flu_lane.sv --cluster rtl/flu_spare_cluster.sv --flow flow
+   check_spares flu_lane: 11 passed, 0 failed
+
+The same command was run on five bad copies of the lane's placed or
+routed DEF in ``build/spc_test``. Each run failed with exit code 1, as
+listed below.
+
+=====================================  ==========================================  ===============================================
+Bad input                              Change                                      Outcome
+=====================================  ==========================================  ===============================================
+One spare cell removed                 ``u_spare_5.u_nor_1`` taken out of the      ``u_spare_5.u_nor_1 (sg13g2_nor2_1) is``
+                                       components and its nets                     ``missing``. A first copy that left its
+                                       (``lane_cell_removed.def``)                 pins on the tie net failed as unread:
+                                                                                   ``net spare_lo\[5\] names no component``
+One spare input on a logic net         ``u_spare_7.u_nand_0`` pin A moved from     ``u_spare_7.u_nand_0 A is on net net294,``
+                                       ``spare_lo[7]`` onto the reset net          ``driven by rebuffer294/Y``
+                                       ``net294`` (``lane_input_moved.def``)
+One spare input on another tie         The same pin moved onto ``spare_lo[8]``     The gate input check, and
+                                       (``lane_input_other_tie.def``)              ``u_spare_8.u_tie_lo L_LO (net``
+                                                                                   ``spare_lo\[8\]) reaches``
+                                                                                   ``u_spare_7.u_nand_0 A``
+Spare flop reset tied                  ``u_spare_9.u_dff`` pin RESET_B moved onto  ``u_spare_9.u_dff RESET_B is tied by``
+                                       a tie-high net of the routed lane           ``_80175_``
+                                       (``lane_reset_tied.def``)
+Missing DEF                            ``build/spc_test/none.def``                 ``cannot read build/spc_test/none.def``
+=====================================  ==========================================  ===============================================
+
+On the routed top (``make check-spares``) it fails the resets of the 21
+``clk`` spare flops. They take ``core_rst_n``, the registered copy of the
+core reset, on their asynchronous RESET_B, while every other reset flop on
+``clk`` takes the synchronizer's output, which ``scan_mode`` switches to
+the ``rst_n`` port:
+
+::
+
+   FAIL  spares.flu_top.flop resets  21 differ, the level's reset of their clock
+         (clk: _19952_ (sg13g2_mux2_2) X; pclk: _10739_ (sg13g2_mux2_1) X)
+           u_spare_0.u_dff RESET_B comes from core_rst_n$_DFF_P_ (sg13g2_sdfrbpq_1) Q, ...
+
+``core_rst_n$_DFF_P_`` is itself a scan flop of chain 16, so its output
+follows the shifted data and clears the spare flops during shift (section
+12). The two ``pclk`` spare flops take the APB reset's switched output and
+pass. The RTL has since been changed: the top's clusters take
+``core_async_rst_n``, and the lane's take ``rst_n | scan_en``, because the
+lane's ``rst_n`` also comes from that scan flop of the top. The check passes
+the lane's new reset, an ``sg13g2_or2_2`` on every spare flop, at global
+placement. Neither level has been routed with that RTL yet.
+
+12. Scan check through the spare flops
+======================================
+
+``tests/scan_shift.py`` stops before it writes the testbench unless every
+spare flop of the netlist is in the chain record. A spare flop is an
+instance named ``u_spare_<n>.*`` whose master is a flop of the kit
+(``sg13g2_df*`` or ``sg13g2_sdf*``), so a spare flop left unswapped is
+caught too. A netlist without any spare flop fails. Each recorded flop,
+spare flops included, is then checked after every pass of the shift. On
+the routed lane the target passes:
+
+::
+
+   make scan-check SCAN_LEVELS=flu_lane SCAN_DIR=build/spc_test/scan_lane
+   scan check flu_lane: PASS 4 chains, 3390 flops with 16 spare, 10944 shifts
+
+It was run on two bad inputs of the routed lane, each given by
+``SCAN_BUILD`` as a folder of its own in ``build/spc_test``. Both runs
+failed, with exit code 2 from make:
+
+=====================================  ==========================================  ===============================================
+Bad input                              Change                                      Outcome
+=====================================  ==========================================  ===============================================
+Record without a spare flop            ``u_spare_3.u_dff`` taken out of chain 0    ``SCAN FAIL 1 of 16 spare flops of``
+                                       of the record and the length set to 846     ``.../final.v are in no chain of``
+                                       (``scan_bad``)                              ``.../scan_chains.txt: u_spare_3.u_dff``
+Spare flop off its chain               ``u_spare_3.u_dff`` takes SCD from its      ``scan_out[0] is 0 after 848 shifts,``
+                                       cluster's tie instead of the flop before    ``expected 1``, 40 failures shown
+                                       it (``scan_link``)
+=====================================  ==========================================  ===============================================
+
+On the routed top the check fails with 54,003 errors, from the first bit
+that reaches a port (``scan_out[19] is x after 896 shifts, expected 1``).
+The ``clk`` spare flops take RESET_B from ``core_rst_n$_DFF_P_``, which is
+unknown until the shift fills it and then follows the shifted data. A
+copy of the routed netlist with only those 21 RESET_B pins moved onto the
+synchronizer's switched output (``_10143_``) passes, in a folder of its
+own given by ``SCAN_BUILD``:
+
+::
+
+   scan check flu_top: PASS 6 chains, 4577 flops with 23 spare, 12519 shifts
+
+So the failure comes from the spare flops' reset alone, which the RTL
+change of section 11 addresses. Neither check has been run on levels
+routed from that RTL.
+
+13. Base layer record
+=====================
+
+``scripts/base_layers.py write`` reads a level's routed DEF and writes its
+base layer record. The header gives the level, the release, the DEF's
+sha256, the sha256 of the cell lines, the cell count, the DEF units, the
+kit's version and the tool versions. One line per component follows,
+sorted by name, with its master, place in database units, orientation and
+status, so fill, antenna and spare cells are included. The kit holds no
+version or commit file, so its version is the newest heading of
+``CHANGELOG.md`` in ``$PDK_ROOT/ihp-sg13g2`` (``Unreleased-2024-10-14``)
+with that file's sha256. The tool versions are ``TOOL_RELEASES`` of
+``tools/tools.mk``, one word each under the keys synthesis, layout,
+equivalence and simulator. ``check`` compares a DEF with a record, lists
+the first 20 differences and says whether the base layers, the DEF's hash
+or both differ. A changed kit or tool version is noted and does not fail
+it. The make targets ``base-record`` and ``base-check`` (``scripts/release.mk``)
+have no prerequisites, so ``make -n`` shows only the script's commands.
+
+Release 1.2 had not been routed yet, so the records were written in
+``build/bl_test/records`` from copies of the routed levels of releases 1.0
+and 1.1, and checked against the unchanged copies. The include line was not
+yet in the Makefile, so make was given both files:
+
+::
+
+   make -f Makefile -f scripts/release.mk base-record base-check RELEASE=1.1 \
+     BASE_BUILD=build/bl_test/rel11 BASE_RECORDS=build/bl_test/records
+   BASE RECORD flu_lane: 110551 cells, base cd44f2b872110532, DEF b13023d674483fbf, written to build/bl_test/records/flu_lane.base
+   BASE RECORD flu_top: 141043 cells, base 1619f76bf1233ae6, DEF ebec31f1dbccb805, written to build/bl_test/records/flu_top.base
+   BASE PASS flu_lane: 110551 cells and the DEF hash match release 1.1
+   BASE PASS flu_top: 141043 cells and the DEF hash match release 1.1
+   2 passed, 0 failed
+
+In ``build/bl_test/moved`` the lane's ``_40099_`` (``sg13g2_nand2_1``) was
+then moved east by one site of 0.48 um, and the top was left as it was.
+The check failed on the lane with exit code 1, and make exited with 2:
+
+::
+
+   make -f Makefile -f scripts/release.mk base-check BASE_BUILD=build/bl_test/moved \
+     BASE_RECORDS=build/bl_test/records
+   BASE FAIL flu_lane: base layers differ from release 1.1, 1 difference, 110551 cells in the DEF and 110551 in the record
+     moved    _40099_ (832800 378000) -> (833280 378000)
+     DEF hash 4ef2b879b00327cda5dac5e6871823b04ead9d39b7114a380a1cdda4aee11245, recorded b13023d674483fbf9c8ef0a6b7ca4294f6b5bcace8c63ac4faa16f0bae6fbaf2
+   BASE PASS flu_top: 141043 cells and the DEF hash match release 1.1
+   1 passed, 1 failed
+
+The script was also run by hand on the bad inputs below, made from the
+lane's copy. Each run exited with status 1.
+
+=====================================  ==========================================  ===============================================
+Bad input                              Change                                      Outcome
+=====================================  ==========================================  ===============================================
+Wire moved                             One Metal2 segment of a net 0.4 um north    ``base layers match release 1.1, but the DEF``
+                                                                                   ``hash differs``
+Four cell changes                      A filler removed, a buffer added, one       ``4 differences``, listed as ``removed``,
+                                       NAND resized and one turned from N to FN    ``master``, ``orient`` and ``added``
+DEF without components                 The COMPONENTS section taken out            ``has no COMPONENTS section``, in both modes
+DEF cut short                          The first 5000 lines only                   ``ends inside its COMPONENTS section``
+Missing file                           A DEF or record that does not exist         ``No such file or directory``
+Record line not understood             Status ``PLACE`` on one cell line           ``build/bl_test/records/badline.base:2000:``
+                                                                                   ``cell line not understood``
+Record edited                          One cell's x changed in the record          ``its cell lines do not give its own base``
+                                                                                   ``digest``
+Record header not understood           ``def_sha256`` renamed                      ``header line not understood``
+Tool version missing                   ``synthesis=`` with no version              ``tool version not understood``
+=====================================  ==========================================  ===============================================
+
+The check was not run on release 1.2, and whether a rebuild of a level
+from its tag gives the same DEF byte for byte was not tried.
+
+14. Results judged by content
+=============================
+
+The GDS rules, the freshness checks of the hand-off and the scan check
+compared file dates. A fresh checkout gives every file of the repository a
+new date, so make streamed the GDS again whenever ``flow/gds.py`` was newer,
+and the flat clock reports, which list ``constraints/flu_top.sdc`` among
+their inputs with its date, failed the hand-off's ``clock.*`` checks. Each
+date rule was replaced by a comparison of hashes, as listed below.
+
+=====================================  ==========================================  ===============================================
+Step                                   Date rule before                            Content rule now
+=====================================  ==========================================  ===============================================
+GDS of each level (make)               ``final.gds`` older than ``final.def`` or   ``gds.inputs`` changed (the DEF, for the top
+                                       ``flow/gds.py``, for the top also than the  the lane's GDS and abstract, ``flow/gds.py``
+                                       lane's GDS                                  and the kit's layouts and abstracts)
+``gds.current`` (hand-off)             Each GDS not older than its DEF, the top    ``final.gds.built`` begins with the current
+                                       not older than the lane's GDS               ``gds.inputs``, and the GDS, its DEF and the
+                                                                                   lane's GDS keep the hashes it gives
+``lane_views.current`` (hand-off)      Each view not older than ``views.inputs``   Each ``flu_lane_<corner>.lib.built`` begins
+                                                                                   with the current ``views.inputs``, and the
+                                                                                   views and the DEF keep their hashes
+``clock.*`` (hand-off)                 Each input listed by the report has the     Each input has the listed sha256
+                                       listed date
+Scan check                             The chain record not newer than the         The netlist holds exactly the record's flops,
+                                       netlist                                     and the shift checks their order
+=====================================  ==========================================  ===============================================
+
+A ``.built`` file is written by the rule's last recipe line: the input
+record that built the result, followed by the result's sha256. The flat
+sessions hash their inputs at the start and compare the hashes at the end.
+Other inputs changed since a result was made (scripts, kit views) are named
+by the hand-off check and do not fail it, as before.
+
+The GDS rules were run in ``build/bl_test/gds`` on copies of release 1.1's
+routed levels, with ``-o`` on the copied DEFs and the lane's abstract so
+that make did not start the flow. The first run streamed both levels. A
+second run, and a run with ``-W flow/gds.py`` (as after a checkout), did
+nothing, while ``make -n -W flow/gds.py`` with the Makefile before the
+change would have streamed both again. A lane DEF with one cell moved streamed the lane again,
+and then the top, because the lane's GDS changed.
+
+The views were made in the same folder by a copy of the Makefile with the
+``record_result`` line in both view rules, and ``make flat-clock`` was run
+with ``FLAT=build/bl_test/flat``. The freshness checks then passed, and still
+passed after the DEFs, netlists, parasitics and input records were given
+new dates.
+``scripts/check_handoff.py`` before the change failed the same folder
+(``older than their input record``, ``final.gds ... is older than
+final.def``). A fresh clone of the repository in ``build/bl_test/checkout``
+gave ``constraints/flu_top.sdc`` a new date and the same sha256, and the
+checks passed from there too:
+
+::
+
+   pass  lane_views.current  3 views and the abstract made from the routed lane's build/bl_test/gds/flu_lane/final.def
+   pass  gds.current  each GDS streamed from its DEF as it stands, the top with the lane's GDS
+   pass  clock.slow  current with its 14 inputs, 10 groups, latest top_flops 3.710 ns
+   pass  clock.typ  current with its 14 inputs, 10 groups, latest top_flops 2.272 ns
+   pass  clock.fast  current with its 14 inputs, 10 groups, latest top_flops 1.471 ns
+
+Each changed check was then given an input whose content changed while the
+result was not made again. The hand-off checks were run with
+``python3 scripts/check_handoff.py --handoff build/bl_test/handoff --lane
+build/bl_test/gds/flu_lane --top build/bl_test/gds/flu_top --flat
+build/bl_test/flat ...``, and the scan check with ``make scan-check
+SCAN_LEVELS=flu_lane`` and ``SCAN_BUILD`` on a folder of its own holding the
+placed lane of release 1.2 and its chain record. The hand-off folder held
+only the clock reports, so only the lines of the checks named below were
+read. Every case failed them, and the scan check exited with code 2 from
+make.
+
+=====================================  ==========================================  ===============================================
+Check                                  Change, result not made again               Outcome
+=====================================  ==========================================  ===============================================
+``gds.current``,                       Lane DEF with one cell moved                ``build/bl_test/gds/flu_lane/final.def changed``
+``lane_views.current``                                                             ``after .../final.gds was made from it``, and
+                                                                                   the same for ``flu_lane_slow.lib``
+``gds.current``,                       Then ``gds.inputs`` and ``views.inputs``    ``.../flu_lane/gds.inputs changed after``
+``lane_views.current``                 written again by make                       ``.../final.gds was made from it``, and the
+                                                                                   same for ``views.inputs``
+``gds.current``                        Lane GDS streamed again, top not            ``.../flu_lane/final.gds changed after``
+                                                                                   ``.../flu_top/final.gds was made from it``
+``gds.current``                        A line added to the top's ``.built``, or    ``line not understood: garbage line``, and
+                                       the file removed                            ``could not run: FileNotFoundError``
+``clock.slow``, ``typ``, ``fast``      A comment line added to the top's           ``stale: build/bl_test/gds/flu_top/final.v``
+                                       ``final.v``                                 ``differs from the one that the report was``
+                                                                                   ``made from``
+``clock.slow``                         A report that lists its inputs by date      ``input line not understood: 1970-01-01``
+                                                                                   ``00:00:01 ...``
+Scan check                             Flop 100 of chains 0 and 1 exchanged in     ``scan_in[0]: flop 100 of the record holds 1``
+                                       the record, as by a new stitching           ``after pass 3``, and more
+Scan check                             Flop 500 of chain 3 taken out of the        ``1 flops of .../6_dpl.v are in no chain of``
+                                       record and the length set to 847            ``.../scan_chains.txt, first``
+                                                                                   ``u_shade.primary_term[10]$_DFF_P_``
+=====================================  ==========================================  ===============================================
+
+The scan check passed on the unchanged lane with its chain record given a
+later date than the netlist (``PASS 4 chains, 3390 flops with 16 spare,
+10944 shifts``), which the script before the change failed as
+``scan_chains.txt is newer than 6_dpl.v``. The row ``Chain record newer
+than the netlist`` of section 4 therefore no longer applies.
+
+The ``record_result`` lines of the view rules were tried only in that copy
+of the Makefile, and the whole ``make handoff`` was not run. The flat timing
+reports now list hashes as well, which no check reads. A copy of the
+placed top of release 1.2 passed the new flop comparison and then failed
+the shift (``scan_out[19] is x after 896 shifts``). That was not diagnosed.
+
+15. Clock wires of a metal-only ECO
+===================================
+
+``scripts/compare_clock_wires.py`` (make target ``trial-clock-wires``)
+compares the routed wires of every clock net in the start DEF of an ECO
+with those in the ECO's DEF. A clock net is a net marked ``USE CLOCK`` or
+one that reaches a ``CLK``, ``A_CLK``, ``B_CLK`` or ``clk`` pin, and its
+wires are compared as the set of its routing statements. A missing file, a
+DEF without its NETS section, a net or wire that it cannot read and a net
+count other than the declared one fail it. On the trial of a metal-only
+ECO on the routed top of release 1.2 it passes:
+
+::
+
+   2644 clock nets compared, 6 other nets with changed wires
+   CLOCK WIRES PASS
+
+It was then run on a copy of the trial's DEF in ``build/trial_dev`` with
+one Metal2 segment of ``clknet_leaf_0__00524_`` moved 0.48 um east, on a
+DEF that does not exist and on a copy cut off before its NETS section.
+Each run failed with exit code 1:
+
+::
+
+   python3 scripts/compare_clock_wires.py build/trial/start.def build/trial_dev/top_one_clock_wire.def
+   CLOCK WIRES FAIL clknet_leaf_0__00524_: 1 wires removed, 1 added
+
+   python3 scripts/compare_clock_wires.py build/trial/start.def build/trial_dev/no_such.def
+   CLOCK WIRES FAIL build/trial_dev/no_such.def: No such file or directory
+
+   python3 scripts/compare_clock_wires.py build/trial/start.def build/trial_dev/top_cut.def
+   CLOCK WIRES FAIL build/trial_dev/top_cut.def: no NETS section
+
+Every clock net of the routed top is marked ``USE CLOCK``, so the rule on
+clock pins found no further net and was not seen to catch one.

@@ -238,7 +238,62 @@ cycle, expected none``, the latter again with the macro models in place.
 Survivors 14, 15 and 108 of the lane and 21 of the top stay listed with
 the reasons of section 4.
 
-7. Not checked
+7. Release 1.2
+==============
+
+The release 1.2 RTL holds STATUS and the spare clusters (16 in the lane
+and 21 in the top, at commit ``fe11c33``). Its function checks were run
+with ``signoff run signoff/flu_lane.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the same run of
+``signoff/flu_top.toml``, and every check passed at both levels. The
+draws did not move. Each lane mutant has the number and the change that
+it had in the run of section 6, and each top mutant those of the run on
+the release 1.1 ECO's patched copy. Against the top's runs of section 3,
+only the line numbers in the configuration, collector, dealer and FIFO
+files moved with the STATUS lines, so survivor 100 of section 2 is now at
+``rtl/flu_config.sv:238``. No mutant of either draw lies in a spare
+cluster or in its connections. The survivors were:
+
+::
+
+   survivor 14 (all): rtl/flu_half.sv:123: u_half.lifted_half_s1[5] stuck at 0 in 'carry ? 40'(lifted_half_s1) : 40'sd0', in the logic of u_half.product_vh (Yosys's $mux, pin B, bit 5 of 22)
+   survivor 15 (all): rtl/flu_half.sv:133: bit 14 of a constant inverted in 'rounded_vh > HIGH', in the logic of u_half.vh (Yosys's $gt, pin B, bit 14 of 17)
+   control: set aside by rule, without proof, and redrawn: 110. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   survivor 108 (control): rtl/flu_lane.sv:207: u_accum.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of first_line
+   survivor 21 (all): rtl/flu_reset_sync.sv:14: u_apb.u_reset_sync.first_stage is never reset
+
+The lines that sections 4.2 to 4.4 cite are unchanged in the new RTL, so
+survivors 14, 15 and 108 of the lane and 21 of the top stay listed with
+those reasons. Lane mutant 110 (``u_lut.u_d1.enable`` stuck at 1 in the
+D1 macro's read enable, ``rtl/flu_sram_1p_256x32.sv``, line 17) was set
+aside by the command's rule for a RAM's idle pins, and lane mutant 103
+and top mutant 17 were proved equivalent. The caught counts are listed
+below.
+
+=========  ========  =====================  =====================
+Level      Draw      Release 1.1            Release 1.2
+=========  ========  =====================  =====================
+flu_lane   all       28 of 30               28 of 30
+flu_lane   control   19 of 20               19 of 20
+flu_top    all       29 of 30               29 of 30
+flu_top    control   20 of 20               20 of 20
+=========  ========  =====================  =====================
+
+The verdict lines of the release 1.2 runs are:
+
+::
+
+   flu_lane  all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   flu_lane  control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   flu_top   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Coverage passed at both levels without an exclusion, and the spare
+clusters left no line or branch unreached. ``make bench`` passed all nine
+runs and ``make reset-check`` both benches, once the simulator read the
+kit's cell models for the clusters.
+
+8. Not checked
 ==============
 
 The judgements in section 4 rest on the RTL, on the bench passing under
