@@ -346,7 +346,7 @@ signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
 # every own check. Each step runs, whatever the ones before it gave, and
 # the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares
+                 check-abstract check-spares base-check
 
 signoff: final-lane views-lane final-top
 	@failed=""; \
