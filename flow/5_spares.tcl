@@ -441,6 +441,30 @@ proc reset_from_port {inst} {
   return 1
 }
 
+# Scan flops that reach a net through at most DEPTH gates. Synthesis may put
+# an inverter or a gate ahead of a synchronizer, where it stores a
+# complement, so the first stage is found through the logic before it.
+proc cone_flops {net depth} {
+  set found {}
+  set inst [driver_inst $net]
+  if {$inst eq ""} {
+    return {}
+  }
+  if {[is_scan_flop $inst]} {
+    return [list $inst]
+  }
+  if {$depth == 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend found {*}[cone_flops [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
 set second_stage {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
@@ -456,6 +480,28 @@ foreach inst [$block getInsts] {
     set first [expr {[dict get $domain [$source getName]] ne [dict get $domain $name]}]
   } elseif {$source ne "" && [string match "sg13g2_tie*" [[$source getMaster] getName]]} {
     set first [reset_from_port $inst]
+  }
+  # A flop that samples another clock's flops through logic is a first stage
+  # when it feeds one flop and nothing else; data held by a handshake feeds
+  # more.
+  set through_logic 0
+  if {!$first} {
+    foreach flop [cone_flops [[$inst findITerm D] getNet] 6] {
+      if {[dict get $domain [$flop getName]] ne [dict get $domain $name]} {
+        set through_logic 1
+      }
+    }
+  }
+  if {$through_logic} {
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net ne "NULL" && [llength [$q_net getBTerms]] == 0 && [llength [$q_net getITerms]] == 2} {
+      foreach iterm [$q_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+            && [is_scan_flop [$iterm getInst]]} {
+          set first 1
+        }
+      }
+    }
   }
   if {!$first} {
     continue
