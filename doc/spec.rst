@@ -630,14 +630,14 @@ Quantity                                    ``flu_lane``    ``flu_top``
 Clusters needed at 237.5 um, most seen      17              20
 Clusters needed at 237.5 um, release run    16              20
 Clusters in the netlist                     18              21
-Worst flop to the nearest cluster           |lane_reach|    |top_reach|
+Worst flop to the nearest cluster           236.4 um        230.0 um
 Cluster area                                3,592 um2       4,318 um2
 Cells added                                 288             338
 ==========================================  ==============  ==============
 
 The lane's clusters take 0.22% of its core of 1,654,642 um2. At the first
-placement of release 1.2 the lane lies at |lane_util| with the spare cells
-and |lane_util_without| without them, on the unchanged outline.
+placement of release 1.2 the lane lies at 52.08% with the spare cells
+and 51.86% without them, on the unchanged outline.
 
 9.6 Later metal-only ECOs
 -------------------------
@@ -744,8 +744,3 @@ change into the RTL, model and testbench and removes the ECO stage and its
 sign-off configuration. Each level signs off with its own configuration,
 and the project's floorplan and abstract checks hold the ports, pins and
 outlines of release 1.2 to those of release 1.1.
-
-.. |top_reach| replace:: (top_reach)
-.. |lane_util_without| replace:: (lane_util_without)
-.. |lane_reach| replace:: (lane_reach)
-.. |lane_util| replace:: (lane_util)

@@ -35,3 +35,13 @@ eco-4,flu_top,first repair with 0.8 ns in hand,11_status round 2,14263,0.119,0.0
 eco-5,flu_top,300 um limit on the edit's wires,11_status round 3,14263,-0.188,,0.048,0 edges short,,,0.645,eco_status.rst
 eco-6,flu_top,"91 gates, stop at any positive slack",final,14263,0.042,0.000,0.079,0 edges short,0,,0.645,eco_status.rst
 release-1.1,flu_top,release 1.1 from a clean checkout,final,14263,0.120,0.000,0.078,0 edges short,0,483741,0.645,eco_status.rst
+lane-r12-1,flu_lane,"16 spare clusters flattened, spare reset on rst_n",final,43542,0.030,0.000,0.267,0 edges short,0,652553,0.540,release_1_2.rst
+lane-r12-2,flu_lane,"18 clusters flattened, spare reset on rst_n or scan_en",final,43715,0.012,0.000,0.277,0 edges short,0,,0.540,release_1_2.rst
+lane-r12-3,flu_lane,"clusters kept as modules, reset on rst_n or scan_en",final,43438,-0.118,-1.021,0.247,0 edges short,0,,0.539,release_1_2.rst
+lane-r12-4,flu_lane,"clusters kept as modules, spare reset on rst_n",final,43616,0.028,0.000,0.263,0 edges short,0,649599,0.539,release_1_2.rst
+top-r12-1,flu_top,"21 clusters, spare reset on the registered core reset",final,,0.038,0.000,0.252,0 edges short,0,491793,0.645,release_1_2.rst
+top-r12-2,flu_top,"spare reset from the synchronizer, scan enable tree at stitching",final,,0.097,0.000,0.284,0 edges short,0,,0.645,release_1_2.rst
+top-r12-3,flu_top,"lanes' rst_n from the synchronizer in scan mode, clusters kept as modules",final,14589,-0.011,-0.011,0.248,0 edges short,0,,0.645,release_1_2.rst
+top-r12-4,flu_top,"scan-mode repair of the reset bound",final,14589,0.036,0.000,0.282,0 edges short,0,,0.645,release_1_2.rst
+top-r12-5,flu_top,"slow edges sized up, one path an endpoint",final,14589,0.027,0.000,0.281,0 edges short,0,,0.645,release_1_2.rst
+top-r12-6,flu_top,"slow edges sized up, 20 paths an endpoint, two passes",final,14589,0.020,0.000,0.278,0 edges short,0,494299,0.646,release_1_2.rst
