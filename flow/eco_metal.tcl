@@ -54,24 +54,61 @@ proc output_pins {master_name} {
   dict get $output_pins $master_name
 }
 
+# Synthesis keeps each spare cluster a module of its own, so the netlist is
+# flattened here and the cells take the database's names (u_spare_3/u_dff).
+set modules {}
+foreach chunk [split [string map [list endmodule \x01] $text] \x01] {
+  if {[regexp {(?:^|\n)\s*module\s+([^\s(]+)\s*\([^;]*\);(.*)$} $chunk -> module body]} {
+    dict set modules $module $body
+  }
+}
+if {![dict exists $modules [$block getName]]} {
+  error "no module [$block getName] in $::env(ECO_NETLIST)"
+}
+
+proc scoped_net {net prefix ports} {
+  if {[dict exists $ports $net]} {
+    return [dict get $ports $net]
+  }
+  return $prefix$net
+}
+
 set netlist_cells {}
 set netlist_drivers {}
-foreach {match master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $text] {
-  if {$master eq "module"} {
-    continue
-  }
-  set name [plain_name $name]
-  set pins {}
-  foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
-    dict set pins $pin [plain_name $net]
-  }
-  dict set netlist_cells $name [list $master $pins]
-  foreach pin [output_pins $master] {
-    if {[dict exists $pins $pin] && [dict get $pins $pin] ne ""} {
-      dict set netlist_drivers [dict get $pins $pin] [list $name $pin]
+proc read_module {module prefix ports} {
+  global modules netlist_cells netlist_drivers
+  set body [dict get $modules $module]
+  foreach {match master name pin_text} [regexp -all -inline {\n\s*(\S+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $body] {
+    if {$master in {module input output inout wire assign}} {
+      continue
+    }
+    set name $prefix[plain_name $name]
+    set pins {}
+    foreach {pin_match pin net} [regexp -all -inline {\.(\\\S+|\w+)\s*\(([^()]*)\)} $pin_text] {
+      set net [plain_name $net]
+      if {$net ne ""} {
+        set net [scoped_net $net $prefix $ports]
+      }
+      dict set pins [plain_name $pin] $net
+    }
+    if {[dict exists $modules $master]} {
+      foreach net [dict values $pins] {
+        if {[regexp {[{},]} $net]} {
+          error "a port of $name is on $net, more than one net, which is not read"
+        }
+      }
+      read_module $master $name/ $pins
+      continue
+    }
+    dict set netlist_cells $name [list $master $pins]
+    foreach pin [output_pins $master] {
+      if {[dict exists $pins $pin] && [dict get $pins $pin] ne ""} {
+        dict set netlist_drivers [dict get $pins $pin] [list $name $pin]
+      }
     }
   }
 }
+read_module [$block getName] "" {}
 if {[dict size $netlist_cells] == 0} {
   error "no cell read from $::env(ECO_NETLIST)"
 }
@@ -119,7 +156,7 @@ proc tie_nets {cluster netlist} {
   global netlist_cells
   set nets {}
   foreach {tie pin} {u_tie_lo L_LO u_tie_hi L_HI} {
-    set name u_spare_$cluster.$tie
+    set name u_spare_$cluster/$tie
     if {$netlist} {
       dict set nets [dict get [lindex [dict get $netlist_cells $name] 1] $pin] $tie
     } else {
@@ -133,7 +170,7 @@ set reconnections {}
 set used_cells {}
 set kept_pins 0
 foreach name [lsort [dict keys $netlist_cells]] {
-  if {![regexp {^u_spare_([0-9]+)\.} $name -> cluster] || [regexp {\.u_tie_(lo|hi)$} $name]} {
+  if {![regexp {^u_spare_([0-9]+)/} $name -> cluster] || [regexp {/u_tie_(lo|hi)$} $name]} {
     continue
   }
   set netlist_ties [tie_nets $cluster 1]
@@ -162,7 +199,7 @@ foreach name [lsort [dict keys $netlist_cells]] {
       if {[dict get $start_ties $now] eq $tie} {
         continue
       }
-      set target [start_net u_spare_$cluster.$tie [expr {$tie eq "u_tie_lo" ? "L_LO" : "L_HI"}]]
+      set target [start_net u_spare_$cluster/$tie [expr {$tie eq "u_tie_lo" ? "L_LO" : "L_HI"}]]
       set origin "$tie of its cluster"
     } else {
       set source [netlist_source $net]
@@ -171,7 +208,7 @@ foreach name [lsort [dict keys $netlist_cells]] {
       }
       lassign $source driver driver_pin
       set driver_master [lindex [dict get $netlist_cells $driver] 0]
-      if {[regexp {^u_spare_([0-9]+)\.} $driver -> driver_cluster]} {
+      if {[regexp {^u_spare_([0-9]+)/} $driver -> driver_cluster]} {
         if {$driver_cluster != $cluster} {
           error "$name/$pin is driven by $driver of another cluster"
         }
