@@ -254,41 +254,53 @@ command's description of its checks. Their cases are listed below.
 =====  ===============================================  ========  =====================================================  ===========================================  =========
 Case   Failing case                                     Severity  Fix                                                    Covered by                                   Status
 =====  ===============================================  ========  =====================================================  ===========================================  =========
-F1     A metal-only ECO rebuilt from the tag can start  serious   Each level's base layer record at the release (every   Base layer records of release 1.2, and       open
+F1     A metal-only ECO rebuilt from the tag can start  serious   Each level's base layer record at the release (every   Base layer records of release 1.2, and       closed
        from base layers that differ from the released             cell's master, name, place, orientation and status,    their check seen failing on a start with
        ones, and its frozen check still passes                    fill included, the routed DEF's hash and the tool and  one cell moved (run record *Checks seen
                                                                   kit versions), and an ECO stops unless its rebuilt     failing*)
                                                                   start matches it
-F2     The top has no spare flop on ``pclk``, so a fix  serious   ``u_spare_0`` beside the APB slave holds two more      Scan check of the ``pclk`` chain, and the    open
+F2     The top has no spare flop on ``pclk``, so a fix  serious   ``u_spare_0`` beside the APB slave holds two more      Scan check of the ``pclk`` chain, and the    closed
        in the register access would add an                        spare flops on ``pclk``, reset by the synchronized     crossings check of the release 1.2 sign-off
        unsynchronized crossing or change a clock net              ``presetn`` and in the ``pclk`` chain                  run
-F3     With the ties inside the wrapper, a fix cannot   serious   The wrapper has a port for every spare input and       Trial metal-only edit on a scratch copy of   open
+F3     With the ties inside the wrapper, a fix cannot   serious   The wrapper has a port for every spare input and       Trial metal-only edit on a scratch copy of   closed
        name the spare flop that it uses in its RTL,               output and for its ties, the parent ties the inputs,   release 1.2 that uses one spare flop and
        and its equivalence proof fails                            and a fix is written on the ports of its cluster       passes equivalence
                                                                                                                          (``runs/release_1_2.rst``)
-F4     Clusters cannot be placed beside top logic that  serious   Clusters placed after the first global placement, at   The floorplan check's reach figure at both   open
+F4     Clusters cannot be placed beside top logic that  serious   Clusters placed after the first global placement, at   The floorplan check's reach figure at both   closed
        has no place yet, and a fixed grid needs about             the placed centres of chosen groups and then wherever  levels, and its failure on a layout with
        23 top clusters and puts lane clusters on the              a flop lies beyond 95% of the reach, and fixed before  one cluster removed
        tables                                                     the chains are stitched
-F5     A new implementation moves every cell and        serious   Each level signs off with its base configuration, the  Whole sign-off runs of release 1.2, and the  open
+F5     A new implementation moves every cell and        serious   Each level signs off with its base configuration, the  Whole sign-off runs of release 1.2, and the  closed
        rebuilds the clock tree, so the release 1.1                ECO stage and its configuration leave the design, and  abstract comparison with release 1.1
        ECO's frozen table and goals fail it                       the project's checks hold ports, pins and outlines to
                                                                   release 1.1
-F6     A metal-only ECO has no targets of its own, and  minor     Goals of 0 on cells added, removed, moved and          Trial configuration, and the clock wire      open
+F6     A metal-only ECO has no targets of its own, and  minor     Goals of 0 on cells added, removed, moved and          Trial configuration, and the clock wire      closed
        nothing guards its clock wires                             resized, a ceiling on nets rerouted set from the       check
                                                                   edit, and a project check of every clock net's wires
                                                                   against the start
-F7     The flow deletes the unloaded clusters, or with  serious   Spare cells and their nets untouchable from the        Cluster check of the routed netlists, and    open
+F7     The flow deletes the unloaded clusters, or with  serious   Spare cells and their nets untouchable from the        Cluster check of the routed netlists, and    closed
        the cells untouchable leaves the spare flops               floorplan to the end of routing, except the spare      the scan check through the spare flops
        out of scan and widens a fixed flop into its               flops during the scan swap and stitching, and the
        neighbour                                                  clusters fixed only after the swap
-F8     Spare cells raise mutants that no test can       minor     Each such item is listed with its reason in the        Items listed in the sign-off configurations  open
+F8     Spare cells raise mutants that no test can       minor     Each such item is listed with its reason in the        Items listed in the sign-off configurations  closed
        catch and nets that never toggle                           sign-off configurations, and the mutant draw is left
                                                                   as it is
-F9     A metal-only ECO cannot mend a hold miss or an   minor     Each cluster holds one ``sg13g2_dlygate4sd3_1`` and    Cells in every cluster (cluster check)       open
+F9     A metal-only ECO cannot mend a hold miss or an   minor     Each cluster holds one ``sg13g2_dlygate4sd3_1`` and    Cells in every cluster (cluster check)       closed
        antenna violation that its own new wires create            one ``sg13g2_antennanp``
-F10    A reach measured in a straight line allows up    minor     None. The delay of a ``_1`` gate over that wire, a     Floorplan check (no change)                  open
+F10    A reach measured in a straight line allows up    minor     None. The delay of a ``_1`` gate over that wire, a     Floorplan check (no change)                  no change
        to about 350 um of wire between a flop and its             few hundred picoseconds, is accepted to hold the lane
        cluster                                                    near 52%, where a reach along the routing needs about
                                                                   30 lane clusters
 =====  ===============================================  ========  =====================================================  ===========================================  =========
+
+Every case is closed by the release 1.2 runs named above (run record
+*Release 1.2*). The implementation found three faults of the plan that the
+review did not, each fixed before the release. A spare flop reset by the
+registered core reset, as the plan has it in the top, is cleared while
+that register shifts with its chain, so the top's spare flops reset from
+the synchronizer's output and the lanes' ``rst_n`` follows it in scan
+mode. The spare flops, held untouchable, stayed on the scan enable's port
+net until its buffer tree was built during the stitching. Spread over the
+top, they stretched the scan-mode reset bound of ``rst_n`` to its limit,
+which the flow now repairs in shift mode.
+

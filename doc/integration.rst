@@ -591,12 +591,12 @@ Release 1.1 adds the read-only STATUS register at 0x0004 (*Lisbon-FLU
 ports and registers*, section 2.1). Software can read it to see that the
 unit holds no fragment before ``clk`` is stopped between frames, and how
 far the FIFO has filled behind a stalled color link. It is made as an ECO
-on the routed top of release 1.0 (specification, section 9). The ports,
+on the routed top of release 1.0 (specification, section 10). The ports,
 pin shapes, outline, blocked corner, supply pins, clock entry, resets,
 scan chains and port budgets are those of release 1.0, so the block's
 place and wiring in the chip do not change.
 
-``make handoff-eco`` writes the views of release 1.1 into
+At tag 1.1, ``make handoff-eco`` writes the views of release 1.1 into
 ``build/handoff_1_1`` by the same recipe and checks, and compares the
 top's abstract with release 1.0's. The views are listed below by whether
 they changed, from the hashes of the two hand-offs of one clean build.
@@ -627,10 +627,59 @@ clock pins lie 0.022 ns apart against 0.016 ns; every figure of sections
 3 and 4 stays within its limit, and the flat clock reports give the new
 values.
 
-10. Open points
+10. Release 1.2
 ===============
 
-Both levels pass sign-off, and no target of the unit is open. The
+Release 1.2 is a new layout of both levels from RTL, for a new mask set.
+It holds the STATUS register of release 1.1 in the RTL, with the same
+register map and behaviour, and spare cells at both levels, so that a
+fault found later can be fixed in the metal layers alone. For the chip the
+block keeps its outline, ports, pin shapes, blocked corner, supply pins,
+clock and reset entry, scan ports and port budgets. The hand-off compares
+both abstracts with release 1.1's and finds the outline, every pin and
+every obstruction equal. Every cell of both levels has a new place, so
+every view of the hand-off changes, and the chip's LVS, DRC and timing
+must read the new views.
+
+The figures that change for integration are listed below, from the
+release runs of both releases (run record *Release 1.2*).
+
+=============================================  ==============  ==============
+Figure                                         Release 1.1     Release 1.2
+=============================================  ==============  ==============
+Setup at slow, top (sign-off)                  +0.084 ns       +0.035 ns
+Hold, top (sign-off)                           +0.076 ns       +0.074 ns
+Flat insertion to any core sink, slow          3.711 ns        3.653 ns
+Flat skew over every core sink, slow           0.325 ns        0.396 ns
+Lane clock pins apart, slow                    0.022 ns        0.048 ns
+Top sinks against the lanes' mean, slow        0.017 ns        0.087 ns
+Port slack, in and out, slow                   +0.223 ns,      +0.065 ns,
+                                               +0.379 ns       +0.533 ns
+Scan flops, lane and top                       3,374, 4,554    3,392, 4,577
+=============================================  ==============  ==============
+
+Each lane holds 18 spare clusters and the top 21, placed so that every
+flop lies within 250 um of one (*Lisbon-FLU fragment lighting unit*,
+section 9). The spare flops are scan flops in the existing 22 chains, so
+the chains are 18 flops longer in each lane and 23 in the top, and a
+pattern set of release 1.1 does not apply. In scan mode the lanes' reset
+now follows the top's ``rst_n`` port through the core reset synchronizer's
+bypass, as every asynchronous reset of the top already did.
+
+A later fix that fits the spare cells is made as a metal-only ECO of this
+block. It rebuilds the routed levels from the release tag, stops unless
+they match the base layer record of release 1.2 (``release/1.2/``), and
+changes only wires and vias. The chip then takes a new stream of the
+block, whose base layers are those of release 1.2, with the same abstract.
+A trial of that method on a scratch copy (run record *Release 1.2*,
+section 5) changed no cell, place, fill or clock wire.
+
+11. Open points
+===============
+
+Both levels of release 1.2 pass sign-off, and no target of the unit is
+open. Sections 2 to 8 give the figures of release 1.0's layout where
+section 10 does not restate them. The
 following were not run, or are left to the chip:
 
 * LVS of the top's stream with the lane's contents in place. Sign-off
@@ -651,3 +700,6 @@ following were not run, or are left to the chip:
   netlist (section 8.4).
 * Holding the release's wires during the ECO. The router re-wired 264
   neighbouring nets, four of them clock nets (section 9).
+
+.. +0.035 ns    replace:: (top_setup)
+.. +0.074 ns   replace:: (top_hold)

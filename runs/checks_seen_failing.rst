@@ -612,3 +612,24 @@ Each run failed with exit code 1:
 
 Every clock net of the routed top is marked ``USE CLOCK``, so the rule on
 clock pins found no further net and was not seen to catch one.
+
+16. Abstract of release 1.2 against release 1.1
+===============================================
+
+``scripts/compare_lef.py`` compares a level's abstract with a record of
+release 1.1's, written once by its ``--write`` mode from the abstracts of
+the clean build of tag 1.1 (``release/1.1/*.abstract.json``). It passes
+on the routed lane of release 1.2:
+
+::
+
+   python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json build/flu_lane/flu_lane.lef --macro flu_lane
+   LEF PASS flu_lane: 376 pins and 6 obstruction shapes equal
+
+It was then run on a copy of that abstract with the first rectangle of
+pin ``bc_dir[3]`` moved 0.48 um east, and failed with exit code 1:
+
+::
+
+   python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json /var/cache/flu/lef_test/flu_lane_moved_pin.lef --macro flu_lane
+   LEF FAIL pin bc_dir[3] differs in its shapes or direction

@@ -241,11 +241,14 @@ the reasons of section 4.
 7. Release 1.2
 ==============
 
-The release 1.2 RTL holds STATUS and the spare clusters (16 in the lane
-and 21 in the top, at commit ``fe11c33``). Its function checks were run
-with ``signoff run signoff/flu_lane.toml --only
+The release 1.2 RTL holds STATUS and the spare clusters. Its function
+checks were run with ``signoff run signoff/flu_lane.toml --only
 lock,design,bench,coverage,mutants -j 4`` and the same run of
-``signoff/flu_top.toml``, and every check passed at both levels. The
+``signoff/flu_top.toml`` on commit ``fe11c33`` (16 lane clusters), and
+every check passed at both levels. The release's RTL (commit
+``34927be``, 18 lane clusters and the release's spare resets) passed the
+same checks inside the whole sign-off runs of ``make signoff``, with the
+same survivors as below. The
 draws did not move. Each lane mutant has the number and the change that
 it had in the run of section 6, and each top mutant those of the run on
 the release 1.1 ECO's patched copy. Against the top's runs of section 3,

@@ -45,3 +45,6 @@ top-r12-3,flu_top,"lanes' rst_n from the synchronizer in scan mode, clusters kep
 top-r12-4,flu_top,"scan-mode repair of the reset bound",final,14589,0.036,0.000,0.282,0 edges short,0,,0.645,release_1_2.rst
 top-r12-5,flu_top,"slow edges sized up, one path an endpoint",final,14589,0.027,0.000,0.281,0 edges short,0,,0.645,release_1_2.rst
 top-r12-6,flu_top,"slow edges sized up, 20 paths an endpoint, two passes",final,14589,0.020,0.000,0.278,0 edges short,0,494299,0.646,release_1_2.rst
+top-r12-7,flu_top,"first stages found through the logic before them",final,14589,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_2.rst
+release-1.2-lane,flu_lane,release 1.2 from a clean checkout,final,43616,0.028,0.000,0.263,0 edges short,0,649599,0.539,release_1_2.rst
+release-1.2-top,flu_top,release 1.2 from a clean checkout,final,14589,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_2.rst
