@@ -17,6 +17,10 @@ SHOWN_MAX = 40
 SPARE = re.compile(r"u_spare_\d+[./]")
 FLOP = re.compile(r"sg13g2_s?df")
 
+# Cells that a chain may cross between a port and a block's scan pin
+THROUGH = re.compile(r"sg13g2_(buf|dlygate\w*|inv)_\d+$")
+INVERTING = re.compile(r"sg13g2_inv_")
+
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -82,6 +86,167 @@ def bit_of(port):
     if not match:
         stop("scan port %s is not one bit of a bus" % port)
     return match.group(1), int(match.group(2))
+
+
+def read_wiring(path, top):
+    """Pin connections (pin to net, or to a list of nets from the MSB) by instance."""
+    with open(path) as netlist:
+        text = netlist.read()
+    start = re.search(r"^module %s\b" % re.escape(top), text, re.M)
+    if not start:
+        stop("%s: no module %s" % (path, top))
+    end = text.find("endmodule", start.end())
+    wiring = {}
+    statement = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+    pin = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+    for text_of in text[start.end():end].split(";"):
+        match = statement.match(text_of)
+        if not match or match.group(1) in ("input", "output", "inout", "wire"):
+            continue
+        pins = {}
+        for name, net in pin.findall(match.group(3)):
+            if net.startswith("{"):
+                pins[name] = [item.strip() for item in net[1:-1].split(",")]
+            else:
+                pins[name] = net
+        wiring[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    return wiring
+
+
+def check_level(netlist, record, top, chains):
+    """Hold one netlist to its chain record. Returns its ports and spare count."""
+    ports, instances = read_module(netlist, top)
+    missing = [flop for chain in chains for flop in chain["flops"] if flop not in instances]
+    if missing:
+        stop("%d flops of %s are not in %s, first %s" % (len(missing), record, netlist, missing[0]))
+
+    # Every spare flop must be shifted through like any other flop.
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    spares = sorted(name for name, master in instances.items() if SPARE.match(name) and FLOP.match(master))
+    if not spares:
+        stop("no spare flop (u_spare_<n>.*) in %s" % netlist)
+    unchained = [name for name in spares if name not in chained]
+    if unchained:
+        stop("%d of %d spare flops of %s are in no chain of %s: %s"
+             % (len(unchained), len(spares), netlist, record, " ".join(unchained[:8])))
+
+    # The netlist must come from the stitching that the record describes. It
+    # must hold exactly the record's flops, and the shift checks their order.
+    unrecorded = sorted(name for name, master in instances.items() if FLOP.match(master) and name not in chained)
+    if unrecorded:
+        stop("%d flops of %s are in no chain of %s, first %s"
+             % (len(unrecorded), netlist, record, unrecorded[0]))
+
+    names = {name for _, name, _ in ports}
+    for chain in chains:
+        for port in (chain["in"], chain["out"]):
+            if bit_of(port)[0] not in names:
+                stop("chain port %s is not a port of %s" % (port, top))
+    return ports, len(spares)
+
+
+# ----------------------------------------------------------------------------
+# Chains of blocks inside the top
+# ----------------------------------------------------------------------------
+def pin_nets(pins, name):
+    """Nets of a bus pin by bit."""
+    nets = pins.get(name)
+    if nets is None:
+        return {}
+    if isinstance(nets, str):
+        nets = [nets]
+    return {len(nets) - 1 - index: net for index, net in enumerate(nets)}
+
+
+def trace_back(net, drivers, ends):
+    """Follow a net back through buffers and inverters to one of the ends."""
+    cells = 0
+    inverted = 0
+    while net not in ends:
+        if net not in drivers or cells > 64:
+            return None
+        net, inverting = drivers[net]
+        cells += 1
+        inverted ^= inverting
+    return net, cells, inverted
+
+
+def through(cells, inverted):
+    return "%d cell%s%s" % (cells, "" if cells == 1 else "s", ", inverting," if inverted else "")
+
+
+def nested_chains(top_netlist, top, ports, nested, top_chains):
+    """Chains of every instance of a block, each with the top ports that it runs between."""
+    name, netlist, record = nested
+    for path in (netlist, record):
+        if not os.path.isfile(path):
+            stop("no file %s" % path)
+    block_chains = read_chains(record)
+    _, spares = check_level(netlist, record, name, block_chains)
+
+    wiring = read_wiring(top_netlist, top)
+    blocks = sorted(instance for instance, (master, _) in wiring.items() if master == name)
+    if not blocks:
+        stop("%s holds no instance of %s" % (top_netlist, name))
+
+    drivers = {}
+    for master, pins in wiring.values():
+        if THROUGH.match(master):
+            output = pins.get("X", pins.get("Y"))
+            if not isinstance(output, str) or not isinstance(pins.get("A"), str):
+                stop("%s: unreadable pins on a %s" % (top_netlist, master))
+            drivers[output] = (pins["A"], 1 if INVERTING.match(master) else 0)
+
+    # Each block's chain inputs are traced back to the top's scan_in, and
+    # each scan_out of the top back to a block's chain output.
+    widths = {port: width for _, port, width in ports}
+    top_ports = {"%s[%d]" % bit_of(chain[end]) for chain in top_chains for end in ("in", "out")}
+    scan_in_ports = {"scan_in[%d]" % bit for bit in range(widths.get("scan_in", 0))}
+    scan_out_ports = ["scan_out[%d]" % bit for bit in range(widths.get("scan_out", 0))]
+    block_outputs = {}
+    for block in blocks:
+        for bit, net in pin_nets(wiring[block][1], "scan_out").items():
+            block_outputs[net] = (block, bit)
+    reaches = {}
+    for port in scan_out_ports:
+        if port in top_ports:
+            continue
+        found = trace_back(port, drivers, block_outputs)
+        if found:
+            net, cells, inverted = found
+            reaches[block_outputs[net]] = (port, cells, inverted)
+
+    chains = []
+    used = set()
+    for block in blocks:
+        inputs = pin_nets(wiring[block][1], "scan_in")
+        for chain in block_chains:
+            in_bit = bit_of(chain["in"])[1]
+            out_bit = bit_of(chain["out"])[1]
+            if in_bit not in inputs:
+                stop("%s.%s is not connected in %s" % (block, chain["in"], top_netlist))
+            found = trace_back(inputs[in_bit], drivers, scan_in_ports)
+            if not found:
+                stop("%s.%s reaches no scan_in port of %s through buffers and inverters"
+                     % (block, chain["in"], top))
+            top_in, cells_in, inverted_in = found
+            if (block, out_bit) not in reaches:
+                stop("%s.%s reaches no scan_out port of %s through buffers and inverters"
+                     % (block, chain["out"], top))
+            top_out, cells_out, inverted_out = reaches[(block, out_bit)]
+            for port in (top_in, top_out):
+                if port in used or port in top_ports:
+                    stop("%s is taken by more than one chain" % port)
+                used.add(port)
+            print("%s %s to %s runs from %s through %s to %s through %s"
+                  % (block, chain["in"], chain["out"], top_in, through(cells_in, inverted_in),
+                     top_out, through(cells_out, inverted_out)))
+            chains.append(dict(chain, **{
+                "in": top_in, "out": top_out, "path": block + ".",
+                "label": "%s %s" % (block, chain["in"]),
+                "inside": ", %s %s to %s" % (block, chain["in"], chain["out"]),
+                "invert_in": inverted_in, "invert_out": inverted_out}))
+    return chains, spares * len(blocks), len(blocks)
 
 
 # ----------------------------------------------------------------------------
@@ -156,16 +321,25 @@ def write_bench(args, chains, ports, passes, pass_cycles):
         expected = [[(code >> bit) & 1 for code in chain["codes"]] for bit in range(passes)]
         out("  localparam logic [%d:0] STATE_%d [PASSES] = '{%s};"
             % (length - 1, index, ", ".join(literal(bits) for bits in expected)))
-        refs = ", ".join("dut.\\%s .Q" % flop for flop in reversed(chain["flops"]))
+        refs = ", ".join("dut.%s\\%s .Q" % (chain["path"], flop) for flop in reversed(chain["flops"]))
         out("  wire [%d:0] chain_%d = {%s};" % (length - 1, index, refs))
+        names = ", ".join('"%s%s"' % (chain["path"], flop) for flop in chain["flops"])
+        out("  localparam string NAMES_%d [%d] = '{%s};" % (index, length, names))
+        out("  int first_wrong_%d = %d;" % (index, length))
 
     out("")
     out("  int errors = 0;")
+    out("  int output_errors = 0;")
+    out("  int flop_errors = 0;")
     out("  always #(%g) clk = ~clk;" % (PERIOD_NS / 2))
     out("")
-    out("  task automatic fail(string message);")
+    out("  task automatic fail(bit at_flop, string message);")
     out("    errors++;")
-    out("    if (errors <= %d)" % SHOWN_MAX)
+    out("    if (at_flop)")
+    out("      flop_errors++;")
+    out("    else")
+    out("      output_errors++;")
+    out("    if ((at_flop ? flop_errors : output_errors) <= %d)" % SHOWN_MAX)
     out("      $display(\"SCAN FAIL %s\", message);")
     out("  endtask")
 
@@ -177,31 +351,42 @@ def write_bench(args, chains, ports, passes, pass_cycles):
     out("    for (int cycle = 0; cycle < CYCLES; cycle++) begin")
     for index, chain in enumerate(chains):
         name, bit = bit_of(chain["in"])
-        out("      %s[%d] = STREAM_%d[cycle];" % (name, bit, index))
+        out("      %s[%d] = %sSTREAM_%d[cycle];" % (name, bit, "~" if chain["invert_in"] else "", index))
     out("      @(posedge clk);")
     out("      #(%g);" % (PERIOD_NS / 4))
     for index, chain in enumerate(chains):
         name, bit = bit_of(chain["out"])
         length = chain["length"]
-        out("      if (cycle + 1 >= %d && %s[%d] !== STREAM_%d[cycle + 1 - %d])" % (length, name, bit, index, length))
-        out("        fail($sformatf(\"%s is %%b after %%0d shifts, expected %%b\", %s[%d], cycle + 1, STREAM_%d[cycle + 1 - %d]));"
-            % (chain["out"], name, bit, index, length))
+        expected = "%sSTREAM_%d[cycle + 1 - %d]" % ("~" if chain["invert_out"] else "", index, length)
+        out("      if (cycle + 1 >= %d && %s[%d] !== %s)" % (length, name, bit, expected))
+        out("        fail(0, $sformatf(\"%s is %%b after %%0d shifts, expected %%b\", %s[%d], cycle + 1, %s));"
+            % (chain["out"], name, bit, expected))
     out("      if ((cycle + 1) % PASS_CYCLES == 0) begin")
     for index, chain in enumerate(chains):
         out("        for (int position = 0; position < %d; position++)" % chain["length"])
-        out("          if (chain_%d[position] !== STATE_%d[(cycle + 1) / PASS_CYCLES - 1][position])" % (index, index))
-        out("            fail($sformatf(\"%s: flop %%0d of the record holds %%b after pass %%0d\", position + 1, chain_%d[position], (cycle + 1) / PASS_CYCLES));"
-            % (chain["in"], index))
+        out("          if (chain_%d[position] !== STATE_%d[(cycle + 1) / PASS_CYCLES - 1][position]) begin" % (index, index))
+        out("            fail(1, $sformatf(\"%s: flop %%0d of the record (%%s) holds %%b after pass %%0d\", position + 1, NAMES_%d[position], chain_%d[position], (cycle + 1) / PASS_CYCLES));"
+            % (chain["label"], index, index))
+        out("            if (position < first_wrong_%d)" % index)
+        out("              first_wrong_%d = position;" % index)
+        out("          end")
     out("      end")
     out("    end")
     out("")
     for chain in chains:
-        out("    $display(\"chain %s to %s on %s: %d flops\");" % (chain["in"], chain["out"], chain["clock"], chain["length"]))
+        out("    $display(\"chain %s to %s on %s: %d flops%s\");"
+            % (chain["in"], chain["out"], chain["clock"], chain["length"], chain["inside"]))
+
+    # The first wrong flop of a chain is where its shift breaks
+    for index, chain in enumerate(chains):
+        out("    if (first_wrong_%d < %d)" % (index, chain["length"]))
+        out("      $display(\"SCAN FAIL %s: first wrong flop %%0d of %d, %%s\", first_wrong_%d + 1, NAMES_%d[first_wrong_%d]);"
+            % (chain["label"], chain["length"], index, index, index))
     out("    if (errors == 0)")
     out("      $display(\"SCAN PASS %d chains, %d flops with %d spare, %%0d shifts\", CYCLES);"
         % (len(chains), sum(chain["length"] for chain in chains), args.spares))
     out("    else")
-    out("      $display(\"SCAN FAIL %0d errors\", errors);")
+    out("      $display(\"SCAN FAIL %0d errors, %0d at scan_out and %0d at flops\", errors, output_errors, flop_errors);")
     out("    $finish;")
     out("  end")
     out("")
@@ -230,6 +415,8 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift")
     parser.add_argument("--block", action="append", default=[], help="NAME=NETLIST of a block held by its ports alone")
     parser.add_argument("--stubs", help="file for the blocks' port-only modules")
+    parser.add_argument("--nested", nargs=3, action="append", default=[], metavar=("NAME", "NETLIST", "CHAINS"),
+                        help="block in place, whose chains are shifted from the top's ports")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -240,37 +427,22 @@ def main():
             stop("no file %s" % path)
 
     chains = read_chains(args.chains)
-    ports, instances = read_module(args.netlist, args.top)
-    missing = [flop for chain in chains for flop in chain["flops"] if flop not in instances]
-    if missing:
-        stop("%d flops of %s are not in %s, first %s" % (len(missing), args.chains, args.netlist, missing[0]))
-
-    # Every spare flop must be shifted through like any other flop.
-    chained = {flop for chain in chains for flop in chain["flops"]}
-    spares = sorted(name for name, master in instances.items() if SPARE.match(name) and FLOP.match(master))
-    if not spares:
-        stop("no spare flop (u_spare_<n>.*) in %s" % args.netlist)
-    unchained = [name for name in spares if name not in chained]
-    if unchained:
-        stop("%d of %d spare flops of %s are in no chain of %s: %s"
-             % (len(unchained), len(spares), args.netlist, args.chains, " ".join(unchained[:8])))
-    args.spares = len(spares)
-
-    # The netlist must come from the stitching that the record describes. It
-    # must hold exactly the record's flops, and the shift checks their order.
-    unrecorded = sorted(name for name, master in instances.items() if FLOP.match(master) and name not in chained)
-    if unrecorded:
-        stop("%d flops of %s are in no chain of %s, first %s"
-             % (len(unrecorded), args.netlist, args.chains, unrecorded[0]))
+    for chain in chains:
+        chain.update(path="", label=chain["in"], inside="", invert_in=0, invert_out=0)
+    ports, args.spares = check_level(args.netlist, args.chains, args.top, chains)
 
     names = {name for _, name, _ in ports}
-    for chain in chains:
-        for port in (chain["in"], chain["out"]):
-            if bit_of(port)[0] not in names:
-                stop("chain port %s is not a port of %s" % (port, args.top))
     for name in list(args.hold) + args.clocks:
         if name not in names:
             stop("%s is not a port of %s" % (name, args.top))
+
+    # Blocks in place add their chains, which run between the top's ports
+    blocks = []
+    for nested in args.nested:
+        inner, spares, count = nested_chains(args.netlist, args.top, ports, nested, chains)
+        chains += inner
+        args.spares += spares
+        blocks.append("%d %s" % (count, nested[0]))
 
     passes, pass_cycles = streams(chains, random.Random(args.seed))
     with open(args.output, "w") as bench:
@@ -280,9 +452,9 @@ def main():
             for item in args.block:
                 name, path = item.split("=", 1)
                 stubs.write(write_stub(path, name))
-    print("%s: %d chains of %s flops with %d spare flops, %d passes of %d shifts"
-          % (args.top, len(chains), "+".join(str(chain["length"]) for chain in chains), args.spares,
-             passes, pass_cycles))
+    print("%s%s: %d chains of %s flops with %d spare flops, %d passes of %d shifts"
+          % (args.top, "".join(" with " + text for text in blocks), len(chains),
+             "+".join(str(chain["length"]) for chain in chains), args.spares, passes, pass_cycles))
 
 
 if __name__ == "__main__":
