@@ -66,7 +66,8 @@
       "+test=precision",
       "+test=apb_reset",
       "+test=core_reset",
-      "+test=half"
+      "+test=half",
+      "+test=full_seen"
     ],
     "instance": "dut.u_lane0"
   },

@@ -75,7 +75,8 @@
       "+test=precision",
       "+test=apb_reset",
       "+test=core_reset",
-      "+test=half"
+      "+test=half",
+      "+test=full_seen"
     ]
   },
   "spec": "doc/spec.rst",

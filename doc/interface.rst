@@ -106,7 +106,8 @@ Address            Register                     Access  Fields
 =================  ===========================  ======  ============================================
 0x0000             CTRL                         RW      [3:0] light count, [7:4] D0, [11:8] D1,
                                                         [15:12] FR, [19:16] RR
-0x0004             STATUS                       R       [0] IDLE, [12:4] FIFO_LEVEL, [21:16] IN_FLIGHT
+0x0004             STATUS                       R       [0] IDLE, [1] FULL_SEEN, [12:4] FIFO_LEVEL,
+                                                        [21:16] IN_FLIGHT
 0x0100 + 0x20 n    LIGHTn_DIR_XY (n = 0 to 7)   RW      [15:0] x, [31:16] y
 0x0104 + 0x20 n    LIGHTn_DIR_Z                 RW      [15:0] z; writing normalizes the direction
 0x0108 + 0x20 n    LIGHTn_AMBIENT               RW      [23:16] R, [15:8] G, [7:0] B
@@ -140,15 +141,19 @@ or meets a core reset (section 6).
 
 STATUS shows whether the unit holds any fragment and where the fragments
 wait, so that software can see the unit idle before it stops ``clk``
-between frames, and see how far the FIFO has filled behind a stalled
-color link. Its fields and the registers that they
-are formed from are listed below. Bits [3:1], [15:13] and [31:22] read as 0.
+between frames, see how far the FIFO has filled behind a stalled color
+link, and see whether the unit has throttled the rasterizer since it last
+looked. Its fields and the registers that they are formed from are listed
+below. Bits [3:2], [15:13] and [31:22] read as 0.
 
 ==========  ============  ===========  =====================================================
 Bits        Field         Range        Formed from
 ==========  ============  ===========  =====================================================
 [0]         IDLE          0 or 1       1 when FIFO_LEVEL and IN_FLIGHT are 0 and
                                        ``color_valid`` is low
+[1]         FULL_SEEN     0 or 1       1 when the FIFO has been full on at least one ``clk``
+                                       edge since the last STATUS read or core reset
+                                       (release 1.3)
 [12:4]      FIFO_LEVEL    0 to 258     Fragments accepted and not yet dealt: the FIFO's fill
                                        count (input register and macro entries) plus the
                                        macro reads in flight and the two-entry skid buffer
@@ -176,11 +181,44 @@ to an address without a register does. Such a write is not
 ordered with the fragment stream, so it starts no drain and does not hold
 ``frag_ready`` low.
 
-After a core reset STATUS reads IDLE = 1 and both counts 0, from the first
-access that the cleared core reset flag lets through (section 6.1) until
-the first fragment is accepted. An access that meets the core reset ends
-with ``apb_slverr`` as any other. An APB reset leaves the counts as they
-are.
+After a core reset STATUS reads IDLE = 1, FULL_SEEN = 0 and both counts 0,
+from the first access that the cleared core reset flag lets through
+(section 6.1) until the first fragment is accepted. An access that meets
+the core reset ends with ``apb_slverr`` as any other. An APB reset leaves
+the counts as they are.
+
+2.2 FULL_SEEN
+-------------
+
+The FIFO is full on a ``clk`` edge when its fill count (the input register
+and the macro entries, without the reads in flight and the skid buffer
+that FIFO_LEVEL adds) is 256 before that edge, which is when
+``frag_ready`` is low for lack of space, whatever else holds it low as
+well. Every such edge
+sets FULL_SEEN. The edge on which the core captures the read data of a
+STATUS read clears it, and that read returns FULL_SEEN as it stood before
+that edge, together with the counts, as section 2.1 gives them. The
+capture edge is the first ``clk`` edge after the one on which the core
+takes the request. Where the FIFO is full on the capture edge itself, that
+edge sets the bit again, so the next read returns 1 and no full edge goes
+unreported.
+
+Only a STATUS read clears the bit. A read of any other register leaves it,
+and so does a write to STATUS, which ends with ``apb_slverr`` and has no
+effect as before. A core reset clears FULL_SEEN at once and holds it clear
+until the reset ends. The FIFO is empty from the reset until fragments are
+accepted again, so the first STATUS read after a core reset returns 0
+unless 256 fragments have been accepted since. An APB reset leaves
+FULL_SEEN as it is. The one exception is a STATUS read that the core has
+already decoded when the APB reset cuts the access off: its capture edge
+has cleared the bit, and the value that it captured never reaches
+software. The next STATUS read then returns 0 unless the FIFO has been full
+on an edge since.
+
+A driver that polls STATUS while the rasterizer stalls therefore sees
+FULL_SEEN = 1 on every read while the FIFO stays full, since each capture
+edge finds it full again, and 1 on the first read after it drains if it
+was full on any edge since the previous read.
 
 3. Fragment and color links
 ===========================
@@ -318,5 +356,17 @@ APB access against an APB reset               A write already taken by the core 
                                               taken is dropped; none is applied in part (section 6.2)
 Fragment against a core reset                 Fragments accepted before the reset give no color after it;
                                               ``frag_ready`` and ``color_valid`` are low during the reset
+Full FIFO against the clearing STATUS read    The capture edge returns the bit as it stood before it and sets
+                                              it again, so the next read returns 1 (section 2.2)
+STATUS write against FULL_SEEN                The write ends with ``apb_slverr`` and leaves FULL_SEEN as it is
+Read of another register against FULL_SEEN    FULL_SEEN stays as it is; only a STATUS read clears it
+Core reset against FULL_SEEN                  Cleared at once and held clear until the reset ends; the first
+                                              STATUS read that the cleared flag lets through returns 0, with
+                                              IDLE = 1 and both counts 0
+APB reset against FULL_SEEN                   Kept, except after a STATUS read that the core has decoded and
+                                              the reset cuts off: that read has cleared it, and the next read
+                                              returns 0 unless the FIFO has been full since (section 2.2)
+First access after an APB reset               Ends normally once the core's acknowledge is low, and a STATUS
+                                              read returns FULL_SEEN as kept through the reset
 Both resets at once                           Each behaves as alone; the flag clears once both have ended
 ============================================  =================================================================

@@ -243,21 +243,37 @@ TABLE_BASE = 0x2000
 # the output queue holds and the output register after it.
 FIFO_CAPACITY = 258
 IN_FLIGHT_CAPACITY = 33
+UNIT_CAPACITY = FIFO_CAPACITY + IN_FLIGHT_CAPACITY
+FULL_SEEN = 1 << 1
 
 
-def status_word(fifo_level, in_flight, color_valid):
-    """STATUS as read: IDLE in [0], FIFO_LEVEL in [12:4], IN_FLIGHT in [21:16]."""
+def status_word(fifo_level, in_flight, color_valid, full_seen=0):
+    """STATUS as read: IDLE in [0], FULL_SEEN in [1], FIFO_LEVEL in [12:4],
+    IN_FLIGHT in [21:16]."""
     assert 0 <= fifo_level <= FIFO_CAPACITY and 0 <= in_flight <= IN_FLIGHT_CAPACITY
     idle = int(fifo_level == 0 and in_flight == 0 and not color_valid)
-    return (in_flight << 16) | (fifo_level << 4) | idle
+    return (in_flight << 16) | (fifo_level << 4) | (int(full_seen) << 1) | idle
 
 
-def stalled_status(accepted):
+def stalled_status(accepted, full_seen=0):
     """STATUS once a unit with color_ready held low has taken `accepted`
     fragments since its core reset and dealt all it can."""
-    held = min(accepted, FIFO_CAPACITY + IN_FLIGHT_CAPACITY)
+    held = min(accepted, UNIT_CAPACITY)
     in_flight = min(held, IN_FLIGHT_CAPACITY)
-    return status_word(held - in_flight, in_flight, held > 0)
+    return status_word(held - in_flight, in_flight, held > 0, full_seen)
+
+
+def stalled_full(accepted):
+    """The FIFO of such a unit is full, so frag_ready is low for lack of
+    space, only once the whole unit is. Two entries short of that, the read
+    pipeline and skid buffer hold two words and the level count is 255."""
+    return accepted >= UNIT_CAPACITY
+
+
+def full_seen_next(full_seen, full, clear):
+    """FULL_SEEN after one clk edge: set by a full FIFO at that edge, cleared
+    by the decode of a STATUS read unless the FIFO is also full."""
+    return int(bool(full or (full_seen and not clear)))
 
 
 class Unit:
@@ -268,7 +284,36 @@ class Unit:
         self.tables = [[0] * 256 for _ in range(4)]
         self.staging = 0
 
+    # FULL_SEEN as software sees it between accesses: 0, 1, or None where
+    # the clk edges that decide it are not known. fifo_full says whether the
+    # FIFO is full at the edges from now on (True, False, or None when it
+    # may be either).
+    def fifo(self, full):
+        self.fifo_full = full
+        if full:
+            self.full_seen = 1
+        elif full is None and self.full_seen != 1:
+            self.full_seen = None
+
+    def clear_full_seen(self):
+        """The clearing edge of a STATUS read, which a full FIFO sets again."""
+        self.full_seen = None if self.fifo_full is None else full_seen_next(self.full_seen, self.fifo_full, True)
+
+    def reset_apb(self, cut_status=False):
+        """An APB reset keeps FULL_SEEN, but a STATUS read that the core has
+        decoded and the reset then cuts off has cleared it (cut_status True,
+        or None when the decode may or may not have come)."""
+        if cut_status is None:
+            kept = self.full_seen
+            self.clear_full_seen()
+            if self.full_seen != kept:
+                self.full_seen = None
+        elif cut_status:
+            self.clear_full_seen()
+
     def reset_core(self):
+        self.full_seen = 0
+        self.fifo_full = False
         self.config = {"light_count": 0, "sel": [(0, 0)] * 4}
         self.lights = [
             {"dir": (0, 0, 0), "ambient": 0, "diffuse": 0, "specular0": 0, "specular1": 0}
@@ -326,12 +371,15 @@ class Unit:
 
     def read(self, addr, occupancy=(0, 0, False)):
         """APB read; returns (data, error). STATUS reads the occupancy given as
-        (fifo_level, in_flight, color_valid)."""
+        (fifo_level, in_flight, color_valid) and FULL_SEEN, which it clears.
+        FULL_SEEN reads 0 where it is not known."""
         addr &= 0x3FFC
         if addr == CTRL_ADDR:
             return self.ctrl_word(), False
         if addr == STATUS_ADDR:
-            return status_word(*occupancy), False
+            word = status_word(*occupancy, full_seen=self.full_seen == 1)
+            self.clear_full_seen()
+            return word, False
         if LIGHT_BASE <= addr < LIGHT_BASE + MAX_LIGHTS * LIGHT_STRIDE:
             light = self.lights[(addr - LIGHT_BASE) // LIGHT_STRIDE]
             offset = (addr - LIGHT_BASE) % LIGHT_STRIDE

@@ -18,6 +18,10 @@ module flu_config
   output logic                  acknowledge,
   output logic [31:0]           read_data,
   output logic                  error,
+  output logic                  access_decode,
+  output logic                  status_read,
+  output logic                  read_data_1_next,
+  input  logic                  read_data_1_d,
 
   output logic                  hold_fragments,
   input  logic                  fifo_drained,
@@ -131,6 +135,7 @@ module flu_config
   assign is_dir_z      = is_light && (light_field == 3'd1);
   assign staging_write = write && is_table && (write_table == TABLE_RR) && !addr[2];
   assign valid_read    = !write && (is_ctrl || is_status || is_light);
+  assign status_read   = is_status && !write;
   assign valid_write   = write && (is_ctrl || is_light
                                    || (is_table && ((write_table == TABLE_RR) || !addr[2])));
   assign needs_drain   = valid_write && !staging_write;
@@ -148,6 +153,7 @@ module flu_config
 
   assign drained       = fifo_drained && lanes_idle;
   assign apply         = (state == APPLY);
+  assign access_decode = (state == DECODE);
   assign norm_start    = (state == DRAIN) && drained && is_dir_z;
   assign write_request = apply && is_table;
 
@@ -383,10 +389,19 @@ module flu_config
 
   // Read data and error stay stable from the decode until the next access
   // is taken, so the APB side samples them after the acknowledge falls.
+  logic [31:0] read_data_next;
+
+  assign read_data_next   = (state == DECODE) ? (write ? 32'd0 : read_value) : read_data;
+  assign read_data_1_next = read_data_next[1];
+
+  // Bit 1 takes its next value from the top, which puts STATUS FULL_SEEN
+  // into it on a STATUS read. Everything else it reads is read_data_next.
   always_ff @(posedge clk) begin
+    read_data[31:2] <= read_data_next[31:2];
+    read_data[1]    <= read_data_1_d;
+    read_data[0]    <= read_data_next[0];
     if (state == DECODE) begin
-      read_data <= write ? 32'd0 : read_value;
-      error     <= !(valid_read || valid_write);
+      error <= !(valid_read || valid_write);
     end
   end
 

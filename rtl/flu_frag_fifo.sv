@@ -15,6 +15,7 @@ module flu_frag_fifo (
   input  logic         hold,
   output logic         drained,
   output logic [8:0]   fill_level,
+  output logic         full,
 
   output logic         head_valid,
   output logic [127:0] head_data,
@@ -149,6 +150,7 @@ module flu_frag_fifo (
   // Accepted and not yet dealt: the input register and the macros count in
   // level, the reads in flight and the skid buffer in pipe_count.
   assign fill_level = level + 9'(pipe_count);
+  assign full       = level[8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

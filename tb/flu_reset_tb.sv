@@ -12,6 +12,9 @@ module flu_reset_tb;
   localparam int FRAGMENTS    = 12;
   localparam int WATCHDOG_NS  = 60000;
 
+  localparam logic [13:0] STATUS_ADDR = 14'h0004;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -85,6 +88,9 @@ module flu_reset_tb;
   bit  checking = 1'b0;
   int  colors = 0;
   int  phase = 0;
+  int  status_reads = 0;
+
+  logic [31:0] read_data;
 
   task automatic fail(string message);
     errors++;
@@ -160,6 +166,7 @@ module flu_reset_tb;
       fail($sformatf("no apb_ready for the access to 0x%04h", addr));
     else if (apb_slverr !== error)
       fail($sformatf("apb_slverr %b for the access to 0x%04h, expected %b", apb_slverr, addr, error));
+    read_data = apb_rdata;
     #(DRIVE_DELAY);
     apb_idle();
   endtask
@@ -181,6 +188,19 @@ module flu_reset_tb;
       fail($sformatf("fragment %0d was never accepted", number));
     #(DRIVE_DELAY);
     fragment_idle();
+  endtask
+
+  // An idle unit reads IDLE alone, and FULL_SEEN is clear after every reset
+  // because the FIFO has not been full since.
+  task automatic status_check(string after);
+    apb_access(1'b0, STATUS_ADDR, 'x, 1'b0);
+    status_reads++;
+    if ($isunknown(read_data))
+      fail($sformatf("STATUS %h after the %s has unknown bits", read_data, after));
+    else if (read_data[1] !== 1'b0)
+      fail($sformatf("STATUS %h after the %s sets FULL_SEEN", read_data, after));
+    else if (read_data !== STATUS_IDLE)
+      fail($sformatf("STATUS %h after the %s, expected %h", read_data, after, STATUS_IDLE));
   endtask
 
   // ==========================================================================
@@ -218,6 +238,7 @@ module flu_reset_tb;
 
     // A little traffic: a light, control, fragments, a read and an error
     phase = 3;
+    status_check("power-on reset");
     apb_access(1'b1, 14'h0100, 32'h0000_2000, 1'b0);
     apb_access(1'b1, 14'h0104, 32'h0000_3000, 1'b0);
     apb_access(1'b1, 14'h010C, 32'h00FF_8040, 1'b0);
@@ -235,13 +256,33 @@ module flu_reset_tb;
     apb_access(1'b0, 14'h0000, 'x, 1'b0);
     apb_access(1'b1, 14'h0004, 32'h1234_5678, 1'b1);
 
-    // Idle to the end
+    // Idle until the last color has left
     phase = 4;
     repeat (200) @(posedge clk);
     if (colors != FRAGMENTS)
       fail($sformatf("%0d colors for %0d fragments", colors, FRAGMENTS));
+
+    // Core reset alone, then APB reset alone, each with STATUS read after
+    // the core reset flag has cleared
+    phase = 5;
+    #0.37 rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    #0.37 rst_n = 1'b1;
+    repeat (20) @(posedge pclk);
+    status_check("core reset");
+
+    phase = 6;
+    #0.41 presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #0.41 presetn = 1'b1;
+    repeat (10) @(posedge pclk);
+    status_check("APB reset");
+
+    phase = 7;
+    repeat (50) @(posedge clk);
     if (errors == 0)
-      $display("RESET PASS flu_top: %0d core and %0d APB samples known, %0d colors", core_checks, apb_checks, colors);
+      $display("RESET PASS flu_top: %0d core and %0d APB samples known, %0d colors, %0d STATUS reads known",
+               core_checks, apb_checks, colors, status_reads);
     else
       $display("RESET FAIL flu_top: %0d errors", errors);
     $finish;

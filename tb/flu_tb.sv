@@ -33,6 +33,7 @@ module flu_tb;
   localparam logic [7:0] OP_WAIT_RESET       = 8'h17;
   localparam logic [7:0] OP_MARK_ACCEPTED    = 8'h18;
   localparam logic [7:0] OP_CHECK_ACCEPTED   = 8'h19;
+  localparam logic [7:0] OP_CHECK_REFULL     = 8'h1A;
   localparam logic [7:0] OP_END              = 8'h1F;
 
   localparam int F_ERROR      = 0;
@@ -44,6 +45,7 @@ module flu_tb;
   localparam int F_RELATIVE   = 6;
   localparam int F_STATUS     = 7;
   localparam int F_OPEN       = 8;
+  localparam int F_SEEN_OPEN  = 9;
 
   localparam logic [15:0] NO_EPOCH = 16'hFFFF;
 
@@ -54,10 +56,17 @@ module flu_tb;
   localparam int SHOWN_DEFAULT = 40;
 
   // STATUS fields and ranges
-  localparam logic [31:0] STATUS_FIELDS   = 32'h003F_1FF1;
+  localparam logic [31:0] STATUS_FIELDS   = 32'h003F_1FF3;
+  localparam logic [31:0] FULL_SEEN_BIT   = 32'h0000_0002;
+  localparam logic [11:0] STATUS_WORD     = 12'h001;
   localparam int          FIFO_LEVEL_MAX  = 258;
   localparam int          IN_FLIGHT_MAX   = 33;
   localparam int          FIFO_DEPTH      = 256;
+
+  // Whether the FIFO was full at one clk edge, as the ports tell it
+  localparam logic [1:0] EDGE_NOT_FULL = 2'd0;
+  localparam logic [1:0] EDGE_FULL     = 2'd1;
+  localparam logic [1:0] EDGE_MAYBE    = 2'd2;
 
   // ==========================================================================
   // Clocks, resets and timing rules
@@ -83,9 +92,18 @@ module flu_tb;
   // still pending when the core reset comes sooner than this after setup.
   localparam real ACK_LOW_EARLIEST = 2.0 * PCLK_PERIOD;
 
-  // The ideal dealer stays at setting 1, as the case files do. The table
-  // counts take the setting from the package.
-  localparam int DEAL_CYCLES_PER_LIGHT = 1;
+  // A free slave raises its request at the setup edge, and the core takes
+  // it after two clk flops and decodes it one edge later, well inside this.
+  // An APB reset that comes later cuts off a read that the core has decoded.
+  localparam real DECODE_BY = 4.0 * PCLK_PERIOD;
+
+  // After an APB reset the slave waits out its reset synchronizer and sees
+  // the acknowledge low through two more flops before it is free again.
+  localparam real SLAVE_SETTLE = 8.0 * PCLK_PERIOD;
+
+  // The ideal dealer takes the setting from the package, as the table
+  // counts do. The case files stay at setting 1.
+  localparam int DEAL_CYCLES_PER_LIGHT = flu_pkg::CYCLES_PER_LIGHT;
   localparam int LANES                 = 4;
   localparam int TABLES                = 4;
 
@@ -606,12 +624,14 @@ module flu_tb;
   // Fragments held, edge by edge, during a STATUS access
   // ==========================================================================
   // Each entry holds what the ports show after one clk edge inside the
-  // access: fragments accepted and not yet taken, and color_valid. The
-  // core samples STATUS on one of these edges, which the ports do not show.
+  // access: fragments accepted and not yet taken, color_valid, and whether
+  // the FIFO was full at that edge. The core samples STATUS on one of these
+  // edges, which the ports do not show.
   typedef struct packed {
     logic [15:0] held;
     logic        color_valid;
     logic        ready_low;
+    logic [1:0]  full;
   } status_edge_t;
 
   bit           status_watch = 1'b0;
@@ -620,8 +640,55 @@ module flu_tb;
   int           status_reads = 0;
   int           status_exact = 0;
 
+  // Ordered writes hold frag_ready low from the core's take until it sees
+  // access pending low, so while one may be held, frag_ready low does not
+  // tell a full FIFO. A write cut off by an APB reset may still be held
+  // until the next access completes.
+  bit  write_hold_open = 1'b0;
+  real write_hold_until = 0.0;
+
+  // FULL_SEEN as far as the ports decide it. full_certain: the FIFO was full
+  // at an edge after the latest edge at which a STATUS read may have cleared
+  // the bit. full_possible: it may have been full at an edge after the
+  // earliest such edge. A cut off read that the core may have decoded leaves
+  // clear_pending until the next access completes.
+  bit full_certain = 1'b0;
+  bit full_possible = 1'b0;
+  bit clear_pending = 1'b0;
+
+  // Set after a read whose clearing edge the counts pin and at which the
+  // FIFO was full, while no later edge may have been full. The next read
+  // must then return 1 from that edge alone.
+  bit refull_only = 1'b0;
+  int refull_reads = 0;
+  int seen_by_ports = 0;
+  int seen_by_model = 0;
+  int seen_open = 0;
+
+  // The FIFO is full at an edge where frag_ready is low for lack of space.
+  // It is not full with frag_ready high, with fewer than 256 fragments
+  // held, or in a core reset.
+  function automatic logic [1:0] edge_class();
+    if (rst_n !== 1'b1 || frag_ready === 1'b1 || board.size() < FIFO_DEPTH)
+      return EDGE_NOT_FULL;
+    if (frag_ready === 1'b0 && !write_hold_open && $realtime > write_hold_until)
+      return EDGE_FULL;
+    return EDGE_MAYBE;
+  endfunction
+
+  function automatic void full_edge(logic [1:0] full);
+    if (full == EDGE_FULL && !clear_pending)
+      full_certain = 1'b1;
+    if (full != EDGE_NOT_FULL) begin
+      full_possible = 1'b1;
+      refull_only = 1'b0;
+    end
+  endfunction
+
   initial begin : clk_domain
-    bit ready_low;
+    bit         ready_low;
+    bit         in_reset;
+    logic [1:0] full;
     cycle = 0;
     forever begin
       @(posedge clk);
@@ -634,11 +701,17 @@ module flu_tb;
       // judged.
       ready_low = frag_ready === 1'b0 && board.size() < FIFO_DEPTH &&
                   $realtime > write_end_time + 2.0 * PCLK_PERIOD;
+      full = edge_class();
+      in_reset = rst_n !== 1'b1;
       sample_links();
       #(DRIVE_DELAY);
       if (status_watch)
         status_trace.push_back('{held: 16'(board.size()), color_valid: color_valid === 1'b1,
-                                 ready_low: ready_low});
+                                 ready_low: ready_low, full: full});
+
+      // An edge taken before a core reset that fell since does not count
+      if (!in_reset && rst_n === 1'b1)
+        full_edge(full);
       drive_links();
     end
   end
@@ -698,6 +771,12 @@ module flu_tb;
     light_count = 0;
     light_count_known = 1'b1;
     force_offer = 1'b1;
+
+    // FULL_SEEN is held clear until the reset ends
+    full_certain = 1'b0;
+    full_possible = 1'b0;
+    clear_pending = 1'b0;
+    refull_only = 1'b0;
     #0.1;
     if (checking && (frag_ready !== 1'b0 || color_valid !== 1'b0))
       fail("frag_ready or color_valid still high just after rst_n fell");
@@ -715,8 +794,9 @@ module flu_tb;
   // A value must match the ports at one edge of the access: FIFO_LEVEL plus
   // IN_FLIGHT equal to the fragments held, IN_FLIGHT at least 1 while
   // color_valid is high, and IDLE exactly when nothing is held and
-  // color_valid is low.
-  function automatic void check_status(string what, logic [31:0] value);
+  // color_valid is low. The edges that match are the candidates for the one
+  // on which the core took the read.
+  function automatic void check_status(string what, logic [31:0] value, ref int candidates[$]);
     int fifo_level;
     int in_flight;
     int held;
@@ -751,12 +831,80 @@ module flu_tb;
         most = int'(status_trace[i].held);
       if (int'(status_trace[i].held) == held &&
           (!status_trace[i].color_valid || in_flight > 0) &&
-          idle == (held == 0 && !status_trace[i].color_valid))
+          idle == (held == 0 && !status_trace[i].color_valid)) begin
         matched++;
+        candidates.push_back(i);
+      end
     end
-    if (matched == 0)
+    if (matched == 0) begin
       fail($sformatf("%s: FIFO_LEVEL %0d + IN_FLIGHT %0d with IDLE %0b matches no clk edge of the access, where %0d to %0d fragments were held",
                      what, fifo_level, in_flight, idle, least, most));
+      foreach (status_trace[i])
+        candidates.push_back(i);
+    end
+  endfunction
+
+  // FULL_SEEN returns the full edges from the previous clearing edge to the
+  // take edge, both included, and the read clears it on the edge after its
+  // take. The value is judged where every placement of the two edges that
+  // the ports allow gives the same, and left open otherwise.
+  function automatic bit check_full_seen(string what, logic [31:0] value, int candidates[$],
+                                          bit certain_before, bit possible_before, bit pending_before,
+                                          bit refull_before);
+    int  first;
+    int  last;
+    bit  certain;
+    bit  possible;
+    bit  quiet;
+
+    first = candidates[0];
+    last  = candidates[0];
+    foreach (candidates[i]) begin
+      if (candidates[i] < first)
+        first = candidates[i];
+      if (candidates[i] > last)
+        last = candidates[i];
+    end
+
+    // After a cut off read, its clearing edge may fall just before the take
+    if (pending_before) begin
+      certain = 1'b1;
+      foreach (candidates[i])
+        certain &= status_trace[candidates[i]].full == EDGE_FULL;
+    end else begin
+      certain = certain_before;
+      for (int i = 0; i <= first; i++)
+        certain |= status_trace[i].full == EDGE_FULL;
+    end
+    possible = possible_before;
+    quiet = 1'b1;
+    for (int i = 0; i <= last; i++)
+      quiet &= status_trace[i].full == EDGE_NOT_FULL;
+    possible |= !quiet;
+
+    if ($isunknown(value[1]))
+      fail($sformatf("%s: FULL_SEEN unknown", what));
+    else if (certain && value[1] !== 1'b1)
+      fail($sformatf("%s: FULL_SEEN 0, but the FIFO was full at a clk edge between the previous clearing read and this read's take",
+                     what));
+    else if (!possible && value[1] !== 1'b0)
+      fail($sformatf("%s: FULL_SEEN 1, but the FIFO was not full at any clk edge from the previous read's decode to this read's take",
+                     what));
+    if (certain && refull_before && quiet)
+      refull_reads++;
+
+    // The clearing edge follows the take
+    full_certain  = 1'b0;
+    full_possible = 1'b0;
+    for (int i = last + 1; i < status_trace.size(); i++)
+      full_certain |= status_trace[i].full == EDGE_FULL;
+    for (int i = first + 1; i < status_trace.size(); i++)
+      full_possible |= status_trace[i].full != EDGE_NOT_FULL;
+    refull_only = candidates.size() == 1 && last + 1 < status_trace.size() &&
+                  status_trace[last + 1].full == EDGE_FULL;
+    for (int i = last + 2; i < status_trace.size(); i++)
+      refull_only &= status_trace[i].full == EDGE_NOT_FULL;
+    return certain || !possible;
   endfunction
 
   // Reads and a write to STATUS need no drain, so frag_ready stays high
@@ -782,6 +930,14 @@ module flu_tb;
   real access_shortest = 1.0e9;
   real access_longest = 0.0;
 
+  // The slave raises its request at the setup edge from this time on. An
+  // access cut off by an APB reset may leave the core busy until the next
+  // access completes.
+  localparam real NEVER = 1.0e18;
+  real slave_free_time = 0.0;
+  int  cuts_decoded = 0;
+  int  cuts_open = 0;
+
   task automatic apb_idle();
     apb_sel    = 1'b0;
     apb_enable = 1'b0;
@@ -795,7 +951,26 @@ module flu_tb;
   always @(posedge presetn) begin
     if ((in_core_reset || $realtime < flag_clear_time) && $realtime + FLAG_CLEAR > flag_clear_time)
       flag_clear_time = $realtime + FLAG_CLEAR;
+    if (slave_free_time < $realtime + SLAVE_SETTLE)
+      slave_free_time = $realtime + SLAVE_SETTLE;
   end
+
+  // A STATUS read cut off by an APB reset has cleared FULL_SEEN when the
+  // core has certainly decoded it, and may have otherwise.
+  function automatic void status_cut(real setup_time, real cut_time, bit clean);
+    full_certain = 1'b0;
+    refull_only = 1'b0;
+    if (clean && cut_time - setup_time >= DECODE_BY) begin
+      full_possible = 1'b0;
+      foreach (status_trace[i])
+        full_possible |= status_trace[i].full != EDGE_NOT_FULL;
+      clear_pending = 1'b0;
+      cuts_decoded++;
+    end else begin
+      clear_pending = 1'b1;
+      cuts_open++;
+    end
+  endfunction
 
   always @(negedge presetn) begin
     apb_resets++;
@@ -823,6 +998,15 @@ module flu_tb;
     int          waited;
     int          choice;
     string       what;
+    bit          setup_seen;
+    bit          slave_free;
+    bit          certain_before;
+    bit          possible_before;
+    bit          pending_before;
+    bit          refull_before;
+    int          candidates[$];
+    logic [31:0] judged;
+    bit          ports_judged;
 
     flags       = op[151:136];
     addr        = op[117:104];
@@ -849,9 +1033,17 @@ module flu_tb;
 
     @(posedge pclk or posedge apb_aborted);
     setup_time = $realtime;
+    setup_seen = !apb_aborted;
+    slave_free = setup_time >= slave_free_time && setup_time > flag_clear_time;
     started_in_reset = in_core_reset || core_resets != resets_at_start;
     status_trace.delete();
     status_watch = flags[F_STATUS];
+    certain_before  = full_certain;
+    possible_before = full_possible;
+    pending_before  = clear_pending;
+    refull_before   = refull_only;
+    if (setup_seen && is_write && addr[13:2] != STATUS_WORD)
+      write_hold_open = 1'b1;
     if (!apb_aborted)
       #(DRIVE_DELAY);
     if (!apb_aborted)
@@ -891,9 +1083,19 @@ module flu_tb;
       end
       if (is_write && flags[F_ADVANCE])
         write_pending = 1'b0;
+      if (!is_write && flags[F_STATUS] && setup_seen && core_resets == resets_at_start)
+        status_cut(setup_time, done_time, slave_free && !started_in_reset);
+      slave_free_time = NEVER;
       apb_busy = 1'b0;
       return;
     end
+    if (write_hold_open) begin
+      write_hold_open = 1'b0;
+      write_hold_until = done_time + 2.0 * PCLK_PERIOD;
+    end
+    if (slave_free_time == NEVER)
+      slave_free_time = done_time;
+    clear_pending = 1'b0;
 
     #(DRIVE_DELAY);
     apb_idle();
@@ -945,13 +1147,29 @@ module flu_tb;
           epoch = choice == 0 ? op[135:120] : op[15:0];
           epoch_either = 1'b0;
         end
-      end else if (!flags[F_OPEN] && rdata !== expect_data) begin
-        fail($sformatf("%s: data %h, expected %h", what, rdata, expect_data));
+      end else begin
+        // The model may leave the counts or FULL_SEEN of a STATUS read open
+        judged = '1;
+        if (flags[F_OPEN])
+          judged = flags[F_STATUS] ? FULL_SEEN_BIT : '0;
+        if (flags[F_SEEN_OPEN])
+          judged &= ~FULL_SEEN_BIT;
+        if ((rdata & judged) !== (expect_data & judged)) begin
+          if (flags[F_OPEN] && flags[F_STATUS])
+            fail($sformatf("%s: data %h, FULL_SEEN expected %b", what, rdata, expect_data[1]));
+          else
+            fail($sformatf("%s: data %h, expected %h", what, rdata, expect_data));
+        end
       end
       if (flags[F_STATUS]) begin
-        check_status(what, rdata);
+        check_status(what, rdata, candidates);
         status_reads++;
         status_exact += !flags[F_OPEN];
+        ports_judged = !hit && check_full_seen(what, rdata, candidates, certain_before, possible_before,
+                                               pending_before, refull_before);
+        seen_by_ports += ports_judged;
+        seen_by_model += !flags[F_SEEN_OPEN];
+        seen_open += !ports_judged && flags[F_SEEN_OPEN];
       end
     end
     if (flags[F_STATUS] && !hit && !may_error)
@@ -1020,9 +1238,12 @@ module flu_tb;
     $display("run %s: %0d APB accesses (%0d with slverr) of %0.0f to %0.0f pclk cycles, %0d core resets, %0d APB resets",
              test, accesses, slverr_seen, access_shortest / PCLK_PERIOD, access_longest / PCLK_PERIOD,
              core_resets - 1, apb_resets - 1);
-    if (status_reads > 0)
+    if (status_reads > 0) begin
       $display("run %s: %0d STATUS reads checked against the ports, %0d of them also against the model",
                test, status_reads, status_exact);
+      $display("run %s: FULL_SEEN decided by the ports in %0d reads and by the model in %0d, open in %0d; %0d reads after a full edge on the clearing edge alone; %0d cut off reads decoded, %0d perhaps",
+               test, seen_by_ports, seen_by_model, seen_open, refull_reads, cuts_decoded, cuts_open);
+    end
     if (script_done)
       check_tables();
     finished = 1'b1;
@@ -1096,6 +1317,11 @@ module flu_tb;
         if (accepted - accepted_mark < int'(count))
           fail($sformatf("only %0d fragments accepted behind a stalled color link, expected at least %0d",
                          accepted - accepted_mark, count));
+      end
+      OP_CHECK_REFULL: begin
+        if (refull_reads < int'(count))
+          fail($sformatf("only %0d STATUS reads followed a full edge on the clearing edge alone, expected at least %0d",
+                         refull_reads, count));
       end
       OP_STREAM_STOP: begin
         @(negedge clk);

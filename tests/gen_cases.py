@@ -46,6 +46,7 @@ OP_STREAM_STOP = 0x16
 OP_WAIT_RESET = 0x17
 OP_MARK_ACCEPTED = 0x18
 OP_CHECK_ACCEPTED = 0x19
+OP_CHECK_REFULL = 0x1A
 OP_END = 0x1F
 
 F_ERROR = 1 << 0        # slverr expected
@@ -56,7 +57,8 @@ F_RESOLVE = 1 << 4      # the read's choice selects the epoch
 F_BACKGROUND = 1 << 5   # start and go on with the script
 F_RELATIVE = 1 << 6     # counts are relative to the stream position
 F_STATUS = 1 << 7       # STATUS access, checked against the ports and for no drain
-F_OPEN = 1 << 8         # STATUS value not known to the model, ports only
+F_OPEN = 1 << 8         # STATUS counts not known to the model, ports only
+F_SEEN_OPEN = 1 << 9    # FULL_SEEN not known to the model, ports only
 
 NO_EPOCH = 0xFFFF
 PS = 1000               # picoseconds per nanosecond
@@ -275,6 +277,18 @@ class Case:
         self.ops.append((code, flags, epoch & 0xFFFF, addr & 0xFFFF, data & 0xFFFFFFFF,
                          expect & 0xFFFFFFFF, count & 0xFFFFFFFFFF))
 
+        # A change of either link may fill the FIFO, and a drain empties it
+        # for good until the next traffic
+        if code in (OP_TRAFFIC, OP_READY, OP_STREAM_STOP):
+            self.unit.fifo(None)
+        elif code == OP_WAIT_DRAIN:
+            self.unit.fifo(False)
+
+    def fifo(self, full):
+        """Tells the model whether the FIFO is full at every clk edge from here
+        to the next change of traffic (True or False), or may be either."""
+        self.unit.fifo(full)
+
     def write(self, addr, data, settle=True, background=False):
         ok = self.unit.write(addr, data)
         flags = F_BACKGROUND if background else 0
@@ -307,19 +321,43 @@ class Case:
         self.op(OP_READ, flags, epoch, addr, alt or 0, data, count)
         return data
 
+    def status_expect(self, held, background):
+        """Flags and value of a STATUS read as the model sees it before the read."""
+        flags = F_STATUS | (F_BACKGROUND if background else 0)
+        if held is not None:
+            self.unit.fifo(model.stalled_full(held))
+        seen = self.unit.full_seen
+        if seen is None:
+            flags |= F_SEEN_OPEN
+        if held is None:
+            flags |= F_OPEN
+            return flags, model.FULL_SEEN if seen == 1 else 0, None
+        expect = model.stalled_status(held, seen == 1)
+        fifo_level, in_flight = (expect >> 4) & 0x1FF, (expect >> 16) & 0x3F
+        return flags, expect, (fifo_level, in_flight, held > 0)
+
     def status_read(self, held=None, background=False):
         """STATUS read. With held, the unit has stood with color_ready low
         since it was last empty and has taken that many fragments, so the
-        model gives the value. Without, only the ports judge it."""
-        flags = F_STATUS | (F_BACKGROUND if background else 0)
-        if held is None:
-            flags |= F_OPEN
-            expect = 0
+        model gives the counts. Without, only the ports judge them. FULL_SEEN
+        comes from the model where the script has told it the FIFO's state."""
+        flags, expect, occupancy = self.status_expect(held, background)
+        if occupancy is None:
+            self.unit.read(model.STATUS_ADDR)
         else:
-            expect = model.stalled_status(held)
-            fifo_level, in_flight = (expect >> 4) & 0x1FF, (expect >> 16) & 0x3F
-            assert self.unit.read(model.STATUS_ADDR, (fifo_level, in_flight, held > 0)) == (expect, False)
+            assert self.unit.read(model.STATUS_ADDR, occupancy) == (expect, False)
         self.op(OP_READ, flags, 0, model.STATUS_ADDR, 0, expect, 0)
+
+    def status_cut(self, delay, width, held=None, decoded=None):
+        """STATUS read cut off by an APB reset `delay` ps after it starts.
+        decoded says whether the core has decoded it by then, None when it
+        may or may not have."""
+        flags, expect, occupancy = self.status_expect(held, True)
+        self.op(OP_READ, flags, 0, model.STATUS_ADDR, 0, expect, 0)
+        self.op(OP_DELAY, count=delay)
+        self.op(OP_APB_RESET, count=width)
+        self.op(OP_WAIT_APB)
+        self.unit.reset_apb(cut_status=decoded)
 
     def status_write(self, data):
         """Write to STATUS, an error without effect and without a drain."""
@@ -1074,10 +1112,7 @@ def apb_reset():
     case.op(OP_APB_RESET, count=ps_odd(9000))
     case.status_read(held=held)
     for delay in (3, 23003, 47003, 89003, 131003, 173003):
-        case.status_read(held=held, background=True)
-        case.op(OP_DELAY, count=delay)
-        case.op(OP_APB_RESET, count=ps_odd(13000))
-        case.op(OP_WAIT_APB)
+        case.status_cut(delay, ps_odd(13000), held=held)
         case.status_read(held=held)
 
     # Then in mid-traffic
@@ -1086,10 +1121,7 @@ def apb_reset():
     case.traffic(valid=200)
     for delay in (3, 61003, 131003):
         case.status_read()
-        case.status_read(background=True)
-        case.op(OP_DELAY, count=delay)
-        case.op(OP_APB_RESET, count=ps_odd(11000))
-        case.op(OP_WAIT_APB)
+        case.status_cut(delay, ps_odd(11000))
         case.status_read()
     case.drain()
     case.status_read(held=0)
@@ -1290,6 +1322,147 @@ def staging_sensitivity(case, probes, entry, staged):
     if not moved:
         sys.exit("core_reset: no probe shows the RR staging register")
     return moved, len(probes)
+
+
+# ----------------------------------------------------------------------------
+# Run: STATUS FULL_SEEN
+# ----------------------------------------------------------------------------
+# Steps, in ps, by which the color link opens after a STATUS read starts, so
+# that the FIFO's last full edge meets the read's clearing edge in some of them
+REFULL_OFFSETS = [ps_odd(1785 * step) for step in range(36)]
+
+
+def full_seen():
+    case = Case("full_seen", 1313, watchdog_us=900)
+    rng = case.rng
+    case.load_tables(random_tables(rng))
+    lights = scene_lights(rng, 2)
+    program_scene(case, lights)
+    case.ctrl(1, SCENE_SELECTS)
+    lit = case.epoch()
+
+    def fill(count, **epochs):
+        """Fragments offered behind a stalled color link until the unit holds
+        all of them or is full, the rest left waiting at the port."""
+        case.ready(0)
+        first = len(case.frags)
+        case.random_fragments(count, **epochs)
+        case.traffic()
+        case.op(OP_WAIT_ACCEPTED, count=first + min(count, model.UNIT_CAPACITY))
+        case.op(OP_IDLE, count=60)
+        case.fifo(model.stalled_full(count))
+        return first
+
+    def drain():
+        case.ready(256)
+        case.drain()
+
+    # Two short of full, then full, then drained. Two reads at each.
+    case.phase(100)
+    case.status_read(held=0)
+    fill(290)
+    case.status_read(held=290)
+    case.status_read(held=290)
+    first = len(case.frags)
+    case.random_fragments(20)
+    case.traffic()
+    case.op(OP_WAIT_ACCEPTED, count=first + 1)
+    case.op(OP_IDLE, count=60)
+    case.status_read(held=310)
+    case.status_read(held=310)
+    drain()
+    case.status_read(held=0)
+    case.status_read(held=0)
+
+    # Reads of other registers and errors leave the bit set
+    case.phase(101)
+    fill(300)
+    drain()
+    case.read(model.CTRL_ADDR)
+    case.read(light_addr(1, DIFFUSE))
+    case.read(0x0200)
+    case.read(table_addr(2, 17))
+    case.status_read(held=0)
+    case.status_read(held=0)
+
+    # A write to STATUS ends with slverr and leaves the bit set
+    case.phase(102)
+    fill(300)
+    drain()
+    case.status_write(0xFFFFFFFF)
+    case.status_read(held=0)
+    case.status_read(held=0)
+
+    # An APB reset alone keeps the bit. A read that the core has decoded and
+    # the reset cuts off clears it, one cut off before its setup edge does not.
+    case.phase(103)
+    fill(300)
+    drain()
+    case.op(OP_IDLE, count=20)
+    case.op(OP_APB_RESET, count=ps_odd(9000))
+    case.status_read(held=0)
+    case.status_read(held=0)
+    for delay, decoded in ((ps_odd(150000), True), (3, False)):
+        fill(300)
+        drain()
+        case.op(OP_IDLE_PCLK, count=12)
+        case.status_cut(delay, ps_odd(13000), held=0, decoded=decoded)
+        case.status_read(held=0)
+        case.status_read(held=0)
+
+    # The FIFO full on the clearing edge of a read and never after it. The
+    # stream ends with the unit full, and the color link opens at a
+    # different point of a read each time. The counts fall every cycle as
+    # the unit empties, so they pin the take edge of the read, and the ports
+    # show the edge at which the FIFO stops being full.
+    case.phase(104)
+    for offset in REFULL_OFFSETS:
+        fill(model.UNIT_CAPACITY)
+        case.status_read(held=model.UNIT_CAPACITY)
+        case.fifo(None)
+        case.status_read(background=True)
+        case.op(OP_DELAY, count=offset)
+        case.ready(256)
+        case.op(OP_WAIT_APB)
+        case.status_read()
+        case.drain()
+        case.status_read(held=0)
+    case.op(OP_CHECK_REFULL, count=1)
+
+    # Core resets with the bit set. First with fragments still offered and
+    # the color link moving, so that some are taken after the reset.
+    case.phase(105)
+    first = fill(330, e0=case.dark, window=lit - case.dark + 1)
+    case.ready(200)
+    case.op(OP_WAIT_ACCEPTED, count=first + 310)
+    case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(23000) - 3)
+    case.op(OP_WAIT_APB)
+    case.unit.reset_core()
+    case.status_read()
+    case.status_read()
+    case.drain()
+    case.status_read(held=0)
+
+    # Then with every fragment taken while the unit empties, and with the
+    # unit full behind the stalled link. The first read that the cleared
+    # core reset flag lets through reads the reset values.
+    for width, stalled in ((41000, False), (2300, True)):
+        program_scene(case, lights)
+        case.ctrl(1, SCENE_SELECTS)
+        assert case.epoch() == lit
+        first = fill(model.UNIT_CAPACITY if stalled else 300)
+        if not stalled:
+            case.ready(160)
+            case.op(OP_WAIT_ACCEPTED, count=first + 300)
+            case.op(OP_IDLE, count=40)
+        case.op(OP_CORE_RESET, 0, case.dark, count=ps_odd(width) - 3)
+        case.op(OP_WAIT_APB)
+        case.unit.reset_core()
+        for _ in range(3):
+            case.status_read(held=0)
+        case.op(OP_IDLE_PCLK, count=9)
+        case.status_read(held=0)
+    return case
 
 
 # ----------------------------------------------------------------------------
@@ -1613,7 +1786,7 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)] + \
              ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
-RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep)
+RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep, full_seen)
 
 
 def main():
