@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 
 BENCH_DIR   := build/bench
 BENCH_TOP   := flu_tb
-BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half
+BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half full_seen
 BENCH_CLOCK := +period_ns=7.14
 
 # Every RTL file, the package first
@@ -127,27 +127,40 @@ reset-check:
 # Each level's routed netlist, or its placed one before routing, is
 # shifted through with the chains that the flow recorded when it stitched
 # them. The top holds the lanes by their ports alone and shifts its own six
-# chains. SCAN_BUILD points the check at another build folder.
+# chains. flu_top_lanes reads the top's netlist with the lanes' netlist in
+# place and shifts all 22 chains from the top's ports, so the lanes' chains
+# run with the reset that the top gives them in scan mode. SCAN_BUILD
+# points the check at another build folder.
 SCAN_DIR    ?= build/scan_check
 SCAN_BUILD  ?= build
-SCAN_LEVELS ?= flu_lane flu_top
+SCAN_LEVELS ?= flu_lane flu_top flu_top_lanes
 
 # The routed netlist is taken where it exists. A stage that the flow
 # skips on unchanged inputs leaves its files' dates behind, so the dates
 # cannot pick the latest.
 scan_netlist = $(firstword $(wildcard $(SCAN_BUILD)/$(1)/final.v) $(SCAN_BUILD)/$(1)/6_dpl.v)
 
-scan_ports_flu_lane := --clock clk --hold rst_n=1 --hold scan_en=1
-scan_ports_flu_top   = --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 --hold scan_mode=1 \
-                       --hold scan_en=1 --block flu_lane=$(call scan_netlist,flu_lane) --stubs $(SCAN_DIR)/flu_top_blocks.v
-scan_blocks_flu_top := $(SCAN_DIR)/flu_top_blocks.v
+# Design of each level, where it differs from the level's name
+scan_design_flu_top_lanes := flu_top
+scan_design = $(or $(scan_design_$(1)),$(1))
+
+scan_top_ports := --clock clk --clock pclk --hold rst_n=1 --hold presetn=1 --hold scan_mode=1 --hold scan_en=1
+
+scan_ports_flu_lane       := --clock clk --hold rst_n=1 --hold scan_en=1
+scan_ports_flu_top         = $(scan_top_ports) --block flu_lane=$(call scan_netlist,flu_lane) \
+                             --stubs $(SCAN_DIR)/flu_top_blocks.v
+scan_ports_flu_top_lanes   = $(scan_top_ports) \
+                             --nested flu_lane $(call scan_netlist,flu_lane) $(SCAN_BUILD)/flu_lane/reports/scan_chains.txt
+scan_blocks_flu_top       := $(SCAN_DIR)/flu_top_blocks.v
+scan_blocks_flu_top_lanes  = $(call scan_netlist,flu_lane)
 
 $(SCAN_DIR)/%.log: FORCE
 	@mkdir -p $(SCAN_DIR)
-	-python3 tests/scan_shift.py --netlist $(call scan_netlist,$*) --chains $(SCAN_BUILD)/$*/reports/scan_chains.txt \
-	  --top $* $(scan_ports_$*) -o $(SCAN_DIR)/$*_tb.sv > $@ 2>&1 \
+	-python3 tests/scan_shift.py --netlist $(call scan_netlist,$(call scan_design,$*)) \
+	  --chains $(SCAN_BUILD)/$(call scan_design,$*)/reports/scan_chains.txt \
+	  --top $(call scan_design,$*) $(scan_ports_$*) -o $(SCAN_DIR)/$*_tb.sv > $@ 2>&1 \
 	  && { $(FOUR_STATE_TOOL) --top scan_shift_tb $(FOUR_STATE_FLAGS) $(CELL_MODELS) $(BENCH_SRAM) \
-	         $(scan_blocks_$*) $(call scan_netlist,$*) $(SCAN_DIR)/$*_tb.sv >> $@ 2>&1 \
+	         $(scan_blocks_$*) $(call scan_netlist,$(call scan_design,$*)) $(SCAN_DIR)/$*_tb.sv >> $@ 2>&1 \
 	       || echo "SCAN FAIL simulator exit $$?" >> $@; }
 
 .PHONY: scan-check
@@ -161,11 +174,10 @@ scan-check: $(addprefix $(SCAN_DIR)/,$(addsuffix .log,$(SCAN_LEVELS)))
 # ============================================================================
 # Bench at CYCLES_PER_LIGHT = 2
 # ============================================================================
-# Outside CI. The package constant is set to 2 in a copy of rtl/. The bench
-# stays at setting 1 in its deal model and case files, so a run that it
-# fails is reported and does not fail the target. A build failure, a run
-# without a verdict line (crash, exit code, time-out) or a missing workload
-# figure does.
+# Outside CI. The package constant is set to 2 in a copy of rtl/. The case
+# files stay at setting 1, so a run that the bench fails is reported and
+# does not fail the target. A build failure, a run without a verdict line
+# (crash, exit code, time-out) or a missing workload figure does.
 CPL2_DIR         := build/cpl2
 CPL2_RTL         := $(patsubst rtl/%,$(CPL2_DIR)/rtl/%,$(BENCH_RTL))
 CPL2_FIGURES     := cycles_per_fragment latency_cycles
