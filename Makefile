@@ -151,6 +151,24 @@ $(1)/final.def: $(1)/10_final.inputs
 endef
 
 # ----------------------------------------------------------------------------
+# Views and layouts of both levels
+# ----------------------------------------------------------------------------
+# The stream's record holds the kit's layouts and abstracts too.
+GDS_INPUTS := flow/gds.py $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+              $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS)
+
+# The lane's views for the top, one corner a session
+LANE_CORNERS := slow fast typ
+corner_slow  := slow_1p08V_125C
+corner_fast  := fast_1p32V_m40C
+corner_typ   := typ_1p20V_25C
+LANE_VIEWS := $(LANE)/flu_lane.lef $(addprefix $(LANE)/flu_lane_,$(addsuffix .lib,$(LANE_CORNERS))) \
+              $(addprefix $(LANE)/flu_lane_,$(addsuffix .latency,$(LANE_CORNERS)))
+
+# A run with CHECK_ONLY set reads the results that LANE and TOP point to as
+# they stand, so it holds none of the rules that would build them.
+ifeq ($(CHECK_ONLY),)
+# ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
 $(LANE)/%: export LEVEL       = flu_lane
@@ -170,9 +188,6 @@ $(eval $(call level_stages,$(LANE),$(LANE_SDC),flow/2_floorplan_lane.tcl,flow/3_
 
 $(eval $(call route_stages,$(LANE),$(LANE_SDC),flow/7_cts_lane.tcl,flow/flu_lane.tcl,))
 
-# The stream's record holds the kit's layouts and abstracts too.
-GDS_INPUTS := flow/gds.py $(PLATFORM)/sg13g2.lyt $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
-              $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS)
 
 $(LANE)/gds.inputs: $(LANE)/final.def $(GDS_INPUTS) FORCE
 	$(call record_inputs)
@@ -180,10 +195,6 @@ $(LANE)/final.gds: $(LANE)/gds.inputs
 	$(call stream_gds,$(LANE),flu_lane,$(SRAM_GDS))
 
 # Views of the routed lane for the top, one corner a session
-LANE_CORNERS := slow fast typ
-corner_slow  := slow_1p08V_125C
-corner_fast  := fast_1p32V_m40C
-corner_typ   := typ_1p20V_25C
 
 $(LANE)/views.inputs: $(LANE)/final.def flow/views.tcl $(LANE_SDC) $(FLOW_LATE) FORCE
 	$(call record_inputs)
@@ -200,8 +211,6 @@ $(LANE)/flu_lane_%.lib: $(LANE)/views.inputs
 $(LANE)/flu_lane_%.latency: $(LANE)/flu_lane_%.lib
 	test -s $@
 
-LANE_VIEWS := $(LANE)/flu_lane.lef $(addprefix $(LANE)/flu_lane_,$(addsuffix .lib,$(LANE_CORNERS))) \
-              $(addprefix $(LANE)/flu_lane_,$(addsuffix .latency,$(LANE_CORNERS)))
 
 # ----------------------------------------------------------------------------
 # Top
@@ -229,6 +238,8 @@ $(TOP)/gds.inputs: $(TOP)/final.def $(LANE)/final.gds $(LANE)/flu_lane.lef $(GDS
 $(TOP)/final.gds: $(TOP)/gds.inputs
 	$(call stream_gds,$(TOP),flu_top,$(SRAM_GDS) $(LANE)/final.gds)
 
+endif
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
@@ -252,18 +263,23 @@ endef
 # ----------------------------------------------------------------------------
 # Equivalence of the placed lane
 # ----------------------------------------------------------------------------
+ifeq ($(CHECK_ONLY),)
 $(LANE)/equiv.inputs: $(LANE)/6_dpl.odb $(LANE)/1_synth.v $(LANE_RTL) tools/tools.mk tools/strip_ports.py FORCE
 	$(call record_inputs)
 $(LANE)/equiv.passed: $(LANE)/equiv.inputs
 	$(call prove,flu_lane,$(LANE_RTL),$(LANE_LIBS),$(LANE)/6_dpl.v,$(LANE)/1_synth_stages,$(LANE)/equiv,clk,scan_out)
 	touch $@
+endif
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
-FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --flow $(FLOW_DIR) \
+# PLACED_TOP is the top whose placement is checked. A metal-only edit keeps
+# its start's placement, so there it is the start.
+PLACED_TOP ?= $(TOP)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --flow $(FLOW_DIR) \
   --lane $(LANE)/6_dpl.def --lane-chains $(LANE)/reports/scan_chains.txt \
-  --top $(TOP)/6_dpl.def --top-chains $(TOP)/reports/scan_chains.txt \
+  --top $(PLACED_TOP)/6_dpl.def --top-chains $(PLACED_TOP)/reports/scan_chains.txt \
   --lane-lef $(LANE)/flu_lane.lef
 
 # ----------------------------------------------------------------------------
@@ -281,6 +297,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+.PHONY: release-handoff release-images
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
@@ -309,12 +326,15 @@ grt-top:        $(TOP)/8_grt.odb
 route-top:      $(TOP)/9_drt.odb
 final-top:      $(TOP)/final.gds
 
-check-floorplan: $(LANE)/6_dpl.odb $(TOP)/6_dpl.odb $(LANE)/flu_lane.lef
+check-floorplan: $(LANE)/6_dpl.odb $(PLACED_TOP)/6_dpl.odb $(LANE)/flu_lane.lef
 	$(FLOORPLAN_CHECK)
 
-# The lane's abstract keeps release 1.1's outline, pins and obstructions.
+# The lane's abstract keeps the outline, pins and obstructions of the
+# release that ABSTRACT_RELEASE names.
+ABSTRACT_RELEASE ?= 1.2
 check-abstract: $(LANE)/flu_lane.lef
-	python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json $(LANE)/flu_lane.lef --macro flu_lane
+	python3 scripts/compare_lef.py release/$(ABSTRACT_RELEASE)/flu_lane.abstract.json $(LANE)/flu_lane.lef \
+	  --macro flu_lane
 
 images: doc/flu_lane.png doc/flu_top.png
 
@@ -342,23 +362,38 @@ signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
 	signoff run signoff/flu_top.toml --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
 
-# The whole sign-off: both levels to GDS, the command at both levels and
-# every own check. Each step runs, whatever the ones before it gave, and
-# the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check
+# The whole sign-off of release 1.3: the start rebuilt from release 1.2 and
+# matched, the edit, the command at both levels and every own check. The
+# steps read the start's lane and the edited top through a run with
+# CHECK_ONLY set, so none of them can start the flow from the RTL. Each step
+# runs, whatever the ones before it gave, and the target fails if any of
+# them failed.
+RELEASE_RUN = $(MAKE) --no-print-directory CHECK_ONLY=1 LANE=$(ECO_LANE) TOP=$(ECO_TOP) \
+  PLACED_TOP=$(START_TOP) SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=$(ECO_BUILD)/scan_check FLAT=$(ECO_BUILD)/flat \
+  SPARES_PATCHED=$(ECO_SYNTH)/1_synth.v BASE_BUILD=$(START_LEVELS) BASE_EDITED=$(ECO_TOP)/final.def \
+  HANDOFF=$(ECO_BUILD)/handoff
 
-signoff: final-lane views-lane final-top
+SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
+                 check-abstract check-spares base-check eco-clock-wires
+
+signoff: release-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(RELEASE_RUN) $$step || failed="$$failed $$step"; \
 	done; \
 	echo "==== summary"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  case " $$failed " in *" $$step "*) echo "$$step: FAIL";; *) echo "$$step: PASS";; esac; \
 	done; \
 	test -z "$$failed"
+
+# Hand-off views and pictures of release 1.3
+release-handoff: release-eco
+	$(RELEASE_RUN) handoff
+
+release-images: release-eco
+	$(RELEASE_RUN) images
 
 ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
 
@@ -369,4 +404,4 @@ include tests/formal/formal.mk
 include scripts/handoff.mk
 include scripts/release.mk
 include scripts/spares.mk
-include scripts/trial.mk
+include scripts/metal_eco.mk

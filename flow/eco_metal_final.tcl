@@ -73,3 +73,109 @@ foreach line [split [read $edit] "\n"] {
 }
 close $edit
 close $paths
+
+# ----------------------------------------------------------------------------
+# Wires of the edit
+# ----------------------------------------------------------------------------
+# For each net that the edit touched: its routed length, the slow corner's
+# delay from the latest driver input (a register's clock) to the latest
+# load, and the worst partial and cumulative antenna ratios on a metal layer.
+set edit [open $reports/eco_metal_edit.txt]
+set edit_nets {}
+foreach line [split [read $edit] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  foreach name [lrange $line 1 2] {
+    dict set edit_nets $name 1
+  }
+}
+close $edit
+
+proc latest_arrival {pin scene} {
+  set latest ""
+  set edges {rise fall}
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    set edges rise
+  }
+  foreach edge $edges {
+    set value [get_property $pin arrival_max_$edge]
+    if {[string is double -strict $value] && ($latest eq "" || $value > $latest)} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+set block [ord::get_db_block]
+set wires [open $reports/eco_final_wires.txt w]
+puts $wires [format "# %-26s %-34s %5s %9s %9s %9s %7s %7s" net driver loads length_um cap_pf delay_ns par car]
+set index 0
+dict for {name value} $edit_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "edited net $name is not in the final database"
+  }
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDefUnits])}]
+
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      set driver $pin_name
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $pin_name
+    }
+  }
+  set cap [sta::format_capacitance [[sta::find_net $name] capacitance [sta::cmd_scene] max] 4]
+
+  # Stage delay: latest driver input to latest load, at the slow corner
+  set delay "-"
+  if {$driver ne "" && [llength $loads] > 0} {
+    set driver_inst [get_cells -of_objects [get_pins $driver]]
+    set inputs [get_pins -of_objects $driver_inst -filter "direction == input"]
+    foreach input $inputs {
+      if {[get_property $input lib_pin_name] eq "CLK"} {
+        set inputs [list $input]
+        break
+      }
+    }
+    set start ""
+    foreach input $inputs {
+      set arrival [latest_arrival $input slow]
+      if {$arrival ne "" && ($start eq "" || $arrival > $start)} {
+        set start $arrival
+      }
+    }
+    set end ""
+    foreach load $loads {
+      set arrival [latest_arrival [get_pins $load] slow]
+      if {$arrival ne "" && ($end eq "" || $arrival > $end)} {
+        set end $arrival
+      }
+    }
+    if {$start ne "" && $end ne ""} {
+      set delay [format "%.3f" [expr {$end - $start}]]
+    }
+  }
+
+  # Worst partial and cumulative area ratios on a metal layer
+  set antenna_report $reports/eco_final_antenna_[incr index].txt
+  check_antennas -verbose -net $name -report_file $antenna_report
+  set source [open $antenna_report]
+  set text [read $source]
+  close $source
+  set par 0.0
+  set car 0.0
+  foreach {match ratio} [regexp -all -inline {Partial area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Gate area\)} $text] {
+    set par [expr {max($par, $ratio)}]
+  }
+  foreach {match ratio} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Cumulative area\)} $text] {
+    set car [expr {max($car, $ratio)}]
+  }
+  puts $wires [format "%-28s %-34s %5d %9.1f %9s %9s %7.1f %7.1f" $name $driver [llength $loads] \
+    $length $cap $delay $par $car]
+}
+close $wires

@@ -243,7 +243,16 @@ def check_record(arguments):
     if digest != header["base_sha256"] and not changes:
         raise Failure("base digests differ but no cell does")
     def_hash = file_sha256(arguments.defn)
-    hash_differs = def_hash != header["def_sha256"]
+    hash_differs = def_hash != header["def_sha256"] and not arguments.cells_only
+
+    # A metal-only edit keeps every cell and changes wires, so its DEF is
+    # compared on its cells alone.
+    if not changes and arguments.cells_only:
+        print("BASE PASS %s: %d cells match release %s, wires not compared"
+              % (level, len(found), header["release"]))
+        for note in notes:
+            print("  note: " + note)
+        return 0
 
     if not changes and not hash_differs:
         print("BASE PASS %s: %d cells and the DEF hash match release %s"
@@ -263,7 +272,9 @@ def check_record(arguments):
     else:
         print("BASE FAIL %s: base layers match release %s, but the DEF hash differs"
               % (level, header["release"]))
-    if hash_differs:
+    if arguments.cells_only:
+        print("  wires not compared")
+    elif hash_differs:
         print("  DEF hash %s, recorded %s" % (def_hash, header["def_sha256"]))
     else:
         print("  DEF hash matches the record")
@@ -290,6 +301,8 @@ def main():
     check.add_argument("--record", required=True)
     check.add_argument("--kit", help="the kit's folder, to note a changed version")
     check.add_argument("--tools", help="KEY=VERSION words, to note changed versions")
+    check.add_argument("--cells-only", action="store_true",
+                       help="compare the cells alone, for a DEF with a metal-only edit")
     arguments = parser.parse_args()
     try:
         if arguments.mode == "write":

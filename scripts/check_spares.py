@@ -11,6 +11,7 @@ import sys
 from collections import Counter
 
 from check_floorplan import KIT_LEFS, CELL_LIB, SPARE, read_sequential, read_settings
+from netlist_logic import Design, Evaluator, NetlistError, read_liberty, register_name
 
 SHOWN_MAX = 40
 CLUSTER_MODULE = "flu_spare_cluster"
@@ -354,7 +355,55 @@ def tie_of(layout, index, net):
     return None
 
 
-def check_level(report, level, layout, instances, defaults, cluster_cells, settings, sequential, masters):
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+def patch_pins(patched, netlist):
+    """Spare pins that the patched netlist uses: inputs off their cluster's
+    tie and outputs with a load. Each is compared with the edited netlist:
+    an input by the function of its net, an output by its loads."""
+    used = set()
+    faults = []
+    for name, (master, pins) in sorted(patched.cells.items()):
+        spare = SPARE.match(name)
+        if not spare or name.endswith(("u_tie_lo", "u_tie_hi")):
+            continue
+        cluster = name[:spare.end()]
+        library = patched.library[master]
+        ties = {patched.cells[cluster + tie][1][pin] for tie, pin in (("u_tie_lo", "L_LO"), ("u_tie_hi", "L_HI"))
+                if cluster + tie in patched.cells}
+        if name not in netlist.cells:
+            faults.append(f"{name} of the patch is not in the layout's netlist")
+            continue
+        edited_pins = netlist.cells[name][1]
+        for pin in library.inputs:
+            net = pins.get(pin)
+            if net is None or net in ties or pin in ("CLK", "RESET_B"):
+                continue
+            used.add((name, pin))
+            edited = edited_pins.get(pin)
+            if edited is None:
+                faults.append(f"{name} {pin} is open in the layout")
+            elif patched.values.value(net) != netlist.values.value(edited):
+                faults.append(f"{name} {pin} is on {edited} in the layout, whose function differs from "
+                              f"the patch's {net}")
+        for pin in library.outputs:
+            net = pins.get(pin)
+            if net is None or not patched.loads.get(net):
+                continue
+            used.add((name, pin))
+            wanted = sorted(f"{register_name(cell)}/{load}" for cell, load in patched.loads[net])
+            edited = edited_pins.get(pin)
+            found = sorted(f"{register_name(cell)}/{load}" for cell, load in netlist.loads.get(edited, [])
+                           if load not in ("SCD", "SCE"))
+            if wanted != found:
+                faults.append(f"{name} {pin} drives {' '.join(found) or 'nothing'} in the layout, "
+                              f"and {' '.join(wanted)} in the patch")
+    return used, faults
+
+
+def check_level(report, level, layout, instances, defaults, cluster_cells, settings, sequential, masters,
+                used=frozenset()):
     clusters = {}
     full_name = {}
     for name, master in layout.components.items():
@@ -405,6 +454,8 @@ def check_level(report, level, layout, instances, defaults, cluster_cells, setti
                 continue
             for pin, direction in sorted(pins.items()):
                 net = layout.net_of.get((component, pin))
+                if (component, pin) in used:
+                    continue
                 if direction.startswith("OUTPUT"):
                     if net and layout.loads(net):
                         loads = " ".join(f"{c}/{p}" for c, p in layout.loads(net)[:3])
@@ -413,9 +464,9 @@ def check_level(report, level, layout, instances, defaults, cluster_cells, setti
                     drivers = layout.drivers(net) if net else []
                     driven_by = " ".join(f"{c}/{p}" for c, p in drivers) or "nothing"
                     inputs.append(f"{component} {pin} is on net {net}, driven by {driven_by}")
-    report.check("gate inputs tied", inputs, "every gate input on its own cluster's tie")
+    report.check("gate inputs tied", inputs, "every gate input on its own cluster's tie, but the patch's")
     report.check("ties inside", ties, "no tie net leaves its cluster")
-    report.check("gate outputs open", outputs, "no gate output has a load")
+    report.check("gate outputs open", outputs, "no gate output has a load, but the patch's")
 
     # Spare flops: clock, reset, scan enable, data and chain
     chains = re.findall(r"\{(\w+)\s+(scan_in\[\d+\])\s+(scan_out\[\d+\])\}", settings.get("scan_chains", ""))
@@ -498,7 +549,7 @@ def check_level(report, level, layout, instances, defaults, cluster_cells, setti
             shown = named((source, inverted)) if source else "no single driver"
             enable_faults.append(f"{component} SCE comes from {shown}, not from port {enable}")
 
-        if tie_of(layout, index, layout.net_of.get((component, "D"))) is None:
+        if (component, "D") not in used and tie_of(layout, index, layout.net_of.get((component, "D"))) is None:
             data_faults.append(f"{component} D is not on its own cluster's tie")
 
         chain = member.get(component)
@@ -507,7 +558,7 @@ def check_level(report, level, layout, instances, defaults, cluster_cells, setti
             chain_misses.append(f"{component} is in no chain traced from a scan input")
         elif chain[1] != root:
             chain_misses.append(f"{component} on {root} is in chain {chain[0]} of {chain[1]}")
-        if others or len(targets) != 1:
+        if (others and (component, "Q") not in used) or len(targets) != 1:
             shown = " ".join(f"{c}/{p}" for c, p in (others or targets)[:3])
             chain_misses.append(f"{component} Q reaches {len(targets)} scan inputs or ports"
                                 + (f" and other loads such as {shown}" if others else ""))
@@ -518,7 +569,7 @@ def check_level(report, level, layout, instances, defaults, cluster_cells, setti
                       sorted(references.items(), key=lambda item: str(item[0])))
     report.check("flop resets", reset_faults, f"the level's reset of their clock ({shown})")
     report.check("flop scan enables", enable_faults, f"port {enable}")
-    report.check("flop data tied", data_faults, "D on its own cluster's tie")
+    report.check("flop data tied", data_faults, "D on its own cluster's tie, unless the patch uses it")
     report.check("flops in chains", chain_misses, "SCD and Q in a chain of their own clock")
 
 
@@ -530,6 +581,10 @@ def main():
     parser.add_argument("--cluster", required=True, help="RTL of the cluster")
     parser.add_argument("--flow", required=True, help="folder of the flow's settings")
     parser.add_argument("--lef", nargs="*", default=[], help="abstracts of blocks in the level")
+    parser.add_argument("--patched", help="synthesized netlist of a metal-only patch, whose spare pins are used")
+    parser.add_argument("--netlist", help="the layout's netlist, with --patched")
+    parser.add_argument("--liberty", nargs="*", default=[], help="libraries of both netlists, with --patched")
+    parser.add_argument("--constant", action="append", default=[], help="NAME=0|1 input held, with --patched")
     arguments = parser.parse_args()
 
     report = Report(arguments.level)
@@ -542,9 +597,24 @@ def main():
         if not instances:
             raise Unreadable(f"{arguments.rtl}: no instance of {CLUSTER_MODULE}")
         layout = Layout(arguments.layout, masters)
+        used = set()
+        if arguments.patched:
+            if not arguments.netlist or not arguments.liberty:
+                raise Unreadable("--patched needs --netlist and --liberty")
+            cells = read_liberty(arguments.liberty)
+            constants = {name: int(value) for name, _, value in
+                         (item.partition("=") for item in arguments.constant)}
+            patched = Design(arguments.patched, cells)
+            netlist = Design(arguments.netlist, cells)
+            patched.values = Evaluator(patched, constants=constants)
+            netlist.values = Evaluator(netlist, constants=constants)
+            used, faults = patch_pins(patched, netlist)
+            if not used:
+                faults.append("the patch uses no spare pin")
+            report.check("patched pins", faults, f"{len(used)} spare pins used as the patch gives them")
         check_level(report, arguments.level, layout, instances, defaults, cluster_cells,
-                    settings, sequential, masters)
-    except (Unreadable, OSError, KeyError, ValueError) as error:
+                    settings, sequential, masters, used)
+    except (Unreadable, NetlistError, OSError, KeyError, ValueError) as error:
         report.check("inputs", [f"{type(error).__name__}: {error}"], "cannot be read")
 
     print(f"check_spares {arguments.level}: {report.passed} passed, {report.failed} failed")

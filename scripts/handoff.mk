@@ -100,12 +100,15 @@ handoff:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# Both abstracts must keep release 1.1's outline, pins and obstructions.
+# Both abstracts must keep the outline, pins and obstructions of the release
+# that ABSTRACT_RELEASE names.
 # The list of views and their hashes is written only once every check has
 # passed.
 	$(HANDOFF_PYTHON) scripts/check_handoff.py --handoff $(HANDOFF) --lane $(LANE) --top $(TOP) \
 	  --flat $(FLAT) --tech-lef $(TECH_LEF) --flow $(FLOW_DIR) --sta $(HANDOFF_STA) \
 	  --liberty $(CELL_LIB) $(filter-out $(CELL_LIB),$(LANE_LIBS) $(TOP_LIBS))
-	python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json $(HANDOFF)/lef/flu_lane.lef --macro flu_lane
-	python3 scripts/compare_lef.py release/1.1/flu_top.abstract.json $(HANDOFF)/lef/flu_top.lef --macro flu_top
+	python3 scripts/compare_lef.py release/$(ABSTRACT_RELEASE)/flu_lane.abstract.json $(HANDOFF)/lef/flu_lane.lef \
+	  --macro flu_lane
+	python3 scripts/compare_lef.py release/$(ABSTRACT_RELEASE)/flu_top.abstract.json $(HANDOFF)/lef/flu_top.lef \
+	  --macro flu_top
 	cd $(HANDOFF) && find $(HANDOFF_VIEWS) -type f | sort | xargs sha256sum > views.sha256

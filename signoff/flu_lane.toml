@@ -7,10 +7,15 @@ design  = "designs/flu_lane.json"
 # Every tool's time-out is stretched for the die's size.
 patience = 2
 
+# The lane of release 1.3 is release 1.2's, rebuilt from its commit. CI
+# points lane at the lane that it builds itself.
+[vars]
+lane = "build/release_1_3/flu_lane"
+
 [files]
-synth = "build/flu_lane/1_synth.v"
-def   = "build/flu_lane/final.def"
-gds   = "build/flu_lane/final.gds"
+synth = "$lane/1_synth.v"
+def   = "$lane/final.def"
+gds   = "$lane/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

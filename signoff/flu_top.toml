@@ -1,5 +1,5 @@
 # ============================================================================
-# flu_top.toml : sign-off configuration of the lighting unit top
+# flu_top.toml : sign-off configuration of the top, release 1.3
 # ============================================================================
 include = "signoff/flu_top.limits.toml"
 design  = "designs/flu_top.json"
@@ -7,10 +7,50 @@ design  = "designs/flu_top.json"
 # Every tool's time-out is stretched for the die's size.
 patience = 3
 
+# Release 1.3 is release 1.2 of both levels, rebuilt from its commit, with
+# a metal-only edit of the top. The reference of equivalence is the patched
+# RTL, synthesized again. CI points lane at the lane that it builds itself.
+[vars]
+lane = "build/release_1_3/flu_lane"
+eco  = "build/release_1_3"
+
 [files]
-synth = "build/flu_top/1_synth.v"
-def   = "build/flu_top/final.def"
-gds   = "build/flu_top/final.gds"
+synth = "$eco/synth/1_synth.v"
+def   = "$eco/flu_top/final.def"
+gds   = "$eco/flu_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen base layers
+# ----------------------------------------------------------------------------
+# The edit reconnects spare cells of the rebuilt release 1.2 top in metal
+# alone, so every cell, place and fill cell of the start must stand.
+[frozen]
+start = "build/start/src/build/flu_top/final.def"
+keep  = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The edit touches 11 nets: the three start nets that it reads (the FIFO's
+# level bit 8, the access decode and the STATUS read decode), the read data
+# bit's old D net, the two clusters' tie nets, and five spare outputs. The
+# bound allows the router two neighbours a net, three times the edit's nets.
+[[goal]]
+figure = "nets_rerouted"
+max    = 33
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -42,9 +82,9 @@ model = "tb/flu_table_models.v"
 # Hardened lane
 [[macro]]
 name = "flu_lane"
-lef  = "build/flu_lane/flu_lane.lef"
-gds  = "build/flu_lane/final.gds"
-lib  = { slow = "build/flu_lane/flu_lane_slow.lib", typical = "build/flu_lane/flu_lane_typ.lib", fast = "build/flu_lane/flu_lane_fast.lib" }
+lef  = "$lane/flu_lane.lef"
+gds  = "$lane/final.gds"
+lib  = { slow = "$lane/flu_lane_slow.lib", typical = "$lane/flu_lane_typ.lib", fast = "$lane/flu_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Clock crossings and resets

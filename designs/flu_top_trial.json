@@ -1,104 +1,0 @@
-{
-  "top": "flu_top",
-  "files": [
-    "build/trial/src/rtl/flu_pkg.sv",
-    "build/trial/src/rtl/flu_sync.sv",
-    "build/trial/src/rtl/flu_reset_sync.sv",
-    "build/trial/src/rtl/flu_clock_gate.sv",
-    "build/trial/src/rtl/flu_spare_cluster.sv",
-    "build/trial/src/rtl/flu_sram_1p_256x32.sv",
-    "build/trial/src/rtl/flu_sram_1p_256x64.sv",
-    "build/trial/src/rtl/flu_sram_2p_256x32.sv",
-    "build/trial/src/rtl/flu_rsqrt_seed.sv",
-    "build/trial/src/rtl/flu_front_mac.sv",
-    "build/trial/src/rtl/flu_front_squares.sv",
-    "build/trial/src/rtl/flu_front.sv",
-    "build/trial/src/rtl/flu_dot.sv",
-    "build/trial/src/rtl/flu_half.sv",
-    "build/trial/src/rtl/flu_lut_index.sv",
-    "build/trial/src/rtl/flu_lut.sv",
-    "build/trial/src/rtl/flu_shade.sv",
-    "build/trial/src/rtl/flu_accum.sv",
-    "build/trial/src/rtl/flu_lane.sv",
-    "build/trial/src/rtl/flu_apb_slave.sv",
-    "build/trial/src/rtl/flu_light_norm.sv",
-    "build/trial/src/rtl/flu_config.sv",
-    "build/trial/src/rtl/flu_frag_fifo.sv",
-    "build/trial/src/rtl/flu_dealer.sv",
-    "build/trial/src/rtl/flu_broadcast.sv",
-    "build/trial/src/rtl/flu_collector.sv",
-    "build/trial/src/rtl/flu_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 7.14,
-      "target_ns": 7.14
-    },
-    {
-      "port": "pclk",
-      "period_ns": 20,
-      "target_ns": 20
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "flu_tb",
-    "files": [
-      "tb/flu_tb.sv",
-      "build/trial/src/rtl/flu_spare_cluster.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 20,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=stalls",
-      "+test=apb",
-      "+test=tables",
-      "+test=ends",
-      "+test=precision",
-      "+test=apb_reset",
-      "+test=core_reset",
-      "+test=half"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/flu_model.py",
-  "macros": [
-    "flu_lane",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/flu_top.tcl",
-    "sdc": [
-      "constraints/flu_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_fragment",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

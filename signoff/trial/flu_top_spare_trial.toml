@@ -1,148 +1,0 @@
-# ============================================================================
-# flu_top_spare_trial.toml : sign-off of the metal-only ECO trial
-# ============================================================================
-include = "signoff/flu_top.limits.toml"
-design  = "designs/flu_top_trial.json"
-
-# Every tool's time-out is stretched for the die's size.
-patience = 3
-
-# The reference of equivalence is the patched RTL, synthesized again.
-[files]
-synth = "build/trial/1_synth.v"
-def   = "build/trial/flu_top/final.def"
-gds   = "build/trial/flu_top/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen base layers
-# ----------------------------------------------------------------------------
-# The trial starts from the routed top of release 1.2 and changes metal
-# alone, so every cell, place and fill cell of the start must stand.
-[frozen]
-start = "build/trial/start.def"
-keep  = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The edit touches 5 nets: the outputs of the two light registers that it
-# reads, the cluster's tie net, which loses four pins, and the outputs of
-# the nand and the inverter. In release 1.1 each routing round re-wired 1.2
-# to 1.6 neighbours for each touched net, so with one round the bound
-# allows two neighbours a net, three times the edit's nets.
-[[goal]]
-figure = "nets_rerouted"
-max    = 15
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/flu_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/flu_top.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-# Fragment FIFO
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Lane tables
-[[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = "tb/flu_table_models.v"
-
-[[macro]]
-name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = "tb/flu_table_models.v"
-
-# Hardened lane
-[[macro]]
-name = "flu_lane"
-lef  = "build/flu_lane/flu_lane.lef"
-gds  = "build/flu_lane/final.gds"
-lib  = { slow = "build/flu_lane/flu_lane_slow.lib", typical = "build/flu_lane/flu_lane_typ.lib", fast = "build/flu_lane/flu_lane_fast.lib" }
-
-# ----------------------------------------------------------------------------
-# Clock crossings and resets
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in its own domain"
-
-# scan_mode bypasses both reset synchronizers, so in shift the reset ports
-# reach every asynchronous reset pin directly.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "in test mode the reset ports drive the asynchronous resets directly and are held inactive by the tester while the chains shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.request", "u_apb.access_pending", "u_config.acknowledge", "u_apb.core_reset_flag"]
-reason = "the request, the pending access, the acknowledge and the core reset flag of the register access each pass a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
-reason = "held stable while the request is high, and copied by the core on the edge at which it takes the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config.read_data", "u_config.error"]
-reason = "set when the core decodes the access and stable until it takes the next, and taken one pclk cycle after the synchronized acknowledge is seen low"
-
-# The flag must be set by a core reset pulse of any length, so its set pin
-# takes the core reset directly. It is read only through the synchronizers
-# above, in both domains.
-[[crossing]]
-scheme = "other"
-from   = ["u_core_reset_sync.second_stage"]
-to     = ["u_apb.core_reset_flag"]
-reason = "the core reset sets the flag asynchronously, and the flag is read only through two-flop synchronizers"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["apb_addr[0]", "apb_addr[1]"]
-reason = "every register is a word, so the byte address bits are ignored as specified"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_mode = 0, scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-# The kit's extra rules run on one core over the whole die, and a release of
-# over 10,000 cells leaves them out too.
-[decks]
-extra_rules = false
