@@ -339,28 +339,31 @@ check-abstract: $(LANE)/flu_lane.lef
 images: doc/flu_lane.png doc/flu_top.png
 
 # Sign-off's early checks read the placed DEF, which holds the stitched scan
-# ports that the constraints name.
+# ports that the constraints name. Every run names the lane that it reads,
+# because the configurations read release 1.3's by default.
 early-lane: $(LANE)/6_dpl.odb
-	signoff run signoff/flu_lane.toml --early $(LANE)/6_dpl.def
+	signoff run signoff/flu_lane.toml --early $(LANE)/6_dpl.def -D lane=$(LANE)
 early-top: $(TOP)/6_dpl.odb $(LANE_VIEWS)
-	signoff run signoff/flu_top.toml --early $(TOP)/6_dpl.def
+	signoff run signoff/flu_top.toml --early $(TOP)/6_dpl.def -D lane=$(LANE)
 
 # The function checks of CI: the bench with its mutants and, since the RTL
 # freeze, its coverage. Each level's run has its own folder.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 bench-signoff:
-	signoff run signoff/flu_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_lane -j $(CI_THREADS)
-	signoff run signoff/flu_top.toml --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_top -j $(CI_THREADS)
+	signoff run signoff/flu_lane.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_lane \
+	  -j $(CI_THREADS)
+	signoff run signoff/flu_top.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_top \
+	  -j $(CI_THREADS)
 
 # Whole sign-off runs, the lane first, because the top's check of levels
 # reads the lane's recorded run. Each takes tens of minutes.
 SIGNOFF_THREADS ?= 10
 
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_lane.toml --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
+	signoff run signoff/flu_lane.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
 signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_top.toml --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
+	signoff run signoff/flu_top.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
 
 # The whole sign-off of release 1.3: the start rebuilt from release 1.2 and
 # matched, the edit, the command at both levels and every own check. The
