@@ -173,6 +173,13 @@ dict for {name net} $held_again {
 # ----------------------------------------------------------------------------
 # The touched nets lose their wires and are routed again. Every other wire
 # stays as the start has it, unless the router moves it to clear a rule.
+# Their lengths in the start go into a record for the wire table.
+set lengths [open $reports/eco_metal_start_lengths.txt w]
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  puts $lengths [format "%s %.1f" $name [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDefUnits])}]]
+}
+close $lengths
 dict for {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -107,9 +107,19 @@ proc latest_arrival {pin scene} {
   return $latest
 }
 
+set source [open $reports/eco_metal_start_lengths.txt]
+set start_lengths {}
+foreach line [split [read $source] "\n"] {
+  if {[llength $line] == 2} {
+    dict set start_lengths [lindex $line 0] [lindex $line 1]
+  }
+}
+close $source
+
 set block [ord::get_db_block]
 set wires [open $reports/eco_final_wires.txt w]
-puts $wires [format "# %-26s %-34s %5s %9s %9s %9s %7s %7s" net driver loads length_um cap_pf delay_ns par car]
+puts $wires [format "# %-26s %-34s %5s %9s %9s %9s %9s %7s %7s" net driver loads start_um length_um cap_pf \
+  delay_ns par car]
 set index 0
 dict for {name value} $edit_nets {
   set net [$block findNet $name]
@@ -175,7 +185,10 @@ dict for {name value} $edit_nets {
   foreach {match ratio} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Cumulative area\)} $text] {
     set car [expr {max($car, $ratio)}]
   }
-  puts $wires [format "%-28s %-34s %5d %9.1f %9s %9s %7.1f %7.1f" $name $driver [llength $loads] \
-    $length $cap $delay $par $car]
+  if {![dict exists $start_lengths $name]} {
+    error "no start length of edited net $name"
+  }
+  puts $wires [format "%-28s %-34s %5d %9.1f %9.1f %9s %9s %7.1f %7.1f" $name $driver [llength $loads] \
+    [dict get $start_lengths $name] $length $cap $delay $par $car]
 }
 close $wires

@@ -44,13 +44,14 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The edit touches 11 nets: the three start nets that it reads (the FIFO's
-# level bit 8, the access decode and the STATUS read decode), the read data
-# bit's old D net, the two clusters' tie nets, and five spare outputs. The
-# bound allows the router two neighbours a net, three times the edit's nets.
+# The edit touches 15 nets: the four start nets that it reads or moves (the
+# FIFO's level bit 8, the access decode, the STATUS read decode and the read
+# data bit's old D net), the two clusters' tie nets, and nine spare outputs.
+# The bound allows the router two neighbours a net, three times the edit's
+# nets.
 [[goal]]
 figure = "nets_rerouted"
-max    = 33
+max    = 45
 
 # ----------------------------------------------------------------------------
 # Modes
