@@ -297,7 +297,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: release-handoff release-images
+.PHONY: handoff release-images
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
@@ -392,8 +392,8 @@ signoff: release-eco
 	test -z "$$failed"
 
 # Hand-off views and pictures of release 1.3
-release-handoff: release-eco
-	$(RELEASE_RUN) handoff
+handoff: release-eco
+	$(RELEASE_RUN) handoff-views
 
 release-images: release-eco
 	$(RELEASE_RUN) images

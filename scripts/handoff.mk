@@ -29,7 +29,7 @@ HANDOFF_LANE = LEVEL=flu_lane ROUTED_DIR=$(LANE) RESULTS_DIR=$(HANDOFF)/work/flu
 HANDOFF_TOP  = LEVEL=flu_top ROUTED_DIR=$(TOP) RESULTS_DIR=$(HANDOFF)/work/flu_top \
   REPORTS_DIR=$(HANDOFF)/reports BLOCK_LEFS= BLOCK_TREE_LATENCY=
 
-.PHONY: handoff
+.PHONY: handoff-views
 
 # $(call handoff_views,CORNER,LEF)
 define handoff_views
@@ -55,7 +55,7 @@ define handoff_sdc
 
 endef
 
-handoff:
+handoff-views:
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) logs reports work) $(HANDOFF)/*.sha256
 	mkdir -p $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) logs reports work)
 	@status=0; \
