@@ -304,3 +304,47 @@ net until its buffer tree was built during the stitching. Spread over the
 top, they stretched the scan-mode reset bound of ``rst_n`` to its limit,
 which the flow now repairs in shift mode.
 
+
+9. Review of the release 1.3 change
+===================================
+
+Release 1.3 adds STATUS FULL_SEEN by a metal-only ECO of the release 1.2
+top (specification, section 9.8). It changes the architecture, so one
+reader who had no part in it read the requirements, the plan with the
+change, the interface, the spare-cell sections of the specification, the
+register access RTL and the base layer record of release 1.2, and worked
+cases through them. The cases are listed below.
+
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+Case   Failing case                                     Severity  Fix                                                    Covered by                                   Status
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+G1     The STATUS read decode is a combinational net,   serious   A spare input is connected to a combinational net of   The derivation's report with its six cone    closed
+       which the patched netlist numbers afresh, so a             the start only where the equivalence checker has       proofs, the equivalence check of the whole
+       match by name fails or wires an unrelated net              proved that net equal to the patched net before        sign-off run, and the derivation seen
+                                                                  routing; otherwise the decode is built from            stopping on a net that it cannot find and
+                                                                  registers on spare gates                               on a candidate whose proof fails
+G2     The spare check wants every spare unused, and    serious   The spare check takes the used spare pins from the     ``make signoff`` of release 1.3, and the     closed
+       the base check fails the edited top on its DEF             patched netlist and compares each with the edited      spare check seen failing on an edit that
+       hash, so not every own check can pass                      netlist, and every other spare as before; the base     uses a pin the patch does not name
+                                                                  check runs on the rebuilt start, and the edited top
+                                                                  is compared on its cells alone
+G3     The nearest clusters of the FIFO's level         minor     The flop and its set and clear gates stand in          The ECO's sign-off run (timing, antenna)     closed
+       register and of the read data register are                 ``u_spare_12`` between the two ends; each new          and the wire table of the run record
+       about 900 um of wire apart, slow for a ``_1``              wire's length, delay and antenna ratio is given,
+       gate and far over the antenna ratio                        and a wire over the ratio gets its cluster's diode
+G4     An APB reset can cut off a STATUS read that the  minor     The interface states the outcome, and a bench case     Bench case of the ``full_seen`` run          closed
+       core has decoded, after its capture edge has               covers it
+       cleared FULL_SEEN, so the bit is lost
+=====  ===============================================  ========  =====================================================  ===========================================  =========
+
+The implementation found two faults of the plan that the review did not,
+each fixed before the release. The read data bit's own next value is the
+end of the read select, which had 0.6 ns to spare in release 1.2, and a
+mux two cluster lengths away took 0.66 ns of it (0.058 ns short at
+sign-off). Its select now stands in ``u_spare_0``, the cluster nearest the
+register, as a nor and an inverter, and the clear and FULL_SEEN reach it
+as one wire from ``u_spare_12``. The 305 um wire of that one net reached an
+antenna ratio of 204 against 200 without the diode, which ``u_spare_0``'s
+diode now guards. The nearest candidate for the access decode already
+drove eight pins, the library's fanout limit, so the derivation takes a
+candidate with a load to spare.

@@ -552,37 +552,40 @@ named above and are not part of the hand-off.
 8.3 Shift simulation
 --------------------
 
-``make scan-check`` shifts through every chain of the routed netlists of
-both levels, with the chain records that placement wrote, in four states
-with the kit's cell models and no timing. The top's netlist holds the
-lanes by their ports, so the four lane chains are shifted in the lane's
-netlist and stand for all 16 lane chains of the unit. Both levels passed,
-as listed below.
+``make scan-check`` shifts through every chain of the routed netlists in
+four states with the kit's cell models and no timing, with the chain
+records that placement wrote. The lane and the top are shifted alone, the
+top holding the lanes by their ports, and the top is shifted again with
+the lane's netlist in its four instances. There all 22 chains run from the
+top's ports, and the lanes take their reset, scan enable and clock from
+the top. The three levels passed on release 1.3, as listed below.
 
-=========  ======  ==============================================  =======
-Level      Chains  Flops per chain                                 Shifts
-=========  ======  ==============================================  =======
-flu_lane   4       843, 844, 843, 844 (3,374 in all)               10,896
-flu_top    6       894, 892, 892, 892, 892 on ``clk``, 92 on       12,454
-                   ``pclk`` (4,554 in all)
-=========  ======  ==============================================  =======
+=============  ======  ==============================================  =======
+Level          Chains  Flops per chain                                 Shifts
+=============  ======  ==============================================  =======
+flu_lane       4       848 each (3,392 in all)                         10,944
+flu_top        6       899, 896, 896, 896, 896 on ``clk``, 94 on       12,519
+                       ``pclk`` (4,577 in all)
+flu_top_lanes  22      the top's 6 and 16 lane chains of 848           14,445
+                       (18,145 in all)
+=============  ======  ==============================================  =======
 
 ::
 
-   scan check flu_lane: PASS 4 chains, 3374 flops, 10896 shifts
-   scan check flu_top: PASS 6 chains, 4554 flops, 12454 shifts
+   scan check flu_lane: PASS 4 chains, 3392 flops with 18 spare, 10944 shifts
+   scan check flu_top: PASS 6 chains, 4577 flops with 23 spare, 12519 shifts
+   scan check flu_top_lanes: PASS 22 chains, 18145 flops with 95 spare, 14445 shifts
 
 The check was seen to fail on a top netlist with a broken link in the
-chain of ``scan_in[20]``, where ``scan_out[20]`` was wrong after 892
-shifts.
+chain of ``scan_in[20]``, and, at the third level, on a top netlist whose
+lanes take ``rst_n`` from the registered core reset, where the first spare
+flop of every lane chain lost the pattern.
 
 8.4 Not run
 -----------
 
 No ATPG was run, and no capture through the functional logic was
-simulated. The lane chains were not shifted through the top's netlist, so
-the wiring from ``scan_in[15:0]`` to the lanes and from the lanes to
-``scan_out[15:0]`` is not covered by a shift simulation.
+simulated.
 
 9. Release 1.1
 ==============
@@ -667,20 +670,48 @@ now follows the top's ``rst_n`` port through the core reset synchronizer's
 bypass, as every asynchronous reset of the top already did.
 
 A later fix that fits the spare cells is made as a metal-only ECO of this
-block. It rebuilds the routed levels from the release tag, stops unless
+block. It rebuilds the routed levels from the release's commit, stops unless
 they match the base layer record of release 1.2 (``release/1.2/``), and
 changes only wires and vias. The chip then takes a new stream of the
 block, whose base layers are those of release 1.2, with the same abstract.
 A trial of that method on a scratch copy (run record *Release 1.2*,
 section 5) changed no cell, place, fill or clock wire.
 
-11. Open points
+11. Release 1.3
 ===============
 
-Both levels of release 1.2 pass sign-off, and no target of the unit is
+Release 1.3 changes the metal layers of the top alone. Its base layers
+(every cell, place and fill cell) are release 1.2's, and the lane is
+release 1.2's in full, so the chip keeps every mask below the first metal
+and takes a new stream of the top only. The outline, pins, blocked
+corner, supply pins, clock and reset entry, scan ports and port budgets
+are unchanged, and both abstracts equal release 1.2's in outline, pins and
+obstructions. The flat netlist gains no cell: ten spare cells of two
+clusters are connected and lose their ties.
+
+For software, STATUS gains bit 1, FULL_SEEN, which reads 1 when the FIFO
+has been full on at least one ``clk`` edge since the last STATUS read or
+core reset (*Lisbon-FLU ports and registers*, section 2.2). A STATUS read
+clears it, so only one agent should read STATUS where FULL_SEEN matters.
+Other registers, the register map and every other field are unchanged,
+and software that ignores bit 1 sees no change.
+
+For test, the used spare flop stays in its chain, so the chains and their
+lengths are those of release 1.2. A pattern set for release 1.2 shifts
+through release 1.3, but its capture responses differ where the used
+spare cells feed flops, since they now carry logic.
+
+The figures that change are listed in the run record *Release 1.3:
+FULL_SEEN by a metal-only ECO*, whose before and after table compares the
+release runs of both releases.
+
+12. Open points
+===============
+
+Both levels of release 1.3 pass sign-off, and no target of the unit is
 open. Sections 2 to 8 give the figures of release 1.0's layout where
-section 10 does not restate them. The
-following were not run, or are left to the chip:
+sections 10 and 11 do not restate them. The following were not run, or
+are left to the chip:
 
 * LVS of the top's stream with the lane's contents in place. Sign-off
   checks the lane's stream alone and takes the lane as a black box in the
@@ -696,10 +727,9 @@ following were not run, or are left to the chip:
 * A flat IR-drop analysis of both levels (section 6.3).
 * A chip-level route to the color pins through the pin-access strip
   (section 7).
-* ATPG, capture, and a shift of the lane chains through the top's
-  netlist (section 8.4).
-* Holding the release's wires during the ECO. The router re-wired 264
-  neighbouring nets, four of them clock nets (section 9).
+* ATPG and capture (section 8.4). The lanes' chains are shifted through
+  the top's netlist with the lanes' netlists in place since release 1.3.
+* Holding every wire of the start during a metal-only ECO. In release 1.3
+  the router re-wired 7 neighbouring nets beside the 15 that the edit
+  touched, and no clock net.
 
-.. +0.035 ns    replace:: (top_setup)
-.. +0.074 ns   replace:: (top_hold)

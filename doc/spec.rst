@@ -206,9 +206,10 @@ S = max(N, 1) * ``CYCLES_PER_LIGHT``) uses the light held in the broadcast
 port registers after edge 7 + j, and ``res_valid`` rises at edge 18 + S.
 
 The STATUS register (*Lisbon-FLU ports and registers*, section 2.1) holds
-no state of its own. It is formed in ``flu_config`` from counts that the
-top keeps for its own flow control, listed below, and is read through the
-same read data register as every other register.
+one bit of state, FULL_SEEN, in a spare flop of the top (section 9.8). Its
+other fields are formed in ``flu_config`` from counts that the top keeps
+for its own flow control, listed below, and it is read through the same
+read data register as every other register.
 
 =================  ===========================================  ==============
 Unit               Count or flag                                Field
@@ -221,6 +222,8 @@ Unit               Count or flag                                Field
                    register
 ``flu_collector``  Output register full                         IN_FLIGHT
 ``flu_top``        ``color_valid``                              IDLE
+``flu_frag_fifo``  Fill count bit 8, which sets the spare flop  FULL_SEEN
+                   ``u_spare_12/u_dff``
 =================  ===========================================  ==============
 
 5. Clocks and test
@@ -648,10 +651,53 @@ functional D input and its output. It connects them with new wires and
 removes the ties from the inputs that it uses, and it changes no cell,
 place or fill. Its RTL change is written on the ports of the clusters that
 it uses (section 9.2), and that RTL, synthesized again, is the reference
-of its equivalence check. Its start is
-the routed database of release 1.2, which the repository does not hold.
-The ECO rebuilds it from the release tag and goes on only when the
-rebuilt start matches the base layer record (section 9.7).
+of its equivalence check. Its start is the routed database of release 1.2,
+which the repository does not hold. The release's commit stands in
+``release/releases.csv``, because tags are not carried into every clone,
+and the ECO takes the sources of that commit out of the repository's
+history, runs their own Makefile to rebuild both levels, and goes on only
+when the rebuilt start matches the base layer record (section 9.7).
+
+The edit is derived by ``scripts/eco_derive.py`` from the synthesized
+patched netlist and the start's routed netlist, and never written by
+hand. Registers, latches, clock gates and macros are matched by name, the
+suffix of the register's inference aside. Every input of each of them, and
+every output port, must have the same function in both netlists, or be
+driven by a spare cell in the patched one, in which case the pin moves
+from its present net onto that spare cell's output. Every input of a used
+spare cell is then mapped to one of the sources listed below.
+
+========================================  ==================================================
+Source in the patched netlist             Net of the start that the input moves to
+========================================  ==================================================
+The other tie of its own cluster          That tie's net
+An output of a spare cell                 That output's net, made where the start has none
+A register, a macro or an input port,     The net of that output or port, by name
+alone or through buffers
+A combinational net                       A net with the same function on the same
+                                          registers and ports, and a load to spare, which
+                                          the equivalence checker has proved equal
+========================================  ==================================================
+
+Functions are compared on 4,096 patterns of the leaves, in four blocks
+of different densities of ones, so that wide decodes are seen. A
+combinational net of the start is only a candidate until it is proved: for
+each, the fan-in cone of the patched net and that of the candidate, cut at
+registers, macros and ports, are written as two small netlists, and the
+equivalence checker must prove them equal before the edit is written.
+Up to three candidates are tried, nearest to the spare cell first, and a
+candidate whose driver already has the library's fanout limit of 8 loads
+is not taken. The derivation stops on anything that it cannot map: a
+register or macro that one netlist lacks or holds as another cell, a
+changed function that no spare cell drives, a used spare input that the
+start does not tie, a net of the patch with no candidate, a candidate that
+is not proved, or a net that the edit would take over the fanout limit.
+
+The layout script (``flow/eco_metal.tcl``) reads the derived edit, lifts
+the untouchable marks from the used cells and the touched spare nets,
+reconnects the pins, removes the wires of every touched net and routes
+those nets again incrementally. It stops when any cell of the start has
+changed master, place, orientation or status.
 
 The ECO has its own sign-off configuration, with the same locked limits
 and the settings listed below.
@@ -674,8 +720,12 @@ Goal ``nets_rerouted``                        A ceiling set from the edit's nets
 
 The router must leave as they are the wires of the clock nets and of every
 net that the ECO does not touch. The frozen clock tree compares cells,
-places and sinks but not wires, so a project check compares the wires of
-every clock net with the start.
+places and sinks but not wires, so a project check
+(``scripts/compare_clock_wires.py``) compares the wires of every clock net
+with the start. The spare check takes the used spare pins from the patched
+netlist and compares each with the edited netlist, an input by the
+function of its net and an output by its loads, and holds every other
+spare to its ties and open outputs as before.
 
 9.7 Base layer record
 ---------------------
@@ -704,10 +754,11 @@ A line ``components`` follows, and then one line for every component of
 the DEF, sorted by name: name, master, x and y in database units,
 orientation and placement status.
 
-A rebuild from the tag can differ from the release, because a changed
-tool, kit or thread count moves thousands of cells, and the frozen check
-of an ECO would then compare the ECO with that rebuild and pass. A later
-ECO therefore rebuilds both levels from the tag and runs
+A rebuild from the release's commit can differ from the release, because
+a changed tool, kit or thread count moves thousands of cells, and the
+frozen check of an ECO would then compare the ECO with that rebuild and
+pass. A later
+ECO therefore rebuilds both levels from that commit and runs
 ``scripts/base_layers.py check`` on each rebuilt routed DEF against its
 record before any edit. The check passes only when every cell and the DEF
 hash match the record. Otherwise it fails and lists the cells removed,
@@ -715,13 +766,119 @@ added, of another master, moved, turned or of another status (the first
 20), and notes any kit or tool version that differs. It also fails when
 the cells match and the DEF hash differs, since the start then differs
 from the released DEF in its wires or elsewhere, and when a file or line
-cannot be read.
+cannot be read. A top with a metal-only edit of the release is compared on
+its cells alone, since its wires differ by design.
+
+9.8 Release 1.3: FULL_SEEN
+--------------------------
+
+Release 1.3 adds STATUS bit 1, FULL_SEEN (*Lisbon-FLU ports and registers*,
+section 2.2), by a metal-only ECO of the release 1.2 top. The lane is
+untouched. The RTL change stands in ``rtl/flu_top.sv``, ``flu_config.sv``
+and ``flu_frag_fifo.sv``. It brings out the FIFO's fill count bit 8
+(``full``), the access decode (``access_decode``, the DECODE state), the
+STATUS read decode (``status_read``, a read of 0x0004) and read data bit
+1's own next value, and takes that bit's D from the top. The state bit is
+the spare flop of ``u_spare_12``, which stands between the FIFO's level
+register and the read data register, and its next state is
+``full | (full_seen & ~clear)``, where ``clear`` is ``access_decode &
+status_read``. Read data bit 1 takes ``full_seen`` on the clearing edge and
+its own next value otherwise. That value is 0 on a STATUS read, so the bit
+is the OR of the two, made in ``u_spare_0``, the cluster nearest the read
+data register. The cells and their inputs are listed below.
+
+=========================  ==========================  ============================================
+Cell                       Output                      Inputs
+=========================  ==========================  ============================================
+``u_spare_12/u_nand_0``    ``~clear``                  access decode (start net ``net9216``),
+                                                       STATUS read decode (``_00659_``)
+``u_spare_12/u_inv_1``     ``clear``                   ``~clear``
+``u_spare_12/u_a21oi``     ``~next``                   A1 ``full_seen``, A2 ``~clear``, B1 the
+                                                       FIFO's level bit 8 (``u_fifo.level[8]``)
+``u_spare_12/u_inv_0``     ``next``                    ``~next``
+``u_spare_12/u_dff``       ``full_seen``               D ``next``; clock, reset and scan as before
+``u_spare_12/u_nand_1``    ``~(clear & full_seen)``    ``clear``, ``full_seen``
+``u_spare_0/u_inv_1``      ``clear & full_seen``       ``~(clear & full_seen)``
+``u_spare_0/u_nor_0``      ``~D``                      A the bit's own next value (``_01646_``,
+                                                       the old D net), B ``clear & full_seen``
+``u_spare_0/u_inv_0``      D of read data bit 1        ``~D``
+``u_spare_0/u_diode``      none (a diode)              ``~(clear & full_seen)``
+=========================  ==========================  ============================================
+
+Read data bit 1's D moves from ``_01646_``, the output of the read
+select's last gate, onto ``u_spare_0/u_inv_0``, and ``_01646_`` moves onto
+``u_spare_0/u_nor_0``. The three combinational nets of the start were each
+proved equal to the patched net before routing. ``net9216`` is a buffered
+copy of the access decode, taken because the nearest copy already drove 8
+pins.
+
+The read select had 0.6 ns to spare into read data bit 1 in release 1.2,
+and it is the only new path that is not short of work: ``_01646_`` now
+drives 128 um to ``u_spare_0`` and the nor and inverter drive 120 um back.
+A mux in ``u_spare_12`` missed setup by 0.33 ns at the flow's timing, the
+same mux in ``u_spare_0`` by 0.058 ns at sign-off, and an inverter and a
+nand in ``u_spare_0`` by 0.107 ns at the flow's timing, because the nand's
+slow falling edge raised the flop's setup time. The nor and inverter leave
+0.08 ns at the flow's timing. Every other new path starts at a register or
+at the decode and has more than 0.8 ns.
+
+Every new wire is listed below with its routed length, the slow corner's
+delay from its driver's latest input (a register's clock) to its latest
+load, and its worst partial and cumulative antenna ratios on a metal
+layer, against the limit of 200, from the ECO's wire table
+(``build/release_1_3/flu_top/reports/eco_final_wires.txt``).
+
+==========================  ============  ===========  ==========  =======  ==========
+Net                         Length in     Length (um)  Delay (ns)  Partial  Cumulative
+                            start (um)
+==========================  ============  ===========  ==========  =======  ==========
+``u_fifo.level[8]``         161.9         505.5        0.711       57.7     70.8
+``net9216`` (decode)        435.5         449.3        0.723       112.8    150.8
+``_00659_`` (STATUS read)   71.0          459.1        0.684       32.9     40.2
+``_01646_`` (old D)         3.5           127.7        0.415       33.2     35.4
+``~(clear & full_seen)``    none          304.7        0.568       66.4     77.7
+D of read data bit 1        none          120.0        0.169       45.8     106.8
+``full_seen``               46.2          52.9         0.436       17.8     26.4
+``next``                    none          28.6         0.134       21.7     23.3
+``~clear``                  none          13.0         0.304       4.7      5.8
+``~next``                   none          15.8         0.223       10.2     11.2
+``clear``                   none          10.0         0.112       5.0      7.6
+``clear & full_seen``       none          5.5          0.167       4.2      5.3
+``~D``                      none          7.3          0.182       3.8      5.9
+==========================  ============  ===========  ==========  =======  ==========
+
+Without the diode, the 305 um wire of ``~(clear & full_seen)`` reached a
+cumulative ratio of 204 at the inverter's input, so ``u_spare_0``'s diode
+stands on it. The spare flop's old wire is its scan connection, and the two
+tie nets only lose pins. No hold buffer or delay cell was needed: the
+fastest new path, from ``full_seen`` into its own D, has 0.30 ns of hold
+at the fast corner.
+
+The spare flop resets from the core reset synchronizer's output, at once
+as ``rst_n`` asserts, while the FIFO's level register clears on the next
+edge from the registered core reset. No port shows the difference. The
+flop is held clear from the assertion, so its value in the cycle before
+the level register clears never reaches a read, and no STATUS read is
+decoded during a core reset, since the core takes no request until the
+cleared core reset flag lets one through. When the reset ends, the flop
+leaves reset one cycle before the level register, whose synchronous reset
+holds it at 0 through that cycle. The flop's first edge out of reset
+therefore samples an empty FIFO, which takes at least 256 accepted
+fragments to fill, so it stays 0 until the FIFO has really been full. A
+reset shorter than a cycle is stretched by the synchronizer and behaves
+the same.
+
+The spare flop stays in its chain, and shifting uses its scan input, not
+its functional D. The read data crossing into ``pclk`` is unchanged,
+because bit 1 changes only on the edge on which the other bits are
+captured.
 
 10. Release history
 ===================
 
-The releases of the unit are listed below. Each is rebuilt from its tag
-with the commands that its README gives.
+The releases of the unit are listed below. Each one's commit also stands
+in ``release/releases.csv``, which the metal-only ECO reads, because tags
+are not carried into every clone.
 
 =======  ===========  ==================================  ===================================
 Release  Commit       Made as                             Change
@@ -729,9 +886,11 @@ Release  Commit       Made as                             Change
 1.0      ``a1729b2``  Full implementation of both levels  First release
 1.1      ``4c264d6``  ECO on the routed top of release    STATUS register at 0x0004, lane
                       1.0                                 unchanged
-1.2                   Full implementation of both levels  STATUS in the RTL, spare cells
+1.2      ``34927be``  Full implementation of both levels  STATUS in the RTL, spare cells
                       from RTL                            (section 9), outline, pins and
                                                           ports of release 1.1
+1.3      README       Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
+                      top, rebuilt from its commit        lane and base layers of 1.2
 =======  ===========  ==================================  ===================================
 
 Release 1.1 kept the RTL and scripts of release 1.0, so that they still
@@ -744,3 +903,9 @@ change into the RTL, model and testbench and removes the ECO stage and its
 sign-off configuration. Each level signs off with its own configuration,
 and the project's floorplan and abstract checks hold the ports, pins and
 outlines of release 1.2 to those of release 1.1.
+
+Release 1.3 holds the patched RTL in ``rtl/``, and ``make signoff``
+rebuilds it: the start from release 1.2's commit, the base check, the
+derived edit and the sign-off of both levels with every own check. A
+layout of that RTL from scratch would be a later base layer, not release
+1.3, and its run record is *Release 1.3: FULL_SEEN by a metal-only ECO*.

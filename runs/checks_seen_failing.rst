@@ -633,3 +633,128 @@ pin ``bc_dir[3]`` moved 0.48 um east, and failed with exit code 1:
 
    python3 scripts/compare_lef.py release/1.1/flu_lane.abstract.json /var/cache/flu/lef_test/flu_lane_moved_pin.lef --macro flu_lane
    LEF FAIL pin bc_dir[3] differs in its shapes or direction
+
+17. Derivation of a metal-only edit
+===================================
+
+``scripts/eco_derive.py`` derives release 1.3's edit and stops on what it
+cannot map. A copy of the patched RTL in which the STATUS read decode was
+``is_status ^ write``, a function that no net of the start has, was
+synthesized and derived, and the derivation stopped with exit code 1
+before writing an edit:
+
+::
+
+   python3 scripts/eco_derive.py derive ... --patched build/bad_derive/synth/1_synth.v --out build/bad_derive/derive
+   derive: STOP u_spare_12/u_nand_0 takes _01058_ in the patch, and no net of the start has its function on the same 13 registers and ports with a load to spare
+
+A copy in which IDLE compared IN_FLIGHT with 1 in place of 0, a change
+outside the spare clusters, stopped the derivation in the same way:
+
+::
+
+   derive: STOP u_config.read_data[0]/D has another function in the patch, and no spare cell drives it: the patch changes logic outside the spare clusters
+
+A copy that only dropped IDLE's ``color_valid`` term derived the same edit
+as release 1.3, because that term is redundant with the output register's
+valid in every state of the registers, so the copy's function is the
+same.
+
+Its second step was then run on a copy of release 1.3's derivation in
+which both candidate cones of the STATUS read decode had their output
+inverted. The equivalence checker found each not equal (exit 1), and the
+step stopped:
+
+::
+
+   make prove-cones PROVE_DIR=build/bad_derive/proof
+   cone 004: checker exit 1
+   cone 005: checker exit 1
+   python3 scripts/eco_derive.py finish --out build/bad_derive/proof
+   finish: STOP u_spare_12/u_nand_0/B: no candidate for net _00917_ of the patch was proved equal (results [1, 1])
+
+With one of the two inverted, the step took the other candidate, which
+was proved. An earlier derivation that took the nearest copy of the access
+decode gave it a ninth load, which sign-off's fanout check failed
+(``rebuffer7154/X`` 9, at most 8). The derivation now skips a candidate
+at the library's fanout limit and checks every net that the edit gives a
+pin.
+
+18. Spare check against a patch
+===============================
+
+With a patched netlist, ``scripts/check_spares.py`` takes the spare pins
+that the patch uses and holds every other spare pin to its tie or open
+output. It was run on a copy of release 1.3's edited top in which the
+input A of ``u_spare_12/u_nor_0``, which the patch leaves tied, was moved
+from its tie onto ``u_fifo.level[8]``, and failed with exit code 1:
+
+::
+
+   python3 scripts/check_spares.py --level flu_top --def build/bad_spares/flu_top/final.def ... --patched build/release_1_3/synth/1_synth.v
+   FAIL  spares.flu_top.gate inputs tied  1 differ, every gate input on its own cluster's tie, but the patch's
+           u_spare_12/u_nor_0 A is on net u_fifo.level\[8\], driven by u_fifo.level\[8\]$_SDFF_PP0_/Q
+   check_spares flu_top: 11 passed, 1 failed
+
+19. Base layers of an edited top
+================================
+
+``scripts/base_layers.py check --cells-only`` compares a top with a
+metal-only edit with the release's record on its cells alone. It passes
+on release 1.3's edited top, and failed with exit code 1 on a copy with
+one register moved by one site:
+
+::
+
+   python3 scripts/base_layers.py check --cells-only --def build/bad_spares/moved.def --record release/1.2/flu_top.base
+   BASE FAIL flu_top: base layers differ from release 1.2, 1 difference, 141410 cells in the DEF and 141410 in the record
+     moved    u_fifo.level\[0\]$_SDFF_PP0_ (1425120 1549800) -> (1425600 1549800)
+     wires not compared
+
+20. Lane chains through the top
+===============================
+
+The scan check's third level, ``flu_top_lanes``, shifts all 22 chains of
+the top's routed netlist with the lane's netlist in its four instances.
+On a copy of that netlist in which the inverter chain that drives the
+four lanes' ``rst_n`` took the registered core reset in place of the
+scan-mode mux output, it failed, and the first flop to go wrong in each
+lane chain was a spare flop, which that reset held clear during the
+shift. The top's own level passed on the same copy.
+
+::
+
+   make SCAN_BUILD=build/h2_scan/bad SCAN_DIR=build/h2_scan/bad_check SCAN_LEVELS="flu_top flu_top_lanes" scan-check
+   scan check flu_top: PASS 6 chains, 4577 flops with 23 spare, 12519 shifts
+   scan check flu_top_lanes: FAIL
+   SCAN FAIL u_lane0 scan_in[0]: first wrong flop 14 of 848, u_lane0.u_spare_4/u_dff
+   SCAN FAIL 195280 errors, 108231 at scan_out and 87049 at flops
+
+21. FULL_SEEN in the bench
+==========================
+
+Each bench check of FULL_SEEN was seen to fail on a scratch copy of the
+RTL with one fault, and the reset check on two, as listed below. None of
+the copies is kept.
+
+=========================================  ===========================================
+Fault in the copy                          Failed
+=========================================  ===========================================
+Cleared by a read of any register          ``full_seen``, case of reads of other
+                                           registers
+Not set again on the clearing edge         ``full_seen``, full edge on the clearing
+                                           read's edge (5 errors)
+Never cleared                              ``full_seen``, fill and drain reads, the
+                                           decoded read cut off by the APB reset,
+                                           and the clearing edge case
+Cleared by a STATUS write                  ``full_seen``, STATUS write case
+Reset by ``presetn``, not ``rst_n``        ``full_seen``, APB reset cases and core
+                                           reset case
+Set from FIFO_LEVEL bit 8                  ``full_seen``, fill to 290 and several
+                                           clearing edge reads
+No reset on the flop, or reset to 1        ``make reset-check`` (unknown bits, or
+                                           FULL_SEEN set after reset)
+=========================================  ===========================================
+
+Against release 1.2's RTL the new checks fail too: ``workload`` with one
+error, ``stalls`` with 7 and ``full_seen`` with 180.
