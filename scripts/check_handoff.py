@@ -174,13 +174,27 @@ def check_copies(handoff, lane, top, flat):
 def hash_lines(text, path, settings):
     hashes = {}
     lines = text.splitlines()
+    folder = os.path.realpath(os.path.dirname(path))
     for number, line in enumerate(lines):
         match = re.fullmatch(r"([0-9a-f]{64})\s+\*?(\S+)", line.strip())
         if match:
-            hashes[os.path.realpath(match.group(2))] = match.group(1)
+            hashes[recorded_path(match.group(2), folder)] = match.group(1)
         else:
             require(settings and number == len(lines) - 1, f"{path}: line not understood: {line.strip()[:80]}")
     return hashes
+
+
+def recorded_path(name, folder):
+    """A record names files from the root of the checkout that wrote it. A
+    file in the record's own folder is found from there, since a release
+    rebuilt in another checkout wrote its records from that checkout's
+    root."""
+    if os.path.isabs(name):
+        return os.path.realpath(name)
+    parent = os.path.dirname(os.path.normpath(name))
+    if parent and folder.endswith(os.sep + parent):
+        return os.path.realpath(os.path.join(folder[:-len(parent)], name))
+    return os.path.realpath(name)
 
 
 def check_built(results, record, routed):

@@ -71,12 +71,18 @@ start: $(START)/src/Makefile
 
 $(START)/matched: start ;
 
+# The start's files are made by its own Makefile in the start target. The
+# release's lane is read through its link.
+$(START_TOP)/final.odb $(START_TOP)/final.def $(START_TOP)/final.v $(ECO_LANE)/final.gds \
+  $(ECO_LANE_VIEWS): $(START)/matched ;
+
 # ----------------------------------------------------------------------------
 # Patched RTL
 # ----------------------------------------------------------------------------
 # Synthesized as the release's own flow synthesizes the top, with the
 # start's lane as a hardened block.
-$(ECO_SYNTH)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(START)/matched tools/synth.tcl tools/tools.mk FORCE
+$(ECO_SYNTH)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(START)/matched $(ECO_LANE)/flu_lane_slow.lib \
+    tools/synth.tcl tools/tools.mk FORCE
 	$(call record_inputs,$(TOP_LIBS) $(SYNTH_DONT_USE))
 $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.inputs
 	$(call synthesize,flu_top,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(ECO_LANE)/flu_lane_slow.lib,flu_lane,$(ECO_SYNTH))
@@ -103,24 +109,24 @@ $(ECO_DERIVE)/edit.txt: $(ECO_DERIVE)/proved
 # ----------------------------------------------------------------------------
 # Edit, final views and GDS
 # ----------------------------------------------------------------------------
-$(ECO_TOP)/eco_metal.inputs: $(ECO_DERIVE)/edit.txt flow/eco_metal.tcl flow/flu_top.tcl $(TOP_SDC) \
-    $(FLOW_LATE) FORCE
-	$(call record_inputs,$(START_TOP)/final.odb $(ECO_LANE_VIEWS))
+$(ECO_TOP)/eco_metal.inputs: $(ECO_DERIVE)/edit.txt $(START_TOP)/final.odb $(ECO_LANE_VIEWS) flow/eco_metal.tcl \
+    flow/flu_top.tcl $(TOP_SDC) $(FLOW_LATE) FORCE
+	$(call record_inputs)
 $(ECO_TOP)/eco_metal.odb: $(ECO_TOP)/eco_metal.inputs
 	mkdir -p $(ECO_TOP)/reports
 	cp $(START_TOP)/reports/scan_chains.txt $(ECO_TOP)/reports/
 	$(call place_route,flow/eco_metal.tcl,$(ECO_TOP),eco_metal,\
 	  ECO_START=$(START_TOP)/final.odb ECO_EDIT=$(ECO_DERIVE)/edit.txt,$(ROUTE_THREADS))
 
-$(ECO_TOP)/eco_final.inputs: $(ECO_TOP)/eco_metal.odb flow/eco_metal_final.tcl flow/flu_top.tcl \
-    $(TOP_SDC) $(FLOW_LATE) FORCE
-	$(call record_inputs,$(ECO_LANE_VIEWS))
+$(ECO_TOP)/eco_final.inputs: $(ECO_TOP)/eco_metal.odb $(ECO_LANE_VIEWS) flow/eco_metal_final.tcl \
+    flow/flu_top.tcl $(TOP_SDC) $(FLOW_LATE) FORCE
+	$(call record_inputs)
 $(ECO_TOP)/final.def: $(ECO_TOP)/eco_final.inputs
 	$(call place_route,flow/eco_metal_final.tcl,$(ECO_TOP),eco_final)
 $(ECO_TOP)/final.odb $(ECO_TOP)/final.v: $(ECO_TOP)/final.def ;
 
-$(ECO_TOP)/gds.inputs: $(ECO_TOP)/final.def $(GDS_INPUTS) FORCE
-	$(call record_inputs,$(ECO_LANE)/final.gds $(ECO_LANE)/flu_lane.lef)
+$(ECO_TOP)/gds.inputs: $(ECO_TOP)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/flu_lane.lef $(GDS_INPUTS) FORCE
+	$(call record_inputs)
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
 	$(call stream_gds,$(ECO_TOP),flu_top,$(SRAM_GDS) $(ECO_LANE)/final.gds)
 
