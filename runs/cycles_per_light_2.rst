@@ -72,8 +72,8 @@ Worst latency, empty FIFO       34           50
 The rate of 4.000 cycles a fragment is 35 million fragments per second at
 140 MHz, half the specification's figure.
 
-The printed ``latency_cycles`` at setting 2 is not a latency into an empty
-FIFO. The bench decides that the FIFO is empty from its own model of the
+The printed ``latency_cycles`` of 1,074 at setting 2 was not a latency
+into an empty FIFO, and the bench now prints 50 (section 6). The bench decides that the FIFO is empty from its own model of the
 lane interval, which holds ``CYCLES_PER_LIGHT`` at 1, while the unit
 deals at half that rate. The FIFO therefore fills up, and the figure is
 the wait behind about 256 queued fragments at 4 cycles each. The worst
@@ -157,3 +157,28 @@ four-state reset check, the formal proof of the dealer and gate-level
 simulation were not run at setting 2. The rate was measured with eight
 lights only. No power figure was taken, although every fragment takes
 twice as many slots of the light datapath.
+
+6. Bench deal model at setting 2
+================================
+
+The figure of 1,074 cycles was the bench's, not the unit's. The bench's
+ideal dealer, which decides which fragments count as accepted into an
+empty FIFO, held ``CYCLES_PER_LIGHT`` at 1, so at setting 2 it took each
+lane as free every 8 cycles where the dealer frees it every 16. Traced
+against the real deals, 606 fragments were counted as accepted into an
+empty FIFO and only 47 were, and the worst, fragment 563, was accepted
+with 257 fragments in the FIFO and dealt 1,037 cycles later. Deal to color
+took 37 cycles for every traced fragment, and every color matched the
+model, so the RTL was not at fault. The ideal dealer now takes the setting
+from the package, as the table counts already did, and its empty-FIFO set
+then equals the real one. Setting 1 is unchanged, and ``make bench`` gives
+the same logs there. ``make bench-cpl2`` on the release 1.3 RTL printed::
+
+   bench-cpl2 FIGURE cycles_per_fragment 4.000
+   bench-cpl2 FIGURE latency_cycles 50
+   bench-cpl2: 8 passed, 2 failed, 0 without verdict
+
+``workload`` and ``stalls`` still fail, on the setting-1 bounds of the
+case files (a latency of 34 and an idle latency of 30 cycles), as
+allowed. The new ``full_seen`` run passes at setting 2. The lane's RTL is
+unchanged, so no equivalence proof against release 1.2's lane was needed.

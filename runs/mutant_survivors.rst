@@ -296,7 +296,39 @@ clusters left no line or branch unreached. ``make bench`` passed all nine
 runs and ``make reset-check`` both benches, once the simulator read the
 kit's cell models for the clusters.
 
-8. Not checked
+8. Release 1.3
+==============
+
+The release 1.3 RTL adds FULL_SEEN on the ports of ``u_spare_12`` and
+``u_spare_0`` and a ``full`` port of the FIFO. The function checks ran in
+the whole sign-off runs of ``make signoff`` (working build of commit
+``09e1da6``, same RTL as the release). The lane's draw and its survivors
+did not move. The top's draw moved with the RTL: two mutants landed on
+the new logic, control mutant 108 (``!write`` stuck at 0 in the STATUS
+read decode, ``rtl/flu_config.sv`` line 138) and mutant 15 (the reset pin
+of ``u_spare_12``'s flop stuck at 0), and both were caught by the
+``workload`` run. The APB reset synchronizer mutant of section 4.4 is now
+number 22 of the draw, with the same change. The survivors were:
+
+::
+
+   survivor 14 (all): rtl/flu_half.sv:123: u_half.lifted_half_s1[5] stuck at 0 in 'carry ? 40'(lifted_half_s1) : 40'sd0', in the logic of u_half.product_vh (Yosys's $mux, pin B, bit 5 of 22)
+   survivor 15 (all): rtl/flu_half.sv:133: bit 14 of a constant inverted in 'rounded_vh > HIGH', in the logic of u_half.vh (Yosys's $gt, pin B, bit 14 of 17)
+   survivor 108 (control): rtl/flu_lane.sv:207: u_accum.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of first_line
+   survivor 22 (all): rtl/flu_reset_sync.sv:14: u_apb.u_reset_sync.first_stage is never reset
+
+No survivor lies on a FULL_SEEN line, so survivors 14, 15 and 108 of the
+lane and 22 of the top stay listed with the reasons of sections 4.2 to
+4.4. The verdict lines are:
+
+::
+
+   flu_lane  all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   flu_lane  control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   flu_top   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+9. Not checked
 ==============
 
 The judgements in section 4 rest on the RTL, on the bench passing under
@@ -304,5 +336,4 @@ each mutant in sign-off's runs, and for 14 and 15 on the exhaustive
 simulation of ``flu_half``. No proof was run on them. The lane's outputs
 while ``res_valid`` is low are not checked by any run, because the bench
 sees the lane only through the top and the specification does not define
-them. The bench at ``CYCLES_PER_LIGHT`` = 2 (``make bench-cpl2``) was not
-run with the new case.
+them. The mutants were not run at ``CYCLES_PER_LIGHT`` = 2.
