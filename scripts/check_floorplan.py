@@ -429,7 +429,11 @@ def check_reach(report, level, design, settings, sizes, sequential):
         box = box_of(component, sizes)
         spare = SPARE.match(name)
         if spare:
-            clusters.setdefault(int(spare.group(1)), []).append(box)
+            # Only the cluster's own cells, which the spare stage fixes. A
+            # buffer that repair puts on a used spare input takes the
+            # cluster's name but stands where its net runs.
+            if component[4] in ("FIXED", "FIRM"):
+                clusters.setdefault(int(spare.group(1)), []).append(box)
         elif component[0] in sequential:
             flops[name] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
     if not clusters:

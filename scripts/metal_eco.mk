@@ -93,10 +93,11 @@ $(ECO_SYNTH)/1_synth.v: $(ECO_SYNTH)/1_synth.inputs
 # Scan is held off, since the patch is compared in function.
 ECO_LIBERTY = $(CELL_LIB) $(call SRAM_LIB,RM_IHPSG13_2P_256x32_c2_bm_bist) $(ECO_LANE)/flu_lane_slow.lib
 
-$(ECO_DERIVE)/derive.inputs: $(ECO_SYNTH)/1_synth.v $(START)/matched scripts/eco_derive.py \
+# The derivation empties its folder first, so its record stands beside it.
+$(ECO_BUILD)/derive.inputs: $(ECO_SYNTH)/1_synth.v $(START)/matched scripts/eco_derive.py \
     scripts/netlist_logic.py FORCE
 	$(call record_inputs)
-$(ECO_DERIVE)/edit.json: $(ECO_DERIVE)/derive.inputs
+$(ECO_DERIVE)/edit.json: $(ECO_BUILD)/derive.inputs
 	python3 scripts/eco_derive.py derive --start $(START_TOP)/final.v --start-def $(START_TOP)/final.def \
 	  --patched $(ECO_SYNTH)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --constant scan_en=0 --constant scan_mode=0 --out $(ECO_DERIVE)
