@@ -150,3 +150,28 @@ PROVE_DIR ?= $(ECO_DERIVE)
 .PHONY: prove-cones
 prove-cones:
 	$(call prove_cones,$(PROVE_DIR))
+
+# ----------------------------------------------------------------------------
+# Paths through the edit
+# ----------------------------------------------------------------------------
+# The sign-off command lists only its worst paths, so the paths through the
+# edit's spare cells are timed flat, both levels' routed netlists and
+# extractions, at the slow corner for setup and the fast one for hold (each
+# session reports both). The last cell named is the read data bit's driver,
+# whose worst setup path is written out in full.
+ECO_PATH_CELLS := u_spare_12/u_nand_0 u_spare_12/u_inv_1 u_spare_12/u_a21oi u_spare_12/u_inv_0 \
+                  u_spare_12/u_dff u_spare_12/u_nand_1 u_spare_0/u_inv_1 u_spare_0/u_nor_0 \
+                  u_spare_0/u_inv_0
+ECO_PATHS      := $(ECO_BUILD)/eco_paths
+
+# $(call eco_path_session,CORNER)
+define eco_path_session
+	$(call place_route,scripts/eco_paths.tcl,$(ECO_PATHS),eco_paths_$(1),LANE_DIR=$(ECO_LANE) TOP_DIR=$(ECO_TOP) FLAT_DIR=$(ECO_PATHS) SIGNOFF_MODE=func FLAT_CORNER=$(1) ECO_CELLS="$(ECO_PATH_CELLS)",$(FLAT_THREADS))
+
+endef
+
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(ECO_PATHS) && rm -f $(ECO_PATHS)/eco_paths_*
+	$(foreach corner,slow fast,$(call eco_path_session,$(corner)))
+	grep -h '^eco paths' $(ECO_PATHS)/logs/eco_paths_slow.log $(ECO_PATHS)/logs/eco_paths_fast.log
