@@ -819,8 +819,11 @@ A mux in ``u_spare_12`` missed setup by 0.33 ns at the flow's timing, the
 same mux in ``u_spare_0`` by 0.058 ns at sign-off, and an inverter and a
 nand in ``u_spare_0`` by 0.107 ns at the flow's timing, because the nand's
 slow falling edge raised the flop's setup time. The nor and inverter leave
-0.08 ns at the flow's timing. Every other new path starts at a register or
-at the decode and has more than 0.8 ns.
+0.08 ns at the flow's timing, and +0.081 ns timed flat with both levels'
+extractions (``make eco-paths``). Every other new path starts at a
+register or at the decode and has more than 0.8 ns at the flow's timing
+and at least 1.2 ns flat; every path through the edit keeps at least
+0.206 ns of hold at the fast corner.
 
 Every new wire is listed below with its routed length, the slow corner's
 delay from its driver's latest input (a register's clock) to its latest
@@ -889,7 +892,7 @@ Release  Commit       Made as                             Change
 1.2      ``34927be``  Full implementation of both levels  STATUS in the RTL, spare cells
                       from RTL                            (section 9), outline, pins and
                                                           ports of release 1.1
-1.3      README       Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
+1.3      ``98e8cd5``  Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
                       top, rebuilt from its commit        lane and base layers of 1.2
 =======  ===========  ==================================  ===================================
 

@@ -758,3 +758,20 @@ No reset on the flop, or reset to 1        ``make reset-check`` (unknown bits, o
 
 Against release 1.2's RTL the new checks fail too: ``workload`` with one
 error, ``stalls`` with 7 and ``full_seen`` with 180.
+
+22. Paths through a metal-only edit
+===================================
+
+``make eco-paths`` times the paths through the outputs of the spare cells
+that release 1.3 uses, flat at the slow and fast corners, and fails on a
+cell that the top lacks, an output that no constrained path passes, or a
+negative slack. It was run on the clean build of release 1.3 with the
+open-output spare ``u_spare_12/u_nor_0``, which the edit leaves unused,
+named beside the read data bit's driver, and failed with exit code 2:
+
+::
+
+   make eco-paths ECO_BUILD=/work/rel13/build/release_1_3 ECO_PATHS=/var/cache/flu/bad_eco_paths ECO_PATH_CELLS="u_spare_12/u_nor_0 u_spare_0/u_inv_0"
+   setup    u_spare_12/u_nor_0/Y             none
+   hold     u_spare_12/u_nor_0/Y             none
+   Error: eco_paths.tcl, 70 2 paths through the edit unconstrained or negative

@@ -48,3 +48,10 @@ top-r12-6,flu_top,"slow edges sized up, 20 paths an endpoint, two passes",final,
 top-r12-7,flu_top,"first stages found through the logic before them",final,14589,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_2.rst
 release-1.2-lane,flu_lane,release 1.2 from a clean checkout,final,43616,0.028,0.000,0.263,0 edges short,0,649599,0.539,release_1_2.rst
 release-1.2-top,flu_top,release 1.2 from a clean checkout,final,14589,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_2.rst
+top-r13-1,flu_top,"FULL_SEEN edit, read data mux in u_spare_12",final (metal-only edit),14539,-0.329,-0.329,0.304,0 edges short,0,491786,0.645,release_1_3.rst
+top-r13-2,flu_top,"read data mux in u_spare_0, beside the register",final (metal-only edit),not recorded,-0.066,-0.066,0.304,0 edges short,0,491786,0.645,release_1_3.rst
+top-r13-3,flu_top,"read data bit as inverter and nand in u_spare_0",final (metal-only edit),not recorded,-0.107,-0.107,0.304,0 edges short,0,491786,0.645,release_1_3.rst
+top-r13-4,flu_top,"read data bit as nor and inverter; decode copy at the fanout limit",final (metal-only edit),not recorded,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_3.rst
+top-r13-5,flu_top,"decode copy with a load to spare, diode on the 305 um wire",final (metal-only edit),14479,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_3.rst
+release-1.3-lane,flu_lane,release 1.2's lane rebuilt from its commit in a clean checkout of release 1.3,final,43616,0.028,0.000,0.263,0 edges short,0,649599,0.539,release_1_3.rst
+release-1.3-top,flu_top,release 1.3 from a clean checkout: FULL_SEEN edit of the rebuilt release 1.2 top,final (metal-only edit),14479,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_3.rst

@@ -27,11 +27,11 @@ flu_top,exceptions,8
 flu_top,hold_slack_ns,0.074209
 flu_top,max_delays_ns,7
 flu_top,period_ns,7.14
-flu_top,power_mw,93.5019
+flu_top,power_mw,93.503
 flu_top,setup_slack_ns,0.034685
-flu_top,synth_cells,14560
-flu_top,timed_endpoints,21581
-flu_top,wire_length_um,3.67434e+06
+flu_top,synth_cells,14450
+flu_top,timed_endpoints,21583
+flu_top,wire_length_um,3.67567e+06
 flu_top_eco,bench_cycles_per_fragment,2
 flu_top_eco,bench_latency_cycles,34
 flu_top_eco,bench_power_from_ns,265172
