@@ -618,7 +618,7 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--top-chains", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
 
     report = Report(read_pending(arguments.pending))
