@@ -15,7 +15,7 @@ if {$mode ni {func shift}} {
 # Clock
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
-    set core_period 7.14
+    set core_period 6.66
 } else {
     set core_period 40.0
 }
@@ -47,18 +47,20 @@ set_load 0.020 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every lane port is flop to flop across the lane edge in one cycle. Of the
-# 6.94 ns left by the setup uncertainty, the top takes 4.4 ns for its flop,
-# the route of up to 3 mm to u_lane2 and the skew between lanes, and the lane
-# keeps 2.54 ns for its port buffer, the wire to its edge flop and the setup.
-# For hold the top delivers inputs no earlier than 0.2 ns after the mean clock
+# 6.46 ns left by the setup uncertainty, the top takes 5.0 ns for its flop,
+# the route of 1.6 to 1.7 mm between a lane's pins and the top's band, the
+# derate on the clock that the two flops do not share and the skew between
+# the lanes and the top, and the lane keeps 1.46 ns for its port buffer, the
+# wire to its edge flop and the setup (doc/partition_budget.rst). For hold
+# the top delivers inputs no earlier than 0.2 ns after the mean clock
 # arrival, with hold cells in the band where needed.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 if {$mode eq "func"} {
     set input_min  0.2
-    set input_max  4.4
-    set output_max 4.4
+    set input_max  5.0
+    set output_max 5.0
 } else {
     set input_min  0.0
     set input_max  10.0

@@ -15,7 +15,7 @@ if {$mode ni {func shift}} {
 # Clocks
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
-    set core_period 7.14
+    set core_period 6.66
     set apb_period  20.0
 } else {
     set core_period 40.0
@@ -63,6 +63,8 @@ if {$mode eq "func"} {
     set fragment_budget 3.2
     set color_budget    2.9
     set apb_budget      10.0
+    # Every port but the three links has half the period of its own clock:
+    # the core's test controls and chains 3.33 ns, the pclk chain 10 ns.
     set core_test       [expr {$core_period / 2}]
     set apb_test        [expr {$apb_period / 2}]
 } else {
@@ -123,7 +125,7 @@ set_output_delay {*}$apb  -max $apb_test  [get_ports {scan_out[21]}]
 # rst_n and presetn are asserted asynchronously and released through a
 # synchronizer in their own domain, so they are bounded rather than timed
 # against a clock, and have no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------------
@@ -133,7 +135,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # acknowledge and the core reset flag pass two-flop synchronizers, and the
 # address, data and read data are held stable by the handshake, so every path
 # between the clocks is bounded below one core period and has no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

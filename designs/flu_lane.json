@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.14,
-      "target_ns": 7.14
+      "period_ns": 6.66,
+      "target_ns": 6.66
     }
   ],
   "reset": {

@@ -18,15 +18,12 @@ module flu_config
   output logic                  acknowledge,
   output logic [31:0]           read_data,
   output logic                  error,
-  output logic                  access_decode,
-  output logic                  status_read,
-  output logic                  read_data_1_next,
-  input  logic                  read_data_1_d,
 
   output logic                  hold_fragments,
   input  logic                  fifo_drained,
   input  logic                  lanes_idle,
   input  logic [8:0]            fifo_level,
+  input  logic                  fifo_full,
   input  logic [5:0]            results_owed,
   input  logic                  output_full,
   input  logic                  color_valid,
@@ -135,7 +132,6 @@ module flu_config
   assign is_dir_z      = is_light && (light_field == 3'd1);
   assign staging_write = write && is_table && (write_table == TABLE_RR) && !addr[2];
   assign valid_read    = !write && (is_ctrl || is_status || is_light);
-  assign status_read   = is_status && !write;
   assign valid_write   = write && (is_ctrl || is_light
                                    || (is_table && ((write_table == TABLE_RR) || !addr[2])));
   assign needs_drain   = valid_write && !staging_write;
@@ -153,7 +149,6 @@ module flu_config
 
   assign drained       = fifo_drained && lanes_idle;
   assign apply         = (state == APPLY);
-  assign access_decode = (state == DECODE);
   assign norm_start    = (state == DRAIN) && drained && is_dir_z;
   assign write_request = apply && is_table;
 
@@ -361,13 +356,31 @@ module flu_config
   // --------------------------------------------------------------------------
 
   logic [31:0] read_value;
+  logic        full_seen;
   logic [5:0]  in_flight;
   logic        unit_idle;
   logic [31:0] status;
 
   assign in_flight = results_owed + 6'(output_full);
   assign unit_idle = (fifo_level == 9'd0) && (in_flight == 6'd0) && !color_valid;
-  assign status    = {10'd0, in_flight, 3'd0, fifo_level, 3'd0, unit_idle};
+  assign status    = {10'd0, in_flight, 3'd0, fifo_level, 2'd0, full_seen, unit_idle};
+
+  // STATUS FULL_SEEN: set by every edge at which the FIFO is full, cleared
+  // by the edge that captures a STATUS read's data (which returns the bit
+  // as it stood before that edge), and set again by a full edge on that
+  // same edge. It is reset by the synchronizer's output at once with the
+  // core reset, as the registers of the access copy are.
+  logic status_clear;
+
+  assign status_clear = (state == DECODE) && is_status && !write;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      full_seen <= 1'b0;
+    end else begin
+      full_seen <= fifo_full || (full_seen && !status_clear);
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
@@ -389,19 +402,10 @@ module flu_config
 
   // Read data and error stay stable from the decode until the next access
   // is taken, so the APB side samples them after the acknowledge falls.
-  logic [31:0] read_data_next;
-
-  assign read_data_next   = (state == DECODE) ? (write ? 32'd0 : read_value) : read_data;
-  assign read_data_1_next = read_data_next[1];
-
-  // Bit 1 takes its next value from the top, which puts STATUS FULL_SEEN
-  // into it on a STATUS read. Everything else it reads is read_data_next.
   always_ff @(posedge clk) begin
-    read_data[31:2] <= read_data_next[31:2];
-    read_data[1]    <= read_data_1_d;
-    read_data[0]    <= read_data_next[0];
     if (state == DECODE) begin
-      error <= !(valid_read || valid_write);
+      read_data <= write ? 32'd0 : read_value;
+      error     <= !(valid_read || valid_write);
     end
   end
 

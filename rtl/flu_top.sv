@@ -82,6 +82,7 @@ module flu_top
   logic                 fifo_drained;
   logic                 lanes_idle;
   logic [8:0]           fifo_level;
+  logic                 fifo_full;
   logic [5:0]           results_owed;
   logic                 output_full;
   logic                 write_request;
@@ -94,32 +95,6 @@ module flu_top
   logic [3:0]           table_mode;
   logic [7:0][47:0]     light_dir;
   logic [7:0][95:0]     light_color;
-
-  // STATUS FULL_SEEN in spare cells
-  logic                 fifo_full;
-  logic                 access_decode;
-  logic                 status_read;
-  logic                 read_data_1_next;
-  logic                 read_data_1_d;
-  logic [1:0]           full_seen_nand_y;
-  logic [1:0]           full_seen_inv_y;
-  logic                 status_clear_n;
-  logic                 full_seen_next_n;
-  logic                 full_seen;
-
-  logic [1:0]           read_data_1_nor_y;
-  logic [1:0]           read_data_1_inv_y;
-  logic                 read_data_1_d_n;
-  logic                 status_clear;
-  logic                 full_seen_read_n;
-  logic                 full_seen_read;
-
-  assign status_clear_n     = full_seen_nand_y[0];
-  assign full_seen_read_n   = full_seen_nand_y[1];
-  assign status_clear       = full_seen_inv_y[1];
-  assign read_data_1_d_n    = read_data_1_nor_y[0];
-  assign full_seen_read     = read_data_1_inv_y[1];
-  assign read_data_1_d      = read_data_1_inv_y[0];
 
   logic apb_rst_n;
 
@@ -162,14 +137,11 @@ module flu_top
     .acknowledge     (acknowledge),
     .read_data       (core_rdata),
     .error           (core_error),
-    .access_decode   (access_decode),
-    .status_read     (status_read),
-    .read_data_1_next (read_data_1_next),
-    .read_data_1_d   (read_data_1_d),
     .hold_fragments  (hold_fragments),
     .fifo_drained    (fifo_drained),
     .lanes_idle      (lanes_idle),
     .fifo_level      (fifo_level),
+    .fifo_full       (fifo_full),
     .results_owed    (results_owed),
     .output_full     (output_full),
     .color_valid     (color_valid),
@@ -425,13 +397,6 @@ module flu_top
   (* dont_touch = "true" *) logic [20:0] spare_hi;
   (* dont_touch = "true" *) logic [20:0] spare_lo;
 
-  // Read data bit 1 takes STATUS FULL_SEEN on a STATUS read through this
-  // cluster's gates, the nearest to the read data register. Its own next
-  // value enters through a nor and an inverter, which are faster than the
-  // mux on that path, where release 1.2 had 0.6 ns to spare. The diode
-  // guards the inverter's input at the end of the 290 um wire from
-  // u_spare_12, which otherwise reaches an antenna ratio of 204.
-
   flu_spare_cluster #(
     .PCLK_FLOPS (2)
   ) u_spare_0 (
@@ -444,11 +409,11 @@ module flu_top
     .nand_a   ({2{spare_lo[0]}}),
     .nand_b   ({2{spare_lo[0]}}),
     .nand_y   (),
-    .nor_a    ({spare_lo[0], read_data_1_next}),
-    .nor_b    ({spare_lo[0], full_seen_read}),
-    .nor_y    (read_data_1_nor_y),
-    .inv_a    ({full_seen_read_n, read_data_1_d_n}),
-    .inv_y    (read_data_1_inv_y),
+    .nor_a    ({2{spare_lo[0]}}),
+    .nor_b    ({2{spare_lo[0]}}),
+    .nor_y    (),
+    .inv_a    ({2{spare_lo[0]}}),
+    .inv_y    (),
     .a21oi_a1 (spare_lo[0]),
     .a21oi_a2 (spare_lo[0]),
     .a21oi_b1 (spare_lo[0]),
@@ -468,7 +433,7 @@ module flu_top
     .buf_x    (),
     .dly_a    (spare_lo[0]),
     .dly_x    (),
-    .diode_a  (full_seen_read_n),
+    .diode_a  (spare_lo[0]),
     .dff_d    (spare_lo[0]),
     .dff_q    (),
     .pdff_d   ({2{spare_lo[0]}}),
@@ -926,9 +891,6 @@ module flu_top
     .pdff_q   ()
   );
 
-  // STATUS FULL_SEEN, made in this cluster's spare cells. The flop takes
-  // full | (full_seen & ~clear), where clear is the decode of a STATUS read,
-  // and the second nand gives ~(clear & full_seen) to the read data bit.
   flu_spare_cluster u_spare_12 (
     .clk      (clk),
     .rst_n    (core_async_rst_n),
@@ -936,18 +898,18 @@ module flu_top
     .prst_n   (spare_lo[12]),
     .tie_hi   (spare_hi[12]),
     .tie_lo   (spare_lo[12]),
-    .nand_a   ({status_clear, access_decode}),
-    .nand_b   ({full_seen, status_read}),
-    .nand_y   (full_seen_nand_y),
+    .nand_a   ({2{spare_lo[12]}}),
+    .nand_b   ({2{spare_lo[12]}}),
+    .nand_y   (),
     .nor_a    ({2{spare_lo[12]}}),
     .nor_b    ({2{spare_lo[12]}}),
     .nor_y    (),
-    .inv_a    ({status_clear_n, full_seen_next_n}),
-    .inv_y    (full_seen_inv_y),
-    .a21oi_a1 (full_seen),
-    .a21oi_a2 (status_clear_n),
-    .a21oi_b1 (fifo_full),
-    .a21oi_y  (full_seen_next_n),
+    .inv_a    ({2{spare_lo[12]}}),
+    .inv_y    (),
+    .a21oi_a1 (spare_lo[12]),
+    .a21oi_a2 (spare_lo[12]),
+    .a21oi_b1 (spare_lo[12]),
+    .a21oi_y  (),
     .o21ai_a1 (spare_lo[12]),
     .o21ai_a2 (spare_lo[12]),
     .o21ai_b1 (spare_lo[12]),
@@ -964,8 +926,8 @@ module flu_top
     .dly_a    (spare_lo[12]),
     .dly_x    (),
     .diode_a  (spare_lo[12]),
-    .dff_d    (full_seen_inv_y[0]),
-    .dff_q    (full_seen),
+    .dff_d    (spare_lo[12]),
+    .dff_q    (),
     .pdff_d   ({2{spare_lo[12]}}),
     .pdff_q   ()
   );
