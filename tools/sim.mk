@@ -8,7 +8,7 @@ SIM_THREADS ?= 4
 BENCH_DIR   := build/bench
 BENCH_TOP   := flu_tb
 BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half full_seen
-BENCH_CLOCK := +period_ns=7.14
+BENCH_CLOCK := +period_ns=6.66
 
 # Every RTL file, the package first
 BENCH_RTL := rtl/flu_pkg.sv $(filter-out rtl/flu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
