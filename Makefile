@@ -84,7 +84,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 # $(call level_stages,DIR,SDC,FLOORPLAN,PDN,SETTINGS,VIEW_INPUTS)
 define level_stages
-$(1)/2_floorplan.inputs: $(1)/1_synth.v $(3) $(5) $(2) floorplan/$$(notdir $(1)).pins $(FLOW_COMMON) $(6) FORCE
+$(1)/2_floorplan.inputs: $(1)/1_synth.v $(3) $(5) $(2) $(FLOW_COMMON) $(6) FORCE
 	$$(call record_inputs)
 $(1)/2_floorplan.odb: $(1)/2_floorplan.inputs
 	$$(call place_route,$(3),$(1),2_floorplan)
@@ -297,7 +297,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: handoff release-images
+.PHONY: handoff
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
@@ -331,7 +331,7 @@ check-floorplan: $(LANE)/6_dpl.odb $(PLACED_TOP)/6_dpl.odb $(LANE)/flu_lane.lef
 
 # The lane's abstract keeps the outline, pins and obstructions of the
 # release that ABSTRACT_RELEASE names.
-ABSTRACT_RELEASE ?= 1.2
+ABSTRACT_RELEASE ?= 2.0
 check-abstract: $(LANE)/flu_lane.lef
 	python3 scripts/compare_lef.py release/$(ABSTRACT_RELEASE)/flu_lane.abstract.json $(LANE)/flu_lane.lef \
 	  --macro flu_lane
@@ -339,21 +339,20 @@ check-abstract: $(LANE)/flu_lane.lef
 images: doc/flu_lane.png doc/flu_top.png
 
 # Sign-off's early checks read the placed DEF, which holds the stitched scan
-# ports that the constraints name. Every run names the lane that it reads,
-# because the configurations read release 1.3's by default.
+# ports that the constraints name. Every run names the lane that it reads.
 early-lane: $(LANE)/6_dpl.odb
-	signoff run signoff/flu_lane.toml --early $(LANE)/6_dpl.def -D lane=$(LANE)
+	signoff run signoff/flu_lane_150.toml --early $(LANE)/6_dpl.def -D lane=$(LANE)
 early-top: $(TOP)/6_dpl.odb $(LANE_VIEWS)
-	signoff run signoff/flu_top.toml --early $(TOP)/6_dpl.def -D lane=$(LANE)
+	signoff run signoff/flu_top_150.toml --early $(TOP)/6_dpl.def -D lane=$(LANE)
 
 # The function checks of CI: the bench with its mutants and, since the RTL
 # freeze, its coverage. Each level's run has its own folder.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 bench-signoff:
-	signoff run signoff/flu_lane.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_lane \
+	signoff run signoff/flu_lane_150.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_lane \
 	  -j $(CI_THREADS)
-	signoff run signoff/flu_top.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_top \
+	signoff run signoff/flu_top_150.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_top \
 	  -j $(CI_THREADS)
 
 # Whole sign-off runs, the lane first, because the top's check of levels
@@ -361,29 +360,21 @@ bench-signoff:
 SIGNOFF_THREADS ?= 10
 
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_lane.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
+	signoff run signoff/flu_lane_150.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
 signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_top.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
+	signoff run signoff/flu_top_150.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
 
-# The whole sign-off of release 1.3: the start rebuilt from release 1.2 and
-# matched, the edit, the command at both levels and every own check. The
-# steps read the start's lane and the edited top through a run with
-# CHECK_ONLY set, so none of them can start the flow from the RTL. Each step
-# runs, whatever the ones before it gave, and the target fails if any of
-# them failed.
-RELEASE_RUN = $(MAKE) --no-print-directory CHECK_ONLY=1 LANE=$(ECO_LANE) TOP=$(ECO_TOP) \
-  PLACED_TOP=$(START_TOP) SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=$(ECO_BUILD)/scan_check FLAT=$(ECO_BUILD)/flat \
-  SPARES_PATCHED=$(ECO_SYNTH)/1_synth.v BASE_BUILD=$(START_LEVELS) BASE_EDITED=$(ECO_TOP)/final.def \
-  HANDOFF=$(ECO_BUILD)/handoff
-
+# The whole sign-off: both levels to GDS, the command at both levels and
+# every own check. Each step runs, whatever the ones before it gave, and
+# the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check eco-clock-wires
+                 check-abstract check-spares base-check
 
-signoff: release-eco
+signoff: final-lane views-lane final-top
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
-	  $(RELEASE_RUN) $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "==== summary"; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -391,12 +382,8 @@ signoff: release-eco
 	done; \
 	test -z "$$failed"
 
-# Hand-off views and pictures of release 1.3
-handoff: release-eco
-	$(RELEASE_RUN) handoff-views
-
-release-images: release-eco
-	$(RELEASE_RUN) images
+# Hand-off views of the levels as they stand
+handoff: handoff-views
 
 ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
 
@@ -407,4 +394,3 @@ include tests/formal/formal.mk
 include scripts/handoff.mk
 include scripts/release.mk
 include scripts/spares.mk
-include scripts/metal_eco.mk

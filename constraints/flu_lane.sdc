@@ -47,28 +47,33 @@ set_load 0.020 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every lane port is flop to flop across the lane edge in one cycle. Of the
-# 6.46 ns left by the setup uncertainty, the top takes 5.0 ns for its flop,
-# the route of 1.6 to 1.7 mm between a lane's pins and the top's band, the
-# derate on the clock that the two flops do not share and the skew between
-# the lanes and the top, and the lane keeps 1.46 ns for its port buffer, the
-# wire to its edge flop and the setup (doc/partition_budget.rst). For hold
-# the top delivers inputs no earlier than 0.2 ns after the mean clock
-# arrival, with hold cells in the band where needed.
+# 6.46 ns left by the setup uncertainty, the top takes 5.0 ns of the links
+# for its flop, the route of 1.6 to 1.7 mm between a lane's pins and the
+# top's band, the derate on the clock that the two flops do not share and
+# the skew between the lanes and the top. The lane keeps 1.46 ns for its port
+# buffer, the wire to its edge flop and the setup. The reset reaches every
+# spare flop of the lane as well, so it splits the cycle 3.5 ns to 2.96 ns.
+# For hold the top delivers inputs no earlier than 0.2 ns after the mean
+# clock arrival, with hold cells in the band where needed.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 if {$mode eq "func"} {
     set input_min  0.2
-    set input_max  5.0
+    set input_max  3.5
+    set link_max   5.0
     set output_max 5.0
 } else {
     set input_min  0.0
     set input_max  10.0
+    set link_max   10.0
     set output_max 10.0
 }
 
 set lane_in [all_inputs -no_clocks]
+set link_in [get_ports {bc_* frag_* cfg_*}]
 set_input_delay  {*}$core -min $input_min  $lane_in
 set_input_delay  {*}$core -max $input_max  $lane_in
+set_input_delay  {*}$core -max $link_max   $link_in
 set_output_delay {*}$core -min 0.0         [all_outputs]
 set_output_delay {*}$core -max $output_max [all_outputs]

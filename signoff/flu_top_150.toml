@@ -1,57 +1,20 @@
 # ============================================================================
-# flu_top.toml : sign-off configuration of the top, release 1.3
+# flu_top_150.toml : sign-off of the top, 150 MHz grade
 # ============================================================================
-include = "signoff/flu_top.limits.toml"
+include = "signoff/flu_top_150.limits.toml"
 design  = "designs/flu_top.json"
 
 # Every tool's time-out is stretched for the die's size.
 patience = 3
 
-# Release 1.3 is release 1.2 of both levels, rebuilt from its commit, with
-# a metal-only edit of the top. The reference of equivalence is the patched
-# RTL, synthesized again. CI points lane at the lane that it builds itself.
+# The lane is the one that its own run of the grade signed off.
 [vars]
-lane = "build/release_1_3/flu_lane"
-eco  = "build/release_1_3"
+lane = "build/flu_lane"
 
 [files]
-synth = "$eco/synth/1_synth.v"
-def   = "$eco/flu_top/final.def"
-gds   = "$eco/flu_top/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen base layers
-# ----------------------------------------------------------------------------
-# The edit reconnects spare cells of the rebuilt release 1.2 top in metal
-# alone, so every cell, place and fill cell of the start must stand.
-[frozen]
-start = "build/start/src/build/flu_top/final.def"
-keep  = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The edit touches 15 nets: the four start nets that it reads or moves (the
-# FIFO's level bit 8, the access decode, the STATUS read decode and the read
-# data bit's old D net), the two clusters' tie nets, and nine spare outputs.
-# The bound allows the router two neighbours a net, three times the edit's
-# nets.
-[[goal]]
-figure = "nets_rerouted"
-max    = 45
+synth = "build/flu_top/1_synth.v"
+def   = "build/flu_top/final.def"
+gds   = "build/flu_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,16 +1,14 @@
 # ============================================================================
-# flu_lane.toml : sign-off configuration of the lighting lane
+# flu_lane_150.toml : sign-off of the lighting lane, 150 MHz grade
 # ============================================================================
-include = "signoff/flu_lane.limits.toml"
+include = "signoff/flu_lane_150.limits.toml"
 design  = "designs/flu_lane.json"
 
 # Every tool's time-out is stretched for the die's size.
 patience = 2
 
-# The lane of release 1.3 is release 1.2's, rebuilt from its commit. CI
-# points lane at the lane that it builds itself.
 [vars]
-lane = "build/release_1_3/flu_lane"
+lane = "build/flu_lane"
 
 [files]
 synth = "$lane/1_synth.v"
@@ -46,15 +44,24 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every port is flop to flop across the lane edge in one cycle. Of the 6.94 ns
-# that the setup uncertainty leaves, the top takes 4.4 ns and the lane keeps
-# 2.54 ns. The top delivers inputs at least 0.2 ns after the mean clock
+# Every port is flop to flop across the lane edge in one cycle. Of the 6.46 ns
+# that the setup uncertainty leaves, the top takes 5.0 ns of the links and the
+# lane keeps 1.46 ns. The reset is the top's registered reset, spread to
+# every lane and the lane's spare flops, and splits the cycle 3.5 ns to
+# 2.96 ns. The top delivers inputs at least 0.2 ns after the mean clock
 # arrival, and the lane holds its outputs for the hold uncertainty.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.2, 4.4]
-output_ns = [0.0, 4.4]
+input_ns  = [0.2, 3.5]
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = ["bc_*", "frag_*", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.2, 5.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
