@@ -17,9 +17,10 @@ mark_spares 1
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The outline was sized at RTL freeze from the synthesized area and stays as
-# released, so that the top's floorplan and the lane's abstract keep their
-# shape. The figure below shows how far the cells have moved from that size.
+# The outline is sized from the cells of the 6.66 ns synthesis, so that the
+# cells and tables fill 52% of the core at the first placement, with the
+# aspect that the top's 3:2 die gives. The figure below shows how far the
+# cells have moved from that size.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -108,6 +109,20 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-place_recorded_pins $pin_record
+place_pin -pin_name $clock_pin -layer Metal4 \
+  -location [list [snap_site [expr {$die_width / 2.0}]] $die_height] -force_to_die_boundary
+
+foreach group $pin_groups {
+  set start [expr {[lindex $group end-1] * $die_width}]
+  set end   [expr {[lindex $group end] * $die_width}]
+  set names {}
+  foreach pattern [lrange $group 0 end-2] {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region top:$start-$end
+}
+place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_floorplan

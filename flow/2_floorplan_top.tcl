@@ -145,8 +145,39 @@ foreach name $blocked_layers {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The color pins stand on the west edge of the blocked corner, inside the
-# die, and every pin stays where release 1.1 placed it.
-place_recorded_pins $pin_record
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+# Color pins stand on the west edge of the blocked corner, which lies inside
+# the die, so they are drawn here and held fixed.
+set layer [$tech findLayer $color_pin_layer]
+set pin_length [dbu 1.0]
+set pin_width  [expr {[$layer getWidth]}]
+set y [expr {$corner_y + $color_pin_start}]
+foreach name [port_names $color_pins] {
+  set bterm [$block findBTerm $name]
+  set center [expr {[dbu [expr {round($y / 0.42) * 0.42}]]}]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer [expr {[dbu $corner_x] - $pin_length}] \
+    [expr {$center - $pin_width / 2}] [dbu $corner_x] [expr {$center + $pin_width / 2}]
+  $pin setPlacementStatus FIRM
+  set y [expr {$y + $color_pin_pitch}]
+}
+
+set channel_start [expr {$die_margin + $lane_width}]
+set channel_end   [expr {$channel_start + $lane_channel}]
+set_io_pin_constraint -pin_names [port_names $fragment_pins] -region bottom:$channel_start-$channel_end
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names [port_names $scan_pins] \
+  -region top:[expr {$die_margin + $lane_width + $lane_channel}]-$corner_x
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+  -min_distance 1 -min_distance_in_tracks
 
 save_stage 2_floorplan

@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 set utilization     0.52
 set growth          0.14
-set lane_die        {1367.04 1251.18}
+set lane_die        {1393.44 1277.64}
 set core_margin_x   10.08
 set core_margin_y   11.34
 
@@ -18,9 +18,8 @@ set table_channel   30.24
 set table_64        RM_IHPSG13_1P_256x64_c2_bm_bist
 set table_32        RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# Pins stay where release 1.1 placed them, along the north edge in groups
+# Pins stand along the north edge in groups
 # as below: name patterns, start and end as shares of the edge.
-set pin_record      floorplan/flu_lane.pins
 set clock_pin       clk
 set pin_layers      {Metal2 Metal4}
 set pin_groups {

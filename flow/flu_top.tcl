@@ -27,7 +27,6 @@ set color_pin_layer Metal3
 # corridor's mouth, where the lane 2 buses turn into the band.
 set color_pin_pitch 2.52
 set color_pin_start 40.0
-set pin_record      floorplan/flu_top.pins
 
 # ----------------------------------------------------------------------------
 # Routing
