@@ -142,9 +142,15 @@ module flu_frag_fifo (
   // --------------------------------------------------------------------------
 
   logic [8:0] level_next;
+  logic [8:0] level_kept;
+  logic [8:0] level_taken;
 
-  assign level_next = level + 9'(accept) - 9'(read) - 9'(take_input);
-  assign ready_next = rst_n && !hold && !level_next[8];
+  // frag_valid arrives late from the south pins, so both next levels are
+  // formed without it and the accept only selects between them.
+  assign level_kept  = level - 9'(read) - 9'(take_input);
+  assign level_taken = level_kept + 9'd1;
+  assign level_next  = accept ? level_taken : level_kept;
+  assign ready_next  = rst_n && !hold && !(accept ? level_taken[8] : level_kept[8]);
   assign drained    = !ready_q && (level == 9'd0) && pipe_empty;
 
   // Accepted and not yet dealt: the input register and the macros count in
