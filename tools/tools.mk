@@ -94,17 +94,6 @@ define prove
 	  status=$$?; tail -15 equiv.log; exit $$status
 endef
 
-# $(call prove_cones,DIR): each DIR/cones/NNN/in holds golden.v and
-# candidate.v, one net's fan-in from each netlist as a module of its own.
-# The checker's exit status is written to NNN/status, 0 when proved equal.
-define prove_cones
-	@if test -d $(1)/cones; then for cone in $(1)/cones/*/; do \
-	  ( cd "$$(realpath $$cone)" && $(EQUIV_TOOL) in/golden.v in/candidate.v --top cone --lib $(CELL_LIB) \
-	      --threads $(EQUIV_THREADS) --wall 600 --report report.json > equiv.log 2>&1; echo $$? > status ); \
-	  echo "cone $$(basename $$cone): checker exit $$(cat $$cone/status)"; \
-	done; fi
-endef
-
 comma := ,
 empty :=
 space := $(empty) $(empty)
