@@ -19,7 +19,7 @@ module flu_dealer
   input  logic [63:0]  write_data,
 
   input  logic         result_arrive,
-  input  logic         result_release,
+  input  logic         result_released,
   output logic         lanes_idle,
   output logic [5:0]   results_owed,
 
@@ -61,15 +61,21 @@ module flu_dealer
 
   // Fragments in flight plus results queued never pass the output queue's
   // depth, so the lanes never stall.
-  logic [CREDIT_BITS-1:0] credit_used;
+  logic [CREDIT_BITS-1:0] credit_count;
   logic [CREDIT_BITS-1:0] in_flight;
   logic                   credit_free;
 
-  assign credit_free = (credit_used < CREDIT_BITS'(RESULT_QUEUE));
-  assign lanes_idle  = (in_flight == '0);
+  assign lanes_idle = (in_flight == '0);
+
+  // The collector's release comes from a register beside the color pins,
+  // a cycle after the release, so color_ready reaches no register here.
+  // credit_count still holds that release and result_released takes it off
+  // at once, so a credit returns on the same edge as before. The count is
+  // at most one above the queue depth, so the limit test is a single gate.
+  assign credit_free = !credit_count[CREDIT_BITS-1] || (!credit_count[0] && result_released);
 
   // Dealt and not yet loaded into the output register
-  assign results_owed = 6'(credit_used);
+  assign results_owed = 6'(credit_count - CREDIT_BITS'(result_released));
 
   // --------------------------------------------------------------------------
   // Deal
@@ -79,10 +85,10 @@ module flu_dealer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_lane   <= 2'd0;
-      busy_count  <= '0;
-      credit_used <= '0;
-      in_flight   <= '0;
+      next_lane    <= 2'd0;
+      busy_count   <= '0;
+      credit_count <= '0;
+      in_flight    <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (head_take && (next_lane == 2'(lane))) begin
@@ -91,9 +97,9 @@ module flu_dealer
           busy_count[lane] <= busy_count[lane] - 1'b1;
         end
       end
-      next_lane   <= next_lane + 2'(head_take);
-      credit_used <= credit_used + CREDIT_BITS'(head_take) - CREDIT_BITS'(result_release);
-      in_flight   <= in_flight + CREDIT_BITS'(head_take) - CREDIT_BITS'(result_arrive);
+      next_lane    <= next_lane + 2'(head_take);
+      credit_count <= credit_count + CREDIT_BITS'(head_take) - CREDIT_BITS'(result_released);
+      in_flight    <= in_flight + CREDIT_BITS'(head_take) - CREDIT_BITS'(result_arrive);
     end
   end
 

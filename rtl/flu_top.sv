@@ -164,7 +164,7 @@ module flu_top
   logic [127:0] head_data;
   logic         head_take;
   logic         result_arrive;
-  logic         result_release;
+  logic         result_released;
 
   logic [3:0]   bus_valid;
   logic         bus_write;
@@ -191,25 +191,25 @@ module flu_top
   );
 
   flu_dealer u_dealer (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .light_count    (light_count),
-    .head_valid     (head_valid),
-    .head_data      (head_data),
-    .head_take      (head_take),
-    .write_request  (write_request),
-    .write_table    (write_table),
-    .write_entry    (write_entry),
-    .write_data     (write_data),
-    .result_arrive  (result_arrive),
-    .result_release (result_release),
-    .lanes_idle     (lanes_idle),
-    .results_owed   (results_owed),
-    .bus_valid      (bus_valid),
-    .bus_write      (bus_write),
-    .bus_quat       (bus_quat),
-    .bus_view       (bus_view),
-    .bus_tag        (bus_tag)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .light_count     (light_count),
+    .head_valid      (head_valid),
+    .head_data       (head_data),
+    .head_take       (head_take),
+    .write_request   (write_request),
+    .write_table     (write_table),
+    .write_entry     (write_entry),
+    .write_data      (write_data),
+    .result_arrive   (result_arrive),
+    .result_released (result_released),
+    .lanes_idle      (lanes_idle),
+    .results_owed    (results_owed),
+    .bus_valid       (bus_valid),
+    .bus_write       (bus_write),
+    .bus_quat        (bus_quat),
+    .bus_view        (bus_view),
+    .bus_tag         (bus_tag)
   );
 
   // --------------------------------------------------------------------------
@@ -362,20 +362,20 @@ module flu_top
   // --------------------------------------------------------------------------
 
   flu_collector u_collector (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .async_rst_n    (core_async_rst_n),
-    .scan_en        (scan_en),
-    .res_valid      (res_valid),
-    .res_color      (res_color),
-    .res_tag        (res_tag),
-    .result_arrive  (result_arrive),
-    .result_release (result_release),
-    .output_full    (output_full),
-    .color_valid    (color_valid),
-    .color_ready    (color_ready),
-    .color_rgb      (color_rgb),
-    .color_tag      (color_tag)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .async_rst_n     (core_async_rst_n),
+    .scan_en         (scan_en),
+    .res_valid       (res_valid),
+    .res_color       (res_color),
+    .res_tag         (res_tag),
+    .result_arrive   (result_arrive),
+    .result_released (result_released),
+    .output_full     (output_full),
+    .color_valid     (color_valid),
+    .color_ready     (color_ready),
+    .color_rgb       (color_rgb),
+    .color_tag       (color_tag)
   );
 
   // --------------------------------------------------------------------------
