@@ -52,6 +52,12 @@ set_case_analysis $scan_level [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Transition limit
+# A slow edge into a long wire is timed later by the extracted sign-off run
+# than by the layout's estimate, so every stage is held to 0.6 ns, in both
+# modes, and layout repairs such edges where they arise.
+set_max_transition 0.6 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

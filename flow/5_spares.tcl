@@ -667,7 +667,7 @@ foreach entry $chain_lists {
 unset_case_analysis [get_ports $scan_enable]
 set_level_routing_layers
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 foreach inst [$block getInsts] {
   if {[is_spare_flop $inst] && [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
     error "spare flop [$inst getName] became [[$inst getMaster] getName]"

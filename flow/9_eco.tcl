@@ -91,6 +91,7 @@ proc upsize_slow_edges {} {
 
 proc repair_edits {} {
   global macro_hold_extra
+  repair_design
   upsize_slowest_stages
   repair_timing -setup -skip_pin_swap -setup_margin 0.03 -sequence {size buffer}
   repair_timing -hold -skip_pin_swap -hold_margin 0.0

@@ -10,3 +10,8 @@ set lane_channel    60
 set band_height     300
 set corner_width    0.40
 set corner_height   0.50
+
+# Electrical repair keeps every edge 10% inside the constraints' 0.6 ns
+# transition limit, since the extracted wires are a little slower than the
+# estimate.
+set slew_margin     10
