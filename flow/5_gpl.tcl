@@ -10,6 +10,18 @@ read_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+# Timing-driven placement may buffer any net. A synchronizer's first stage
+# must drive its second stage alone, for its settling time and for the scan
+# stitching, which ends no chain on a first stage.
+foreach inst [$block getInsts] {
+  if {[string match "*.first_stage*" [$inst getName]]} {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_level_routing_layers

@@ -619,6 +619,18 @@ proc output_net {inst} {
   return $net
 }
 
+# A chain may pass from a synchronizer's first stage to its second, so the
+# hold on the nets between them is lifted for the stitching alone.
+proc hold_synchronizers {value} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match "*.first_stage*" [$inst getName]]} {
+      [[$inst findITerm Q] getNet] setDoNotTouch $value
+    }
+  }
+}
+hold_synchronizers 0
+
 set chain_file [open $reports/scan_chains.txt w]
 foreach entry $chain_lists {
   lassign $entry chain order
@@ -655,6 +667,7 @@ foreach entry $chain_lists {
   }
 }
 close $chain_file
+hold_synchronizers 1
 
 foreach entry $chain_lists {
   lassign $entry chain order
