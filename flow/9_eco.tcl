@@ -56,39 +56,6 @@ proc upsize_slowest_stages {} {
   puts "ECO: sized up [llength $upsized] cells: $upsized"
 }
 
-# Sign-off's timer reads a stage with a slow input edge into a long wire up
-# to 0.5 ns later than the flow's. On the paths within eco_slack_window of
-# the clock, up to 20 an endpoint, the driver of each such stage is sized up
-# one step.
-proc upsize_slow_edges {} {
-  global block eco_slew_limit eco_slack_window
-  with_output_to_variable paths {report_checks -path_delay max -group_path_count 2000 \
-    -endpoint_path_count 20 -unique_paths_to_endpoint -slack_max $eco_slack_window -fields {slew cap}}
-  set upsized {}
-  foreach {line cap slew name master} [regexp -all -line -inline \
-      {^\s*([0-9.]+)\s+([0-9.]+)\s+[0-9.]+\s+[0-9.]+ [v^] (\S+)/\S+ \((\S+)\)$} $paths] {
-    if {$slew <= $eco_slew_limit || $name in $upsized || [string match "*df*" $master]
-        || [string match "clkbuf*" $name]} {
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-      continue
-    }
-    if {[regexp {^(.*_)([0-9]+)$} $master match family size]} {
-      foreach larger {2 4 8 16} {
-        set bigger [[ord::get_db] findMaster $family$larger]
-        if {$larger > $size && $bigger ne "NULL"} {
-          replace_cell $name [$bigger getName]
-          lappend upsized $name
-          break
-        }
-      }
-    }
-  }
-  puts "ECO: sized up [llength $upsized] drivers of slow edges: $upsized"
-}
-
 proc repair_edits {} {
   global macro_hold_extra
   repair_design
@@ -281,15 +248,6 @@ if {[info exists lane_pin_goal]} {
       break
     }
     eco_round clock$step balance_step
-  }
-}
-
-# Two passes, since a driver sized up sharpens the edges after it and loads
-# the stage before it.
-if {[info exists eco_slew_limit]} {
-  foreach pass {1 2} {
-    extract_corners $results/9_eco.spef {slow fast}
-    eco_round edges$pass upsize_slow_edges
   }
 }
 

@@ -127,12 +127,6 @@ set branch_loads        4
 # ----------------------------------------------------------------------------
 set setup_margin        0.05
 set hold_margin         0.05
-
-# On the routed top, the drivers of edges slower than 0.6 ns on paths within
-# 0.3 ns of the clock are sized up once. Sign-off read the collector's read
-# select 0.2 ns later than the flow on such stages.
-set eco_slew_limit      0.6
-set eco_slack_window    0.3
 set macro_hold_extra    0.05
 
 # ----------------------------------------------------------------------------
