@@ -355,8 +355,8 @@ module flu_lane
   // Every input of a cluster is tied by that cluster's own tie cells, and
   // the tie nets get no buffers, so that a fix opens only connections
   // inside the cluster that it uses.
-  (* dont_touch = "true" *) logic [17:0] spare_hi;
-  (* dont_touch = "true" *) logic [17:0] spare_lo;
+  (* dont_touch = "true" *) logic [19:0] spare_hi;
+  (* dont_touch = "true" *) logic [19:0] spare_lo;
 
   flu_spare_cluster u_spare_0 (
     .clk      (clk),
@@ -1093,6 +1093,88 @@ module flu_lane
     .dff_d    (spare_lo[17]),
     .dff_q    (),
     .pdff_d   ({2{spare_lo[17]}}),
+    .pdff_q   ()
+  );
+
+  flu_spare_cluster u_spare_18 (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .pclk     (spare_lo[18]),
+    .prst_n   (spare_lo[18]),
+    .tie_hi   (spare_hi[18]),
+    .tie_lo   (spare_lo[18]),
+    .nand_a   ({2{spare_lo[18]}}),
+    .nand_b   ({2{spare_lo[18]}}),
+    .nand_y   (),
+    .nor_a    ({2{spare_lo[18]}}),
+    .nor_b    ({2{spare_lo[18]}}),
+    .nor_y    (),
+    .inv_a    ({2{spare_lo[18]}}),
+    .inv_y    (),
+    .a21oi_a1 (spare_lo[18]),
+    .a21oi_a2 (spare_lo[18]),
+    .a21oi_b1 (spare_lo[18]),
+    .a21oi_y  (),
+    .o21ai_a1 (spare_lo[18]),
+    .o21ai_a2 (spare_lo[18]),
+    .o21ai_b1 (spare_lo[18]),
+    .o21ai_y  (),
+    .xor_a    (spare_lo[18]),
+    .xor_b    (spare_lo[18]),
+    .xor_x    (),
+    .mux_a0   (spare_lo[18]),
+    .mux_a1   (spare_lo[18]),
+    .mux_s    (spare_lo[18]),
+    .mux_x    (),
+    .buf_a    (spare_lo[18]),
+    .buf_x    (),
+    .dly_a    (spare_lo[18]),
+    .dly_x    (),
+    .diode_a  (spare_lo[18]),
+    .dff_d    (spare_lo[18]),
+    .dff_q    (),
+    .pdff_d   ({2{spare_lo[18]}}),
+    .pdff_q   ()
+  );
+
+  flu_spare_cluster u_spare_19 (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .pclk     (spare_lo[19]),
+    .prst_n   (spare_lo[19]),
+    .tie_hi   (spare_hi[19]),
+    .tie_lo   (spare_lo[19]),
+    .nand_a   ({2{spare_lo[19]}}),
+    .nand_b   ({2{spare_lo[19]}}),
+    .nand_y   (),
+    .nor_a    ({2{spare_lo[19]}}),
+    .nor_b    ({2{spare_lo[19]}}),
+    .nor_y    (),
+    .inv_a    ({2{spare_lo[19]}}),
+    .inv_y    (),
+    .a21oi_a1 (spare_lo[19]),
+    .a21oi_a2 (spare_lo[19]),
+    .a21oi_b1 (spare_lo[19]),
+    .a21oi_y  (),
+    .o21ai_a1 (spare_lo[19]),
+    .o21ai_a2 (spare_lo[19]),
+    .o21ai_b1 (spare_lo[19]),
+    .o21ai_y  (),
+    .xor_a    (spare_lo[19]),
+    .xor_b    (spare_lo[19]),
+    .xor_x    (),
+    .mux_a0   (spare_lo[19]),
+    .mux_a1   (spare_lo[19]),
+    .mux_s    (spare_lo[19]),
+    .mux_x    (),
+    .buf_a    (spare_lo[19]),
+    .buf_x    (),
+    .dly_a    (spare_lo[19]),
+    .dly_x    (),
+    .diode_a  (spare_lo[19]),
+    .dff_d    (spare_lo[19]),
+    .dff_q    (),
+    .pdff_d   ({2{spare_lo[19]}}),
     .pdff_q   ()
   );
 
