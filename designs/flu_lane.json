@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=core_reset",
       "+test=half",
-      "+test=full_seen"
+      "+test=full_seen",
+      "+test=credit"
     ],
     "instance": "dut.u_lane0"
   },

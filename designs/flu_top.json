@@ -76,7 +76,8 @@
       "+test=apb_reset",
       "+test=core_reset",
       "+test=half",
-      "+test=full_seen"
+      "+test=full_seen",
+      "+test=credit"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1466,6 +1466,109 @@ def full_seen():
 
 
 # ----------------------------------------------------------------------------
+# Run: result credits at the output queue's limit
+# ----------------------------------------------------------------------------
+LANES = 4
+
+# The output register is the one result in flight outside the queue
+RESULT_QUEUE = model.IN_FLIGHT_CAPACITY - 1
+
+
+def credit_accepts(lights, open_edges, last_edge):
+    """Fragments accepted on edges 1 to last_edge by a unit that holds 32
+    results owed and a full FIFO before edge 1, with more fragments waiting
+    at the port and the color link open on open_edges.
+
+    Each open edge releases one color, and the dealer may deal on the next
+    edge, as long as fewer than 32 results are owed and the next lane is
+    free. Each deal takes a fragment out of the full FIFO and lifts
+    frag_ready on its own edge, so a waiting fragment is accepted on the
+    edge after it. Within the window the queue holds a color for every open
+    edge."""
+    assert len(open_edges) <= RESULT_QUEUE
+    owed = RESULT_QUEUE
+    lane = 0
+    lane_free = [0] * LANES
+    accepted = 0
+    for edge in range(1, last_edge + 1):
+        if owed < RESULT_QUEUE and lane_free[lane] <= edge:
+            owed += 1
+            lane_free[lane] = edge + max(lights, 1)
+            lane = (lane + 1) % LANES
+            accepted += edge + 1 <= last_edge
+        if edge in open_edges:
+            owed -= 1
+    return accepted
+
+
+def credit():
+    case = Case("credit", 3232, watchdog_us=900)
+    rng = case.rng
+    case.load_tables(random_tables(rng))
+    program_scene(case, scene_lights(rng))
+
+    def fill(count):
+        """The unit filled to its capacity behind a stalled color link, with
+        the rest of count waiting at the port."""
+        case.ready(0)
+        first = len(case.frags)
+        case.random_fragments(count)
+        case.traffic()
+        case.op(OP_WAIT_ACCEPTED, count=first + model.UNIT_CAPACITY)
+        case.op(OP_IDLE, count=60)
+        case.status_read(held=model.UNIT_CAPACITY)
+
+    def open_link(lights, cycles, wait):
+        """Color link open for a number of cycles from a falling clk edge,
+        then stalled again. The fragments accepted by the end of the wait
+        show the edge on which each credit came back."""
+        case.op(OP_IDLE, count=1)
+        case.op(OP_MARK_ACCEPTED)
+        case.ready(256)
+        case.op(OP_IDLE, count=cycles)
+        case.ready(0)
+        case.op(OP_IDLE, count=wait)
+
+        # color_ready is driven after the edge that follows the change, so
+        # the link is open on edges 2 to cycles + 1 of the window
+        expected = credit_accepts(lights, range(2, cycles + 2), cycles + wait)
+
+        # The window must tell a credit one edge late
+        assert expected > credit_accepts(lights, range(3, cycles + 3), cycles + wait)
+        case.op(OP_CHECK_ACCEPTED, count=expected)
+
+        # Back at the limit with the FIFO full
+        case.op(OP_IDLE, count=60)
+        case.status_read(held=model.UNIT_CAPACITY)
+
+    def drain():
+        case.ready(256)
+        case.drain()
+        case.status_read(held=0)
+
+    # One light, so that the dealer can deal on every edge
+    case.phase(300)
+    case.ctrl(1, SCENE_SELECTS)
+    fill(model.UNIT_CAPACITY + 60)
+    open_link(1, 1, 3)
+    open_link(1, 2, 3)
+    open_link(1, 3, 2)
+    open_link(1, 12, 0)
+    open_link(1, 24, 0)
+    drain()
+
+    # Eight lights, where each lane takes a fragment every eighth cycle
+    case.phase(301)
+    case.ctrl(8, SCENE_SELECTS)
+    fill(model.UNIT_CAPACITY + 40)
+    open_link(8, 1, 3)
+    open_link(8, 12, 0)
+    open_link(8, 20, 0)
+    drain()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Run: precision of the lane's arithmetic
 # ----------------------------------------------------------------------------
 def saw_tables():
@@ -1786,7 +1889,7 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)] + \
              ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
-RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep, full_seen)
+RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep, full_seen, credit)
 
 
 def main():
