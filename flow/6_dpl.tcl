@@ -12,7 +12,7 @@ set_level_routing_layers
 # Electrical repair and legal places
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
+repair_electrical
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -54,7 +54,7 @@ report_clock_skew -digits 3 >> $reports/7_cts_latency_tree.txt
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement

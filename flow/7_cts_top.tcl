@@ -108,7 +108,7 @@ report_clock_skew -digits 3 -include_internal_latency >> $reports/7_cts_latency_
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 
 # In scan mode rst_n reaches every asynchronous reset pin through the

@@ -52,7 +52,7 @@ estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 repair_shift_hold $hold_margin $macro_hold_extra

@@ -58,9 +58,9 @@ proc upsize_slowest_stages {} {
 
 proc repair_edits {} {
   global macro_hold_extra
-  repair_design
+  repair_electrical
   upsize_slowest_stages
-  repair_timing -setup -skip_pin_swap -setup_margin 0.03 -sequence {size buffer}
+  repair_timing -setup -skip_pin_swap -setup_margin 0.06 -sequence {size buffer}
   repair_timing -hold -skip_pin_swap -hold_margin 0.0
   repair_shift_hold 0.0 $macro_hold_extra
 }

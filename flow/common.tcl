@@ -173,6 +173,25 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# Electrical repair passes over a port under case analysis, and the test
+# controls are held in func, so they are released for the repair, to keep
+# the scan enable's tree within the transition limit that sign-off judges.
+proc repair_electrical {} {
+  global slew_margin
+  set held {}
+  foreach name {scan_en scan_mode} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+      unset_case_analysis $port
+      lappend held $port
+    }
+  }
+  repair_design -slew_margin $slew_margin
+  foreach port $held {
+    set_case_analysis 0 $port
+  }
+}
+
 # A level may route its clock trunk on layers of its own. Nets that reach a
 # register or macro clock pin stay on the signal layers.
 proc set_level_routing_layers {} {
