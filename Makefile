@@ -302,7 +302,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
         early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean \
-        prove-spacing check-abstract
+        prove-spacing check-abstract compare-timers
 
 all: final-lane views-lane final-top equiv-lane check-floorplan images
 
@@ -343,7 +343,7 @@ images: doc/flu_lane.png doc/flu_top.png
 early-lane: $(LANE)/6_dpl.odb
 	signoff run signoff/flu_lane_150.toml --early $(LANE)/6_dpl.def -D lane=$(LANE)
 early-top: $(TOP)/6_dpl.odb $(LANE_VIEWS)
-	signoff run signoff/flu_top_150.toml --early $(TOP)/6_dpl.def -D lane=$(LANE)
+	signoff run signoff/flu_top_150.toml --early $(TOP)/6_dpl.def -D lane=$(LANE) -D top=$(TOP)
 
 # The function checks of CI: the bench with its mutants and, since the RTL
 # freeze, its coverage. Each level's run has its own folder.
@@ -352,7 +352,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 bench-signoff:
 	signoff run signoff/flu_lane_150.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_lane \
 	  -j $(CI_THREADS)
-	signoff run signoff/flu_top_150.toml --only $(CI_CHECKS) -D lane=$(LANE) --out $(BUILD)/signoff_ci_top \
+	signoff run signoff/flu_top_150.toml --only $(CI_CHECKS) -D lane=$(LANE) -D top=$(TOP) --out $(BUILD)/signoff_ci_top \
 	  -j $(CI_THREADS)
 
 # Whole sign-off runs, the lane first, because the top's check of levels
@@ -362,7 +362,20 @@ SIGNOFF_THREADS ?= 10
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 	signoff run signoff/flu_lane_150.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
 signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_top_150.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
+	signoff run signoff/flu_top_150.toml -D lane=$(LANE) -D top=$(TOP) --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
+
+# The flow's slack at every endpoint of the routed levels, against sign-off's
+# at the worst of its own, from the sign-off runs above.
+$(LANE)/endpoints.txt: $(LANE)/final.def scripts/flow_endpoints.tcl
+	$(call place_route,scripts/flow_endpoints.tcl,$(LANE),endpoints,ENDPOINTS_FILE=$@)
+$(TOP)/endpoints.txt: $(TOP)/final.def scripts/flow_endpoints.tcl
+	$(call place_route,scripts/flow_endpoints.tcl,$(TOP),endpoints,ENDPOINTS_FILE=$@)
+
+compare-timers: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
+	python3 scripts/compare_timers.py --flow $(LANE)/endpoints.txt --signoff $(BUILD)/signoff_lane/timing/func \
+	  --level flu_lane
+	python3 scripts/compare_timers.py --flow $(TOP)/endpoints.txt --signoff $(BUILD)/signoff_top/timing/func \
+	  --level flu_top
 
 # The whole sign-off: both levels to GDS, the command at both levels and
 # every own check. Each step runs, whatever the ones before it gave, and

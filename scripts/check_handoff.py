@@ -24,7 +24,7 @@ MACROS = {
 }
 
 CLOCK_PERIODS = {
-    "func": {"clk": 7.14, "pclk": 20.0},
+    "func": {"clk": 6.66, "pclk": 20.0},
     "shift": {"clk": 40.0, "pclk": 40.0},
 }
 

@@ -10,11 +10,12 @@ patience = 3
 # The lane is the one that its own run of the grade signed off.
 [vars]
 lane = "build/flu_lane"
+top  = "build/flu_top"
 
 [files]
-synth = "build/flu_top/1_synth.v"
-def   = "build/flu_top/final.def"
-gds   = "build/flu_top/final.gds"
+synth = "$top/1_synth.v"
+def   = "$top/final.def"
+gds   = "$top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
