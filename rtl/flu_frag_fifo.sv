@@ -142,11 +142,12 @@ module flu_frag_fifo (
   // --------------------------------------------------------------------------
 
   logic [8:0] level_next;
-  logic [8:0] level_kept;
-  logic [8:0] level_taken;
+  (* keep *) logic [8:0] level_kept;
+  (* keep *) logic [8:0] level_taken;
 
   // frag_valid arrives late from the south pins, so both next levels are
-  // formed without it and the accept only selects between them.
+  // formed without it and the accept only selects between them. Both are
+  // kept, or synthesis folds the accept back into the adder as its carry.
   assign level_kept  = level - 9'(read) - 9'(take_input);
   assign level_taken = level_kept + 9'd1;
   assign level_next  = accept ? level_taken : level_kept;
