@@ -9,6 +9,16 @@ read_constraints
 set_level_routing_layers
 
 # ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+# A constant net carries no edge in the flow's timing, so a tie that feeds
+# far loads gets buffers whose slow edges only sign-off sees. Every load
+# gets a tie of its own beside it; the spare clusters' ties are held.
+foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
+}
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legal places
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
