@@ -21,7 +21,7 @@ module flu_dealer_spacing
   input  logic [63:0]  write_data,
 
   input  logic         result_arrive,
-  input  logic         result_release
+  input  logic         result_released
 );
 
   localparam int WINDOW = SPACING - 1;
@@ -50,7 +50,7 @@ module flu_dealer_spacing
     .write_entry    (write_entry),
     .write_data     (write_data),
     .result_arrive  (result_arrive),
-    .result_release (result_release),
+    .result_released (result_released),
     .lanes_idle     (lanes_idle),
     .bus_valid      (bus_valid),
     .bus_write      (bus_write),
