@@ -288,7 +288,10 @@ def is_scan_flop(master):
 
 def first_stage(netlist, flop):
     """A synchronizer's first stage: it samples another clock, or a constant
-    under a reset from a port."""
+    under a reset from a port. A spare flop's D is tied by design, and it is
+    no synchronizer."""
+    if re.match(r"u_spare_\d+/", flop):
+        return False
     source = netlist.source(flop, "D")
     if source is None or source[0] == "PIN":
         return False
