@@ -94,6 +94,45 @@ define prove
 	  status=$$?; tail -15 equiv.log; exit $$status
 endef
 
+# Equivalence with an earlier release, whose RTL is the golden, and the
+# present netlist the candidate. Registers are free and may be moved,
+# because an addition may now sit on the other side of a register. The top
+# module is written first, because only the first module loses the scan
+# outputs. The golden's sources stay in DIR beside the job.
+#
+# $(call prove_release,TOP,GOLDEN_RTL,LIBS,NETLIST,STAGES,DIR,CLOCKS,REMOVED_PORTS)
+define prove_release
+	rm -rf $(6)/in $(6)/eqcheck.work.* $(6)/job.yaml $(6)/equiv.log $(6)/report.json
+	mkdir -p $(6)/in
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(8)) \
+	  --findings $(6)/in/findings.txt -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 \
+	  || { tail -20 $(6)/ref.log; exit 1; }
+	awk '/^module $(1)[ (]/ {top = 1} {print > (top ? "$(6)/in/top.v" : "$(6)/in/rest.v")} \
+	  /^endmodule/ {top = 0}' $(4)
+	cat $(6)/in/top.v $(6)/in/rest.v > $(6)/in/ordered.v
+	python3 tools/strip_ports.py $(6)/in/ordered.v $(6)/in/net.v $(8)
+	rm $(6)/in/top.v $(6)/in/rest.v $(6)/in/ordered.v
+	cp -r $(5) $(6)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(3),'$(lib)'))]"; \
+	  echo "mode: settled"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	} > $(6)/job.yaml
+	cd "$$(realpath $(6))" && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; grep -v "search is at work" equiv.log | tail -15; exit $$status
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
