@@ -271,6 +271,23 @@ $(LANE)/equiv.passed: $(LANE)/equiv.inputs
 	touch $@
 endif
 
+# Release 1.3's lane RTL against the present synthesized lane. Its sources
+# come out of this repository's history, so a clone without that commit
+# stops here.
+GOLDEN_RELEASE := 1.3
+GOLDEN_COMMIT   = $(shell awk -F, '$$1 == "$(GOLDEN_RELEASE)" {print $$2}' release/releases.csv)
+EQUIV_RELEASE  := $(BUILD)/equiv_release
+GOLDEN_RTL     := $(addprefix $(EQUIV_RELEASE)/golden/,$(notdir $(LANE_RTL)))
+
+$(EQUIV_RELEASE)/golden/%.sv: release/releases.csv
+	@test -n "$(GOLDEN_COMMIT)" || { echo "no commit for release $(GOLDEN_RELEASE) in release/releases.csv"; exit 1; }
+	mkdir -p $(@D)
+	git show $(GOLDEN_COMMIT):rtl/$*.sv > $@
+
+.PHONY: equiv-release
+equiv-release: $(GOLDEN_RTL) $(LANE)/1_synth.v
+	$(call prove_release,flu_lane,$(GOLDEN_RTL),$(LANE_LIBS),$(LANE)/1_synth.v,$(LANE)/1_synth_stages,$(EQUIV_RELEASE),clk,scan_out)
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan checks
 # ----------------------------------------------------------------------------
@@ -381,7 +398,7 @@ compare-timers: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
 # every own check. Each step runs, whatever the ones before it gave, and
 # the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check
+                 check-abstract check-spares base-check equiv-release
 
 signoff: final-lane views-lane final-top
 	@failed=""; \
