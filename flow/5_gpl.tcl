@@ -22,6 +22,23 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+# A constant net carries no edge in the flow's timing, so buffers that
+# timing-driven placement puts on a tie's net are never repaired, and only
+# sign-off sees their slow edges. Tie nets are held until the loads are
+# placed and each gets a tie of its own (6_dpl.tcl).
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_level_routing_layers

@@ -6,14 +6,25 @@ source $::env(FLOW_DIR)/common.tcl
 
 open_stage 5_spares
 read_constraints
+set block [ord::get_db_block]
 set_level_routing_layers
 
 # ----------------------------------------------------------------------------
 # Ties
 # ----------------------------------------------------------------------------
 # A constant net carries no edge in the flow's timing, so a tie that feeds
-# far loads gets buffers whose slow edges only sign-off sees. Every load
-# gets a tie of its own beside it; the spare clusters' ties are held.
+# far loads gets buffers whose slow edges only sign-off sees. The tie nets
+# held since global placement are released, and every load gets a tie of
+# its own beside it; the spare clusters' ties stay held.
+foreach inst [$block getInsts] {
+  if {[string match "sg13g2_tie*" [[$inst getMaster] getName]] && ![string match "u_spare_*" [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
 foreach tie {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
 }
