@@ -398,7 +398,7 @@ compare-timers: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
 # every own check. Each step runs, whatever the ones before it gave, and
 # the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check equiv-release
+                 check-abstract check-spares base-check equiv-release compare-timers
 
 signoff: final-lane views-lane final-top
 	@failed=""; \

@@ -36,6 +36,7 @@ def timing_targets():
                 targets[(f"timing_{tag}", f"flat_{check}_wns_{tag}_ns")] = ("min", 0.0)
                 targets[(f"timing_{tag}", f"flat_{check}_tns_{tag}_ns")] = ("min", 0.0)
                 targets[(f"timing_{tag}", f"flat_crossing_{check}_wns_{tag}_ns")] = ("min", 0.0)
+                targets[(f"timing_{tag}", f"flat_link_{check}_wns_{tag}_ns")] = ("min", 0.0)
     return targets
 
 

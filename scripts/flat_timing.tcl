@@ -76,6 +76,19 @@ foreach {check delay} {setup max hold min} {
         [path_line $path]]
     }
   }
+
+  # The links alone, without the scan ports that pass through the lanes
+  set links [get_pins -of_objects $lanes -filter "name !~ scan_*"]
+  set paths [find_timing_paths -through $links -path_delay $delay -sort_by_slack \
+    -group_path_count 10 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $check path crosses a lane link"
+  }
+  dict set figures flat_link_${check}_wns_${tag}_ns [get_property [lindex $paths 0] slack]
+  puts $report "\nWorst $check paths across a lane link:"
+  foreach path [lrange $paths 0 9] {
+    puts $report [path_line $path]
+  }
   puts $report ""
   with_output_to_variable text [list report_checks -through $boundary -path_delay $delay \
     -fields {slew cap fanout} -digits 3]
