@@ -619,13 +619,22 @@ proc output_net {inst} {
   return $net
 }
 
-# A chain may pass from a synchronizer's first stage to its second, so the
-# hold on the nets between them is lifted for the stitching alone.
+# A chain may pass from a synchronizer's first stage to its second, and the
+# stitching takes the scan outputs' ties away, so the holds on those nets
+# and on the tie nets are lifted for the stitching alone.
 proc hold_synchronizers {value} {
   global block
   foreach inst [$block getInsts] {
+    set tie [expr {[string match "sg13g2_tie*" [[$inst getMaster] getName]]
+                   && ![string match "u_spare_*" [$inst getName]]}]
     if {[string match "*.first_stage*" [$inst getName]]} {
       [[$inst findITerm Q] getNet] setDoNotTouch $value
+    } elseif {$tie} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch $value
+        }
+      }
     }
   }
 }
