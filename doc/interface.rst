@@ -18,7 +18,7 @@ scan inputs is sampled or driven by a flop at the boundary.
 ============================  =====  =====  ===========================================
 Port                          Dir    Clock  Function
 ============================  =====  =====  ===========================================
-``clk``                       in            core clock, 140 MHz
+``clk``                       in            core clock, 150 MHz
 ``rst_n``                     in            core reset, active low, asynchronous assert
 ``pclk``                      in            APB clock, 50 MHz
 ``presetn``                   in            APB reset, active low, asynchronous assert
@@ -241,8 +241,12 @@ the deal order. ``color_valid`` stays high until the color is taken.
 from the moment the core takes a write request that is ordered with the
 stream until the core sees access pending low through its synchronizer,
 a few ``clk`` cycles after the ``pclk`` side completes that access
-(sections 4 and 5). The latency of a fragment is
-given in section 4 of the specification.
+(sections 4 and 5). With a full FIFO, ``frag_ready`` rises on the same
+``clk`` edge as the deal that takes a fragment out of the FIFO, so a
+waiting fragment is accepted on the next edge. A credit freed by a result
+that is loaded into the output register allows a deal on the next edge,
+when the lane next in turn is free. The latency of a fragment is given in
+section 4 of the specification.
 
 4. Writes and the fragment stream
 =================================

@@ -9,8 +9,9 @@ Lisbon-FLU is the fragment lighting unit of a handheld GPU. It takes
 interpolated fragments from the rasterizer, lights each one with up to
 eight directional lights, and returns a primary and a secondary color per
 fragment to the texture combiner, in the order the fragments arrived. It
-runs at 140 MHz in IHP SG13G2 and sustains one fragment every two cycles
-with eight lights.
+runs at 150 MHz in IHP SG13G2 and sustains one fragment every two cycles
+with eight lights. Releases 1.0 to 1.3 run at 140 MHz, and release 2.0 is
+the 150 MHz grade (section 11).
 
 The unit holds four copies of one hardened lighting lane (``flu_lane``,
 instances ``u_lane0`` to ``u_lane3``) and the top logic (``flu_top``). The
@@ -206,10 +207,11 @@ S = max(N, 1) * ``CYCLES_PER_LIGHT``) uses the light held in the broadcast
 port registers after edge 7 + j, and ``res_valid`` rises at edge 18 + S.
 
 The STATUS register (*Lisbon-FLU ports and registers*, section 2.1) holds
-one bit of state, FULL_SEEN, in a spare flop of the top (section 9.8). Its
-other fields are formed in ``flu_config`` from counts that the top keeps
-for its own flow control, listed below, and it is read through the same
-read data register as every other register.
+one bit of state, FULL_SEEN, in the register ``full_seen`` of
+``flu_config`` (section 11.2). Release 1.3 held it in a spare flop of the
+top (section 9.8). Its other fields are formed in ``flu_config`` from
+counts that the top keeps for its own flow control, listed below, and it
+is read through the same read data register as every other register.
 
 =================  ===========================================  ==============
 Unit               Count or flag                                Field
@@ -217,24 +219,25 @@ Unit               Count or flag                                Field
 ``flu_frag_fifo``  Fill level: the fill count (input register   FIFO_LEVEL
                    and macro entries) plus the macro reads in
                    flight and the two-entry skid buffer
-``flu_dealer``     Results owed: the credit count, fragments    IN_FLIGHT
-                   dealt and not yet loaded into the output
-                   register
+``flu_dealer``     Results owed: the credit count less          IN_FLIGHT
+                   ``result_released``, fragments dealt and
+                   not yet loaded into the output register
 ``flu_collector``  Output register full                         IN_FLIGHT
 ``flu_top``        ``color_valid``                              IDLE
-``flu_frag_fifo``  Fill count bit 8, which sets the spare flop  FULL_SEEN
-                   ``u_spare_12/u_dff``
+``flu_frag_fifo``  Fill count bit 8, which sets                 FULL_SEEN
+                   ``full_seen`` in ``flu_config``
 =================  ===========================================  ==============
 
 5. Clocks and test
 ==================
 
 The clocks are listed below. ``clk`` and ``pclk`` are asynchronous.
+Releases 1.0 to 1.3 run ``clk`` at 7.14 ns in ``func``.
 
 =======  ======  ============  ==============  ====================================
 Clock    Port    ``func``      ``shift``       Logic
 =======  ======  ============  ==============  ====================================
-Core     clk     7.14 ns       40 ns           lanes, FIFO, dealer, broadcast, collector
+Core     clk     6.66 ns       40 ns           lanes, FIFO, dealer, broadcast, collector
 APB      pclk    20 ns         40 ns           APB3 slave
 =======  ======  ============  ==============  ====================================
 
@@ -242,10 +245,11 @@ Every flop is replaced by a scan flop, the spare flops included. Each
 lane has 4 chains and the top has 5 on ``clk`` and 1 on ``pclk``, 22
 chains in all, none longer than 1,000 flops. ``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]`` belong to lane k, ``scan_in[20:16]`` to the top's
-``clk`` chains and ``scan_in[21]`` to its ``pclk`` chain. The lane's 3,392
-flops, 18 of them spare, give its chains 848 flops each. The top's
-4,483 ``clk`` flops, 21 of them spare, give its five chains 896 to 899
-each, and its ``pclk`` chain holds 94 flops, 2 of them spare. Chains are
+``clk`` chains and ``scan_in[21]`` to its ``pclk`` chain. The lane's 3,394
+flops, 20 of them spare, give its chains 848 or 849 flops each. The top's
+4,541 ``clk`` flops, 21 of them spare, give its five chains about 908
+each, and its ``pclk`` chain holds 94 flops, 2 of them spare. The room
+left before a chain is added is given in section 11.4. Chains are
 stitched by place after the spare clusters are placed (section 9.5), and
 no chain ends on a synchronizer's first stage. Clock gates are
 ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No SRAM clock pin
@@ -296,8 +300,9 @@ directions were normalized by a sequential unit with one multiplier. The
 limits allow 54,000 cells in the lane and 36,000 in the top.
 
 The STATUS read path adds a few gates to the top, and every spare cluster
-adds 16 cells, 18 for ``u_spare_0`` of the top. The lane's 18 clusters add
-288 cells and the top's 21 add 338, well inside both limits.
+adds 16 cells, 18 for ``u_spare_0`` of the top. The lane's 20 clusters add
+320 cells (18 clusters and 288 cells before release 2.0) and the top's 21
+add 338, well inside both limits.
 
 7. Floorplan
 ============
@@ -340,7 +345,9 @@ lane's abstract keep their shape. The floorplan stage still prints the
 share of the core that the synthesized cells with 14% growth and the
 tables would take, to show how far the design has moved from the size
 that fixed the outline. The utilization at the first placement of release
-1.2, with the spare cells, is given in section 9.5.
+1.2, with the spare cells, is given in section 9.5. Release 2.0 sizes the
+outline again, to 1,393.44 x 1,277.64 um, from the cells of its 6.66 ns
+synthesis (section 11.3).
 
 The reflection table is 784.5 um wide and the scalar tables 416.6 um, so
 they stand in three rows in the south half, all mirrored so that the pins
@@ -359,10 +366,12 @@ supply pins, and its supply pins are TopMetal1 straps.
 7.2 Top
 -------
 
-The die is a 3:2 rectangle, 4,261.4 x 2,842.6 um (12.11 mm2) in the run
-of record, whose north-east corner (40% of the width by half the height,
-from x = 2,556.5 um and y = 1,421.3 um) is a placement and routing
-blockage held for the texture unit. ``u_lane0``, ``u_lane1`` and
+The die is a 3:2 rectangle whose north-east corner (40% of the width by
+half the height) is a placement and routing blockage held for the texture
+unit. It measures 4,340.6 x 2,895.5 um in release 2.0 and 4,261.4 x
+2,842.6 um (12.11 mm2) in releases 1.0 to 1.3. The coordinates below are
+those of releases 1.0 to 1.3, with the corner from x = 2,556.5 um and
+y = 1,421.3 um, and move with the lanes' outline. ``u_lane0``, ``u_lane1`` and
 ``u_lane2`` form the south row, 60 um apart. ``u_lane3`` stands mirrored
 in the north-west, facing the band. The band of top logic runs between
 them from y = 1,271.2 um to 1,571.4 um, 300 um tall, and a 150 um corridor
@@ -392,15 +401,34 @@ Channel between ``u_lane0`` and ``u_lane1``  131     250     52%
 7.3 Pins
 --------
 
-The pins of both levels are those of release 1.1, on the sides and in the
-order given in sections 7.1 and 7.2. The floorplan reads each pin's layer
-and shape from a record, ``floorplan/flu_lane.pins`` and
-``floorplan/flu_top.pins``, which ``scripts/pin_record.py`` wrote from the
-routed DEFs of release 1.1. A pin placer run on the new netlist would move
-the pins, because the cells that they connect to have moved, and chip
-integration holds the pins of release 1.1. The floorplan stops when the
-record lacks a pin for a signal port, names a port or layer that does not
-exist, or gives a port twice.
+From release 2.0 on, the floorplan places the pins of both levels by
+rule, on the sides given in sections 7.1 and 7.2, because the new outline
+moves every edge. The lane's ``clk`` pin stands at the middle of its north
+edge on Metal4. The pin placer puts the other lane pins on Metal2 and
+Metal4, each group within its share of the north edge, as listed below.
+
+===================================  ==================
+Group                                Share of the edge
+===================================  ==================
+``frag_*``                           0.03 to 0.29
+``bc_*``                             0.31 to 0.48
+``rst_n``, ``cfg_*``, ``scan_en``    0.52 to 0.58
+``res_*``                            0.60 to 0.80
+``scan_in*``, ``scan_out*``          0.82 to 0.86
+===================================  ==================
+
+In the top, the color pins are drawn on Metal3 on the blocked corner's
+west edge, six tracks (2.52 um) apart from 40 um above the corner, and
+held fixed. That edge lies inside the die, where the pin placer does not
+reach, and the start keeps them clear of the corridor's mouth, where the
+buses of ``u_lane2`` turn into the band. The pin placer puts the fragment
+pins on the south edge in the channel between ``u_lane0`` and ``u_lane1``,
+the clocks, resets and APB pins on the west edge at the band, and the
+scan pins on the north edge east of ``u_lane3``, up to the corner.
+
+Releases 1.2 and 1.3 read each pin's layer and shape from a record of the
+routed pins of release 1.1, so that chip integration kept those pins on
+an unchanged outline.
 
 8. Clock tree and power
 =======================
@@ -607,7 +635,8 @@ site that falls on a table counts from where its cluster can stand. The
 repair move later. The sites so found are the clusters that the placement
 needs. Each level holds one cluster more than the most that a placement
 of release 1.2 needed, and the extra ones go to the flop farthest from
-every site. The stage fails when the level needs more clusters than its
+every site. Release 2.0's lane holds 20 for its larger outline (section
+11.3). The stage fails when the level needs more clusters than its
 netlist holds, and again when the placed clusters leave a flop beyond
 250 um.
 
@@ -644,6 +673,11 @@ and 51.86% without them, on the unchanged outline.
 
 9.6 Later metal-only ECOs
 -------------------------
+
+Sections 9.6 and 9.7 describe the metal-only ECO stage as release 1.3 used
+it. Its scripts stand in the commit of release 1.3 and left the main line
+with release 2.0, whose base layers are recorded at its release in the
+same way.
 
 A fix after release 1.2 that fits the spare cells is made as a metal-only
 ECO. It may use any spare cell of the level, and of a spare flop its
@@ -874,7 +908,8 @@ the same.
 The spare flop stays in its chain, and shifting uses its scan input, not
 its functional D. The read data crossing into ``pclk`` is unchanged,
 because bit 1 changes only on the edge on which the other bits are
-captured.
+captured. Release 2.0 moves FULL_SEEN into an ordinary register of
+``flu_config`` with the same behaviour at the ports (section 11.2).
 
 10. Release history
 ===================
@@ -883,18 +918,20 @@ The releases of the unit are listed below. Each one's commit also stands
 in ``release/releases.csv``, which the metal-only ECO reads, because tags
 are not carried into every clone.
 
-=======  ===========  ==================================  ===================================
-Release  Commit       Made as                             Change
-=======  ===========  ==================================  ===================================
-1.0      ``a1729b2``  Full implementation of both levels  First release
-1.1      ``4c264d6``  ECO on the routed top of release    STATUS register at 0x0004, lane
-                      1.0                                 unchanged
-1.2      ``34927be``  Full implementation of both levels  STATUS in the RTL, spare cells
-                      from RTL                            (section 9), outline, pins and
-                                                          ports of release 1.1
-1.3      ``98e8cd5``  Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
-                      top, rebuilt from its commit        lane and base layers of 1.2
-=======  ===========  ==================================  ===================================
+=======  ===========================  ==================================  ===================================
+Release  Commit                       Made as                             Change
+=======  ===========================  ==================================  ===================================
+1.0      ``a1729b2``                  Full implementation of both levels  First release
+1.1      ``4c264d6``                  ECO on the routed top of release    STATUS register at 0x0004, lane
+                                      1.0                                 unchanged
+1.2      ``34927be``                  Full implementation of both levels  STATUS in the RTL, spare cells
+                                      from RTL                            (section 9), outline, pins and
+                                                                          ports of release 1.1
+1.3      ``98e8cd5``                  Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
+                                      top, rebuilt from its commit        lane and base layers of 1.2
+2.0      TBD(release 2.0 commit)      Full implementation of both levels  150 MHz grade (section 11), ports
+                                      from RTL                            and registers of release 1.3
+=======  ===========================  ==================================  ===================================
 
 Release 1.1 kept the RTL and scripts of release 1.0, so that they still
 rebuilt release 1.0, and applied its RTL, model and testbench changes as
@@ -907,8 +944,202 @@ sign-off configuration. Each level signs off with its own configuration,
 and the project's floorplan and abstract checks hold the ports, pins and
 outlines of release 1.2 to those of release 1.1.
 
-Release 1.3 holds the patched RTL in ``rtl/``, and ``make signoff``
-rebuilds it: the start from release 1.2's commit, the base check, the
+Release 1.3 holds the patched RTL in ``rtl/`` at its commit, and
+``make signoff`` there rebuilds it: the start from release 1.2's commit, the base check, the
 derived edit and the sign-off of both levels with every own check. A
 layout of that RTL from scratch would be a later base layer, not release
 1.3, and its run record is *Release 1.3: FULL_SEEN by a metal-only ECO*.
+
+Release 2.0 is a new implementation of both levels from the RTL at
+6.66 ns, and ``make signoff`` builds both levels from scratch. The
+metal-only edit stage of release 1.3 leaves the main line and stays
+buildable from that release's commit. The run record of release 2.0 is
+*Release 2.0*.
+
+11. Release 2.0: 150 MHz grade
+==============================
+
+11.1 Grade
+----------
+
+Release 2.0 is the 150 MHz speed grade of the unit. Both levels are
+implemented again from RTL for a 6.66 ns core clock, and the unit
+sustains 75 million fragments a second with eight lights. The 140 MHz
+part stays release 1.3, which is rebuilt from its commit.
+
+Every port behaves cycle for cycle as in release 1.3 on every ``clk``
+edge. The latencies of section 4, one fragment every two cycles with eight
+lights, the registers and the STATUS fields, FULL_SEEN included, are
+unchanged, and no pipeline stage is added or removed. The registers that
+the release adds or re-encodes are given in section 11.2, and none of
+them is seen at a port. On the ``pclk`` side the outcomes stay within the
+ranges that *Lisbon-FLU ports and registers* gives, but a faster ``clk``
+shortens the core's part of an access. A write of a light direction, for
+example, waits 27 ``clk`` cycles, about 13 ns less than at 140 MHz, so
+``apb_ready`` can rise one ``pclk`` cycle sooner.
+
+The testbench is locked as release 1.3 has it, and the reference model
+and the existing test cases are unchanged. The main bench runs ``clk`` at
+6.66 ns through its period argument. The locked reset benches still run
+``clk`` at 7.14 ns. That does not weaken them, because the four-state
+reset check is a zero-delay simulation whose outcome does not depend on
+the period. The run ``credit`` is new in this release (section 11.2).
+
+The lane's arithmetic is that of release 1.3. A carry-save form of the
+dot products, the shade and the front's N.V was tried, gave no measurable
+slack after layout for 6.6% more cells, and was not taken. The lane
+gains speed from synthesis at the new clock and from its layout, and the
+top from the changes of section 11.2.
+
+The figures that differ from release 1.3 are listed below.
+
+==============================================  ==========================  ==========================
+Quantity                                        Release 1.3                 Release 2.0
+==============================================  ==========================  ==========================
+Core clock in ``func``                          7.14 ns                     6.66 ns
+Fragments a second, eight lights                70 million                  75 million
+Bound on the resets and the clock crossings     7.0 ns                      6.5 ns
+Top's share of a lane link (``bc_*``,           4.4 ns                      5.0 ns
+``frag_*``, ``cfg_*`` and the outputs)
+Top's share of ``rst_n`` and the lane's scan    4.4 ns                      3.5 ns
+inputs
+Transition limit, both modes                    none in the constraints     0.6 ns
+Lane outline                                    1,367.04 x 1,251.18 um      1,393.44 x 1,277.64 um
+Top die                                         4,261.4 x 2,842.6 um        4,340.6 x 2,895.5 um
+Spare clusters in the lane                      18                          20
+Lane flops                                      3,392                       3,394
+Top ``clk`` flops                               4,483                       4,541
+==============================================  ==========================  ==========================
+
+Setup uncertainty leaves 6.46 ns of the cycle. The lane keeps 1.46 ns of
+it on a link for its port buffer, the wire to its edge flop and the setup.
+``rst_n`` reaches every spare flop across the lane, so the lane keeps
+2.96 ns on it and on the scan inputs. The derivation and its check in all
+four placements are given in *Lisbon-FLU partition budget*.
+
+Both levels' constraints set a 0.6 ns transition limit in both modes,
+which the sign-off command also judges. Every electrical repair of the
+flow from placement on, the routed rounds included, keeps edges 10%
+inside it. In release 1.2 the flow read slow edges into long
+wires up to 0.2 ns better than sign-off, and a sizing pass on the routed
+top covered the difference. With the limit that pass found no edge to
+size, and it is removed.
+
+11.2 Changes by unit
+--------------------
+
+The registers that release 2.0 adds or re-encodes are listed below. All
+of them are in the top, which gains 58 ``clk`` flops.
+
+=================  ======================  ===============================  =============================  =====
+Unit               Register                Release 1.3                      Release 2.0                    Flops
+=================  ======================  ===============================  =============================  =====
+``flu_config``     ``full_seen``           Spare flop ``u_spare_12/u_dff``  Ordinary register              +1
+``flu_frag_fifo``  ``level``               Next value formed with the       Two next values, the accept    0
+                                           accept                           selects
+``flu_collector``  ``write_select``        ``write_pointer``, 5-bit binary  One-hot, 32 bits               +27
+``flu_collector``  ``read_select``         ``read_pointer``, 5-bit binary   One-hot, 32 bits               +27
+``flu_collector``  ``expected_lane``       2-bit count                      One-hot, 4 bits                +2
+``flu_collector``  ``result_released``     None                             Release of the previous cycle  +1
+``flu_dealer``     ``credit_count``        ``credit_used``                  Holds the last release until   0
+                                                                            the next edge
+=================  ======================  ===============================  =============================  =====
+
+**flu_config.** FULL_SEEN is an ordinary register beside STATUS in the
+access logic. Every edge on which the FIFO's fill count bit 8 is set sets
+it. The edge on which the core captures the read data of a STATUS read
+clears it, unless the FIFO is full on that edge. The same edge loads
+STATUS into the read data register, so the read returns the bit as it
+stood before that edge.
+The register is reset asynchronously by the core reset synchronizer's
+output, as the spare flop of release 1.3 was, so the reset behaviour of
+section 9.8 still holds. Read data bit 1 takes its value through the
+ordinary read select again, and the clusters ``u_spare_0`` and
+``u_spare_12`` return to spare use with their ties, as in release 1.2.
+
+**flu_frag_fifo.** The first top layout at 6.66 ns missed by 0.017 ns
+from ``frag_valid`` through the level adder into ``frag_ready``. The FIFO
+now forms both next levels from registered state, ``level_kept`` without
+an accepted fragment and ``level_taken`` with one, and the accept, the
+only term that ``frag_valid`` enters, selects between them at ``level``
+and at ``frag_ready``. Both registers take the values of release 1.3 on
+every edge.
+
+**flu_collector.** The collector decides every register that
+``color_ready`` affects one cycle ahead. For each value of
+``color_ready`` it forms the next queue count, the next read and write
+pointers, the next output valid and the output register's load from
+registered state. ``color_ready`` only selects between the two at those
+registers, which stand beside the color pins. The output queue's read and
+write pointers are one-hot 32-bit registers in place of 5-bit binary ones,
+so the read select into the output register is an and-or under single
+register bits. The expected lane is a one-hot 4-bit register in place of
+a 2-bit count, so an arriving result passes one and-or on its way to the
+queue entries and their gate enables. Synthesized alone, the deepest path
+from ``color_ready`` falls from 11 to 4 gates and the read select from 9
+to 6. A new register, ``result_released``, holds whether a result was
+loaded into the output register in the previous cycle. ``color_valid``,
+``color_rgb`` and ``color_tag`` take the same values on every edge as in
+release 1.3.
+
+**flu_dealer.** The dealer takes the release from ``result_released``, so
+``color_ready`` reaches no register of the dealer. Its credit counter
+(``credit_count``) still includes that release for one cycle, and the
+dealer subtracts ``result_released`` when it tests for a free credit and
+when it forms the results owed. A credit therefore frees a deal on the
+same edge as before, and STATUS IN_FLIGHT is unchanged. The count is at
+most one above the queue's depth of 32, so the credit test is a single
+gate on two of its bits and ``result_released``.
+
+None of the ten locked runs could tell a dealer whose credit frees a deal
+one edge late from the RTL. The run ``credit`` stalls the color link until
+32 results are owed and the FIFO is full, then opens it for exact windows
+of 1 to 24 cycles at one and eight lights, and checks how many fragments
+have been accepted by a fixed later cycle, with STATUS reads at the limit
+between windows. It relies on ``frag_ready`` rising on the edge of the
+deal that takes a fragment out of a full FIFO (*Lisbon-FLU ports and
+registers*, section 3). A dealer one edge late fails every window.
+
+11.3 Outline, pins and spare cells
+----------------------------------
+
+The lane's outline is sized again from the cells of the 6.66 ns synthesis,
+with the aspect that the top's 3:2 die gives, so that the first placement
+lies at 51.7% of the core. On the outline of release 1.3 it lay at 54.1%.
+The lane's die of 1,780,295 um2 stays within the grade's area goal of
+1,880,000 um2, and the top's die grows with the lanes. Because every edge
+moves, the pins of both levels are placed by their edge and their share
+of it, as in release 1.0, and no longer read from the records of release
+1.1 (section 7.3).
+
+On the new outline a flop near the lane's south edge lay 238.8 um from
+the nearest of 18 clusters, beyond the placement's aim of 237.5 um, so
+the lane holds 20 clusters. The two new ones add 32 cells, 2 of them
+spare flops. The top keeps its 21 clusters.
+
+Timing-driven global placement buffered a reset synchronizer's first
+stage, after which the scan stitching found no second stage. The nets
+between the two stages of every synchronizer are therefore held as bare
+wires from global placement on, and released for the stitching alone.
+
+11.4 Scan headroom
+------------------
+
+Scan chains stay at most 1,000 flops, so the lane's 4 chains can hold
+4,000 flops and the top's 5 ``clk`` chains 5,000 before a chain is added.
+At release 1.3 that left the lane room for 608 more flops and the top for
+517 more ``clk`` flops. Release 2.0 spends that room as listed below.
+
+==================================  ==============  ==============
+Quantity                            ``flu_lane``    ``flu_top``
+==================================  ==============  ==============
+Flops at release 1.3                3,392           4,483
+Added by the collector              0               57
+Added for FULL_SEEN                 0               1
+Added in spare clusters             2               0
+Flops at release 2.0                3,394           4,541
+Room left before a chain is added   606             459
+==================================  ==============  ==============
+
+FULL_SEEN counts as an added flop because the spare flop that held it in
+release 1.3 returns to spare use. The ``pclk`` chain keeps its 94 flops.
