@@ -6,8 +6,8 @@ SYNTH_TOOL  := gatesyn
 PNR_TOOL    := laypnr
 EQUIV_TOOL  := eqcheck
 
-SYNTH_THREADS ?= 4
-PNR_THREADS   ?= 4
+SYNTH_THREADS ?= 8
+PNR_THREADS   ?= 8
 ROUTE_THREADS ?= 8
 EQUIV_THREADS ?= 4
 
