@@ -705,7 +705,57 @@ The figures that change are listed in the run record *Release 1.3:
 FULL_SEEN by a metal-only ECO*, whose before and after table compares the
 release runs of both releases.
 
-12. Open points
+12. Release 2.0
+===============
+
+Release 2.0 is the 150 MHz grade of the unit: ``clk`` runs at 6.66 ns, and
+both levels are new base layers, implemented again from RTL. Sections 1 to
+9 describe release 1.0's block, and the figures below replace theirs for
+release 2.0. The chip takes every mask of the block anew. The block is a
+4,340.64 x 2,895.48 um rectangle (12,568,236 um2) whose north-east corner,
+40% of the width by half the height, is kept clear for the texture unit
+as before. The lane is 1,393.44 x 1,277.64 um. The ports, their names,
+directions and budgets are unchanged, and so are the supply straps' layers
+and pitch, but every pin has moved with the outline, as listed below from
+the hand-off's abstract.
+
+==========================================  ============================  ================  ==================================
+Group                                       Edge                          Layers            Place (um)
+==========================================  ============================  ================  ==================================
+Fragment link                               South                         Metal2, Metal4    x 1,430.40 to 1,473.12
+Color link                                  West edge of the corner       Metal3            x 2,603.50, y 1,487.64 to 1,651.44
+APB, ``clk``, ``pclk``, resets              West, at the band             Metal3, Metal5    y 1,297.80 to 1,597.68
+Test                                        North                         Metal2, Metal4    x 1,473.60 to 2,603.52
+==========================================  ============================  ================  ==================================
+
+``clk`` enters at y = 1,597.68 and ``pclk`` at y = 1,552.32 on Metal3. The
+port budgets of section 4.1 hold at 6.66 ns: fragments 3.2 ns, colors
+2.9 ns and APB 10 ns. The bound on the resets and on every path between
+``clk`` and ``pclk`` is 6.5 ns, and every other port, the test ports
+included, is held to half the period of its own clock, so ``scan_in[21]``,
+``scan_out[21]`` and ``presetn`` keep 10 ns of ``pclk`` and the ``clk``
+test ports 3.33 ns. The hand-off's Liberty, SDC and clock reports are
+those of the grade; insertion inside the block is at most 3.566 ns at the
+slow corner (section 3.2's figures do not apply to release 2.0). Both
+constraints set a 0.6 ns transition limit, which the block meets at every
+pin.
+
+For software the unit is unchanged: the register map, every field of
+STATUS (FULL_SEEN included) and every ``clk`` latency are those of release
+1.3. A faster ``clk`` shortens the core's part of an APB access, so an
+access that waits on the core, a write of a light direction for example,
+can end one ``pclk`` cycle sooner, within the ranges of *Lisbon-FLU ports
+and registers*. Software that polls ``apb_ready`` or STATUS needs no change.
+
+For test, the chains keep their ports and clocks. The lane's four chains
+hold 848 or 849 flops and the top's five ``clk`` chains 907 to 911, within
+the 1,000 of the plan. Patterns must be generated again for the new
+netlist.
+
+A metal-only fix of release 2.0 starts from its base layer records in
+``release/2.0``, as release 1.3 started from release 1.2's.
+
+13. Open points
 ===============
 
 Both levels of release 1.3 pass sign-off, and no target of the unit is

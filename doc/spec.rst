@@ -929,7 +929,7 @@ Release  Commit                       Made as                             Change
                                                                           ports of release 1.1
 1.3      ``98e8cd5``                  Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
                                       top, rebuilt from its commit        lane and base layers of 1.2
-2.0      TBD(release 2.0 commit)      Full implementation of both levels  150 MHz grade (section 11), ports
+2.0      in the release table         Full implementation of both levels  150 MHz grade (section 11), ports
                                       from RTL                            and registers of release 1.3
 =======  ===========================  ==================================  ===================================
 

@@ -775,3 +775,38 @@ named beside the read data bit's driver, and failed with exit code 2:
    setup    u_spare_12/u_nor_0/Y             none
    hold     u_spare_12/u_nor_0/Y             none
    Error: eco_paths.tcl, 70 2 paths through the edit unconstrained or negative
+
+Section 22 describes a check of release 1.3 that left main with its stage
+in release 2.0.
+
+23. Release 2.0 checks
+======================
+
+The checks that release 2.0 adds or changes were each seen failing as
+listed below.
+
+=========================================  ====================================================
+Check                                      Bad input and outcome
+=========================================  ====================================================
+``make equiv-release`` (lane against       Golden with ``res_valid <= !finished`` in the
+release 1.3's lane RTL)                    accumulator: NOT-EQUIVALENT on ``res_valid``,
+                                           exit 1
+``scripts/compare_timers.py``              A flow line with three fields: "cannot read",
+                                           exit 1. A flow list without the worst sign-off
+                                           endpoint: "1 not in the flow's list", exit 1
+Flat link figures of ``flat-all``          ``flat_link_setup_wns_func_slow_ns`` set to
+                                           -0.010 in a copy of the figures: MISS. The hold
+                                           figure deleted: FAIL, 1 failure to run
+Bench run ``credit``                       A dealer whose credit frees a deal one edge late:
+                                           all 8 accept checks fail (the ten locked runs
+                                           pass it)
+Flat clock figures                         The routed lane with a tie beside every load and
+                                           a 0.25 ns tree bound: lane skew 0.315 ns, 5
+                                           figures missed (section 2.3 of run record
+                                           *Release 2.0: the 150 MHz speed grade*)
+=========================================  ====================================================
+
+The floorplan check now passes a spare flop at a chain's end, which it had
+taken for a reset synchronizer's first stage (its D is tied and its reset
+comes from the lane's reset port). Its failure on a real first stage was
+not shown again after that change.

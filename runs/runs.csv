@@ -55,3 +55,15 @@ top-r13-4,flu_top,"read data bit as nor and inverter; decode copy at the fanout 
 top-r13-5,flu_top,"decode copy with a load to spare, diode on the 305 um wire",final (metal-only edit),14479,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_3.rst
 release-1.3-lane,flu_lane,release 1.2's lane rebuilt from its commit in a clean checkout of release 1.3,final,43616,0.028,0.000,0.263,0 edges short,0,649599,0.539,release_1_3.rst
 release-1.3-top,flu_top,release 1.3 from a clean checkout: FULL_SEEN edit of the rebuilt release 1.2 top,final (metal-only edit),14479,0.047,0.000,0.304,0 edges short,0,491786,0.645,release_1_3.rst
+lane-r20-1,flu_lane,"release 1.3 RTL at 6.66 ns on release 1.3's outline, reset at 5.0 ns",6_dpl,44889,-0.223,-8.574,,not routed,not routed,648846,0.538,release_2_0.rst
+lane-r20-2,flu_lane,"reset at 3.5 ns of the cycle to the top",6_dpl,44889,0.186,0.000,,not routed,not routed,653400,0.541,release_2_0.rst
+lane-r20-3,flu_lane,"outline 1393.44 x 1277.64 um, pins by rule",final,44889,0.012,0.000,0.093,0 edges short,not recorded,662652,0.517,release_2_0.rst
+top-r20-1,flu_top,"first top at 6.66 ns",final,14835,-0.017,-0.017,0.066,0 edges short,not recorded,534165,,release_2_0.rst
+top-r20-2,flu_top,"color_ready selects between next states, one-hot pointers, 0.6 ns transition limit",final,14849,0.054,0.000,0.094,0 edges short,not recorded,,,release_2_0.rst
+top-r20-3,flu_top,"fragment link registers in a region above the south pins",8_grt (stopped),14849,-0.148,-0.316,,overflow 825% at the channel,not routed,,,release_2_0.rst
+lane-r20-4,flu_lane,"carry-save products in the dot products, shade and front (not taken)",final,47849,0.032,0.000,,0 edges short,not recorded,717154,,release_2_0.rst
+top-r20-4,flu_top,"FIFO select folded back into the level adder by synthesis",final,not recorded,-0.311,-0.997,0.090,0 edges short,not recorded,546786,,release_2_0.rst
+top-r20-5,flu_top,"FIFO candidates kept as nets",final,not recorded,0.150,0.000,,0 edges short,not recorded,,,release_2_0.rst
+lane-r20-5,flu_lane,"tie nets held through placement, a tie a load",final,45221,0.033,0.000,0.253,0 edges short,not recorded,,,release_2_0.rst
+lane-r20-6,flu_lane,"tree bounded at 0.15 ns of skew",final,45221,0.069,0.000,0.279,0 edges short,not recorded,,,release_2_0.rst
+top-r20-6,flu_top,"top on the lane of lane-r20-6",final,not recorded,0.170,0.000,,0 edges short,not recorded,,,release_2_0.rst
