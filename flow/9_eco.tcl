@@ -252,6 +252,38 @@ if {[info exists lane_pin_goal]} {
 }
 
 # ----------------------------------------------------------------------------
+# Transition limit on the extracted wires
+# ----------------------------------------------------------------------------
+# The routed wires can be slower than the estimate by more than the repair's
+# margin, most on the scan enable's long nets, so the edges are judged once
+# more on extracted wires, with the test controls released as sign-off's
+# shift mode has them, and repaired in a round of their own.
+proc slew_violations {} {
+  set held {}
+  foreach name {scan_en scan_mode} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+      unset_case_analysis $port
+      lappend held $port
+    }
+  }
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  foreach port $held {
+    set_case_analysis 0 $port
+  }
+  return [regexp -all {VIOLATED} $text]
+}
+
+extract_corners $results/9_eco.spef {slow fast}
+set violations [slew_violations]
+puts "ECO: $violations pins over the transition limit on extracted wires"
+if {$violations > 0} {
+  eco_round slew repair_electrical
+  extract_corners $results/9_eco.spef {slow fast}
+  puts "ECO: [slew_violations] pins over the transition limit after the round"
+}
+
+# ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 # Each round is judged on freshly extracted wires, at most three times.
