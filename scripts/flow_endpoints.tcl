@@ -15,7 +15,7 @@ foreach scene {slow fast} {
 set output [open $::env(ENDPOINTS_FILE) w]
 foreach {check delay} {setup max hold min} {
   foreach scene {slow fast} {
-    foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 400 \
+    foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 5000 \
                     -endpoint_path_count 1 -sort_by_slack] {
       set pin [get_full_name [$path pin]]
       puts $output [format "%s %s %s %.4f" $check $scene $pin [expr {[$path slack] * 1e9}]]
