@@ -758,9 +758,10 @@ A metal-only fix of release 2.0 starts from its base layer records in
 13. Open points
 ===============
 
-Both levels of release 1.3 pass sign-off, and no target of the unit is
-open. Sections 2 to 8 give the figures of release 1.0's layout where
-sections 10 and 11 do not restate them. The following were not run, or
+Both levels of release 2.0 pass sign-off at the grade's limits, and no
+target of the unit is open (run record *Release 2.0: the 150 MHz speed
+grade*). Sections 2 to 8 give the figures of release 1.0's layout where
+sections 10 to 12 do not restate them. The following were not run, or
 are left to the chip:
 
 * LVS of the top's stream with the lane's contents in place. Sign-off
@@ -781,5 +782,6 @@ are left to the chip:
   the top's netlist with the lanes' netlists in place since release 1.3.
 * Holding every wire of the start during a metal-only ECO. In release 1.3
   the router re-wired 7 neighbouring nets beside the 15 that the edit
-  touched, and no clock net.
+  touched, and no clock net. Release 2.0 holds no metal-only ECO; its
+  base layer records are the start of the next.
 

@@ -87,7 +87,7 @@ The flat run of the routed top with the four routed lanes (run record
 *Release 2.0: the 150 MHz speed grade*, section 5) times every path across a
 lane's edge in all four placements, at the slow, typical and fast corners
 and in both modes. Every one meets setup and hold. The narrowest link
-crossing had 0.644 ns of setup slack at the slow corner
+crossing had 0.646 ns of setup slack at the slow corner
 (``u_lane2``'s ``res_valid`` into the dealer's in-flight count) and
 0.320 ns of hold slack at the fast corner, against 0.220 ns and 0.262 ns in release 1.3 at 7.14 ns, so the port
 budget holds in every placement. The clock budget holds too, as listed
@@ -99,6 +99,6 @@ Quantity                                   Slow    Typical  Fast    Budget
 Lane clock pins apart (ns)                 0.045   0.025    0.012   0.1
 Top's sinks against the lanes' mean (ns)   0.052   0.026    0.016   0.1
 Skew inside a lane, worst lane (ns)        0.142   0.092    0.051   0.3
-Narrowest link crossing, setup (ns)        0.644   2.924    4.231   0
+Narrowest link crossing, setup (ns)        0.646   2.925    4.232   0
 Narrowest link crossing, hold (ns)         0.935   0.540    0.320   0
 =========================================  ======  =======  ======  ======

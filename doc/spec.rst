@@ -929,7 +929,7 @@ Release  Commit                       Made as                             Change
                                                                           ports of release 1.1
 1.3      ``98e8cd5``                  Metal-only ECO of the release 1.2   STATUS FULL_SEEN (section 9.8),
                                       top, rebuilt from its commit        lane and base layers of 1.2
-2.0      in the release table         Full implementation of both levels  150 MHz grade (section 11), ports
+2.0      ``93437a7``                  Full implementation of both levels  150 MHz grade (section 11), ports
                                       from RTL                            and registers of release 1.3
 =======  ===========================  ==================================  ===================================
 
@@ -1105,8 +1105,8 @@ registers*, section 3). A dealer one edge late fails every window.
 
 The lane's outline is sized again from the cells of the 6.66 ns synthesis,
 with the aspect that the top's 3:2 die gives, so that the first placement
-lies at 51.7% of the core. On the outline of release 1.3 it lay at 54.1%.
-The lane's die of 1,780,295 um2 stays within the grade's area goal of
+lies at 51.7% of the core (51.5% without the spare cells). On the outline
+of release 1.3 it lay at 54.1%. The lane's die of 1,780,315 um2 stays within the grade's area goal of
 1,880,000 um2, and the top's die grows with the lanes. Because every edge
 moves, the pins of both levels are placed by their edge and their share
 of it, as in release 1.0, and no longer read from the records of release
@@ -1121,6 +1121,14 @@ Timing-driven global placement buffered a reset synchronizer's first
 stage, after which the scan stitching found no second stage. The nets
 between the two stages of every synchronizer are therefore held as bare
 wires from global placement on, and released for the stitching alone.
+
+A tie cell's net carries no edge in the flow's timing, so buffers on it
+are never repaired, and sign-off read edges of up to 1.11 ns on such
+trees. Tie nets are held through global placement, and every load then
+gets a tie of its own beside it; the spare clusters keep their own ties.
+The lane's clock tree is bounded at 0.15 ns of skew, which keeps its flops
+and table clock pins within 0.142 ns at the slow corner, inside the
+lane's 0.3 ns share.
 
 11.4 Scan headroom
 ------------------

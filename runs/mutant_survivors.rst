@@ -328,8 +328,40 @@ lane and 22 of the top stay listed with the reasons of sections 4.2 to
    flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
    flu_top   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-9. Not checked
+9. Release 2.0
 ==============
+
+The release 2.0 RTL moves FULL_SEEN into ``flu_config``, ties every spare
+cluster again, reworks the collector's and the dealer's next state and adds
+two spare clusters to the lane, and the bench gains the ``credit`` run.
+The function checks ran in the whole sign-off runs of the clean build of
+``93437a7``. The lane's arithmetic is release 1.3's, and its survivors did
+not move. The top's APB reset synchronizer mutant of section 4.4 is number
+21 of the draw again. The survivors were:
+
+::
+
+   survivor 14 (all): rtl/flu_half.sv:123: u_half.lifted_half_s1[5] stuck at 0 in 'carry ? 40'(lifted_half_s1) : 40'sd0', in the logic of u_half.product_vh (Yosys's $mux, pin B, bit 5 of 22)
+   survivor 15 (all): rtl/flu_half.sv:133: bit 14 of a constant inverted in 'rounded_vh > HIGH', in the logic of u_half.vh (Yosys's $gt, pin B, bit 14 of 17)
+   survivor 108 (control): rtl/flu_lane.sv:207: u_accum.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of first_line
+   survivor 21 (all): rtl/flu_reset_sync.sv:14: u_apb.u_reset_sync.first_stage is never reset
+
+They stay listed with the reasons of sections 4.2 to 4.4. The verdict
+lines are:
+
+::
+
+   flu_lane  all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   flu_lane  control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
+   flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   flu_top   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+A dealer whose credit frees a deal one edge late, which is not in the
+draw, passed all ten locked runs; the ``credit`` run fails it (run record
+*Checks seen failing*, section 23).
+
+10. Not checked
+===============
 
 The judgements in section 4 rest on the RTL, on the bench passing under
 each mutant in sign-off's runs, and for 14 and 15 on the exhaustive
