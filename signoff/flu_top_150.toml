@@ -110,6 +110,22 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Power is judged over the fragment traffic between the workload run's two
+# marks, not over the whole run, which is mostly the table load.
+[power]
+from_ns = "power_from_ns"
+to_ns   = "power_to_ns"
+
+# The traffic power of the 140 MHz part is the ceiling. Release 1.3's unit
+# measured 313.07 mW on the same window: its top's own 37.446 mW and four
+# lanes at 68.906 mW.
+[[goal]]
+figure = "power_mw"
+max    = 313.0
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # The kit's extra rules run on one core over the whole die, and a release of
