@@ -5,7 +5,9 @@ module flu_front
   import flu_pkg::*;
 (
   input  logic        clk,
+  input  logic        datapath_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [63:0] in_quat,
   input  logic [47:0] in_view,
@@ -30,7 +32,7 @@ module flu_front
   // may come at any spacing of four cycles or more.
   logic [LATENCY:1] phase;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
@@ -39,6 +41,180 @@ module flu_front
   end
 
   assign out_valid = phase[LATENCY];
+
+  // --------------------------------------------------------------------------
+  // Group clocks
+  // --------------------------------------------------------------------------
+  // Each group loads only at the phases whose values are read later. The
+  // gates take the free clock to stand at the level of the datapath gate,
+  // whose window holds every phase, and reset opens them as it opens that
+  // gate.
+  logic       start_load;
+  logic       square_load;
+  logic       seed_load;
+  logic       axis_load;
+  logic       newton_load;
+  logic       aligned_load;
+  logic       view_scaled_load;
+  logic [2:0] scale_load;
+  logic       normal_load;
+  logic       result_load;
+
+  assign start_load       = !rst_n || in_valid;
+  assign square_load      = !rst_n || in_valid || phase[1] || phase[2];
+  assign seed_load        = !rst_n || phase[1] || phase[3];
+  assign axis_load        = !rst_n || phase[1];
+  assign newton_load      = !rst_n || phase[1] || phase[2] || phase[3] || phase[4];
+  assign aligned_load     = !rst_n || phase[2];
+  assign view_scaled_load = !rst_n || phase[4];
+  assign normal_load      = !rst_n || phase[5];
+  assign result_load      = !rst_n || phase[7];
+
+  // Unit 0 also squares the reciprocal, from the operands of edge 4
+  assign scale_load[0] = !rst_n || phase[3] || phase[4] || phase[5] || phase[6];
+  assign scale_load[1] = !rst_n || phase[4] || phase[5] || phase[6];
+  assign scale_load[2] = !rst_n || phase[4] || phase[5] || phase[6];
+
+  logic [1:0] cross_clk;
+  logic       view_hold_clk;
+  logic [1:0] square_clk;
+  logic       seed_clk;
+  logic       norm2_clk;
+  logic       axis_z_clk;
+  logic       newton_clk;
+  logic       aligned_clk;
+  logic       view_scaled_clk;
+  logic [2:0] scale_clk;
+  logic       normal_clk;
+  logic       out_normal_clk;
+  logic       out_view_clk;
+  logic       out_nv_clk;
+
+  flu_clock_gate u_gate_cross_0 (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk[0])
+  );
+
+  flu_clock_gate u_gate_cross_1 (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk[1])
+  );
+
+  flu_clock_gate u_gate_view_hold (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (view_hold_clk)
+  );
+
+  flu_clock_gate u_gate_square_0 (
+    .clk         (clk),
+    .enable      (square_load),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk[0])
+  );
+
+  flu_clock_gate u_gate_square_1 (
+    .clk         (clk),
+    .enable      (square_load),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk[1])
+  );
+
+  flu_clock_gate u_gate_seed (
+    .clk         (clk),
+    .enable      (seed_load),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  flu_clock_gate u_gate_norm2 (
+    .clk         (clk),
+    .enable      (axis_load),
+    .test_enable (scan_en),
+    .gated_clk   (norm2_clk)
+  );
+
+  flu_clock_gate u_gate_axis_z (
+    .clk         (clk),
+    .enable      (axis_load),
+    .test_enable (scan_en),
+    .gated_clk   (axis_z_clk)
+  );
+
+  flu_clock_gate u_gate_newton (
+    .clk         (clk),
+    .enable      (newton_load),
+    .test_enable (scan_en),
+    .gated_clk   (newton_clk)
+  );
+
+  flu_clock_gate u_gate_aligned (
+    .clk         (clk),
+    .enable      (aligned_load),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clk)
+  );
+
+  flu_clock_gate u_gate_view_scaled (
+    .clk         (clk),
+    .enable      (view_scaled_load),
+    .test_enable (scan_en),
+    .gated_clk   (view_scaled_clk)
+  );
+
+  flu_clock_gate u_gate_scale_0 (
+    .clk         (clk),
+    .enable      (scale_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk[0])
+  );
+
+  flu_clock_gate u_gate_scale_1 (
+    .clk         (clk),
+    .enable      (scale_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk[1])
+  );
+
+  flu_clock_gate u_gate_scale_2 (
+    .clk         (clk),
+    .enable      (scale_load[2]),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk[2])
+  );
+
+  flu_clock_gate u_gate_normal (
+    .clk         (clk),
+    .enable      (normal_load),
+    .test_enable (scan_en),
+    .gated_clk   (normal_clk)
+  );
+
+  flu_clock_gate u_gate_out_normal (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_normal_clk)
+  );
+
+  flu_clock_gate u_gate_out_view (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_view_clk)
+  );
+
+  flu_clock_gate u_gate_out_nv (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_nv_clk)
+  );
 
   // ==========================================================================
   // Stages 1 to 3: sums of squares
@@ -49,20 +225,24 @@ module flu_front
   logic signed [15:0] quat_y;
   logic signed [15:0] quat_z;
   logic signed [15:0] quat_w;
-  logic signed [16:0] cross_q [4];
+  logic [3:0][16:0]   cross_q;
   logic        [47:0] view_hold;
   logic signed [15:0] view_component [3];
 
   assign {quat_w, quat_z, quat_y, quat_x} = in_quat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cross_clk[0]) begin
     cross_q[0] <= 17'(quat_x) + 17'(quat_z);
     cross_q[1] <= 17'(quat_w) + 17'(quat_y);
+  end
+
+  always_ff @(posedge cross_clk[1]) begin
     cross_q[2] <= 17'(quat_y) + 17'(quat_z);
     cross_q[3] <= 17'(quat_w) - 17'(quat_x);
-    if (in_valid) begin
-      view_hold <= in_view;
-    end
+  end
+
+  always_ff @(posedge view_hold_clk) begin
+    view_hold <= in_view;
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_view
@@ -72,7 +252,7 @@ module flu_front
   logic signed [16:0] square_a [2];
   logic signed [16:0] square_b [2];
   logic        [33:0] square_sum   [2];
-  logic        [33:0] square_sum_q [2];
+  logic [1:0][33:0]   square_sum_q;
 
   always_comb begin
     if (phase[1]) begin
@@ -99,10 +279,10 @@ module flu_front
       .b   (square_b[i]),
       .sum (square_sum[i])
     );
-  end
 
-  always_ff @(posedge clk) begin
-    square_sum_q <= square_sum;
+    always_ff @(posedge square_clk[i]) begin
+      square_sum_q[i] <= square_sum[i];
+    end
   end
 
   // ==========================================================================
@@ -150,11 +330,20 @@ module flu_front
   logic        short_normal;
   logic        short_view;
 
-  always_ff @(posedge clk) begin
-    lead_k_q <= lead_k;
-    seed_q   <= seed[14:0];
-    norm2_q  <= norm2;
+  always_ff @(posedge seed_clk) begin
+    seed_q <= seed[14:0];
+  end
+
+  always_ff @(posedge norm2_clk) begin
+    norm2_q <= norm2;
+  end
+
+  always_ff @(posedge axis_z_clk) begin
     axis_z_q <= 34'($signed({1'b0, square_sum_q[0]}) - $signed({1'b0, square_sum_q[1]}));
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    lead_k_q <= lead_k;
     if (phase[1]) begin
       short_normal <= norm2 < 33'(QUAT_MIN_NORM2);
     end
@@ -207,7 +396,7 @@ module flu_front
   assign newton_t   = newton_sum[23:12];
   assign reciprocal = newton_sum[33:17];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge newton_clk) begin
     if (product_step) begin
       newton_a <= $signed({1'b0, seed_q});
       newton_b <= ~16'(newton_t);
@@ -231,11 +420,9 @@ module flu_front
   assign axis[2]    = axis_z_q;
 
   // Held to edge 5, where the scale units take them
-  always_ff @(posedge clk) begin
-    if (phase[2]) begin
-      for (int i = 0; i < 3; i++) begin
-        aligned_q[i] <= 20'(axis[i] >>> axis_shift);
-      end
+  always_ff @(posedge aligned_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      aligned_q[i] <= 20'(axis[i] >>> axis_shift);
     end
   end
 
@@ -249,7 +436,7 @@ module flu_front
 
   assign view_shift = ~lead_k_q[2:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge view_scaled_clk) begin
     for (int i = 0; i < 3; i++) begin
       view_scaled_q[i] <= 17'(view_component[i]) <<< view_shift;
     end
@@ -260,8 +447,8 @@ module flu_front
   // ==========================================================================
   // Unit 0 squares the quaternion's y into r in stage 5. All three units form
   // N in stage 6, V in stage 7 and the products of N.V in stage 8.
-  logic signed [19:0] scale_a [3];
-  logic signed [17:0] scale_b [3];
+  logic [2:0][19:0]   scale_a;
+  logic [2:0][17:0]   scale_b;
   logic signed [37:0] scale_round;
   logic signed [37:0] scale_sum [3];
   logic        [16:0] norm_inverse;
@@ -317,13 +504,13 @@ module flu_front
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge normal_clk) begin
     normal_q <= clamped;
   end
 
   // Operand registers, loaded at edges 4 to 7
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
+  for (genvar i = 0; i < 3; i++) begin : g_operand
+    always_ff @(posedge scale_clk[i]) begin
       if (phase[5]) begin
         scale_a[i] <= 20'(view_scaled_q[i]);
       end else if (phase[6]) begin
@@ -358,12 +545,16 @@ module flu_front
   assign early_normal = phase[7] ? {16'(scale_a[2]), 16'(scale_a[1]), 16'(scale_a[0])} : out_normal;
   assign early_view   = phase[7] ? {16'(scale_b[2]), 16'(scale_b[1]), 16'(scale_b[0])} : out_view;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_normal_clk) begin
     out_normal <= early_normal;
-    out_view   <= early_view;
-    if (phase[7]) begin
-      out_nv <= dot_sum[30:14];
-    end
+  end
+
+  always_ff @(posedge out_view_clk) begin
+    out_view <= early_view;
+  end
+
+  always_ff @(posedge out_nv_clk) begin
+    out_nv <= dot_sum[30:14];
   end
 
 endmodule

@@ -64,7 +64,6 @@ module flu_lane
   logic [3:0][2:0] select_q;
   logic [3:0]   mode_q;
 
-  // bc_light has no register, because the lane does not need the light number
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frag_valid_q <= 1'b0;
@@ -73,14 +72,51 @@ module flu_lane
     end
   end
 
+  // The fragment registers load only when the lane is dealt a fragment or a
+  // table write. Their enable comes straight from the frag_valid pin, so it
+  // is kept to one gate level and these gates are placed by the pins.
+  logic port_load;
+  logic port_quat_clk;
+  logic port_view_clk;
+  logic port_tag_clk;
+
+  assign port_load = frag_valid || !rst_n;
+
+  flu_clock_gate u_gate_port_quat (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_quat_clk)
+  );
+
+  flu_clock_gate u_gate_port_view (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_view_clk)
+  );
+
+  flu_clock_gate u_gate_port_tag (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_tag_clk)
+  );
+
+  always_ff @(posedge port_quat_clk) begin
+    frag_quat_q <= frag_quat;
+  end
+
+  always_ff @(posedge port_view_clk) begin
+    frag_view_q <= frag_view;
+  end
+
+  always_ff @(posedge port_tag_clk) begin
+    frag_write_q <= frag_write;
+    frag_tag_q   <= frag_tag;
+  end
+
   always_ff @(posedge clk) begin
-    frag_write_q       <= frag_write;
-    frag_quat_q        <= frag_quat;
-    frag_view_q        <= frag_view;
-    frag_tag_q         <= frag_tag;
-    bc_valid_q         <= bc_valid;
-    bc_dir_q           <= bc_dir;
-    bc_color_q         <= bc_color;
     light_count_q      <= cfg_light_count;
     select_q[TABLE_D0] <= cfg_d0_sel;
     select_q[TABLE_D1] <= cfg_d1_sel;
@@ -126,6 +162,15 @@ module flu_lane
     .gated_clk   (datapath_clk)
   );
 
+  // The broadcast is read only while the datapath runs, and the gate opens
+  // at the fragment start, seven cycles before the first slot takes a light.
+  // bc_light has no register, because the lane does not need the light number.
+  always_ff @(posedge datapath_clk) begin
+    bc_valid_q <= bc_valid;
+    bc_dir_q   <= bc_dir;
+    bc_color_q <= bc_color;
+  end
+
   // --------------------------------------------------------------------------
   // Normal, view vector and N.V (edges 1 to 8)
   // --------------------------------------------------------------------------
@@ -138,8 +183,10 @@ module flu_lane
   logic [16:0] front_nv;
 
   flu_front u_front (
-    .clk          (datapath_clk),
+    .clk          (clk),
+    .datapath_clk (datapath_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (fragment_start),
     .in_quat      (frag_quat_q),
     .in_view      (frag_view_q),
@@ -151,13 +198,6 @@ module flu_lane
     .early_normal (normal),
     .early_view   (view)
   );
-
-  // Tag delay, edges 1 to 17
-  logic [16:0][15:0] tag_line;
-
-  always_ff @(posedge datapath_clk) begin
-    tag_line <= {tag_line[15:0], frag_tag_q};
-  end
 
   // --------------------------------------------------------------------------
   // Light slots
@@ -216,6 +256,60 @@ module flu_lane
   end
 
   // --------------------------------------------------------------------------
+  // Tag ring
+  // --------------------------------------------------------------------------
+
+  // A tag is written at its fragment start (edge 1) and read at its first
+  // term, in the cycle after edge 17. Starts come at least four cycles
+  // apart, so up to five tags are live and the fifth is written at the
+  // first one's edge 17, just before it is read.
+  localparam int TAG_ENTRIES = 5;
+
+  logic [TAG_ENTRIES-1:0]       tag_write_select;
+  logic [TAG_ENTRIES-1:0]       tag_read_select;
+  logic [TAG_ENTRIES-1:0][15:0] tag_entry;
+  logic [15:0]                  term_tag;
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n) begin
+      tag_write_select <= TAG_ENTRIES'(1);
+      tag_read_select  <= TAG_ENTRIES'(1);
+    end else begin
+      if (fragment_start) begin
+        tag_write_select <= {tag_write_select[TAG_ENTRIES-2:0], tag_write_select[TAG_ENTRIES-1]};
+      end
+      if (first_line[9]) begin
+        tag_read_select <= {tag_read_select[TAG_ENTRIES-2:0], tag_read_select[TAG_ENTRIES-1]};
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < TAG_ENTRIES; entry++) begin : g_tag_entry
+    logic        entry_clk;
+    logic [15:0] tag;
+
+    flu_clock_gate u_gate_tag_entry (
+      .clk         (clk),
+      .enable      (!rst_n || (fragment_start && tag_write_select[entry])),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag <= frag_tag_q;
+    end
+
+    assign tag_entry[entry] = tag;
+  end
+
+  always_comb begin
+    term_tag = '0;
+    for (int entry = 0; entry < TAG_ENTRIES; entry++) begin
+      term_tag |= tag_entry[entry] & {16{tag_read_select[entry]}};
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Dot products and half-vector terms (edges 8 to 11)
   // --------------------------------------------------------------------------
 
@@ -260,8 +354,23 @@ module flu_lane
 
   always_ff @(posedge datapath_clk) begin
     nl_line <= {nl_line[4:0], nl};
-    nv_line <= {nv_line[1:0], front_nv};
     lv_line <= {lv_line[0], lv};
+  end
+
+  // N.V changes only at edge 8, so each stage of its line loads only in the
+  // cycle in which its input has just changed, and holds the same value as
+  // a free-running line at every other edge.
+  logic nv_line_clk;
+
+  flu_clock_gate u_gate_nv_line (
+    .clk         (clk),
+    .enable      (!rst_n || first_line[0] || first_line[1] || first_line[2]),
+    .test_enable (scan_en),
+    .gated_clk   (nv_line_clk)
+  );
+
+  always_ff @(posedge nv_line_clk) begin
+    nv_line <= {nv_line[1:0], front_nv};
   end
 
   // --------------------------------------------------------------------------
@@ -293,6 +402,7 @@ module flu_lane
   flu_lut u_lut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .read        (valid_line[3]),
     .index       (index),
     .fraction    (fraction),
@@ -310,13 +420,69 @@ module flu_lane
   // Light terms and accumulation (edges 16 to 18 + S)
   // --------------------------------------------------------------------------
 
-  // Light colors and enable, edges 8 to 15
-  logic [7:0][95:0] color_line;
-  logic [7:0]       light_valid_line;
+  // Light enable, edges 8 to 15
+  logic [7:0] light_valid_line;
 
   always_ff @(posedge datapath_clk) begin
-    color_line       <= {color_line[6:0], bc_color_q};
     light_valid_line <= {light_valid_line[6:0], bc_valid_q};
+  end
+
+  // Light colors, edges 8 to 15. The colors wait in a ring instead of a
+  // shifting line. Its write select moves on every datapath edge, as the
+  // line did, so the entry that it is about to overwrite holds the color
+  // that the line would have shifted to its end.
+  localparam int COLOR_ENTRIES = 8;
+
+  logic [COLOR_ENTRIES-1:0]       color_select;
+  logic [COLOR_ENTRIES-1:0][95:0] color_entry;
+  logic [95:0]                    light_color;
+
+  always_ff @(posedge datapath_clk) begin
+    if (!rst_n) begin
+      color_select <= COLOR_ENTRIES'(1);
+    end else begin
+      color_select <= {color_select[COLOR_ENTRIES-2:0], color_select[COLOR_ENTRIES-1]};
+    end
+  end
+
+  for (genvar entry = 0; entry < COLOR_ENTRIES; entry++) begin : g_color_entry
+    logic        entry_enable;
+    logic        low_clk;
+    logic        high_clk;
+    logic [95:0] color;
+
+    assign entry_enable = !rst_n || (datapath_enable && color_select[entry]);
+
+    flu_clock_gate u_gate_color_low (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    flu_clock_gate u_gate_color_high (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      color[47:0] <= bc_color_q[47:0];
+    end
+
+    always_ff @(posedge high_clk) begin
+      color[95:48] <= bc_color_q[95:48];
+    end
+
+    assign color_entry[entry] = color;
+  end
+
+  always_comb begin
+    light_color = '0;
+    for (int entry = 0; entry < COLOR_ENTRIES; entry++) begin
+      light_color |= color_entry[entry] & {96{color_select[entry]}};
+    end
   end
 
   logic [2:0][8:0] primary;
@@ -329,23 +495,25 @@ module flu_lane
     .d1          (d1),
     .fr          (fr),
     .rr          (rr),
-    .color       (color_line[7]),
+    .color       (light_color),
     .light_valid (light_valid_line[7]),
     .primary     (primary),
     .secondary   (secondary)
   );
 
   flu_accum u_accum (
-    .clk        (datapath_clk),
-    .rst_n      (rst_n),
-    .term_first (first_line[9]),
-    .term_last  (last_line[9]),
-    .term_tag   (tag_line[16]),
-    .primary    (primary),
-    .secondary  (secondary),
-    .res_valid  (res_valid),
-    .res_color  (res_color),
-    .res_tag    (res_tag)
+    .clk          (clk),
+    .datapath_clk (datapath_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .term_first   (first_line[9]),
+    .term_last    (last_line[9]),
+    .term_tag     (term_tag),
+    .primary      (primary),
+    .secondary    (secondary),
+    .res_valid    (res_valid),
+    .res_color    (res_color),
+    .res_tag      (res_tag)
   );
 
   // --------------------------------------------------------------------------

@@ -6,6 +6,7 @@ module flu_lut
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  read,
   input  logic [3:0][7:0]       index,
   input  logic [3:0][5:0]       fraction,
@@ -42,9 +43,31 @@ module flu_lut
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry <= write_entry;
-    data  <= write_data;
+  // Entry and data serve a table write alone, so they load only then
+  logic write_low_clk;
+  logic write_high_clk;
+
+  flu_clock_gate u_gate_write_low (
+    .clk         (clk),
+    .enable      (!rst_n || write),
+    .test_enable (scan_en),
+    .gated_clk   (write_low_clk)
+  );
+
+  flu_clock_gate u_gate_write_high (
+    .clk         (clk),
+    .enable      (!rst_n || write),
+    .test_enable (scan_en),
+    .gated_clk   (write_high_clk)
+  );
+
+  always_ff @(posedge write_low_clk) begin
+    entry       <= write_entry;
+    data[31:0]  <= write_data[31:0];
+  end
+
+  always_ff @(posedge write_high_clk) begin
+    data[63:32] <= write_data[63:32];
   end
 
   // --------------------------------------------------------------------------
