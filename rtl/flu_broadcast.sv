@@ -6,6 +6,10 @@ module flu_broadcast
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  lanes_idle,
+  input  logic                  head_take,
 
   input  logic [3:0]            light_count,
   input  logic [7:0][47:0]      light_dir,
@@ -26,6 +30,14 @@ module flu_broadcast
   logic [2:0] light;
   logic       phase_last;
   logic       light_last;
+  logic       advance;
+
+  // The sequence stops while no lane holds a fragment and none is being
+  // dealt. A lane sums the terms of its N slots, so the light at which a
+  // fragment starts does not change its color. The broadcast moves again on
+  // the deal, nine cycles before that lane's first slot, so a light left
+  // beyond a new light count has passed by then.
+  assign advance = head_take || !lanes_idle;
 
   if (CYCLES_PER_LIGHT > 1) begin : g_phase
     localparam int PHASE_BITS = $clog2(CYCLES_PER_LIGHT);
@@ -35,10 +47,10 @@ module flu_broadcast
     assign phase_last = (phase == PHASE_BITS'(CYCLES_PER_LIGHT - 1));
 
     always_ff @(posedge clk) begin
-      if (!rst_n || phase_last) begin
+      if (!rst_n) begin
         phase <= '0;
-      end else begin
-        phase <= phase + 1'b1;
+      end else if (advance) begin
+        phase <= phase_last ? '0 : phase + 1'b1;
       end
     end
   end else begin : g_single
@@ -50,7 +62,7 @@ module flu_broadcast
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       light <= 3'd0;
-    end else if (phase_last) begin
+    end else if (advance && phase_last) begin
       light <= light_last ? 3'd0 : light + 3'd1;
     end
   end
@@ -59,18 +71,60 @@ module flu_broadcast
   // Broadcast register
   // --------------------------------------------------------------------------
 
+  // The register loads during reset as well, so that it leaves reset
+  // holding light 0.
+  logic broadcast_enable;
+  logic dir_clk;
+  logic color_high_clk;
+  logic color_low_clk;
+
+  assign broadcast_enable = advance || !rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
-    end else begin
+    end else if (advance) begin
       bc_valid <= (light_count != 4'd0) && phase_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    bc_light <= light;
-    bc_dir   <= light_dir[light];
-    bc_color <= light_color[light];
+    if (broadcast_enable) begin
+      bc_light <= light;
+    end
+  end
+
+  flu_clock_gate u_gate_bc_dir (
+    .clk         (clk),
+    .enable      (broadcast_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dir_clk)
+  );
+
+  flu_clock_gate u_gate_bc_color_high (
+    .clk         (clk),
+    .enable      (broadcast_enable),
+    .test_enable (scan_en),
+    .gated_clk   (color_high_clk)
+  );
+
+  flu_clock_gate u_gate_bc_color_low (
+    .clk         (clk),
+    .enable      (broadcast_enable),
+    .test_enable (scan_en),
+    .gated_clk   (color_low_clk)
+  );
+
+  always_ff @(posedge dir_clk) begin
+    bc_dir <= light_dir[light];
+  end
+
+  always_ff @(posedge color_high_clk) begin
+    bc_color[95:48] <= light_color[light][95:48];
+  end
+
+  always_ff @(posedge color_low_clk) begin
+    bc_color[47:0] <= light_color[light][47:0];
   end
 
 endmodule

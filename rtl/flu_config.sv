@@ -100,12 +100,19 @@ module flu_config
 
   assign take = (state == IDLE) && armed && request_sync && !flag_sync;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      addr  <= hold_addr;
-      wdata <= hold_wdata;
-      write <= hold_write;
-    end
+  logic access_clk;
+
+  flu_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    addr  <= hold_addr;
+    wdata <= hold_wdata;
+    write <= hold_write;
   end
 
   logic [2:0] light_index;
@@ -227,18 +234,32 @@ module flu_config
       light_count  <= 4'd0;
       table_select <= '0;
       table_mode   <= '0;
-      staging      <= 32'd0;
+    end else if (apply && is_ctrl) begin
+      light_count <= (wdata[3:0] > 4'(MAX_LIGHTS)) ? 4'(MAX_LIGHTS) : wdata[3:0];
+      for (int table_number = 0; table_number < 4; table_number++) begin
+        table_select[table_number] <= wdata[4 + 4*table_number +: 3];
+        table_mode[table_number]   <= wdata[7 + 4*table_number];
+      end
+    end
+  end
+
+  logic staging_enable;
+  logic staging_clk;
+
+  assign staging_enable = !rst_n || ((state == DECODE) && staging_write);
+
+  flu_clock_gate u_gate_staging (
+    .clk         (clk),
+    .enable      (staging_enable),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    if (!rst_n) begin
+      staging <= 32'd0;
     end else begin
-      if (apply && is_ctrl) begin
-        light_count <= (wdata[3:0] > 4'(MAX_LIGHTS)) ? 4'(MAX_LIGHTS) : wdata[3:0];
-        for (int table_number = 0; table_number < 4; table_number++) begin
-          table_select[table_number] <= wdata[4 + 4*table_number +: 3];
-          table_mode[table_number]   <= wdata[7 + 4*table_number];
-        end
-      end
-      if ((state == DECODE) && staging_write) begin
-        staging <= wdata;
-      end
+      staging <= wdata;
     end
   end
 
@@ -257,6 +278,7 @@ module flu_config
   flu_light_norm u_light_norm (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (norm_start),
     .in_vector  ({wdata[15:0], light_xy[light_index]}),
     .done       (norm_done),
@@ -402,11 +424,21 @@ module flu_config
 
   // Read data and error stay stable from the decode until the next access
   // is taken, so the APB side samples them after the acknowledge falls.
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      read_data <= write ? 32'd0 : read_value;
-      error     <= !(valid_read || valid_write);
-    end
+  logic decode;
+  logic read_clk;
+
+  assign decode = (state == DECODE);
+
+  flu_clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (decode),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= write ? 32'd0 : read_value;
+    error     <= !(valid_read || valid_write);
   end
 
 endmodule

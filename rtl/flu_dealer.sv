@@ -6,6 +6,7 @@ module flu_dealer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [3:0]   light_count,
 
@@ -119,16 +120,54 @@ module flu_dealer
     end
   end
 
+  // The write flag loads every cycle beside the valid bits. It changes only
+  // around a write, so a gate would save nothing on it.
   always_ff @(posedge clk) begin
     bus_write <= write_request;
-    bus_view  <= head_data[111:64];
-    if (write_request) begin
-      bus_quat <= write_data;
-      bus_tag  <= {write_entry, 6'd0, write_table};
-    end else begin
-      bus_quat <= head_data[63:0];
-      bus_tag  <= head_data[127:112];
-    end
+  end
+
+  // The fields load only on a deal or a table write, because a lane reads
+  // them only under its valid bit. A write carries no view.
+  logic bus_enable;
+  logic view_enable;
+  logic quat_clk;
+  logic view_clk;
+  logic tag_clk;
+
+  assign bus_enable  = head_take || write_request || !rst_n;
+  assign view_enable = head_take || !rst_n;
+
+  flu_clock_gate u_gate_bus_quat (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (scan_en),
+    .gated_clk   (quat_clk)
+  );
+
+  flu_clock_gate u_gate_bus_view (
+    .clk         (clk),
+    .enable      (view_enable),
+    .test_enable (scan_en),
+    .gated_clk   (view_clk)
+  );
+
+  flu_clock_gate u_gate_bus_tag (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge quat_clk) begin
+    bus_quat <= write_request ? write_data : head_data[63:0];
+  end
+
+  always_ff @(posedge view_clk) begin
+    bus_view <= head_data[111:64];
+  end
+
+  always_ff @(posedge tag_clk) begin
+    bus_tag <= write_request ? {write_entry, 6'd0, write_table} : head_data[127:112];
   end
 
 endmodule

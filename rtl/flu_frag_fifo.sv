@@ -5,6 +5,7 @@ module flu_frag_fifo (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         async_rst_n,
+  input  logic         scan_en,
 
   input  logic         frag_valid,
   output logic         frag_ready,
@@ -55,9 +56,41 @@ module flu_frag_fifo (
     end
   end
 
-  // The input register empties every cycle, to a lane or to the macros
-  always_ff @(posedge clk) begin
-    in_data <= {frag_tag, frag_view, frag_quat};
+  // The input register loads on an accept and empties the next cycle, to a
+  // lane or to the macros. frag_valid comes late from the south pins, so it
+  // meets a single and-or cell before the clock gates. Both registered terms
+  // are kept, because synthesis would otherwise share the accept term and
+  // put a second gate after the pin.
+  (* keep *) logic input_open;
+  (* keep *) logic input_reset;
+  logic input_enable;
+  logic input_quat_clk;
+  logic input_view_tag_clk;
+
+  assign input_open   = ready_q || !rst_n;
+  assign input_reset  = !rst_n;
+  assign input_enable = (frag_valid && input_open) || input_reset;
+
+  flu_clock_gate u_gate_input_quat (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_quat_clk)
+  );
+
+  flu_clock_gate u_gate_input_view_tag (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_view_tag_clk)
+  );
+
+  always_ff @(posedge input_quat_clk) begin
+    in_data[63:0] <= frag_quat;
+  end
+
+  always_ff @(posedge input_view_tag_clk) begin
+    in_data[127:64] <= {frag_tag, frag_view};
   end
 
   // --------------------------------------------------------------------------
@@ -110,7 +143,7 @@ module flu_frag_fifo (
   assign skid_push  = read_valid && !take_read;
 
   // A read is issued only when the skid buffer can hold everything in
-  // flight, since the read data register reloads every cycle.
+  // flight, since the next read overwrites the read data register.
   assign write = in_valid && !take_input;
   assign read  = (stored != 9'd0) && ((pipe_count <= 2'd1) || take_skid || take_read);
 
@@ -126,15 +159,69 @@ module flu_frag_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_skid && (skid_count == 2'd2)) begin
-      skid_data[0] <= skid_data[1];
-    end else if (take_skid || skid_empty) begin
-      skid_data[0] <= read_data;
-    end
-    if ((skid_count != 2'd2) || take_skid) begin
-      skid_data[1] <= read_data;
-    end
+  // Skid entries load only what is dealt later: a push of read data or the
+  // shift from entry 1. The read pipe never holds more than two fragments,
+  // so read data never arrives while both entries are held, and entry 1 is
+  // written only behind a single held entry.
+  logic skid0_enable;
+  logic skid1_enable;
+  logic skid0_quat_clk;
+  logic skid0_view_tag_clk;
+  logic skid1_quat_clk;
+  logic skid1_view_tag_clk;
+
+  always_comb begin
+    case (skid_count)
+      2'd0:    skid0_enable = read_valid && !head_take;
+      2'd1:    skid0_enable = read_valid && head_take;
+      default: skid0_enable = head_take;
+    endcase
+  end
+
+  assign skid1_enable = (skid_count == 2'd1) && read_valid && !head_take;
+
+  flu_clock_gate u_gate_skid0_quat (
+    .clk         (clk),
+    .enable      (skid0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid0_quat_clk)
+  );
+
+  flu_clock_gate u_gate_skid0_view_tag (
+    .clk         (clk),
+    .enable      (skid0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid0_view_tag_clk)
+  );
+
+  flu_clock_gate u_gate_skid1_quat (
+    .clk         (clk),
+    .enable      (skid1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid1_quat_clk)
+  );
+
+  flu_clock_gate u_gate_skid1_view_tag (
+    .clk         (clk),
+    .enable      (skid1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid1_view_tag_clk)
+  );
+
+  always_ff @(posedge skid0_quat_clk) begin
+    skid_data[0][63:0] <= (skid_count == 2'd2) ? skid_data[1][63:0] : read_data[63:0];
+  end
+
+  always_ff @(posedge skid0_view_tag_clk) begin
+    skid_data[0][127:64] <= (skid_count == 2'd2) ? skid_data[1][127:64] : read_data[127:64];
+  end
+
+  always_ff @(posedge skid1_quat_clk) begin
+    skid_data[1][63:0] <= read_data[63:0];
+  end
+
+  always_ff @(posedge skid1_view_tag_clk) begin
+    skid_data[1][127:64] <= read_data[127:64];
   end
 
   // --------------------------------------------------------------------------
@@ -197,9 +284,30 @@ module flu_frag_fifo (
     );
   end
 
-  // Read data register beside the macros
-  always_ff @(posedge clk) begin
-    read_data <= macro_data;
+  // Read data register beside the macros, loaded only for a read in flight
+  logic read_quat_clk;
+  logic read_view_tag_clk;
+
+  flu_clock_gate u_gate_read_quat (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_quat_clk)
+  );
+
+  flu_clock_gate u_gate_read_view_tag (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_view_tag_clk)
+  );
+
+  always_ff @(posedge read_quat_clk) begin
+    read_data[63:0] <= macro_data[63:0];
+  end
+
+  always_ff @(posedge read_view_tag_clk) begin
+    read_data[127:64] <= macro_data[127:64];
   end
 
 endmodule

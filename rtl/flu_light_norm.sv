@@ -6,6 +6,7 @@ module flu_light_norm
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [47:0] in_vector,
   output logic        done,
@@ -157,14 +158,36 @@ module flu_light_norm
   // Multiplier and accumulator
   // --------------------------------------------------------------------------
   // The operands drop to zero between passes, so the accumulator holds its
-  // value without an enable.
+  // value without an enable. The three stages stop between normalizations,
+  // when nothing reads them. The first pass loads in the cycle of start, and
+  // its clear discards whatever the accumulator held.
+  logic running;
+  logic multiplier_clk;
+  logic accumulator_clk;
+
+  assign running = start || (step != 5'd0);
+
+  flu_clock_gate u_gate_multiplier (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_clk)
+  );
+
+  flu_clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
   logic signed [16:0] multiplicand;
   logic        [9:0]  multiplier;
   logic               multiplier_high;
   logic               multiplier_clear;
   logic               multiplier_bias;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiplier_clk) begin
     multiplicand     <= operand_a;
     multiplier       <= high ? operand_b[19:10] : operand_b[9:0];
     multiplier_high  <= high;
@@ -177,7 +200,7 @@ module flu_light_norm
   logic               product_clear;
   logic               product_bias;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge multiplier_clk) begin
     product       <= 27'(multiplicand * $signed({1'b0, multiplier}));
     product_high  <= multiplier_high;
     product_clear <= multiplier_clear;
@@ -194,7 +217,7 @@ module flu_light_norm
   assign start_value = product_bias ? 34'd1 << (5'd10 + {2'd0, pair}) : 34'd0;
   assign base        = product_clear ? start_value : accumulator;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulator_clk) begin
     accumulator <= base + addend;
   end
 

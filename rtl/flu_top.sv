@@ -176,6 +176,7 @@ module flu_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .async_rst_n (core_async_rst_n),
+    .scan_en     (scan_en),
     .frag_valid  (frag_valid),
     .frag_ready  (frag_ready),
     .frag_quat   (frag_quat),
@@ -193,6 +194,7 @@ module flu_top
   flu_dealer u_dealer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .light_count     (light_count),
     .head_valid      (head_valid),
     .head_data       (head_data),
@@ -224,6 +226,9 @@ module flu_top
   flu_broadcast u_broadcast (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .lanes_idle  (lanes_idle),
+    .head_take   (head_take),
     .light_count (light_count),
     .light_dir   (light_dir),
     .light_color (light_color),

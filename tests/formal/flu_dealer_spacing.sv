@@ -41,6 +41,7 @@ module flu_dealer_spacing
   flu_dealer u_dealer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .light_count    (light_count),
     .head_valid     (head_valid),
     .head_data      (head_data),
