@@ -1569,6 +1569,45 @@ def credit():
 
 
 # ----------------------------------------------------------------------------
+# Run: idle unit between the power marks
+# ----------------------------------------------------------------------------
+IDLE_CYCLES = 3000
+
+
+def idle():
+    case = Case("idle", 1414, watchdog_us=600)
+    rng = case.rng
+    case.load_tables(scene_tables(rng), full=True)
+    program_scene(case, scene_lights(rng))
+    case.ctrl(8, SCENE_SELECTS)
+    case.ready(256)
+
+    # Traffic, drained whole
+    case.phase(400)
+    case.random_fragments(64)
+    case.traffic()
+    case.drain()
+    case.status_read(held=0)
+
+    # The wait lets the lanes' datapath gate close and the STATUS handshake
+    # return to rest, so the window holds only the idle unit. The bench
+    # still drives new values on the fragment inputs every edge.
+    case.phase(401)
+    case.op(OP_IDLE, count=64)
+    case.op(OP_POWER_MARK, count=0)
+    case.op(OP_IDLE, count=IDLE_CYCLES)
+    case.op(OP_POWER_MARK, count=1)
+
+    # Traffic again after the stretch
+    case.phase(402)
+    case.random_fragments(16)
+    case.traffic()
+    case.drain()
+    case.status_read(held=0)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Run: precision of the lane's arithmetic
 # ----------------------------------------------------------------------------
 def saw_tables():
@@ -1889,7 +1928,8 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["dot %d" % v for v in (-UNIT - 1, -UNIT, -UNIT + 1, -1, 0, 1, UNIT - 1, UNIT, UNIT + 1)] + \
              ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
-RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep, full_seen, credit)
+RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep, full_seen, credit,
+        idle)
 
 
 def main():
