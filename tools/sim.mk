@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 
 BENCH_DIR   := build/bench
 BENCH_TOP   := flu_tb
-BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half full_seen credit
+BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half full_seen credit idle
 BENCH_CLOCK := +period_ns=6.66
 
 # Every RTL file, the package first
@@ -222,3 +222,8 @@ bench-cpl2: $(BENCH_SRAM) $(BENCH_SOURCES) $(BENCH_CASES)
 	  else echo "bench-cpl2: no $$figure figure in run $(CPL2_FIGURE_TEST)"; missing=$$((missing + 1)); fi; \
 	done; \
 	test $$missing -eq 0
+
+# ============================================================================
+# Idle power of the routed levels
+# ============================================================================
+include tools/power.mk
