@@ -465,6 +465,20 @@ proc cone_flops {net depth} {
   return $found
 }
 
+proc feeds_one_flop {inst} {
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net eq "NULL" || [llength [$q_net getBTerms]] != 0 || [llength [$q_net getITerms]] != 2} {
+    return 0
+  }
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+        && [is_scan_flop [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set second_stage {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
@@ -478,6 +492,11 @@ foreach inst [$block getInsts] {
   set first 0
   if {$source ne "" && [is_scan_flop $source]} {
     set first [expr {[dict get $domain [$source getName]] ne [dict get $domain $name]}]
+    # A gated register that copies held data of another clock is sampled
+    # by logic, not by one flop, and is no synchronizer.
+    if {$first && ![feeds_one_flop $inst]} {
+      continue
+    }
   } elseif {$source ne "" && [string match "sg13g2_tie*" [[$source getMaster] getName]]} {
     set first [reset_from_port $inst]
   }

@@ -297,7 +297,11 @@ def first_stage(netlist, flop):
         return False
     master = netlist.master(source[0])
     if is_scan_flop(master):
-        return netlist.clock_root(source[0]) != netlist.clock_root(flop)
+        # A gated register that copies held data of another clock feeds
+        # logic, and a synchronizer's first stage feeds its second alone.
+        loads = [load for load in netlist.loads.get(netlist.net_of.get((flop, "Q")), []) if load[1] != "SCD"]
+        one_flop = len(loads) == 1 and loads[0][1] == "D" and is_scan_flop(netlist.master(loads[0][0]))
+        return one_flop and netlist.clock_root(source[0]) != netlist.clock_root(flop)
     if master.startswith("sg13g2_tie"):
         reset = netlist.source(flop, "RESET_B")
         return reset is not None and reset[0] == "PIN"
