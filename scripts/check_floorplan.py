@@ -236,9 +236,12 @@ class Netlist:
         self.net_of = {}
         self.driver = {}
         self.loads = {}
+        self.inputs = {}
         for net, pins in design.nets.items():
             for component, pin in pins:
                 self.net_of[(component, pin)] = net
+                if component != "PIN" and pin not in OUTPUT_PINS:
+                    self.inputs.setdefault(component, []).append(net)
                 if component == "PIN":
                     if design.pins.get(pin, {}).get("direction") == "INPUT":
                         self.driver[net] = ("PIN", pin)
@@ -286,26 +289,53 @@ def is_scan_flop(master):
     return master.startswith("sg13g2_sdf")
 
 
+def scan_buffer(netlist, load):
+    """A buffer or inverter on a flop's output that leads only to the chain."""
+    component, pin = load
+    master = netlist.master(component)
+    if pin != "A" or not master.startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")):
+        return False
+    output = netlist.net_of.get((component, "Y" if master.startswith("sg13g2_inv_") else "X"))
+    return len(netlist.loads.get(output, [])) > 0 and all(
+        target[0] == "PIN" or target[1] == "SCD" for target in netlist.loads.get(output, []))
+
+
+def cone_flops(netlist, net, depth):
+    """Scan flops whose outputs reach a net through at most depth gates."""
+    driver = netlist.driver.get(net)
+    if driver is None or driver[0] == "PIN":
+        return []
+    master = netlist.master(driver[0])
+    if is_scan_flop(master):
+        return [driver[0]]
+    if depth == 0 or not master.startswith("sg13g2_") or "dfrb" in master or "dll" in master:
+        return []
+    found = []
+    for input_net in netlist.inputs.get(driver[0], []):
+        found += cone_flops(netlist, input_net, depth - 1)
+    return found
+
+
 def first_stage(netlist, flop):
-    """A synchronizer's first stage: it samples another clock, or a constant
-    under a reset from a port. A spare flop's D is tied by design, and it is
-    no synchronizer."""
+    """A synchronizer's first stage: it samples another clock, directly or
+    through a few gates, and feeds its second stage alone, or it takes a
+    constant under a reset from a port. A spare flop's D is tied by design,
+    and it is no synchronizer. A gated register that copies held data of
+    another clock feeds logic, and is no synchronizer either."""
     if re.match(r"u_spare_\d+/", flop):
         return False
     source = netlist.source(flop, "D")
     if source is None or source[0] == "PIN":
         return False
-    master = netlist.master(source[0])
-    if is_scan_flop(master):
-        # A gated register that copies held data of another clock feeds
-        # logic, and a synchronizer's first stage feeds its second alone.
-        loads = [load for load in netlist.loads.get(netlist.net_of.get((flop, "Q")), []) if load[1] != "SCD"]
-        one_flop = len(loads) == 1 and loads[0][1] == "D" and is_scan_flop(netlist.master(loads[0][0]))
-        return one_flop and netlist.clock_root(source[0]) != netlist.clock_root(flop)
-    if master.startswith("sg13g2_tie"):
+    if netlist.master(source[0]).startswith("sg13g2_tie"):
         reset = netlist.source(flop, "RESET_B")
         return reset is not None and reset[0] == "PIN"
-    return False
+    sampled = cone_flops(netlist, netlist.net_of.get((flop, "D")), 6)
+    if not any(netlist.clock_root(other) != netlist.clock_root(flop) for other in sampled):
+        return False
+    loads = [load for load in netlist.loads.get(netlist.net_of.get((flop, "Q")), [])
+             if load[0] != "PIN" and load[1] != "SCD" and not scan_buffer(netlist, load)]
+    return len(loads) == 1 and loads[0][1] == "D" and is_scan_flop(netlist.master(loads[0][0]))
 
 
 def scan_targets(netlist, net, inverted=False, depth=0):
