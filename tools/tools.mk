@@ -48,8 +48,10 @@ endef
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
-# The flow reads the global route's overflow through this file.
-export PNR_CHECKS := tools/route_checks.tcl
+# The flow reads the global route's overflow through this file, and the
+# power recovery repairs hold through the other.
+export PNR_CHECKS      := tools/route_checks.tcl
+export PNR_HOLD_REPAIR := tools/hold_repair.tcl
 
 # $(call place_route,SCRIPT,DIR,LOG,SETTINGS,THREADS), settings as NAME=VALUE
 # words, and threads PNR_THREADS unless given
