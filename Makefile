@@ -144,7 +144,12 @@ $(1)/9_eco.inputs: $(1)/9_drt.odb flow/9_eco.tcl $(4) $(2) $(FLOW_LATE) $(5) FOR
 $(1)/9_eco.odb: $(1)/9_eco.inputs
 	$$(call place_route,flow/9_eco.tcl,$(1),9_eco,,$(ROUTE_THREADS))
 
-$(1)/10_final.inputs: $(1)/9_eco.odb flow/10_final.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
+$(1)/9_recover.inputs: $(1)/9_eco.odb flow/9_recover.tcl $(PNR_HOLD_REPAIR) $(4) $(2) $(FLOW_LATE) $(5) FORCE
+	$$(call record_inputs)
+$(1)/9_recover.odb: $(1)/9_recover.inputs
+	$$(call place_route,flow/9_recover.tcl,$(1),9_recover,,$(ROUTE_THREADS))
+
+$(1)/10_final.inputs: $(1)/9_recover.odb flow/10_final.tcl $(4) $(2) $(FLOW_LATE) $(5) FORCE
 	$$(call record_inputs)
 $(1)/final.def: $(1)/10_final.inputs
 	$$(call place_route,flow/10_final.tcl,$(1),10_final)
@@ -178,6 +183,7 @@ $(LANE)/%: export SDC_FILE    = $(LANE_SDC)
 $(LANE)/%: export BLOCK_LEFS  =
 $(LANE)/%: export BLOCK_LIBS  =
 $(LANE)/%: export BLOCK_FAST_LIBS =
+$(LANE)/%: export BLOCK_TYP_LIBS  =
 
 $(LANE)/1_synth.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call record_inputs,$(LANE_LIBS) $(SYNTH_DONT_USE))
@@ -222,6 +228,7 @@ $(TOP)/%: export SDC_FILE    = $(TOP_SDC)
 $(TOP)/%: export BLOCK_LEFS  = $(LANE)/flu_lane.lef
 $(TOP)/%: export BLOCK_LIBS  = $(LANE)/flu_lane_slow.lib
 $(TOP)/%: export BLOCK_FAST_LIBS = $(LANE)/flu_lane_fast.lib
+$(TOP)/%: export BLOCK_TYP_LIBS  = $(LANE)/flu_lane_typ.lib
 $(TOP)/%: export BLOCK_TREE_LATENCY = mean
 
 # The lane is a hardened block here, timed by its own slow view.
@@ -317,7 +324,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
 .PHONY: handoff
 .PHONY: all synth-lane floorplan-lane gpl-lane place-lane views-lane equiv-lane \
         synth-top floorplan-top gpl-top place-top check-floorplan images \
-        cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top \
+        cts-lane grt-lane route-lane recover-lane final-lane cts-top grt-top route-top recover-top final-top \
         early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean \
         prove-spacing check-abstract compare-timers
 
@@ -331,6 +338,7 @@ views-lane:     $(LANE_VIEWS)
 cts-lane:       $(LANE)/7_cts.odb
 grt-lane:       $(LANE)/8_grt.odb
 route-lane:     $(LANE)/9_drt.odb
+recover-lane:   $(LANE)/9_recover.odb
 final-lane:     $(LANE)/final.gds
 equiv-lane:     $(LANE)/equiv.passed
 
@@ -341,6 +349,7 @@ place-top:      $(TOP)/6_dpl.odb
 cts-top:        $(TOP)/7_cts.odb
 grt-top:        $(TOP)/8_grt.odb
 route-top:      $(TOP)/9_drt.odb
+recover-top:    $(TOP)/9_recover.odb
 final-top:      $(TOP)/final.gds
 
 check-floorplan: $(LANE)/6_dpl.odb $(PLACED_TOP)/6_dpl.odb $(LANE)/flu_lane.lef

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-open_stage_corners 9_eco
+open_stage_corners 9_recover
 set ::clock_tree_built 1
 read_constraints
 

@@ -28,6 +28,23 @@ puts "Clock: [llength $tables] table clock pins reach $clock_pin ungated"
 # Every port that switches gets a buffer of its own, which sign-off asks
 # for, and every tied macro input a tie cell.
 buffer_ports -inputs -outputs
+
+# Placement repair leaves several buffers on rst_n, which feeds every clock
+# gate's enable, and setup repair then hangs logic straight on the port.
+# Each input's net gets one buffer and is held from here on.
+set port_nets 0
+foreach port [all_inputs] {
+  set net [$block findNet [get_name $port]]
+  if {[get_name $port] eq $clock_pin || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] > 1} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -buffer_name port_buffer
+  }
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "Ports: $port_nets input nets held behind one buffer"
 tie_macro_inputs
 detailed_placement
 

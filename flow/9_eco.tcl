@@ -19,10 +19,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # One round of repair
 # ----------------------------------------------------------------------------
-# Cells are sized and added, and the wires of every net that touches a
-# changed or moved cell are routed again. Repair weighs a small miss against
-# area and can leave it, so the slowest stage of every failing path is
-# sized up by hand first.
+# Repair weighs a small miss against area and can leave it, so the slowest
+# stage of every failing path is sized up by hand first.
 proc upsize_slowest_stages {} {
   global block
   with_output_to_variable paths {report_checks -path_delay max -group_path_count 100 \
@@ -63,48 +61,6 @@ proc repair_edits {} {
   repair_timing -setup -skip_pin_swap -setup_margin 0.06 -sequence {size buffer}
   repair_timing -hold -skip_pin_swap -hold_margin 0.0
   repair_shift_hold 0.0 $macro_hold_extra
-}
-
-proc eco_round {round {edits repair_edits}} {
-  global block reports min_routing_layer max_routing_layer fill_cells
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-  $edits
-  detailed_placement
-
-  set changed 0
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: round $round, $changed cells changed or added, [dict size $nets] nets routed again"
-
-  global_route -end_incremental
-  detailed_route -output_drc $reports/9_eco_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-  filler_placement $fill_cells
-  global_connect
 }
 
 # ----------------------------------------------------------------------------
@@ -247,7 +203,7 @@ if {[info exists lane_pin_goal]} {
       puts "Clock: lane pins still apart after $lane_pin_steps steps"
       break
     }
-    eco_round clock$step balance_step
+    eco_round 9_eco clock$step balance_step
   }
 }
 
@@ -258,29 +214,13 @@ if {[info exists lane_pin_goal]} {
 # margin, most on the scan enable's long nets, so the edges are judged once
 # more on extracted wires, with the test controls released as sign-off's
 # shift mode has them, and repaired in a round of their own.
-proc slew_violations {} {
-  set held {}
-  foreach name {scan_en scan_mode} {
-    set port [get_ports -quiet $name]
-    if {[llength $port]} {
-      unset_case_analysis $port
-      lappend held $port
-    }
-  }
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  foreach port $held {
-    set_case_analysis 0 $port
-  }
-  return [regexp -all {VIOLATED} $text]
-}
-
 extract_corners $results/9_eco.spef {slow fast}
-set violations [slew_violations]
+set violations [llength [electrical_violators -max_slew]]
 puts "ECO: $violations pins over the transition limit on extracted wires"
 if {$violations > 0} {
-  eco_round slew repair_electrical
+  eco_round 9_eco slew repair_electrical
   extract_corners $results/9_eco.spef {slow fast}
-  puts "ECO: [slew_violations] pins over the transition limit after the round"
+  puts "ECO: [llength [electrical_violators -max_slew]] pins over the transition limit after the round"
 }
 
 # ----------------------------------------------------------------------------
@@ -298,7 +238,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $shift_hold >= 0.0} {
     break
   }
-  eco_round $round
+  eco_round 9_eco $round repair_edits
 }
 check_placement
 

@@ -223,6 +223,37 @@ proc compare_inst_names {a b} {
   string compare [$a getName] [$b getName]
 }
 
+# Clock gates stand behind the design's wrapper. A latch-based gate's enable
+# must settle before the rising edge at the gate, which stands above its
+# flops in the tree, so the worst paths into the enables are reported apart
+# from the others. The worst enable slack is returned, empty without gates.
+set clock_gate_master sg13g2_slgcp_1
+
+proc report_enable_paths {file args} {
+  set enables {}
+  foreach inst [find_insts $::clock_gate_master] {
+    lappend enables {*}[get_pins -quiet [$inst getName]/GATE]
+  }
+  if {[llength $enables] == 0} {
+    set report [open $file w]
+    puts $report "No clock gate enables"
+    close $report
+    return ""
+  }
+  report_checks -path_delay max -to $enables -group_path_count 10 -endpoint_path_count 1 \
+    -format end {*}$args > $file
+  report_checks -path_delay max -to $enables -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} {*}$args >> $file
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max -to $enables -group_path_count 1 {*}$args] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc microns {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
 }

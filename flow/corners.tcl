@@ -32,33 +32,39 @@ proc extract_corners {spef scenes} {
 # Corners
 # ----------------------------------------------------------------------------
 # From the clock tree on, the stages time the slow and fast corners in one
-# session, so that hold is repaired where each corner needs it.
+# session, so that hold is repaired where each corner needs it. A stage that
+# estimates power loads the typical corner as well.
 set fast_corner      fast_1p32V_m40C
 set sram_fast_corner fast_1p32V_m55C
+set typ_corner       typ_1p20V_25C
+set sram_typ_corner  typ_1p20V_25C
 
-proc read_corner_views {} {
-  global platform sram_names corner sram_corner fast_corner sram_fast_corner
-  set fast_block_libs {}
-  if {[info exists ::env(BLOCK_FAST_LIBS)]} {
-    set fast_block_libs $::env(BLOCK_FAST_LIBS)
-  }
-  define_corners slow fast
-  foreach {name cell_corner macro_corner block_libs} [list \
-      slow $corner      $sram_corner      $::env(BLOCK_LIBS) \
-      fast $fast_corner $sram_fast_corner $fast_block_libs] {
-    read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
+proc read_corner_views {{scenes {slow fast}}} {
+  global platform sram_names corner sram_corner fast_corner sram_fast_corner typ_corner sram_typ_corner
+  set views [dict create \
+    slow [list $corner      $sram_corner      BLOCK_LIBS] \
+    fast [list $fast_corner $sram_fast_corner BLOCK_FAST_LIBS] \
+    typ  [list $typ_corner  $sram_typ_corner  BLOCK_TYP_LIBS]]
+  define_corners {*}$scenes
+  foreach scene $scenes {
+    lassign [dict get $views $scene] cell_corner macro_corner block_variable
+    read_liberty -corner $scene $platform/lib/sg13g2_stdcell_$cell_corner.lib
     foreach sram $sram_names {
-      read_liberty -corner $name [macro_liberty $sram $macro_corner]
+      read_liberty -corner $scene [macro_liberty $sram $macro_corner]
+    }
+    set block_libs {}
+    if {[info exists ::env($block_variable)]} {
+      set block_libs $::env($block_variable)
     }
     foreach lib $block_libs {
-      read_liberty -corner $name [block_liberty $lib]
+      read_liberty -corner $scene [block_liberty $lib]
     }
   }
 }
 
-proc open_stage_corners {name} {
+proc open_stage_corners {name {scenes {slow fast}}} {
   global results
-  read_corner_views
+  read_corner_views $scenes
   read_db $results/$name.odb
 }
 
@@ -127,29 +133,28 @@ proc pin_named {name} {
   return $pin
 }
 
-# Hold in shift mode is repaired in the same session: the constraints are
-# read again for shift, repaired, and read again for func.
-proc repair_shift_hold {margin extra} {
-  set ::env(SIGNOFF_MODE) shift
-  read_constraints
-  add_macro_hold_margin $extra
-  repair_timing -hold -skip_pin_swap -hold_margin $margin
-  set ::env(SIGNOFF_MODE) func
+# The constraints of one mode, with the macros' extra hold margin
+proc read_mode {mode extra} {
+  set ::env(SIGNOFF_MODE) $mode
   read_constraints
   add_macro_hold_margin $extra
 }
 
+# Hold in shift mode is repaired in the same session: the constraints are
+# read again for shift, repaired, and read again for func.
+proc repair_shift_hold {margin extra} {
+  read_mode shift $extra
+  repair_timing -hold -skip_pin_swap -hold_margin $margin
+  read_mode func $extra
+}
+
 proc shift_hold_slack {extra} {
-  set ::env(SIGNOFF_MODE) shift
-  read_constraints
-  add_macro_hold_margin $extra
+  read_mode shift $extra
   set slack [dict create]
   foreach scene {slow fast} {
     dict set slack $scene [sta::worst_slack -min -scene $scene]
   }
-  set ::env(SIGNOFF_MODE) func
-  read_constraints
-  add_macro_hold_margin $extra
+  read_mode func $extra
   return $slack
 }
 
@@ -257,6 +262,105 @@ proc tie_macro_inputs {} {
 }
 
 # ----------------------------------------------------------------------------
+# Edits on the routed database
+# ----------------------------------------------------------------------------
+# One round of edits: cells are sized, added or removed by the edits proc,
+# and the wires of every net that touches a changed or moved cell are routed
+# again.
+proc eco_round {stage round edits} {
+  global reports min_routing_layer max_routing_layer fill_cells
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  $edits
+  detailed_placement
+
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: round $round, $changed cells changed or added, [dict size $nets] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $reports/${stage}_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  filler_placement $fill_cells
+  global_connect
+}
+
+# Pins over a transition or capacitance limit (checks as report_check_types
+# takes them) in func mode, with the test controls released as sign-off's
+# shift mode has them
+proc electrical_violators {checks} {
+  set held {}
+  foreach name {scan_en scan_mode} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+      unset_case_analysis $port
+      lappend held $port
+    }
+  }
+  with_output_to_variable text {report_check_types {*}$checks -violators}
+  foreach port $held {
+    set_case_analysis 0 $port
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line match pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Router violations left in a report of detailed_route
+proc router_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set source [open $file]
+  set count [regexp -all -line {^violation type:} [read $source]]
+  close $source
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # Stage reports
 # ----------------------------------------------------------------------------
 proc cell_area {} {
@@ -272,11 +376,13 @@ proc cell_area {} {
 
 proc report_stage {name} {
   global reports
+  set enable_slack {}
   foreach scene {slow fast} {
     report_checks -path_delay max -scene $scene -group_path_count 20 -fields {slew cap fanout} \
       > $reports/${name}_setup_$scene.txt
     report_checks -path_delay min -scene $scene -group_path_count 20 -fields {slew cap fanout} \
       > $reports/${name}_hold_$scene.txt
+    dict set enable_slack $scene [report_enable_paths $reports/${name}_enable_$scene.txt -scene $scene]
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/${name}_electrical.txt
@@ -300,6 +406,9 @@ proc report_stage {name} {
     puts $metrics [format "wns_%s_ns    %.3f" $scene [sta::worst_slack -max -scene $scene]]
     puts $metrics [format "tns_%s_ns    %.3f" $scene [sta::total_negative_slack -max -scene $scene]]
     puts $metrics [format "hold_%s_ns   %.3f" $scene [sta::worst_slack -min -scene $scene]]
+    if {[dict get $enable_slack $scene] ne ""} {
+      puts $metrics [format "enable_%s_ns %.3f" $scene [dict get $enable_slack $scene]]
+    }
   }
   puts $metrics [format "cells          %d" $cells]
   puts $metrics [format "cell_um2       %.0f" $area]

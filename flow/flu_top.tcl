@@ -83,6 +83,14 @@ set max_chain       1000
 # ----------------------------------------------------------------------------
 set place_density   0.55
 
+# A clock gate whose enable comes from an input port through at most
+# port_gate_cells cells, buffers and inverters aside, stands this far
+# inside the port's pin. Reset and test ports reach every gate and are
+# passed over.
+set port_gate_cells     2
+set port_gate_distance  20.0
+set port_gate_ignored   {rst_n presetn scan_*}
+
 # Spare clusters go first to the placed centres of these groups, then
 # wherever a flop lies beyond the reach of every cluster. The first group's
 # cluster is u_spare_0, which holds the APB clock's spare flops.
