@@ -278,10 +278,12 @@ $(LANE)/equiv.passed: $(LANE)/equiv.inputs
 	touch $@
 endif
 
-# Release 1.3's lane RTL against the present synthesized lane. Its sources
-# come out of this repository's history, so a clone without that commit
-# stops here.
-GOLDEN_RELEASE := 1.3
+# An earlier release's lane RTL against the present synthesized lane. Its
+# sources come out of this repository's history, so a clone without that
+# commit stops here. Release 2.1 changed the load condition of the gated
+# register groups, which the checker pairs by name, so against release 2.0
+# it lists those registers as differences and is no step of the sign-off.
+GOLDEN_RELEASE ?= 2.0
 GOLDEN_COMMIT   = $(shell awk -F, '$$1 == "$(GOLDEN_RELEASE)" {print $$2}' release/releases.csv)
 EQUIV_RELEASE  := $(BUILD)/equiv_release
 GOLDEN_RTL     := $(addprefix $(EQUIV_RELEASE)/golden/,$(notdir $(LANE_RTL)))
@@ -407,7 +409,7 @@ compare-timers: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
 # every own check. Each step runs, whatever the ones before it gave, and
 # the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check equiv-release compare-timers
+                 check-abstract check-spares base-check equiv-lane compare-timers
 
 signoff: final-lane views-lane final-top
 	@failed=""; \

@@ -55,10 +55,10 @@ proc upsize_slowest_stages {} {
 }
 
 proc repair_edits {} {
-  global macro_hold_extra
+  global macro_hold_extra routed_setup_margin
   repair_electrical
   upsize_slowest_stages
-  repair_timing -setup -skip_pin_swap -setup_margin 0.06 -sequence {size buffer}
+  repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin -sequence {size buffer}
   repair_timing -hold -skip_pin_swap -hold_margin 0.0
   repair_shift_hold 0.0 $macro_hold_extra
 }
@@ -226,7 +226,10 @@ if {$violations > 0} {
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# Each round is judged on freshly extracted wires, at most three times.
+# Each round is judged on freshly extracted wires, at most three times, and
+# rounds go on while setup is short of the routed margin, which the power
+# recovery stage then spends.
+set routed_setup_margin 0.06
 for {set round 1} {$round <= 3} {incr round} {
   extract_corners $results/9_eco.spef {slow fast}
   report_stage 9_eco_round$round
@@ -235,7 +238,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set shift_hold  [tcl::mathfunc::min {*}[dict values [shift_hold_slack $macro_hold_extra]]]
   puts [format "ECO: round %d starts at setup %.3f ns, hold %.3f ns, shift hold %.3f ns" \
     $round $worst_setup $worst_hold $shift_hold]
-  if {$worst_setup >= 0.0 && $worst_hold >= 0.0 && $shift_hold >= 0.0} {
+  if {$worst_setup >= $routed_setup_margin && $worst_hold >= 0.0 && $shift_hold >= 0.0} {
     break
   }
   eco_round 9_eco $round repair_edits

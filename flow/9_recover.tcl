@@ -80,10 +80,63 @@ proc placement_of {names} {
   return $places
 }
 
-set held {}
+# Where the level's settings ask, cells on a path between a port and its
+# first or last register keep their sizes too. The lane's own constraints
+# leave such paths slack, but its timing view carries them to the top, where
+# a scan input into u_lane2 lost 0.7 ns to downsized repeaters and missed
+# setup.
+proc port_path_cells {} {
+  global block
+  set found {}
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend front [list $net [$bterm getIoType]]
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net direction
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock] || [dict exists $found [$inst getName]]} {
+          continue
+        }
+        if {($direction eq "INPUT" && [$iterm isInputSignal])
+            || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+          dict set found [$inst getName] 1
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK}} {
+              continue
+            }
+            if {($direction eq "INPUT" && [$other isOutputSignal])
+                || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+              lappend next [list $other_net $direction]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $found]
+}
+
+set port_cells {}
+if {![info exists recover_port_paths_held] || $recover_port_paths_held} {
+  set port_cells [port_path_cells]
+}
+set port_cells_sorted [lsort $port_cells]
+puts "Recovery: [llength $port_cells] cells on port paths held"
+
+set held $port_cells
 set candidates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} {
+  if {[[$inst getMaster] isFiller] || [lsearch -exact -sorted $port_cells_sorted [$inst getName]] >= 0} {
     continue
   }
   if {[is_held $inst]} {
@@ -393,8 +446,12 @@ proc downsize_cells {} {
 # marked untouchable for the call.
 source $::env(PNR_HOLD_REPAIR)
 
+# The wires that each round routes again move a path by a few picoseconds,
+# so repair aims that much above the floor.
+set reroute_guard 0.01
+
 proc restore_and_repair {} {
-  global original block floors held_places macro_hold_extra electrical_baseline
+  global original block floors held_places macro_hold_extra electrical_baseline reroute_guard
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -432,8 +489,8 @@ proc restore_and_repair {} {
     read_mode $mode $extra
     set setup_floor [lindex [dict get $floors $mode] 0]
     set hold_floor  [lindex [dict get $floors $mode] $index]
-    if {[sta::worst_slack -max -scene slow] < $setup_floor} {
-      repair_timing -setup -skip_pin_swap -setup_margin $setup_floor -sequence {size}
+    if {[sta::worst_slack -max -scene slow] < $setup_floor + $reroute_guard} {
+      repair_timing -setup -skip_pin_swap -setup_margin [expr {$setup_floor + $reroute_guard}] -sequence {size}
     }
     if {[worst_hold] < $hold_floor} {
       repair_missed_hold $hold_floor
@@ -460,7 +517,7 @@ eco_round 9_recover downsize downsize_cells
 # The edits were timed on the wires of 9_eco, and the changed cells' nets are
 # routed again, so the result is extracted and judged once more. New wires
 # were seen to cost a path up to 0.27 ns where most of its cells had
-# changed, so rounds of restore and repair follow, at most three.
+# changed, so rounds of restore and repair follow, at most five.
 proc shortfalls {figures} {
   global before floors
   lassign [dict get $floors func] setup_floor hold_floor final_floor
@@ -487,7 +544,7 @@ proc shortfalls {figures} {
 extract_corners $results/9_recover.spef {slow fast typ}
 set after [stage_figures after]
 set failed [shortfalls $after]
-for {set round 1} {$round <= 3 && [llength $failed] > 0} {incr round} {
+for {set round 1} {$round <= 5 && [llength $failed] > 0} {incr round} {
   puts "Recovery: [join $failed {, }]"
   eco_round 9_recover restore$round restore_and_repair
   extract_corners $results/9_recover.spef {slow fast typ}

@@ -138,6 +138,15 @@ set hold_margin         0.05
 set macro_hold_extra    0.05
 
 # ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# A partition's timing views carry its port paths to the level above, so
+# the routed downsizing leaves the cells between a port and its first or
+# last register as they are. The top's ports are judged by its own budgets,
+# so there they are taken like any other.
+set recover_port_paths_held 0
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fill only, because the kit's decap cells break rule M1.b.

@@ -4,7 +4,7 @@
 
 # Both targets read the routed DEFs as they stand and never start the
 # flow. BASE_BUILD and BASE_RECORDS point them at other folders.
-RELEASE      ?= 2.0
+RELEASE      ?= 2.1
 BASE_BUILD   ?= $(BUILD)
 BASE_RECORDS ?= release/$(RELEASE)
 BASE_LEVELS  := flu_lane flu_top
