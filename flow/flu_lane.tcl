@@ -96,8 +96,10 @@ set spare_groups {
 # Clock tree
 # ----------------------------------------------------------------------------
 # The lane's share of the flat skew is 0.3 ns over flops and table clock
-# pins together. The kit's fanout limit of 8 binds the tree's leaves too.
-set cts_max_skew        0.15
+# pins together. With the group gates, a bound of 0.25 ns left the lane's
+# flops 0.02 ns earlier on average and gave setup, hold and the enables more
+# slack than 0.15 ns. The kit's fanout limit of 8 binds the tree's leaves too.
+set cts_max_skew        0.25
 set cts_cluster_size    8
 set cts_cluster_span    60
 set cts_root_buffer     sg13g2_buf_16
