@@ -94,6 +94,8 @@ fragment. A lane receives a fragment at most once in any four cycles,
 because the dealer serves the four lanes in strict round robin, and at
 most once in max(N, 1) * ``CYCLES_PER_LIGHT`` cycles. ``bc_light`` is not
 used inside the lane, which follows the broadcast's order alone.
+``res_color`` and ``res_tag`` are defined only while ``res_valid`` is high
+(section 12.5 of the specification).
 
 2. Registers
 ============
@@ -276,9 +278,23 @@ side drops the request when it sees the acknowledge high. The core drops
 the acknowledge when the access is done and the request is low. The
 ``pclk`` side completes the access one ``pclk`` cycle after it sees the
 acknowledge low, and raises a new request only while the synchronized
-acknowledge is low. Each signal passes a two-flop synchronizer. An
-access takes about 9 ``pclk`` cycles plus the drain, and a DIR_Z write
-about 17 plus the drain.
+acknowledge is low. Each signal passes a two-flop synchronizer.
+
+The length of an access is counted in ``pclk`` cycles from the edge that
+samples its setup phase to the edge on which ``apb_ready`` is high. The
+handshake's core side runs on ``clk``, so the length depends on the core
+clock. It is listed below for ``pclk`` at 20 ns, measured in simulation
+of the RTL with the unit empty over the whole range of phases between the
+two clocks. An ordered write adds the drain (section 4) to these figures,
+and an access around a reset of either domain follows section 6 instead.
+
+=====================================  ===================  ===================
+Access                                 ``clk`` at 7.14 ns   ``clk`` at 6.66 ns
+                                       (140 MHz)            (150 MHz)
+=====================================  ===================  ===================
+Read, or write other than DIR_Z        8 or 9               8
+DIR_Z write                            17                   16
+=====================================  ===================  ===================
 
 The slave starts an access from its setup phase, or from its access phase
 when the setup phase fell while the slave was still held by its reset

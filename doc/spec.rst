@@ -11,7 +11,9 @@ eight directional lights, and returns a primary and a secondary color per
 fragment to the texture combiner, in the order the fragments arrived. It
 runs at 150 MHz in IHP SG13G2 and sustains one fragment every two cycles
 with eight lights. Releases 1.0 to 1.3 run at 140 MHz, and release 2.0 is
-the 150 MHz grade (section 11).
+the 150 MHz grade (section 11). Release 2.1 is the same grade with its
+power in fragment traffic brought down to that of the 140 MHz part
+(section 12).
 
 The unit holds four copies of one hardened lighting lane (``flu_lane``,
 instances ``u_lane0`` to ``u_lane3``) and the top logic (``flu_top``). The
@@ -245,15 +247,17 @@ Every flop is replaced by a scan flop, the spare flops included. Each
 lane has 4 chains and the top has 5 on ``clk`` and 1 on ``pclk``, 22
 chains in all, none longer than 1,000 flops. ``scan_in[4k+3:4k]`` and
 ``scan_out[4k+3:4k]`` belong to lane k, ``scan_in[20:16]`` to the top's
-``clk`` chains and ``scan_in[21]`` to its ``pclk`` chain. The lane's 3,394
-flops, 20 of them spare, give its chains 848 or 849 flops each. The top's
-4,541 ``clk`` flops, 21 of them spare, give its five chains about 908
-each, and its ``pclk`` chain holds 94 flops, 2 of them spare. The room
-left before a chain is added is given in section 11.4. Chains are
+``clk`` chains and ``scan_in[21]`` to its ``pclk`` chain. The lane's 3,220
+flops (3,394 in release 2.0), 20 of them spare, give its chains 805 flops
+each. The top's 4,541 ``clk`` flops, 21 of them spare, give its five
+chains about 908 each, and its ``pclk`` chain holds 94 flops, 2 of them
+spare. The room left before a chain is added is given in sections 11.4
+and 12.6. Chains are
 stitched by place after the spare clusters are placed (section 9.5), and
 no chain ends on a synchronizer's first stage. Clock gates are
-``sg13g2_slgcp_1`` with ``scan_en`` on the test enable. No SRAM clock pin
-is behind a clock gate.
+``sg13g2_slgcp_1`` with ``scan_en`` on the test enable, and the register
+groups that they stop are given in section 12.2. No SRAM clock pin is
+behind a clock gate.
 
 6. Sizing
 =========
@@ -477,6 +481,14 @@ routed on TopMetal1 and TopMetal2 gave longer routed branches, pins
 sizing step closes both shares without added cells, so no lane result
 loses setup slack to delay cells on the lane clock pins.
 
+Every clock gate of a lane is fed from the lane's ``clk`` pin at one
+level of its tree. Up to release 2.0 the lane held a single gate, the
+datapath gate ``u_datapath_gate``, which runs the light datapath for 26
+cycles after every fragment start and never closes in traffic with eight
+lights. From release 2.1 the lane holds 46 group gates beside it at the
+same level (section 12.2), so no gate stands behind another and the
+lane's tree gains no level.
+
 The lane's latencies and port delays, and their check in all four
 placements, are given in *Lisbon-FLU partition budget*, sections 2 to 4.
 
@@ -485,6 +497,10 @@ the top. TopMetal2 straps cross the south half of the die from west to
 east. North of the band they stop at the blocked corner and are fed from
 the west edge, and TopMetal1 straps in the top logic tie them to the south
 half. Every lane's TopMetal1 straps join the TopMetal2 straps above them.
+
+From release 2.1, sign-off's power figure of both levels covers the
+fragment traffic of the workload run alone, not the whole run
+(section 12.1).
 
 9. Spare cells
 ==============
@@ -931,6 +947,9 @@ Release  Commit                       Made as                             Change
                                       top, rebuilt from its commit        lane and base layers of 1.2
 2.0      ``93437a7``                  Full implementation of both levels  150 MHz grade (section 11), ports
                                       from RTL                            and registers of release 1.3
+2.1      ``(release 2.1)``            Full implementation of both levels  Power in fragment traffic
+                                      from RTL                            (section 12), ports and registers
+                                                                          of release 2.0
 =======  ===========================  ==================================  ===================================
 
 Release 1.1 kept the RTL and scripts of release 1.0, so that they still
@@ -955,6 +974,11 @@ Release 2.0 is a new implementation of both levels from the RTL at
 metal-only edit stage of release 1.3 leaves the main line and stays
 buildable from that release's commit. The run record of release 2.0 is
 *Release 2.0*.
+
+Release 2.1 is again a new implementation of both levels from the RTL at
+6.66 ns, with the register groups of section 12 behind their own clock
+gates, and ``make signoff`` builds both levels from scratch. Release 2.0
+stays buildable from its commit.
 
 11. Release 2.0: 150 MHz grade
 ==============================
@@ -1151,3 +1175,310 @@ Room left before a chain is added   606             459
 
 FULL_SEEN counts as an added flop because the spare flop that held it in
 release 1.3 returns to spare use. The ``pclk`` chain keeps its 94 flops.
+
+12. Release 2.1: power recovery
+===============================
+
+12.1 Power window
+-----------------
+
+Release 2.1 is the 150 MHz grade of release 2.0 with its power in
+fragment traffic brought down to that of the 140 MHz part, release 1.3.
+Every port of ``flu_top`` behaves as in release 2.0 on every ``clk`` and
+``pclk`` edge, with the same latencies, throughput and registers, and no
+pipeline stage is added or removed. The power is saved by stopping the
+clock of each register group in the cycles in which it would load a value
+that nothing uses (sections 12.2 to 12.4).
+
+From release 2.1, sign-off's power figure (``power_mw``) of both levels
+covers the fragment traffic of the workload run alone. The grade's
+sign-off configuration of each level sets the power window to the two
+marks that the run prints, ``power_from_ns`` and ``power_to_ns``. At
+6.66 ns the window runs from 240,812 ns to 262,132 ns, which is 3,201
+cycles. Release 1.3's run at 7.14 ns has its window from 265,172 ns to
+288,172 ns.
+
+The power figures of releases 1.0 to 2.0 average the whole workload run
+of about 262 us, of which the fragment traffic takes 21.3 us (8%). The
+rest is the APB load of the tables and lights, so those figures mostly
+measure the table load. They give 18.3 mW a lane and 104.5 mW for the
+unit in release 2.0, and 16.8 mW and 93.5 mW in release 1.3, and cannot
+be compared with figures on the window.
+
+Releases 1.3 and 2.0 were built again from their commits and measured on
+the window, and release 1.3's figures are the goals of release 2.1. The
+figures are listed below. The unit's figure is the top's own power plus
+four times the lane's, as the top's sign-off run counts it. The goals
+stand as ``power_mw`` goals in the grade's sign-off configurations.
+
+=====================  ============  ============  ====================
+Figure on the window   Release 1.3   Release 2.0   Goal of release 2.1
+=====================  ============  ============  ====================
+Lane                   68.906 mW     76.378 mW     at most 68.9 mW
+Top's own              37.446 mW     44.865 mW
+Unit                   313.07 mW     350.38 mW     at most 313.0 mW
+=====================  ============  ============  ====================
+
+12.2 Clock gating by group
+--------------------------
+
+In release 2.0 the lane's only clock gate is the datapath gate
+(section 8). In traffic a lane starts a fragment every N cycles, well
+within the gate's 26 cycles, so that gate never closes and every lane
+flop takes every edge, although many registers hold a value that is used
+once a fragment. The top's input
+register, the dealer's bus registers and the broadcast registers load on
+every edge in the same way. Release 2.1 puts each such group behind a
+gate of its own, which is enabled only on the edges whose value is used
+later. A group of fewer than about 8 flops keeps its select. The gates
+follow the rules below.
+
+* Every gate is ``flu_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en``
+  on its test enable.
+* The lane's group gates are fed from ``clk`` beside the datapath gate,
+  at the same level of the lane's tree, so the tree gains no level.
+* The enable of every gate whose flops have a reset includes ``!rst_n``,
+  so that the synchronous reset reaches every gated flop. In the lane
+  every enable includes it.
+* A gate drives at most 8 loads, as every clock net does, so it takes at
+  most 64 flops, and a larger group is split between two gates.
+* A gate's latch must see its enable settle before the rising edge at
+  the gate, so enables are formed from registered state. The port gates
+  are the exception. They take ``frag_valid`` (the lane's input, or the
+  top's input for the input register) through one gate level and stand by
+  the pins.
+
+The lane's gates are listed below with the groups that they clock and the
+condition that opens them besides ``!rst_n``. ``phase[k]`` is the front's
+phase flag k cycles after a fragment start, and ``first_line`` is the
+lane's line of first-slot flags.
+
+========================================  ==================================  =========  ==========================================
+Instance                                  Group                               Flops      Enable besides ``!rst_n``
+========================================  ==================================  =========  ==========================================
+``u_gate_port_quat``                      ``frag_quat_q``                     64         ``frag_valid``
+``u_gate_port_view``                      ``frag_view_q``                     48         ``frag_valid``
+``u_gate_port_tag``                       ``frag_tag_q``, ``frag_write_q``    17         ``frag_valid``
+``g_tag_entry[i].u_gate_tag_entry``       Tag ring entry i (i = 0 to 4)       16 each    Fragment start and ``tag_write_select[i]``
+``g_color_entry[i].u_gate_color_low``     Light color ring entry i, bits      48 each    Datapath gate's enable and
+                                          [47:0] (i = 0 to 7)                            ``color_select[i]``
+``g_color_entry[i].u_gate_color_high``    The same entry, bits [95:48]        48 each    As ``u_gate_color_low``
+``u_gate_nv_line``                        ``nv_line``                         51         ``first_line[0]``, ``[1]`` or ``[2]``
+``u_front.u_gate_cross_0``, ``_1``        ``cross_q``                         34 each    Fragment start
+``u_front.u_gate_view_hold``              ``view_hold``                       48         Fragment start
+``u_front.u_gate_square_0``, ``_1``       ``square_sum_q[0]``, ``[1]``        34 each    Fragment start, ``phase[1]`` or
+                                                                                         ``phase[2]``
+``u_front.u_gate_seed``                   ``seed_q``                          15         ``phase[1]`` or ``phase[3]``
+``u_front.u_gate_norm2``                  ``norm2_q``                         33         ``phase[1]``
+``u_front.u_gate_axis_z``                 ``axis_z_q``                        34         ``phase[1]``
+``u_front.u_gate_newton``                 ``newton_a``, ``newton_b``          32         ``phase[1]`` to ``phase[4]``
+``u_front.u_gate_aligned``                ``aligned_q``                       60         ``phase[2]``
+``u_front.u_gate_view_scaled``            ``view_scaled_q``                   51         ``phase[4]``
+``u_front.u_gate_scale_0``                ``scale_a[0]``, ``scale_b[0]``      38         ``phase[3]`` to ``phase[6]``
+``u_front.u_gate_scale_1``, ``_2``        ``scale_a``, ``scale_b`` of units   38 each    ``phase[4]`` to ``phase[6]``
+                                          1 and 2
+``u_front.u_gate_normal``                 ``normal_q``                        48         ``phase[5]``
+``u_front.u_gate_out_normal``             ``out_normal``                      48         ``phase[7]``
+``u_front.u_gate_out_view``               ``out_view``                        48         ``phase[7]``
+``u_front.u_gate_out_nv``                 ``out_nv``                          17         ``phase[7]``
+``u_accum.u_gate_tag``                    ``tag``                             16         ``term_first`` (first slot)
+``u_lut.u_gate_write_low``                ``entry``, ``data[31:0]``           40         Table write
+``u_lut.u_gate_write_high``               ``data[63:32]``                     32         Table write
+========================================  ==================================  =========  ==========================================
+
+The datapath gate is unchanged. The broadcast port registers
+(``bc_valid_q``, ``bc_dir_q`` and ``bc_color_q``, 145 flops) move from
+``clk`` onto the datapath clock, because the lane reads them only while
+the datapath runs, and the gate opens at the fragment start, seven cycles
+before the first slot takes a light. ``frag_valid_q`` and the
+configuration registers stay on ``clk``. The port gates' enable has the
+lane's 1.46 ns share of the link less the tree below the gate, which is
+why those gates are placed by the pins.
+
+The top's gates are listed below. The gates of release 2.0, on the output
+queue entries and the light registers, are unchanged. ``head_take`` is a
+deal from the FIFO's head, and the broadcast's condition is given in
+section 12.4.
+
+==============================================  ==============================  =========  ========================================
+Instance                                        Group                           Flops      Enable
+==============================================  ==============================  =========  ========================================
+``u_fifo.u_gate_input_quat``, ``_view_tag``     ``in_data``                     64 each    An accept (``frag_valid`` and
+                                                                                           ``ready_q``, one gate level after the
+                                                                                           pin) or reset
+``u_fifo.u_gate_read_quat``, ``_view_tag``      ``read_data``                   64 each    A macro read in flight
+                                                                                           (``read_pending``)
+``u_fifo.u_gate_skid0_quat``, ``_view_tag``     ``skid_data[0]``                64 each    Read data into an empty skid buffer
+                                                                                           and not dealt, read data while entry 0
+                                                                                           is dealt, or the shift from entry 1
+                                                                                           on a deal
+``u_fifo.u_gate_skid1_quat``, ``_view_tag``     ``skid_data[1]``                64 each    Read data while entry 0 is held and
+                                                                                           not dealt
+``u_dealer.u_gate_bus_quat``                    ``bus_quat``                    64         ``head_take``, a table write or reset
+``u_dealer.u_gate_bus_view``                    ``bus_view``                    48         ``head_take`` or reset
+``u_dealer.u_gate_bus_tag``                     ``bus_tag``                     16         ``head_take``, a table write or reset
+``u_broadcast.u_gate_bc_dir``                   ``bc_dir``                      48         Broadcast running or reset
+``u_broadcast.u_gate_bc_color_high``, ``_low``  ``bc_color``                    48 each    Broadcast running or reset
+``u_config.u_gate_access``                      ``addr``, ``wdata``, ``write``  45         The core takes a request (``take``)
+``u_config.u_gate_staging``                     ``staging``                     32         Decode of an RR word 0 write, or reset
+``u_config.u_gate_read_data``                   ``read_data``, ``error``        33         Decode state
+``u_config.u_light_norm.u_gate_multiplier``     Multiplier and product stages   60         ``start`` or ``step`` not 0
+``u_config.u_light_norm.u_gate_accumulator``    ``accumulator``                 34         ``start`` or ``step`` not 0
+==============================================  ==============================  =========  ========================================
+
+The share of the window's 3,201 cycles in which the main top groups load
+a value is listed below for both releases.
+
+=============================================  ============  ============
+Group                                          Release 2.0   Release 2.1
+=============================================  ============  ============
+Input register (``in_data``)                   100%          37%
+Dealer's bus registers                         100%          37%
+Broadcast registers                            100%          93%
+Light normalizer                               100%          0%
+FIFO read data register                        100%          26.8%
+Skid entry 0                                   83.8%         15.8%
+Skid entry 1                                   89.2%         5.4%
+=============================================  ============  ============
+
+The FIFO macros are unchanged. They are already written only when the
+bypass is not taken and read only for an entry that is dealt, and a read
+that waited for a deal would leave a fragment written while the lanes are
+busy with no head, so that no deal would ever come.
+
+12.3 Tag ring and light color ring
+----------------------------------
+
+Up to release 2.0 a fragment's tag waits in a line of 17 registers of 16
+bits, which shifts on every datapath edge from the fragment start to the
+first term. Release 2.1 keeps the tags in a ring of five 16-bit entries.
+A one-hot write select advances at each fragment start, and the entry
+that it selects takes the tag. A one-hot read select advances at
+``first_line[9]``, the first term, 17 cycles after the start, and its
+entry gives the tag to ``u_accum``. Both selects reset to entry 0 with
+``rst_n``. Starts come at least four cycles apart, so at most five tags
+are live, and the fifth is written at the first one's seventeenth edge,
+just before it is read. A ring of four entries was seen to fail the runs
+``stalls`` and ``half`` with overrun tags.
+
+The light colors wait in a ring of eight 96-bit entries in place of the
+8 x 96 shifting line. A one-hot select moves on every datapath edge, as
+the line shifted, and the selected entry takes ``bc_color_q``. The read
+takes the entry that is about to be overwritten, which holds exactly the
+value that the line would have shifted to its end. Each entry therefore
+loads once in eight datapath edges, behind its two gates.
+
+12.4 Broadcast hold
+-------------------
+
+The broadcast stops while no lane holds a fragment (the dealer's
+``in_flight`` count is 0) and no fragment is being dealt. The sequencer's
+light and phase registers keep an enable, ``bc_valid`` and ``bc_light``
+keep a select, and ``bc_dir`` and ``bc_color`` stop behind their gates.
+Reset opens the gates, so the broadcast leaves reset holding light 0. The
+broadcast moves again on the deal, 9 cycles before that lane's first
+light slot, and goes on from the light that it holds.
+
+A fragment can therefore start on another light than in release 2.0, and
+in the workload run all 1,197 deals do. Its color does not depend on the
+light at which it starts, for the reasons below.
+
+* The lane adds the integer terms of the consecutive slots after the
+  start (section 4), one term for each enabled light, and the sums cannot
+  overflow (section 3.6), so the order of the lights does not change
+  them.
+* Each sum saturates only after the last term is added.
+* With ``CYCLES_PER_LIGHT`` = 2 the sequencer raises ``bc_valid`` in the
+  second cycle of each light only, and any 2N consecutive cycles hold
+  each light's valid cycle exactly once.
+* A light beyond a new light count, left in a held sequencer by a CTRL
+  write, is broadcast at most ``CYCLES_PER_LIGHT`` cycles after the
+  resume, before any slot reads the broadcast.
+
+A sequencer that was made to jump to a random light on every held cycle
+gave identical ports.
+
+12.5 Registers whose load condition changed
+-------------------------------------------
+
+The registers whose load condition differs from release 2.0 are listed
+below. The rings replace the lines that they name, and their selects
+(``tag_write_select``, ``tag_read_select`` and ``color_select``) are new.
+
+==================  ==========================================  ==============================  ==============================
+Unit                Registers                                   Release 2.0                     Release 2.1
+==================  ==========================================  ==============================  ==============================
+``flu_lane``        ``frag_quat_q``, ``frag_view_q``,           Every edge                      ``frag_valid``
+                    ``frag_tag_q``, ``frag_write_q``
+``flu_lane``        ``bc_valid_q``, ``bc_dir_q``,               Every ``clk`` edge              Every datapath edge
+                    ``bc_color_q``
+``flu_lane``        ``tag_line`` (17 x 16 bits), replaced by    Shifts on every datapath edge   Written at a fragment start
+                    ``g_tag_entry[0..4].tag``                                                   (section 12.3)
+``flu_lane``        ``color_line`` (8 x 96 bits), replaced by   Shifts on every datapath edge   One entry on every datapath
+                    ``g_color_entry[0..7].color``                                               edge (section 12.3)
+``flu_lane``        ``nv_line``                                 Every datapath edge             ``first_line[0..2]``
+``flu_front``       ``cross_q``, ``square_sum_q``, ``seed_q``,  Every datapath edge, some       Their phases (section 12.2)
+                    ``norm2_q``, ``axis_z_q``, ``newton_a``,    through a select
+                    ``newton_b``, ``view_scaled_q``,
+                    ``scale_a``, ``scale_b``, ``normal_q``,
+                    ``out_normal``, ``out_view``
+``flu_front``       ``view_hold``, ``aligned_q``, ``out_nv``    Fragment start, ``phase[2]``,   The same, or reset
+                                                                ``phase[7]``
+``flu_accum``       ``tag``                                     ``term_first``                  ``term_first`` or reset
+``flu_lut``         ``entry``, ``data``                         Every edge                      Table write or reset
+``flu_frag_fifo``   ``in_data``                                 Every edge                      Accept or reset
+``flu_frag_fifo``   ``read_data``                               Every edge                      ``read_pending``
+``flu_frag_fifo``   ``skid_data[0]``, ``skid_data[1]``          A select, on most edges         Push or shift (section 12.2)
+``flu_dealer``      ``bus_quat``, ``bus_view``, ``bus_tag``     Every edge                      Deal, table write or reset
+``flu_broadcast``   ``phase``, ``light``, ``bc_valid``,         Every edge                      Broadcast running or reset
+                    ``bc_light``, ``bc_dir``, ``bc_color``
+``flu_light_norm``  Multiplier, product and accumulator         Every edge                      ``start`` or ``step`` not 0
+==================  ==========================================  ==============================  ==============================
+
+The lane's ``res_valid`` is the same as in release 2.0 on every edge, and
+its ``res_color`` and ``res_tag`` are the same whenever ``res_valid`` is
+high. While ``res_valid`` is low they may differ from release 2.0.
+``res_tag`` differs after a reset, because the gate of ``u_accum``'s tag
+opens during reset. ``res_color`` differs between fragments, because the
+broadcast registers hold while the datapath clock is stopped and the
+running sums take other values. The top takes a lane's result only with
+``res_valid``, so no port of the unit shows either.
+
+The equivalence checker pairs registers by name and cannot take a gate
+as the load condition of its flops, so it finds every changed condition
+as a difference. Against release 2.0's lane it reports 340 points that
+differ and 2,838 registers without a partner (the rings and every gated
+group), the first difference at a table macro's write data pin
+``A_DIN``, which now holds between writes. The proof for the registers
+above is therefore the testbench, locked as release 2.0 has it, and port
+traces, in which every port of ``flu_top`` is the same as in release 2.0
+on every ``clk`` and ``pclk`` edge in all 11 runs, at both settings of
+``CYCLES_PER_LIGHT``. The placed lane is still proved equal to its own
+RTL.
+
+12.6 Size and scan headroom
+---------------------------
+
+The synthesized figures of both levels are listed below against release
+2.0.
+
+=============================================  ==============  ==============
+Quantity                                       Release 2.0     Release 2.1
+=============================================  ==============  ==============
+Lane cells in synthesis                        45,197          45,196
+Lane flops                                     3,394           3,220
+Lane clock gates                               1               47
+Top cells in synthesis (own logic)             14,751          14,141
+Top flops, ``clk`` and ``pclk``                4,635           4,635
+Top clock gates                                80              99
+Top's own ``clk`` flops on the free clock      1,320           332
+=============================================  ==============  ==============
+
+The lane holds 174 flops fewer, because the tag line's 272 flops give way
+to the ring's 80 and its 10 select flops, and the color ring adds an 8-bit
+select. The lane's four chains therefore hold 805 flops each and leave
+room for 780 more flops before a chain is added. The top's flops are
+unchanged, so its room stays at 459 ``clk`` flops (section 11.4). The
+lane's synthesis estimate misses 6.66 ns by 0.08 ns on the unchanged
+output path of ``res_tag``, as release 2.0's did, and the top's meets it
+by 0.21 ns.
