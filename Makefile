@@ -190,7 +190,7 @@ $(LANE)/1_synth.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl tools/tools.mk F
 $(LANE)/1_synth.v: $(LANE)/1_synth.inputs
 	$(call synthesize,flu_lane,$(LANE_RTL),$(LANE_SDC),$(LANE_LIBS),,$(LANE))
 
-$(eval $(call level_stages,$(LANE),$(LANE_SDC),flow/2_floorplan_lane.tcl,flow/3_pdn_lane.tcl,flow/flu_lane.tcl,))
+$(eval $(call level_stages,$(LANE),$(LANE_SDC),flow/2_floorplan_lane.tcl,flow/3_pdn_lane.tcl,flow/flu_lane.tcl,release/2.0/flu_lane.pins))
 
 $(eval $(call route_stages,$(LANE),$(LANE_SDC),flow/7_cts_lane.tcl,flow/flu_lane.tcl,))
 
@@ -237,7 +237,7 @@ $(TOP)/1_synth.inputs: $(TOP_RTL) $(TOP_SDC) $(LANE)/flu_lane_slow.lib tools/syn
 $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	$(call synthesize,flu_top,$(TOP_RTL),$(TOP_SDC),$(TOP_LIBS) $(LANE)/flu_lane_slow.lib,flu_lane,$(TOP))
 
-$(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib $(LANE)/flu_lane_slow.latency))
+$(eval $(call level_stages,$(TOP),$(TOP_SDC),flow/2_floorplan_top.tcl,flow/3_pdn_top.tcl,flow/flu_top.tcl,$(LANE)/flu_lane.lef $(LANE)/flu_lane_slow.lib $(LANE)/flu_lane_slow.latency release/2.0/flu_top.pins))
 $(eval $(call route_stages,$(TOP),$(TOP_SDC),flow/7_cts_top.tcl,flow/flu_top.tcl,$(LANE_VIEWS)))
 
 $(TOP)/gds.inputs: $(TOP)/final.def $(LANE)/final.gds $(LANE)/flu_lane.lef $(GDS_INPUTS) FORCE

@@ -109,20 +109,27 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-place_pin -pin_name $clock_pin -layer Metal4 \
-  -location [list [snap_site [expr {$die_width / 2.0}]] $die_height] -force_to_die_boundary
+# A later base layer of the same abstract takes every pin from the record of
+# the release whose abstract it keeps, since the pin placer's choice follows
+# the netlist.
+if {[info exists pin_record]} {
+  place_recorded_pins $pin_record
+} else {
+  place_pin -pin_name $clock_pin -layer Metal4 \
+    -location [list [snap_site [expr {$die_width / 2.0}]] $die_height] -force_to_die_boundary
 
-foreach group $pin_groups {
-  set start [expr {[lindex $group end-1] * $die_width}]
-  set end   [expr {[lindex $group end] * $die_width}]
-  set names {}
-  foreach pattern [lrange $group 0 end-2] {
-    foreach port [get_ports $pattern] {
-      lappend names [get_name $port]
+  foreach group $pin_groups {
+    set start [expr {[lindex $group end-1] * $die_width}]
+    set end   [expr {[lindex $group end] * $die_width}]
+    set names {}
+    foreach pattern [lrange $group 0 end-2] {
+      foreach port [get_ports $pattern] {
+        lappend names [get_name $port]
+      }
     }
+    set_io_pin_constraint -pin_names $names -region top:$start-$end
   }
-  set_io_pin_constraint -pin_names $names -region top:$start-$end
+  place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_floorplan

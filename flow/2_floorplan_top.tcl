@@ -171,13 +171,19 @@ foreach name [port_names $color_pins] {
   set y [expr {$y + $color_pin_pitch}]
 }
 
-set channel_start [expr {$die_margin + $lane_width}]
-set channel_end   [expr {$channel_start + $lane_channel}]
-set_io_pin_constraint -pin_names [port_names $fragment_pins] -region bottom:$channel_start-$channel_end
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [port_names $scan_pins] \
-  -region top:[expr {$die_margin + $lane_width + $lane_channel}]-$corner_x
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance 1 -min_distance_in_tracks
+# A later base layer of the same abstract takes every pin from the record of
+# the release whose abstract it keeps.
+if {[info exists pin_record]} {
+  place_recorded_pins $pin_record
+} else {
+  set channel_start [expr {$die_margin + $lane_width}]
+  set channel_end   [expr {$channel_start + $lane_channel}]
+  set_io_pin_constraint -pin_names [port_names $fragment_pins] -region bottom:$channel_start-$channel_end
+  set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names [port_names $scan_pins] \
+    -region top:[expr {$die_margin + $lane_width + $lane_channel}]-$corner_x
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance 1 -min_distance_in_tracks
+}
 
 save_stage 2_floorplan

@@ -335,3 +335,43 @@ proc mark_spares {value {cells all}} {
   }
   puts "Spares: $count cells and $nets nets [expr {$value ? {held} : {released}}]"
 }
+
+# ----------------------------------------------------------------------------
+# Recorded pins
+# ----------------------------------------------------------------------------
+# Each line of the record gives a pin's name, layer and box in microns. Every
+# signal port must have exactly one line.
+proc place_recorded_pins {path} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set placed {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      error "pin record $path: cannot read '$line'"
+    }
+    lassign $line name layer_name llx lly urx ury
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL" || [dict exists $placed $name]} {
+      error "pin record $path: '$line' names no port or layer, or repeats a port"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+    $pin setPlacementStatus FIRM
+    dict set placed $name 1
+  }
+  close $file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "pin record $path holds no pin for port [$bterm getName]"
+    }
+  }
+  puts "Pins: [dict size $placed] placed from $path"
+}

@@ -21,6 +21,10 @@ set table_32        RM_IHPSG13_1P_256x32_c2_bm_bist
 # Pins stand along the north edge in groups
 # as below: name patterns, start and end as shares of the edge.
 set clock_pin       clk
+
+# Release 2.1 keeps release 2.0's abstract, so every pin is taken from its
+# record, written from release 2.0's routed lane by scripts/pin_record.py.
+set pin_record      release/2.0/flu_lane.pins
 set pin_layers      {Metal2 Metal4}
 set pin_groups {
   {frag_*                              0.03 0.29}

@@ -22,6 +22,10 @@ set west_pins       {clk pclk rst_n presetn apb_*}
 set scan_pins       {scan_mode scan_en scan_in* scan_out*}
 set pin_layers_vertical   {Metal2 Metal4}
 set pin_layers_horizontal {Metal3 Metal5}
+
+# Release 2.1 keeps release 2.0's abstract, so every pin is taken from its
+# record, written from release 2.0's routed top by scripts/pin_record.py.
+set pin_record      release/2.0/flu_top.pins
 set color_pin_layer Metal3
 # Color pins stand six Metal3 tracks apart and start clear of the
 # corridor's mouth, where the lane 2 buses turn into the band.
