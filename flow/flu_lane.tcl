@@ -100,10 +100,11 @@ set spare_groups {
 # Clock tree
 # ----------------------------------------------------------------------------
 # The lane's share of the flat skew is 0.3 ns over flops and table clock
-# pins together. With the group gates, a bound of 0.25 ns left the lane's
-# flops 0.02 ns earlier on average and gave setup, hold and the enables more
-# slack than 0.15 ns. The kit's fanout limit of 8 binds the tree's leaves too.
-set cts_max_skew        0.25
+# pins together. A bound of 0.25 ns gave a little more setup and hold
+# slack, but spread the flops and table clock pins over 0.370 ns, so the
+# bound stays at 0.15 ns. The kit's fanout limit of 8 binds the tree's
+# leaves too.
+set cts_max_skew        0.15
 set cts_cluster_size    8
 set cts_cluster_span    60
 set cts_root_buffer     sg13g2_buf_16
