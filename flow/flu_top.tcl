@@ -144,11 +144,11 @@ set macro_hold_extra    0.05
 # ----------------------------------------------------------------------------
 # Power recovery
 # ----------------------------------------------------------------------------
-# A partition's timing views carry its port paths to the level above, so
-# the routed downsizing leaves the cells between a port and its first or
-# last register as they are. The top's ports are judged by its own budgets,
-# so there they are taken like any other.
-set recover_port_paths_held 0
+# The routed downsizing leaves the cells between a port and its first or
+# last register as they are, at the top as in the lane. Its fragment input
+# gates take frag_valid, and downsizing around that path took it from
+# +0.049 to +0.020 ns, which no size taken back restored.
+set recover_port_paths_held 1
 
 # ----------------------------------------------------------------------------
 # Fill
