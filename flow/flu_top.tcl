@@ -90,10 +90,13 @@ set place_density   0.55
 # A clock gate whose enable comes from an input port through at most
 # port_gate_cells cells, buffers and inverters aside, stands this far
 # inside the port's pin. Reset and test ports reach every gate and are
-# passed over.
+# passed over. So is frag_valid: the FIFO's input register stands by the
+# macros, 1.3 mm from the fragment pins, and a gate at the pins drove its
+# flops through 1.6 ns of tree, so that its enable had 1.3 ns from the pin
+# and missed by 0.018 ns. Placed by its flops, the gate's clock comes later.
 set port_gate_cells     2
 set port_gate_distance  20.0
-set port_gate_ignored   {rst_n presetn scan_*}
+set port_gate_ignored   {rst_n presetn scan_* frag_valid}
 
 # Spare clusters go first to the placed centres of these groups, then
 # wherever a flop lies beyond the reach of every cluster. The first group's
