@@ -236,6 +236,38 @@ proc smaller_master {master} {
 # a wire. Slacks are read first and the cells changed after, so that the
 # timer updates once. Cells on untimed nets stay, and so does a cell once it
 # has had to take its size back.
+# A repeater or driver of a long net keeps its size. Sign-off read 0.83 ns
+# of transition at the top's corridor repeaters after their drivers had
+# been downsized, where the flow read them inside the 0.6 ns limit.
+set long_net_um 100.0
+
+proc drives_long_net {inst} {
+  global long_net_um
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other [[$iterm getNet] getITerms] {
+      set box [[$other getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span > [dbu $long_net_um]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc downsize_pass {guard} {
   global candidates routed_margin refused
   set net_slack {}
@@ -274,7 +306,7 @@ proc downsize_pass {guard} {
         set worst $slack
       }
     }
-    if {$worst eq "" || $worst < $routed_margin + $guard} {
+    if {$worst eq "" || $worst < $routed_margin + $guard || [drives_long_net $inst]} {
       continue
     }
     set smaller [smaller_master [$inst getMaster]]
