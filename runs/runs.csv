@@ -67,3 +67,14 @@ top-r20-5,flu_top,"FIFO candidates kept as nets",final,not recorded,0.150,0.000,
 lane-r20-5,flu_lane,"tie nets held through placement, a tie a load",final,45221,0.033,0.000,0.253,0 edges short,not recorded,,,release_2_0.rst
 lane-r20-6,flu_lane,"tree bounded at 0.15 ns of skew",final,45221,0.069,0.000,0.279,0 edges short,not recorded,,,release_2_0.rst
 top-r20-6,flu_top,"top on the lane of lane-r20-6",final,not recorded,0.170,0.000,,0 edges short,not recorded,,,release_2_0.rst
+lane-r21-1,flu_lane,"register groups gated, tag and colour rings",final,45196,0.010,0.000,0.264,0 edges short,0,697922,0.545,release_2_1.rst
+top-r21-1,flu_top,"fragment path, broadcast and access gated",final,14141,0.089,0.000,0.256,0 edges short,0,569215,0.651,release_2_1.rst
+lane-r21-2,flu_lane,"routed downsizing stage, port gates at the pins, port nets held",final,45196,0.022,0.000,0.277,0 edges short,0,695929,0.544,release_2_1.rst
+top-r21-2,flu_top,"routed downsizing stage",9_recover,not recorded,-0.037,not recorded,0.089,0 edges short,0,not recorded,,release_2_1.rst
+lane-r21-3,flu_lane,"tree bound 0.25 ns, routed repair to the 0.06 ns margin, port paths held",final,45172,0.052,0.000,0.265,0 edges short,0,not recorded,,release_2_1.rst
+lane-r21-4,flu_lane,"release 2.0's pins, tree bound 0.15 ns",final,45172,0.047,0.000,0.331,0 edges short,0,not recorded,,release_2_1.rst
+top-r21-3,flu_top,"release 2.0's pins, FIFO input gates at the pins",final,not recorded,-0.018,-0.018,0.277,0 edges short,0,not recorded,,release_2_1.rst
+top-r21-4,flu_top,"FIFO input gates by their flops",final,not recorded,0.102,0.000,0.291,0 edges short,0,not recorded,,release_2_1.rst
+top-r21-5,flu_top,"drivers of long nets kept in the downsizing",final,not recorded,0.098,0.000,0.257,0 edges short,0,568680,,release_2_1.rst
+top-r21-6,flu_top,"routed transitions judged at 0.535 ns",final,not recorded,0.091,0.000,0.284,0 edges short,0,not recorded,,release_2_1.rst
+top-r21-7,flu_top,"wires over 650 um split after the routed rounds",final,not recorded,-0.000,-0.000,0.303,0 edges short,0,not recorded,,release_2_1.rst
