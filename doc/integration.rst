@@ -755,14 +755,52 @@ netlist.
 A metal-only fix of release 2.0 starts from its base layer records in
 ``release/2.0``, as release 1.3 started from release 1.2's.
 
-13. Open points
+13. Release 2.1
+===============
+
+Release 2.1 is the 150 MHz grade with its power in fragment traffic below
+that of the 140 MHz part. Both levels are new base layers, implemented
+again from RTL, with the outline, pins, obstructions and supply straps of
+release 2.0: the lane's and the top's abstracts equal release 2.0's
+records, so the chip's floorplan and routing to the block stand. The
+ports, their budgets, the register map and every ``clk`` latency are
+release 2.0's, and every port behaves as in release 2.0 on every ``clk``
+and ``pclk`` edge. The chip takes every mask of the block anew, and test
+patterns must be generated again for the new netlist (the lane's four
+chains now hold 805 flops each).
+
+Power is now given over the fragment traffic of the workload run, between
+the bench's two power marks (21,320 ns at 6.66 ns), and no longer as the
+average of the whole run, which the APB table load fills to 92%. The
+figures of earlier releases in sections 1 to 12 are whole-run averages.
+The figures on the window, at the typical corner, are listed below.
+
+=========================  ============  ============  ============
+Figure                     Release 1.3   Release 2.0   Release 2.1
+=========================  ============  ============  ============
+Lane                       68.906 mW     76.378 mW     55.067 mW
+Unit                       313.07 mW     350.38 mW     254.14 mW
+Unit, idle (own figure)    not measured  103.68 mW     22.928 mW
+=========================  ============  ============  ============
+
+The idle figure is the project's own, over 3,000 cycles with the clock
+running, no fragment valid and no APB access. In idle the lanes' gated
+groups, the FIFO's input register and the fragment bus stop, so the
+rasterizer's values on the fragment inputs while ``frag_valid`` is low no
+longer reach the core. The supply grid and its drop limits are unchanged.
+
+14. Open points
 ===============
 
 Both levels of release 2.0 pass sign-off at the grade's limits, and no
 target of the unit is open (run record *Release 2.0: the 150 MHz speed
 grade*). Sections 2 to 8 give the figures of release 1.0's layout where
-sections 10 to 12 do not restate them. The following were not run, or
-are left to the chip:
+sections 10 to 13 do not restate them. In release 2.1 two repeaters on
+730 um wires of the band and corridor read 0.634 and 0.606 ns of
+transition at sign-off's slow corner, against 0.6 ns, so the top's
+sign-off is open on them (run record *Release 2.1: power recovery on the
+150 MHz grade*, section 9); timing, including the paths through them, is
+met. The following were not run, or are left to the chip:
 
 * LVS of the top's stream with the lane's contents in place. Sign-off
   checks the lane's stream alone and takes the lane as a black box in the

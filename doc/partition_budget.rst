@@ -8,9 +8,9 @@ Lisbon-FLU partition budget
 The lane is one hardened block placed four times. Every lane port is
 flop to flop across the lane's edge in one ``clk`` cycle, so one budget of
 clock latency and port delay serves all four placements. The budget below
-is the one the lane of release 2.0 is built and signed off to at the
-6.66 ns core clock, and the one the top's clock tree and placement must
-meet.
+is the one the lanes of releases 2.0 and 2.1 are built and signed off to
+at the 6.66 ns core clock, and the one the top's clock tree and placement
+must meet.
 
 2. Clock latency
 ================
@@ -102,3 +102,26 @@ Skew inside a lane, worst lane (ns)        0.142   0.092    0.051   0.3
 Narrowest link crossing, setup (ns)        0.646   2.925    4.232   0
 Narrowest link crossing, hold (ns)         0.935   0.540    0.320   0
 =========================================  ======  =======  ======  ======
+
+5. Release 2.1
+==============
+
+Release 2.1 puts the lane's register groups behind 46 gates beside the
+datapath gate, at the same level of the lane's tree, so the budget above
+stands unchanged. The flat run of release 2.1 (run record *Release 2.1:
+power recovery on the 150 MHz grade*, section 8) gives the figures below.
+
+=====================================  ==============  =========================
+Quantity                               Budget          Routed lane, release 2.1
+=====================================  ==============  =========================
+Mean latency to the lane's flops       1.3 ns          1.175 ns (slow view)
+Skew inside the lane                   0.3 ns          0.259 ns (every lane)
+Latest flop in the lane                2.0 ns          1.42 ns (u_lane1)
+Lane clock pins apart                  0.1 ns          0.038 ns
+Top sinks against the lanes' mean      0.1 ns          0.081 ns
+=====================================  ==============  =========================
+
+The lane's gates fed from ``frag_valid`` stand by the fragment pins, and
+their enable keeps +0.053 ns at sign-off within the lane's 1.46 ns share of
+the link.
+

@@ -947,7 +947,7 @@ Release  Commit                       Made as                             Change
                                       top, rebuilt from its commit        lane and base layers of 1.2
 2.0      ``93437a7``                  Full implementation of both levels  150 MHz grade (section 11), ports
                                       from RTL                            and registers of release 1.3
-2.1      ``(release 2.1)``            Full implementation of both levels  Power in fragment traffic
+2.1      ``ba3b3f5``                  Full implementation of both levels  Power in fragment traffic
                                       from RTL                            (section 12), ports and registers
                                                                           of release 2.0
 =======  ===========================  ==================================  ===================================

@@ -360,7 +360,61 @@ A dealer whose credit frees a deal one edge late, which is not in the
 draw, passed all ten locked runs; the ``credit`` run fails it (run record
 *Checks seen failing*, section 23).
 
-10. Not checked
+10. Release 2.1
+===============
+
+The release 2.1 RTL puts the lane's and the top's register groups behind
+gates of their own and turns the tag and light colour lines into rings.
+The function checks ran in the whole sign-off runs of the clean build of
+``ba3b3f5``. The survivors were:
+
+::
+
+   flu_lane survivor 11 (all): rtl/flu_clock_gate.sv:11: g_color_entry[0].u_gate_color_high.test_enable stuck at 1 at pin SCE of u_front.u_gate_axis_z.u_cell
+   flu_lane survivor 14 (all): rtl/flu_half.sv:123: u_half.lifted_half_s1[5] stuck at 0 in 'carry ? 40'(lifted_half_s1) : 40'sd0', in the logic of u_half.product_vh (Yosys's $mux, pin B, bit 5 of 22)
+   flu_lane survivor 18 (all): rtl/flu_half.sv:133: bit 14 of a constant inverted in 'rounded_vh > HIGH', in the logic of u_half.vh (Yosys's $gt, pin B, bit 14 of 17)
+   flu_lane survivor 96 (control): rtl/flu_accum.sv:50: u_accum.rst_n stuck at 1 in '!rst_n', in the logic of u_accum.u_gate_tag.enable
+   flu_lane survivor 104 (control): rtl/flu_front.sv:67: u_front.phase[1] stuck at 1 in '!rst_n || phase[1]', in the logic of u_front.newton_load
+   flu_lane survivor 108 (control): rtl/flu_front.sv:66: u_accum.rst_n stuck at 1 in '!rst_n', in the logic of u_front.axis_load
+   flu_top  survivor 21 (all): rtl/flu_reset_sync.sv:14: u_apb.u_reset_sync.first_stage is never reset
+   flu_top  survivor 90 (control): rtl/flu_lane.sv:83: u_lane3.port_load stuck at 1
+   flu_top  survivor 96 (control): rtl/flu_front.sv:67: u_lane3.u_front.newton_load stuck at 1
+   flu_top  survivor 102 (control): rtl/flu_front.sv:67: u_lane0.u_front.phase[1] stuck at 1 in '!rst_n || phase[1]', in the logic of u_lane0.u_front.newton_load
+
+Lane 14 and 18 are the two survivors of the last stage of V.H of section
+4.2 under their new numbers, and top 21 is the APB reset synchronizer of
+section 4.4. The four others are new, and each lies in a gate's enable:
+
+* Lane 11 holds the test enable of ``u_front.u_gate_axis_z``'s cell high,
+  so ``axis_z_q`` loads on every edge, as in release 2.0, and still holds
+  the value of its own phase when it is read. It adds loads only.
+* Lane 96 takes ``!rst_n`` out of the enable of ``u_accum``'s tag gate, so
+  the tag does not load during a reset. Only the lane's ``res_tag`` while
+  ``res_valid`` is low after a reset can change, and the top takes a
+  result only with ``res_valid``.
+* Lane 104 holds ``phase[1]`` high in the enable of ``newton_a`` and
+  ``newton_b``, which then load on every edge, as in release 2.0. It adds
+  loads only.
+* Lane 108 takes ``!rst_n`` out of the enable of the gates of ``norm2_q``
+  and ``axis_z_q``, whose flops have no reset, so a reset has nothing to
+  load there.
+
+The top's draw reads the lane's RTL too, and its three new survivors are
+of the same kind: 90 holds the lane port gates' enable high, and 96 and
+102 hold the enable of ``newton_a`` and ``newton_b`` high, so those flops
+load on every edge, as in release 2.0. No test at the unit's ports can
+catch any of these, and sign-off's prover did not settle them within its
+time. The bars hold at both levels.
+The verdict lines are:
+
+::
+
+   flu_lane  all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   flu_lane  control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   flu_top   control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+11. Not checked
 ===============
 
 The judgements in section 4 rest on the RTL, on the bench passing under

@@ -119,3 +119,13 @@ repeats (run record *Strict antenna check of the top's GDS*), not on the
 release build's own stream. ``make bench-cpl2`` was not run on the
 release commit. No chip-level route to the color pins through the
 abstract's pin-access strip was tried.
+
+Note on power
+=============
+
+The power figures of this record (``power_mw``) average the whole workload
+run, about 262 us, of which the fragment traffic between the bench's power
+marks is 21.3 us; the rest is the APB load of the tables and lights. They
+are not figures of fragment traffic. From release 2.1 sign-off judges
+power over the traffic window alone (run record *Release 2.1: power
+recovery on the 150 MHz grade*, section 1).

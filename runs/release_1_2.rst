@@ -267,3 +267,13 @@ not traced. The top's IR drop rose to 0.25%, a sixth of its share of
   lane; the placement needed 20 and 16 to 17, and the levels hold 21
   and 18. It also gives the straight-line reach as up to about 330 um of
   wire, where 250 um at 45 degrees is 354 um.
+
+Note on power
+=============
+
+The power figures of this record (``power_mw``) average the whole workload
+run, about 262 us, of which the fragment traffic between the bench's power
+marks is 21.3 us; the rest is the APB load of the tables and lights. They
+are not figures of fragment traffic. From release 2.1 sign-off judges
+power over the traffic window alone (run record *Release 2.1: power
+recovery on the 150 MHz grade*, section 1).

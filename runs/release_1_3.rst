@@ -262,3 +262,13 @@ so the top's worst path and every flat figure are release 1.2's.
   buffers under the used clusters' names, which the spare check would
   count as extra cells. Release 1.3 runs the spare check on the edited
   start only, where there are none.
+
+Note on power
+=============
+
+The power figures of this record (``power_mw``) average the whole workload
+run, about 262 us, of which the fragment traffic between the bench's power
+marks is 21.3 us; the rest is the APB load of the tables and lights. They
+are not figures of fragment traffic. From release 2.1 sign-off judges
+power over the traffic window alone (run record *Release 2.1: power
+recovery on the 150 MHz grade*, section 1).

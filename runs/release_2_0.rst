@@ -322,3 +322,13 @@ The following were not run or not judged:
   spare flops.
 * The four mutants that survive are those of release 1.3, with the same
   arguments (run record *Surviving mutants of the bench*, section 9).
+
+Note on power
+=============
+
+The power figures of this record (``power_mw``) average the whole workload
+run, about 262 us, of which the fragment traffic between the bench's power
+marks is 21.3 us; the rest is the APB load of the tables and lights. They
+are not figures of fragment traffic. From release 2.1 sign-off judges
+power over the traffic window alone (run record *Release 2.1: power
+recovery on the 150 MHz grade*, section 1).
