@@ -297,7 +297,8 @@ The sign-off command's verdicts, with the power goals, were:
                  (rebuffer19738/A 0.634 ns, rebuffer17331/A 0.606 ns, limit 0.6), open
 
 The ``--release`` runs gave ``SIGNOFF PASS flu_lane_150`` (30
-passed) and ``SIGNOFF PASS flu_top_150`` (see below passed), and ``make
+passed) and ``SIGNOFF FAIL flu_top_150`` (30 passed; electrical failed on the
+items that the whole run lists as open), and ``make
 handoff`` passed 31 of 31 checks with both LEFs equal to release 2.0's.
 
 4. Power
