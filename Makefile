@@ -435,3 +435,4 @@ include tests/formal/formal.mk
 include scripts/handoff.mk
 include scripts/release.mk
 include scripts/spares.mk
+include scripts/slew_eco.mk

@@ -67,6 +67,8 @@ def main():
     parser.add_argument("eco", help="routed DEF of the ECO")
     parser.add_argument("--clock-pins", nargs="+", default=list(CLOCK_PINS),
                         help="pin names that take a clock")
+    parser.add_argument("--rerouted-max", type=int,
+                        help="most other nets whose wires may differ from the start")
     arguments = parser.parse_args()
 
     try:
@@ -98,6 +100,11 @@ def main():
     for name in others:
         print(f"  rerouted {name}")
 
+    if arguments.rerouted_max is not None:
+        if not others:
+            differ.append(("(edit)", "no net has other wires than the start"))
+        elif len(others) > arguments.rerouted_max:
+            differ.append(("(edit)", f"{len(others)} nets rerouted, more than {arguments.rerouted_max}"))
     if differ:
         for name, how in differ:
             print(f"CLOCK WIRES FAIL {name}: {how}")
