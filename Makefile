@@ -330,7 +330,7 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
         early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean \
         prove-spacing check-abstract compare-timers
 
-all: final-lane views-lane final-top equiv-lane check-floorplan images
+all: final-lane views-lane final-top release-eco equiv-lane check-floorplan images
 
 synth-lane:     $(LANE)/1_synth.v
 floorplan-lane: $(LANE)/2_floorplan.odb
@@ -390,7 +390,8 @@ SIGNOFF_THREADS ?= 10
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 	signoff run signoff/flu_lane_150.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
 signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_top_150.toml -D lane=$(LANE) -D top=$(TOP) --record --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
+	signoff run signoff/flu_top_150.toml -D lane=$(LANE) -D top=$(TOP) -D start=$(START_TOP) --record \
+	  --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
 
 # The flow's slack at every endpoint of the routed levels, against sign-off's
 # at the worst of its own, from the sign-off runs above.
@@ -404,18 +405,63 @@ compare-timers: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
 	  --level flu_lane
 	python3 scripts/compare_timers.py --flow $(TOP)/endpoints.txt --signoff $(BUILD)/signoff_top/timing/func \
 	  --level flu_top
+	$(call place_route,scripts/transitions_flow.tcl,$(LANE),transitions_flow_func,LEVEL=flu_lane \
+	  RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) BLOCK_LIBS= \
+	  SIGNOFF_MODE=func TRANSITION_FILE=$(LANE)/transitions_flow_func.txt)
+	$(call place_route,scripts/transitions_flow.tcl,$(LANE),transitions_flow_shift,LEVEL=flu_lane \
+	  RESULTS_DIR=$(LANE) REPORTS_DIR=$(LANE)/reports SDC_FILE=$(LANE_SDC) BLOCK_LIBS= \
+	  SIGNOFF_MODE=shift TRANSITION_FILE=$(LANE)/transitions_flow_shift.txt)
+	$(call place_route,scripts/transitions_flow.tcl,$(TOP),transitions_flow_func,LEVEL=flu_top \
+	  RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) BLOCK_LIBS=$(LANE)/flu_lane_slow.lib \
+	  BLOCK_TREE_LATENCY=mean SIGNOFF_MODE=func TRANSITION_FILE=$(TOP)/transitions_flow_func.txt)
+	$(call place_route,scripts/transitions_flow.tcl,$(TOP),transitions_flow_shift,LEVEL=flu_top \
+	  RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) BLOCK_LIBS=$(LANE)/flu_lane_slow.lib \
+	  BLOCK_TREE_LATENCY=mean SIGNOFF_MODE=shift TRANSITION_FILE=$(TOP)/transitions_flow_shift.txt)
+	python3 scripts/compare_transitions.py --level flu_lane --signoff $(BUILD)/signoff_lane --flow $(LANE) \
+	  --libraries $(LANE) --threads $(PNR_THREADS)
+	python3 scripts/compare_transitions.py --level flu_top --signoff $(BUILD)/signoff_top --flow $(TOP) \
+	  --libraries $(LANE) --threads $(PNR_THREADS)
 
-# The whole sign-off: both levels to GDS, the command at both levels and
-# every own check. Each step runs, whatever the ones before it gave, and
-# the target fails if any of them failed.
+# The nets of the pins that a sign-off run of the top lists over the
+# transition limit, as sign-off and the flow read them
+SLEW_CAUSE_RUN ?= $(BUILD)/signoff_top
+
+.PHONY: slew-cause
+slew-cause: $(TOP)/final.def
+	python3 scripts/slew_cause.py pins --signoff $(SLEW_CAUSE_RUN) > $(TOP)/slew_cause_pins.txt
+	$(call place_route,scripts/transitions_flow.tcl,$(TOP),slew_cause_flow_func,LEVEL=flu_top \
+	  RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) BLOCK_LIBS=$(LANE)/flu_lane_slow.lib \
+	  BLOCK_TREE_LATENCY=mean SIGNOFF_MODE=func TRANSITION_PINS=$(TOP)/slew_cause_pins.txt \
+	  TRANSITION_FILE=$(TOP)/slew_cause_flow_func.txt)
+	$(call place_route,scripts/transitions_flow.tcl,$(TOP),slew_cause_flow_shift,LEVEL=flu_top \
+	  RESULTS_DIR=$(TOP) REPORTS_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) BLOCK_LIBS=$(LANE)/flu_lane_slow.lib \
+	  BLOCK_TREE_LATENCY=mean SIGNOFF_MODE=shift TRANSITION_PINS=$(TOP)/slew_cause_pins.txt \
+	  TRANSITION_FILE=$(TOP)/slew_cause_flow_shift.txt)
+	python3 scripts/slew_cause.py table --signoff $(SLEW_CAUSE_RUN) --flow $(TOP) --pins $(TOP)/slew_cause_pins.txt \
+	  --libraries $(LANE) --threads $(PNR_THREADS)
+
+# The whole sign-off of release 2.2: both levels to GDS as release 2.1
+# built them, matched to its records, the ECO of the top, the command at
+# both levels and every own check. The steps read the lane and the edited
+# top through a run with CHECK_ONLY set, so none of them can start the flow.
+# The placement checks read the start, whose placement the edit keeps. Each
+# step runs, whatever the ones before it gave, and the target fails if any
+# of them failed.
+RELEASE_RUN = $(MAKE) --no-print-directory CHECK_ONLY=1 TOP=$(ECO_TOP) PLACED_TOP=$(START_TOP) \
+  SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=$(ECO_BUILD)/scan_check FLAT=$(ECO_BUILD)/flat \
+  BASE_EDITED=$(ECO_TOP)/final.def HANDOFF=$(ECO_BUILD)/handoff
+
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check equiv-lane compare-timers
+                 check-abstract check-spares base-check eco-wires equiv-lane compare-timers
 
-signoff: final-lane views-lane final-top
+signoff: final-lane views-lane final-top release-eco
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  case $$step in \
+	    equiv-lane) $(MAKE) --no-print-directory $$step || failed="$$failed $$step";; \
+	    *) $(RELEASE_RUN) $$step || failed="$$failed $$step";; \
+	  esac; \
 	done; \
 	echo "==== summary"; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -423,10 +469,11 @@ signoff: final-lane views-lane final-top
 	done; \
 	test -z "$$failed"
 
-# Hand-off views of the levels as they stand
-handoff: handoff-views
+# Hand-off views of release 2.2
+handoff: release-eco
+	$(RELEASE_RUN) handoff-views
 
-ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan
+ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan activity-check activity-mutants
 
 clean:
 	rm -rf $(LANE) $(TOP)
@@ -436,3 +483,4 @@ include scripts/handoff.mk
 include scripts/release.mk
 include scripts/spares.mk
 include scripts/slew_eco.mk
+include scripts/activity.mk
