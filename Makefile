@@ -449,10 +449,12 @@ slew-cause: $(TOP)/final.def
 # of them failed.
 RELEASE_RUN = $(MAKE) --no-print-directory CHECK_ONLY=1 TOP=$(ECO_TOP) PLACED_TOP=$(START_TOP) \
   SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=$(ECO_BUILD)/scan_check FLAT=$(ECO_BUILD)/flat \
-  BASE_EDITED=$(ECO_TOP)/final.def HANDOFF=$(ECO_BUILD)/handoff
+  BASE_EDITED=$(ECO_TOP)/final.def HANDOFF=$(ECO_BUILD)/handoff \
+  MUTANTS_LANE=$(BUILD)/signoff_lane MUTANTS_TOP=$(BUILD)/signoff_top
 
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check eco-wires equiv-lane compare-timers
+                 check-abstract check-spares base-check eco-wires equiv-lane compare-timers \
+                 activity-check activity-mutants
 
 signoff: final-lane views-lane final-top release-eco
 	@failed=""; \

@@ -789,18 +789,36 @@ groups, the FIFO's input register and the fragment bus stop, so the
 rasterizer's values on the fragment inputs while ``frag_valid`` is low no
 longer reach the core. The supply grid and its drop limits are unchanged.
 
-14. Open points
+14. Release 2.2
+===============
+
+Release 2.2 is release 2.1 with two nets of the top rerouted in metal
+alone, ``net19731`` and ``net17322``, two repeater wires of about 730 um in
+the band between the lanes. They now run on TopMetal1 and TopMetal2 above
+the band, so their far-end transitions at the slow corner fall from 0.634
+and 0.606 ns to 0.299 and 0.242 ns at sign-off. No cell is added, removed, moved
+or resized, no other net's wire changes and every clock net keeps its
+wires, so the netlist, both abstracts (LEF equal to release 2.0's
+records), the Liberty views of the lane, the port budgets and the timing
+at the ports are release 2.1's.
+
+The chip takes again the top's stream, its DEF and its SPEF, which differ
+from release 2.1 in those two nets alone, on Metal2 to TopMetal2. The
+lane's stream and views, the netlists and the test patterns of release
+2.1 stand. The hand-off's top SPEF is the flow's extraction, which holds
+the platform's 2 ohms a cut on Via1 to Via4; sign-off extracts with the
+kit's 20 ohms, and a chip-level extraction should use the kit's values
+too (specification, section 13.1).
+
+15. Open points
 ===============
 
 Both levels of release 2.0 pass sign-off at the grade's limits, and no
 target of the unit is open (run record *Release 2.0: the 150 MHz speed
 grade*). Sections 2 to 8 give the figures of release 1.0's layout where
-sections 10 to 13 do not restate them. In release 2.1 two repeaters on
-730 um wires of the band and corridor read 0.634 and 0.606 ns of
-transition at sign-off's slow corner, against 0.6 ns, so the top's
-sign-off is open on them (run record *Release 2.1: power recovery on the
-150 MHz grade*, section 9); timing, including the paths through them, is
-met. The following were not run, or are left to the chip:
+sections 10 to 14 do not restate them. The two transition items that
+left release 2.1's top open are closed in release 2.2 (section 14). The
+following were not run, or are left to the chip:
 
 * LVS of the top's stream with the lane's contents in place. Sign-off
   checks the lane's stream alone and takes the lane as a black box in the
@@ -818,8 +836,9 @@ met. The following were not run, or are left to the chip:
   (section 7).
 * ATPG and capture (section 8.4). The lanes' chains are shifted through
   the top's netlist with the lanes' netlists in place since release 1.3.
-* Holding every wire of the start during a metal-only ECO. In release 1.3
-  the router re-wired 7 neighbouring nets beside the 15 that the edit
-  touched, and no clock net. Release 2.0 holds no metal-only ECO; its
-  base layer records are the start of the next.
+* Holding every wire of the start during a metal-only ECO with the
+  router's own session. In release 1.3 the router re-wired 7 neighbouring
+  nets beside the 15 that the edit touched, and no clock net. Release 2.2
+  routes its two nets in a separate session in which every other net is
+  special, and no other wire changed.
 

@@ -950,6 +950,9 @@ Release  Commit                       Made as                             Change
 2.1      ``ba3b3f5``                  Full implementation of both levels  Power in fragment traffic
                                       from RTL                            (section 12), ports and registers
                                                                           of release 2.0
+2.2      see ``releases.csv``         Metal-only ECO of the release 2.1   Two transition pins of the top
+                                      top, rebuilt from the flow          (section 13), lane, netlist and
+                                                                          base layers of release 2.1
 =======  ===========================  ==================================  ===================================
 
 Release 1.1 kept the RTL and scripts of release 1.0, so that they still
@@ -979,6 +982,13 @@ Release 2.1 is again a new implementation of both levels from the RTL at
 6.66 ns, with the register groups of section 12 behind their own clock
 gates, and ``make signoff`` builds both levels from scratch. Release 2.0
 stays buildable from its commit.
+
+Release 2.2 reroutes two nets of release 2.1's routed top in metal alone.
+Its RTL, constraints and flow are release 2.1's, so ``make signoff``
+builds both levels from scratch as release 2.1 did, matches them to the
+base layer records in ``release/2.1`` and only then runs the edit and the
+sign-off of both levels with every own check. Its run record is *Release
+2.2: the top's transition items closed by ECO*.
 
 11. Release 2.0: 150 MHz grade
 ==============================
@@ -1482,3 +1492,93 @@ unchanged, so its room stays at 459 ``clk`` flops (section 11.4). The
 lane's synthesis estimate misses 6.66 ns by 0.08 ns on the unchanged
 output path of ``res_tag``, as release 2.0's did, and the top's meets it
 by 0.21 ns.
+
+13. Release 2.2: transition items closed by ECO
+===============================================
+
+Release 2.2 is release 2.1 with two nets of its routed top rerouted in
+metal alone. Release 2.1's top read two repeater inputs above sign-off's
+0.6 ns transition limit at the slow corner, on long wires of the band
+between the lanes. Every cell, place and fill cell of both levels, the
+netlist, the lane and both abstracts are release 2.1's.
+
+13.1 Transition at the end of a long wire
+------------------------------------------
+
+The two nets are listed below as release 2.1 routed them, with sign-off's
+slow extraction and timer beside the flow's. Lengths are in um,
+resistance in ohms, capacitance in fF and transitions in ns.
+
+===============================  ==========================  ==========================
+Figure                           ``net19731``                ``net17322``
+===============================  ==========================  ==========================
+Driver, load                     ``rebuffer19737``           ``rebuffer17328``
+                                 (``sg13g2_inv_8``),         (``sg13g2_inv_8``),
+                                 ``rebuffer19738/A``         ``rebuffer17331/A``
+                                 (``sg13g2_inv_4``, 10.8)    (``sg13g2_inv_1``, 2.8)
+Wire on Metal2 to Metal5         120 / 363 / 176 / 304       102 / 248 / 387 / 496
+Cuts on Via1 to Via4             2 / 28 / 42 / 28            2 / 12 / 30 / 38
+Resistance, sign-off / flow      2,440 / 617                 2,193 / 703
+Capacitance, sign-off / flow     251.4 / 258.7               276.8 / 277.5
+Transition at the driver         0.192 / 0.283               0.209 / 0.280
+Transition at the load           0.634 / 0.324               0.606 / 0.325
+===============================  ==========================  ==========================
+
+Both extractions take the kit's nominal rules and scale capacitance by
+1.12 at the slow corner, so the capacitance agrees within 3%. The
+resistance does not. The flow reads the platform's correlation values,
+which leave 2 ohms a cut on Via1 to Via4 in the database (0.4 and 0.22 on
+the two top vias), while sign-off sets the kit's own values of 20 ohms
+(4 and 2.2) before it extracts. A router that changes layer every 10 um
+therefore costs each of these nets about 1,500 to 1,800 ohms that the
+flow does not see. With the resistance missing, the flow's driver sees
+the whole load and its far end follows closely. With it, the driver is
+shielded and the edge degrades along the wire, by 0.44 and 0.40 ns.
+The same extraction with the kit's cut values reads 0.640 and 0.598 ns at
+the two pins, within 0.01 ns of sign-off.
+
+The next base layer is to extract with the kit's cut resistances at every
+stage, and to read the constraints again once the wires are loaded, so
+that the port budgets' reference is taken from the routed tree. Neither is
+made in release 2.2, because either would move every repeater of the
+routed setup rounds.
+
+13.2 Edit
+---------
+
+Each listed net is rerouted on TopMetal1 and TopMetal2, which the top may
+use over the band and the lanes, so that its cuts fall to two via stacks
+and its wire to about a fortieth of Metal2 to Metal5's resistance a
+micron. The edit is judged with the kit's cut resistances and the slow
+corner's 1.12 on capacitance, against 0.55 ns at the listed pin, 0.05 ns
+under the limit. The nets are listed below before and after, as the edit
+reads them and, in the last row, as sign-off does.
+
+===============================  ==========================  ==========================
+Figure                           ``net19731``                ``net17322``
+===============================  ==========================  ==========================
+Length before, after             963 / 881 um                1,234 / 971 um
+Cuts before, after               100 / 42                    82 / 44
+TopMetal1 and TopMetal2 after    93 + 440 um                 229 + 559 um
+Transition at the pin, before    0.640 ns                    0.598 ns
+Transition at the pin, after     0.307 ns                    0.256 ns
+At sign-off, before and after    0.634 / 0.299 ns            0.606 / 0.242 ns
+===============================  ==========================  ==========================
+
+No cell is added, removed, moved or resized, and no other net's wire
+changes: every clock net keeps its wires, as section 9.6 asks of a
+metal-only ECO. The router would otherwise move the wires of other
+nets, held ones too, to make way for the new via stacks, so the two nets
+are routed in a separate session in which every other net stands as a
+fixed special net, and their wires are then copied into the routed top.
+
+13.3 Activity of the group gates
+--------------------------------
+
+The group gates of section 12.2 are seen only in power, so a gate whose
+enable is held high, or has lost its ``!rst_n`` term, changes no port.
+The project's own activity check counts each gate's gated clock pulses in
+the bench's activity dump over the idle case, a core reset in mid-traffic
+and the traffic window of the workload run, and compares them with the
+counts that the load conditions of section 12.5 give from the stimulus and
+the ports.
