@@ -35,6 +35,11 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
                --x-initial unique --x-assign unique \
                +define+FUNCTIONAL --top-module $(BENCH_TOP) -j $(SIM_THREADS)
 
+# Tracing of the activity check's bench. Seven levels and 32 bits keep every
+# pin and port that the check reads and drop the SRAM models' insides and
+# the wide data buses, which are most of the dump.
+ACTIVITY_TRACE_FLAGS := --trace --trace-depth 7 --trace-max-width 32
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
