@@ -23,15 +23,17 @@ skid buffer's count and the fragments in flight are shifted and counted
 from the fragment starts, the macro reads and the reset, and never read
 from the design.
 
-The locked bench runs inside ``scripts/activity_tb.sv``, which writes a
-value change dump of 334 probes (302 at the flat top): every gated clock,
-the unit's control ports, each lane's ``rst_n``, ``frag_valid``,
-``frag_write``, ``res_valid`` and ``cfg_light_count``, and the macros'
-enable pins. The simulator's own dump ignores the scope of a dump request
-and would hold the whole design, so the wrapper writes the probes itself.
-``scripts/activity_check.py`` writes the probes for the RTL, for
-sign-off's flat lane and for its flat top, and judges each run. The flat
-top has no lane ports, so there its lanes are read at their tables.
+The locked bench runs inside ``scripts/activity_tb.sv``, which starts the
+simulator's own value change dump with ``$dumpvars`` in a bench built with
+tracing on (``ACTIVITY_TRACE_FLAGS`` in ``tools/sim.mk``). The check reads
+318 of the dumped signals (302 at the flat top) by the names that the
+simulator writes: every gated clock at its cell's ``GCLK`` pin, the unit's
+control ports, each lane's ``rst_n``, ``frag_valid``, ``frag_write`` and
+``res_valid``, and the macros' enable pins. A missing signal, a dump cut
+inside a line and a line that cannot be read each fail the run. The flat
+netlists name a cell by its instance path, which the dump writes as one
+scope. The flat top has no lane ports, so there its lanes are read at
+their tables.
 
 2. Expected counts
 ==================
@@ -109,52 +111,97 @@ Three counts can only be bounded, and the output says so for each.
   shows nowhere. The 12 edges before each reset are open for the lane
   gates, and 13 for the skid, bus and broadcast gates.
 
-3. Stretches
-============
+3. Dump and stretches
+=====================
 
-The three stretches are listed below, with ``clk`` at 6.66 ns.
+The simulator dumps the whole design whatever scope and levels
+``$dumpvars`` names, and it ignores ``$dumpoff``, ``$dumpon``,
+``$dumplimit`` and ``$dumpall``. The dump is therefore kept small in two
+ways. Tracing keeps seven levels of hierarchy and signals of at most 32
+bits, which drops the SRAM models' insides, the light registers' gate
+cells and the wide data buses. The deepest signal that the check reads
+(a front gate's ``GCLK`` pin) is on the seventh level, and the widest
+(``apb_wdata``) has 32 bits. Each dump also starts late and runs to the
+end of the run.
+
+A marked run is first run without a dump to find its first power mark,
+and the dump starts 20 us before it. The workload's last CTRL write lies
+about 10 us before its mark, and the check takes the light count from
+it. The 64 edges before the stretch must be at rest: no fragment accepted
+or returned at the unit's ports, no FIFO macro or table access, and no
+deal or result at the lanes' ports. Nothing is then held or in flight,
+and the models start there. Only the entries of the tag ring and the
+light color ring are unknown, because a core reset alone sets them, so
+every start entry of each ring is tried and the one that fits the most of
+its gates is taken.
+
+The core reset run starts its dump at the fall of core reset 44, the
+power-on reset counted as the first, and every register's state is known
+from there. Its stretch fails unless at least three core resets fall in
+it while fragments are accepted and not yet returned, as counted at the
+ports. The three stretches are listed below, with ``clk`` at 6.66 ns.
 
 ==============  ===============================================  ========  ====================
 Run             Stretch                                          Edges     Time
 ==============  ===============================================  ========  ====================
 ``idle``        Between the bench's power marks                  3,000     242,457 to 262,437 ns
-``core_reset``  From the power-on reset's release to the end,    68,046    101 to 453,283 ns
-                61 core resets, 40 with fragments held
+``core_reset``  From the release of core reset 44 to the end,    8,147     399,030 to 453,286 ns
+                18 core resets, 10 with fragments held
 ``workload``    The traffic window between the power marks       3,201     240,812 to 262,132 ns
 ==============  ===============================================  ========  ====================
 
-The reset stretch fails unless a core reset falls while fragments are
-accepted and not yet returned, as counted at the ports. The dumps take
-2.3, 6.6 and 3.5 MB.
+The dump sizes and run times of the RTL's three runs are listed below for
+each way of limiting the dump that the simulator allows. The runs went one
+at a time on a machine shared with other work, where repeats differed by
+up to a third, so the times are a guide only. A marked run also takes its
+run without a dump.
+
+=====================================  ==================  ==================  ==================
+Dump                                   ``idle``            ``core_reset``      ``workload``
+=====================================  ==================  ==================  ==================
+Whole run, tracing alone               34.5 MB, 17.0 s     102.5 MB, 32.6 s    89.0 MB, 19.3 s
+Whole run, 7 levels and 32 bits        8.9 MB, 15.0 s      31.0 MB, 21.3 s     28.3 MB, 16.8 s
+Late start, tracing alone              8.6 MB, 6.3 s       21.7 MB, 9.8 s      63.3 MB, 6.7 s
+Late start, 7 levels and 32 bits       2.7 MB, 4.3 s       7.4 MB, 7.9 s       22.1 MB, 5.5 s
+(in use)
+No dump                                2.7 s               5.1 s               3.2 s
+=====================================  ==================  ==================  ==================
+
+The dump's cost lies mostly in the time steps that it writes, so the late
+start saves more time than the limits, and the limits more space. The
+mutant runs' flat netlists dump less (2.1 to 2.6 MB, 4.3 to 4.7 MB and 7.0
+to 7.2 MB).
 
 4. Results on the RTL
 =====================
 
 ``make activity-check`` passed every gate in all three stretches, and the
 bench passed all three runs. Lane 0's counts and the top's are listed
-below. Lanes 1 to 3 differ only by their deals.
+below. Lanes 1 to 3 differ only by their deals. The counts and expected
+counts of ``idle`` and ``workload`` are those of the earlier dump, which
+the wrapper wrote itself, gate for gate.
 
 ========================================  ======  ================  ========
 Gate                                      idle    core_reset        workload
 ========================================  ======  ================  ========
-Port gates, each                          0       2,034             300
-Tag ring entries, each                    0       769 to 799        60
-Light color ring entries, each            0       1,088 to 1,139    360
-``u_front.u_gate_newton``                 0       1,936             1,200
-``u_front.u_gate_axis_z``                 0       1,034             300
-``u_accum.u_gate_tag``                    0       983               300
-``u_lut.u_gate_write_low``                0       1,718             0
-``u_datapath_gate``                       0       3,844             2,880
-FIFO input register                       0       1,985             1,197
+Port gates, each                          0       341               300
+Tag ring entries, each                    0       261 to 267        60
+Light color ring entries, each            0       332 to 344        360
+``u_front.u_gate_newton``                 0       584               1,200
+``u_front.u_gate_axis_z``                 0       334               300
+``u_accum.u_gate_tag``                    0       324               300
+``u_lut.u_gate_write_low``                0       254               0
+``u_datapath_gate``                       0       966               2,880
+FIFO input register                       0       639               1,197
 FIFO read data                            0       6                 858
 Skid entry 0                              0       3 (3 to 6)        507
 Skid entry 1                              0       3                 173
-Bus quaternion                            0       2,915             1,197
-Broadcast                                 0       3,813             2,981
-Access copy                               0       2,224             42
-                                                  (2,185 to 2,315)
-RR staging                                0       997               0
-Light normalizer                          0       2,970             0
+Bus quaternion                            0       591               1,197
+Broadcast                                 0       952               2,981
+Access copy                               0       209               42
+                                                  (202 to 239)
+RR staging                                0       252               0
+Light normalizer                          0       648               0
 ========================================  ======  ================  ========
 
 ::
@@ -162,12 +209,12 @@ Light normalizer                          0       2,970             0
    activity idle: ACTIVITY PASS 207 gates, BENCH PASS
    activity core_reset: ACTIVITY PASS 207 gates, BENCH PASS
    activity workload: ACTIVITY PASS 207 gates, BENCH PASS
-   activity: 3 of 3 stretches passed in 18 s
+   activity: 3 of 3 stretches passed in 20 s
 
-Judged as the flat top, from the tables alone, the same dumps pass too.
-The lane gates are then exact in ``idle`` and ``workload`` and bounded in
-``core_reset``, for example 1,786 to 2,518 for lane 0's ``newton`` gate
-against its 1,936 pulses.
+The flat top of mutant number 150, which selects none, is judged from the
+tables alone and passes too. Its lane gates are exact in ``idle`` and
+``workload`` and bounded in ``core_reset``, for example 558 to 774 for
+lane 0's ``newton`` gate against its 584 pulses.
 
 5. Mutants
 ==========
@@ -183,11 +230,11 @@ flu_lane   11      Test enable of ``u_front.u_gate_axis_z``      Fails in all th
                    held at 1
 flu_lane   14      Carry term of V.H                             Passes
 flu_lane   18      V.H saturation bound                          Passes
-flu_lane   96      ``!rst_n`` out of ``u_accum.u_gate_tag``      Fails in ``core_reset``: 263
-                                                                 pulses against 983
+flu_lane   96      ``!rst_n`` out of ``u_accum.u_gate_tag``      Fails in ``core_reset``: 77
+                                                                 pulses against 324
 flu_lane   104     ``phase[1]`` held at 1 in ``newton_load``     Fails in all three stretches
-flu_lane   108     ``!rst_n`` out of ``axis_load``               Fails in ``core_reset``: 313
-                                                                 pulses against 1,034
+flu_lane   108     ``!rst_n`` out of ``axis_load``               Fails in ``core_reset``: 87
+                                                                 pulses against 334
 flu_top    21      APB reset synchronizer's first stage          Passes
                    without reset
 flu_top    90      ``u_lane3.port_load`` held at 1               Fails in all three stretches
@@ -202,7 +249,7 @@ flu_top    150     None                                          Passes
 
    flu_lane mutant 96 (control): rtl/flu_accum.sv:50: u_accum.rst_n stuck at 1 in '!rst_n', in the logic of u_accum.u_gate_tag.enable
      activity check fails in core_reset
-     core_reset: ACTIVITY FAIL 4 of 207 gates, such as u_lane0.u_accum.u_gate_tag 263 expected 983, first missing at 103.230 ns
+     core_reset: ACTIVITY FAIL 4 of 207 gates, such as u_lane0.u_accum.u_gate_tag 77 expected 324, first missing at 399037.230 ns
    flu_top mutant 90 (control): rtl/flu_lane.sv:83: u_lane3.port_load stuck at 1
      activity check fails in idle, core_reset, workload
      idle: ACTIVITY FAIL 3 of 207 gates, such as u_lane3.u_gate_port_quat 3000 expected 0, first extra at 242460.630 ns
@@ -220,9 +267,16 @@ flu_top    all       29 of 30           29 of 30
 flu_top    control   17 of 20           20 of 20
 =========  ========  =================  ===========================
 
-``make activity-check`` took 20 s and ``make activity-mutants`` 4 min 11 s
-(144 s for the lane, 102 s for the top, about 2 s for each build), with
-two runs at a time on a machine shared with other work.
+The run times of both targets are listed below, with two runs at a time.
+The mutant runs' dumps are deleted once judged, so the folder holds at
+most two of them (about 15 MB) besides the RTL's three (32 MB).
+
+==============================  ============  =====================================
+Target                          Wall time     Parts
+==============================  ============  =====================================
+``make activity-check``         21 s          About 2 s to build, 20 s to run
+``make activity-mutants``       2 min 40 s    88 s for the lane, 68 s for the top
+==============================  ============  =====================================
 
 6. Notes
 ========
@@ -233,15 +287,28 @@ expected two table reads for a deal that read one in ``core_reset``. Such
 a write has no lasting effect (Lisbon-FLU ports and registers, section
 6.1), and the check now takes no write that a reset meets.
 
+The dump's placement rests on the bench's stimulus. A marked run's dump
+is placed from its own run without a dump, so a mutant that moves the
+marks moves its dump too. A case file that puts a fragment within 64
+edges before a mark, puts the workload's last CTRL write more than 20 us
+before its mark, or leaves fewer than three core resets with fragments
+held after core reset 44 fails the check rather than passing it. The
+rest before a marked stretch is judged at the ports and macros, so a
+fragment that stood in the FIFO or the skid buffer through 64 edges with
+every lane idle would not be seen there. The models would then disagree
+with the first deals, and the check would fail.
+
 Lane mutants 96 and 108 fail in ``core_reset`` alone, since only a reset
 shows a missing reset term. The bounds at the flat top are loose in
-``core_reset`` (about 730 open edges), and its lanes' gates are judged
-exactly only in ``idle`` and ``workload``, where every top survivor
-fails. Lane 14 and 18 and top 21 change no gate and keep their written
-reasons.
+``core_reset`` (216 open edges), and its lanes' gates are judged exactly
+only in ``idle`` and ``workload``, where every top survivor fails. Lane
+14 and 18 and top 21 change no gate and keep their written reasons. The
+core reset stretch now covers the last 18 core resets rather than all 61,
+with one reset of each kind of access that the case catches.
 
 The mutant runs above read release 2.1's sign-off runs. The folders that
 ``make bench-signoff`` writes in CI were not run here. Not checked are
-the release 2.0 gates of the output queue and the light registers, scan
+the release 2.0 gates of the output queue and the light registers (the
+latter's cells lie below the seventh level and are not dumped), scan
 shift, ``CYCLES_PER_LIGHT`` = 2 and any netlist but sign-off's mutated
 designs.

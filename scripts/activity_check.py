@@ -35,6 +35,21 @@ FLAG_CYCLES = 8
 RUNS = (("idle", "marks"), ("core_reset", "reset"), ("workload", "marks"))
 RUN_TIMEOUT = 900
 
+# The simulator can neither limit its dump to a scope nor pause it, so each
+# dump starts late and runs to the end. A marked run starts it DUMP_LEAD_NS
+# before its first mark, as found by a run of the same bench without a dump,
+# so that the last CTRL write before the workload's traffic is in it. The
+# core reset run starts it at the fall of core reset DUMP_FROM_RESET, the
+# power-on reset counted as the first.
+DUMP_LEAD_NS = 20000
+DUMP_FROM_RESET = 44
+MIN_HELD_RESETS = 3
+
+# Edges at rest before a marked stretch, with no fragment at the ports, the
+# FIFO macros or the tables. Every pipeline effect of an earlier deal is
+# over by then.
+SETTLE_EDGES = 64
+
 # Mutant bars of sign-off's function check
 BARS = {"all": (26, 30), "control": (14, 20)}
 
@@ -45,10 +60,13 @@ FRONT_GATES = ("cross_0", "cross_1", "view_hold", "square_0", "square_1", "seed"
                "newton", "aligned", "view_scaled", "scale_0", "scale_1", "scale_2", "normal",
                "out_normal", "out_view", "out_nv")
 
+TAG_GATES = [f"g_tag_entry[{entry}].u_gate_tag_entry" for entry in range(TAG_ENTRIES)]
+COLOR_GATES = [f"g_color_entry[{entry}].u_gate_color_{half}" for entry in range(COLOR_ENTRIES)
+               for half in ("low", "high")]
+
 LANE_GATES = (["u_gate_port_quat", "u_gate_port_view", "u_gate_port_tag"]
-              + [f"g_tag_entry[{entry}].u_gate_tag_entry" for entry in range(TAG_ENTRIES)]
-              + [f"g_color_entry[{entry}].u_gate_color_{half}" for entry in range(COLOR_ENTRIES)
-                 for half in ("low", "high")]
+              + TAG_GATES
+              + COLOR_GATES
               + ["u_gate_nv_line"]
               + [f"u_front.u_gate_{name}" for name in FRONT_GATES]
               + ["u_accum.u_gate_tag", "u_lut.u_gate_write_low", "u_lut.u_gate_write_high",
@@ -74,8 +92,7 @@ UNIT_PORTS = (["clk", "rst_n", "pclk", "presetn", "frag_valid", "frag_ready", "c
               + [f"apb_addr[{bit}]" for bit in range(2, 14)]
               + [f"apb_wdata[{bit}]" for bit in range(4)])
 
-LANE_PORTS = (["rst_n", "frag_valid", "frag_write", "res_valid"]
-              + [f"cfg_light_count[{bit}]" for bit in range(4)])
+LANE_PORTS = ("rst_n", "frag_valid", "frag_write", "res_valid")
 
 TABLE_PINS = ("A_MEN", "A_WEN", "A_REN")
 FIFO_PINS = ("A_MEN", "A_WEN", "B_MEN", "B_REN")
@@ -91,7 +108,7 @@ def gate_names():
 
 
 def probe_list(form):
-    """Each probe as (path in the dump, instance path below the unit, pin).
+    """Each probe as (name in the check, instance path below the unit, pin).
     The flat top has no lane ports, so its lanes are read at their tables."""
     probes = [(port, [], port) for port in UNIT_PORTS]
     for lane in range(LANES):
@@ -109,60 +126,19 @@ def probe_list(form):
     return probes
 
 
-def design_reference(form, cell, pin):
-    """Hierarchical name of a probe in one form of the design. A flat netlist
-    keeps each cell's instance path below the flattened module as one
-    escaped name."""
-    root = "activity_tb.bench.dut"
+def dump_path(form, cell, pin):
+    """Scopes and variable of a probe in the simulator's dump of one form of
+    the design. A flat netlist keeps each cell's instance path below the
+    flattened module as one escaped name, which the dump writes as one
+    scope."""
+    root = ("activity_tb", "bench", "dut")
     if not cell:
-        return f"{root}.{pin}"
+        return root, pin
     if form == "rtl" or (form == "lane" and not cell[0].startswith("u_lane")):
-        return f"{root}.{'.'.join(cell)}.{pin}"
+        return root + tuple(cell), pin
     if form == "lane":
-        if len(cell) == 1:
-            return f"{root}.{cell[0]}.{pin}"
-        return f"{root}.{cell[0]}.\\{'.'.join(cell[1:])} .{pin}"
-    return f"{root}.\\{'.'.join(cell)} .{pin}"
-
-
-def split_name(name):
-    """Scopes and variable of a probe path, keeping a bit select with its name."""
-    return ["dut"] + re.findall(r"[^.\[\]]+(?:\[\d+\])*", name)
-
-
-def write_probes(form, path):
-    probes = probe_list(form)
-    lines = [f"// Probes of the activity run for the {form} form of the design",
-             "package activity_probe_list;",
-             f"  localparam int PROBES = {len(probes)};",
-             "endpackage",
-             "",
-             "module activity_probes;",
-             "",
-             "  import activity_probe_list::*;",
-             "",
-             "  logic [PROBES-1:0] value;",
-             ""]
-    for index, (_, cell, pin) in enumerate(probes):
-        lines.append(f"  assign value[{index}] = {design_reference(form, cell, pin)};")
-
-    lines += ["", "  task automatic write_scopes(input int dump);"]
-    opened = []
-    for index, (name, _, _) in sorted(enumerate(probes), key=lambda item: split_name(item[1][0])):
-        parts = split_name(name)
-        scope, variable = parts[:-1], parts[-1]
-        while opened != scope[:len(opened)]:
-            lines.append('    $fwrite(dump, "$upscope $end\\n");')
-            opened.pop()
-        for level in scope[len(opened):]:
-            lines.append(f'    $fwrite(dump, "$scope module {level} $end\\n");')
-            opened.append(level)
-        variable = re.sub(r"\[(\d+)\]$", r" [\1]", variable)
-        lines.append(f'    $fwrite(dump, "$var wire 1 n{index} {variable} $end\\n");')
-    lines += ['    $fwrite(dump, "$upscope $end\\n");'] * len(opened)
-    lines += ["  endtask", "", "endmodule", ""]
-    with open(path, "w") as output:
-        output.write("\n".join(lines))
+        return root + (cell[0],) + ((".".join(cell[1:]),) if len(cell) > 1 else ()), pin
+    return root + (".".join(cell),), pin
 
 
 # ============================================================================
@@ -172,14 +148,36 @@ class DumpError(Exception):
     pass
 
 
-def read_dump(path):
-    """Value changes of every scalar of a value change dump, by full name,
-    and the time of the last change."""
-    names = {}
+def bit_position(width, index, bit):
+    """Character of a bit in a vector's value, counted from the left, or None
+    where the vector does not hold the bit."""
+    if bit is None:
+        return 0 if width == 1 else None
+    match = re.fullmatch(r"\[(\d+)(?::(\d+))?\]", index or "")
+    if not match:
+        return None
+    left = int(match.group(1))
+    right = int(match.group(2)) if match.group(2) is not None else left
+    if not min(left, right) <= bit <= max(left, right):
+        return None
+    return abs(left - bit)
+
+
+def read_dump(path, form):
+    """Value changes of every probe in the simulator's value change dump,
+    by the probe's name, with the times of the dump's start and its last
+    time mark. Each probe's first change is its value at the start."""
+    wanted = {}
+    for name, cell, pin in probe_list(form):
+        scopes, variable = dump_path(form, cell, pin)
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", variable)
+        base, bit = (match.group(1), int(match.group(2))) if match else (variable, None)
+        wanted.setdefault(scopes + (base,), []).append((name, bit))
+
+    readers = {}
+    declared = set()
     changes = {}
     scope = []
-    now = None
-    header = True
     try:
         dump = open(path)
     except OSError as error:
@@ -189,32 +187,65 @@ def read_dump(path):
             words = line.split()
             if not words:
                 continue
-            if header:
-                if words[0] == "$scope" and len(words) > 2:
-                    scope.append(words[2])
-                elif words[0] == "$upscope" and scope:
-                    scope.pop()
-                elif words[0] == "$var":
-                    if len(words) < 6 or words[2] != "1":
-                        raise DumpError(f"{path}: cannot read '{line.strip()}'")
-                    name = ".".join(scope[1:] + [words[4]]) + (words[5] if words[5] != "$end" else "")
-                    names[words[3]] = name
-                    changes[name] = []
-                elif words[0] == "$enddefinitions":
-                    header = False
+            if words[0] == "$scope" and len(words) > 2:
+                scope.append(words[2])
+            elif words[0] == "$upscope" and scope:
+                scope.pop()
+            elif words[0] == "$var":
+                if len(words) < 6 or not words[2].isdigit():
+                    raise DumpError(f"{path}: cannot read '{line.strip()}'")
+                width, identifier = int(words[2]), words[3]
+                declared.add(identifier)
+                for name, bit in wanted.get(tuple(scope) + (words[4],), []):
+                    position = bit_position(width, words[5] if words[5] != "$end" else None, bit)
+                    if position is not None and name not in changes:
+                        readers.setdefault(identifier, []).append((name, position, width))
+                        changes[name] = []
+            elif words[0] == "$timescale" and words[1:2] != ["1ps"]:
+                raise DumpError(f"{path}: a time unit other than 1 ps")
+            elif words[0] == "$enddefinitions":
+                break
+        else:
+            raise DumpError(f"{path}: no value changes")
+
+        # Value changes, read only for the probes' identifiers
+        first = now = None
+        for line in dump:
+            if not line.endswith("\n"):
+                raise DumpError(f"{path}: ends inside '{line.strip()}'")
+            kind = line[0]
+            if kind == "\n":
                 continue
-            first = words[0]
-            if first[0] == "#" and first[1:].isdigit() and (now is None or int(first[1:]) >= now):
-                now = int(first[1:])
-            elif first[0] in "01xzXZ" and now is not None and first[1:] in names:
-                changes[names[first[1:]]].append((now, 1 if first[0] == "1" else 0))
-            elif first[0] == "b" and now is not None and len(words) > 1 and words[1] in names:
-                changes[names[words[1]]].append((now, 1 if first[-1] == "1" else 0))
-            elif first[0] != "$":
+            if kind == "#":
+                moment = line[1:-1]
+                if not moment.isdigit() or (now is not None and int(moment) < now):
+                    raise DumpError(f"{path}: cannot read '{line.strip()}'")
+                now = int(moment)
+                if first is None:
+                    first = now
+                continue
+            if kind in "01xzXZ":
+                value, identifier = kind, line[1:-1]
+            elif kind in "bBrRsS":
+                words = line[1:].split()
+                if len(words) != 2:
+                    raise DumpError(f"{path}: cannot read '{line.strip()}'")
+                value, identifier = words
+            elif kind == "$":
+                continue
+            else:
                 raise DumpError(f"{path}: cannot read '{line.strip()}'")
-    if header or now is None:
+            if identifier not in declared or now is None:
+                raise DumpError(f"{path}: cannot read '{line.strip()}'")
+            for name, position, width in readers.get(identifier, ()):
+                if kind in "bB":
+                    value = value.rjust(width, "0" if value[0] == "1" else value[0])
+                    changes[name].append((now, 1 if value[position] == "1" else 0))
+                else:
+                    changes[name].append((now, 1 if value == "1" else 0))
+    if first is None:
         raise DumpError(f"{path}: no value changes")
-    return changes, now
+    return changes, first, now
 
 
 def settled(changes):
@@ -229,10 +260,11 @@ def settled(changes):
 
 
 def rising_times(changes):
+    """Rising edges, the value at the dump's start being none."""
     times = []
     previous = None
     for moment, value in settled(changes):
-        if value == 1 and previous != 1:
+        if value == 1 and previous == 0:
             times.append(moment)
         previous = value
     return times
@@ -295,29 +327,30 @@ def low_within(changes, first, last):
 # Events from the ports
 # ============================================================================
 def core_reset(edges, changes):
-    """Edges at which the core's registers see the core reset, and the first
-    of them: from the second edge after the port falls to the third after
-    it rises, through the two synchronizer flops and the register behind
-    them (Lisbon-FLU ports and registers, section 6.1)."""
+    """Edges at which the core's registers see the core reset: from the
+    second edge after the port falls to the third after it rises, through
+    the two synchronizer flops and the register behind them (Lisbon-FLU
+    ports and registers, section 6.1). The flops' state before the dump is
+    unknown, so the first edge whose reset is known is returned with them."""
     sampled = edges.before(changes["rst_n"])
     fallen = edges.falls_between(changes["rst_n"])
     reset = bytearray(edges.count)
     first_stage = second_stage = None
     released = None
-    start = None
+    known = None
     for edge in range(edges.count):
         if fallen[edge] or not sampled[edge]:
             first_stage = second_stage = 0
+        if released is not None and known is None:
+            known = edge
         if released == 0:
             reset[edge] = 1
-            if start is None:
-                start = edge
         released = second_stage
         if sampled[edge]:
             first_stage, second_stage = 1, first_stage
         else:
             first_stage = second_stage = 0
-    return reset, start
+    return reset, known
 
 
 class LaneEvents:
@@ -379,7 +412,10 @@ def lane_events_from_tables(edges, changes, lane, reset, light_count, start):
         if not reads[0][edge] or claimed[edge]:
             continue
         port = edge - FIRST_READ_EDGE
-        slots = max(light_count[port], 1) * CYCLES_PER_LIGHT
+        if light_count[port] is None:
+            problems.append(f"{prefix} is dealt at {edges.times[port] / 1000:.3f} ns with no CTRL write "
+                            f"or core reset before it in the dump")
+        slots = max(light_count[port] or 0, 1) * CYCLES_PER_LIGHT
         for slot in range(min(slots, edges.count - edge)):
             if not reads[0][edge + slot]:
                 if not any(reset[port:edge + slot + 1]):
@@ -422,9 +458,11 @@ def deals_on_bus(edges, lanes):
     hidden = bytearray(edges.count)
     for events in lanes:
         for port in events.deals:
-            take[port - 1] = 1
+            if port > 0:
+                take[port - 1] = 1
         for port in events.writes:
-            write_request[port - 1] = 1
+            if port > 0:
+                write_request[port - 1] = 1
         for edge in range(edges.count):
             if events.result[edge]:
                 result[edge] = 1
@@ -455,10 +493,12 @@ def open_hidden(expected, hidden, reset):
                 gate.must[edge] = 0
 
 
-def lane_expected(edges, events, reset, start):
+def lane_expected(edges, events, reset, start, entry=0):
     """Pulses of every gate of one lane from its deals, table writes and
     reset, by the enables of section 12.2 of the specification. The front's
-    phase flags and first-slot flags are shifted from the fragment starts."""
+    phase flags and first-slot flags are shifted from the fragment starts.
+    Both rings start at the given entry, since a dump that starts after the
+    last core reset does not show where they stand."""
     expected = {gate: Expected(edges.count) for gate in LANE_GATES}
     marks = {gate: expected[gate].must for gate in LANE_GATES}
     front = {name: marks[f"u_front.u_gate_{name}"] for name in FRONT_GATES}
@@ -482,7 +522,9 @@ def lane_expected(edges, events, reset, start):
     every_gate = list(marks.values())
 
     valid_q = write_q = 0
-    phase = first = hold = ring = color = 0
+    phase = first = hold = 0
+    ring = entry % TAG_ENTRIES
+    color = entry % COLOR_ENTRIES
     for edge in range(start, edges.count):
         in_reset = reset[edge]
         dealt = events.valid[edge]
@@ -697,12 +739,13 @@ def light_counts(edges, accesses, reset, changes):
     """Enabled lights in force at each edge: 0 from a core reset, and the
     value of each CTRL write from its end on. A write that a core reset meets
     has no lasting effect, even where it ends without an error (Lisbon-FLU
-    ports and registers, section 6.1)."""
-    counts = bytearray(edges.count)
+    ports and registers, section 6.1). The count is None until the dump
+    shows one or the other."""
+    counts = [None] * edges.count
     writes = sorted((access.end, min(access.data, MAX_LIGHTS)) for access in accesses
                     if access.write and access.end is not None and not access.error
                     and decode(access)["ctrl"] and not low_within(changes["rst_n"], access.start, access.end))
-    value = 0
+    value = None
     position = 0
     for edge in range(edges.count):
         while position < len(writes) and writes[position][0] < edges.times[edge]:
@@ -774,9 +817,10 @@ def bench_verdict(path):
 
 
 def reset_stretch(edges, changes, end_time):
-    """From the release of the power-on reset to the end of the run. A core
-    reset must fall in it while fragments are held, that is accepted at the
-    port and not yet returned as colors."""
+    """From the release of the core reset at which the dump starts to the
+    end of the run. At least MIN_HELD_RESETS core resets must fall in it
+    while fragments are held, that is accepted at the port and not yet
+    returned as colors."""
     falls = [moment for moment, value in settled(changes["rst_n"]) if value == 0]
     releases = [moment for moment in rising_times(changes["rst_n"]) if falls and moment > falls[0]]
     if not releases:
@@ -796,43 +840,92 @@ def reset_stretch(edges, changes, end_time):
         if edges.times[edge] > start:
             held += ((1 if accepted[edge] and ready[edge] else 0)
                      - (1 if color_valid[edge] and color_ready[edge] else 0))
-    if caught == 0:
-        raise DumpError("no core reset falls while fragments are held")
+    if caught < MIN_HELD_RESETS:
+        raise DumpError(f"{caught} core resets fall while fragments are held, {MIN_HELD_RESETS} needed")
     return (start, end_time + 1), caught
+
+
+def at_rest(edges, changes, form, first, last):
+    """Raises unless no fragment moves from edge first to edge last: none
+    accepted or returned at the unit's ports, no FIFO macro or table
+    accessed and, where the lanes have ports, none dealt or returned there.
+    Nothing is then held or in flight, and only the rings' entries are
+    unknown."""
+    def sampled(name):
+        return edges.before(changes[name])[first:last]
+
+    activity = [("an accepted fragment", [valid and ready for valid, ready
+                                          in zip(sampled("frag_valid"), sampled("frag_ready"))]),
+                ("color_valid", sampled("color_valid"))]
+    for number in range(FIFO_SLICES):
+        cell = f"u_fifo.g_slice[{number}].u_ram.u_macro"
+        activity.append((f"{cell}.B_REN", sampled(f"{cell}.B_REN")))
+        activity.append((f"{cell}.A_WEN", [enable and write for enable, write
+                                           in zip(sampled(f"{cell}.A_MEN"), sampled(f"{cell}.A_WEN"))]))
+    for lane in range(LANES):
+        for table in TABLES:
+            cell = f"{lane_name(lane)}.u_lut.{table}.u_macro"
+            activity.append((f"{cell}.A_MEN", sampled(f"{cell}.A_MEN")))
+        if form != "top":
+            for port in ("frag_valid", "res_valid"):
+                activity.append((f"{lane_name(lane)}.{port}", sampled(f"{lane_name(lane)}.{port}")))
+    for what, values in activity:
+        if any(values):
+            moment = edges.times[first + list(values).index(1)]
+            raise DumpError(f"{what} is high at {moment / 1000:.3f} ns, within the {SETTLE_EDGES} edges "
+                            f"before the stretch")
 
 
 # ============================================================================
 # Judgement
 # ============================================================================
+def failure(name, error):
+    """Every gate failed, for a run that cannot be judged."""
+    gates = gate_names()
+    lines = [f"stretch {name}: {error}"] + [f"FAIL  {gate:44s}  {error}" for gate in gates]
+    return len(gates), lines + [f"ACTIVITY FAIL {len(gates)} of {len(gates)} gates"]
+
+
 def judge(dump, log, form, stretch, name):
     """Judges one run. Returns the number of failed gates and the lines."""
-    gates = gate_names()
     try:
         verdict = bench_verdict(log)
-        changes, end_time = read_dump(dump)
+        changes, first_time, end_time = read_dump(dump, form)
         missing = [probe for probe, _, pin in probe_list(form) if pin != "GCLK" and probe not in changes]
         if missing:
             raise DumpError(f"the dump has no {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
         edges = Edges(rising_times(changes["clk"]))
         if edges.count < 100:
             raise DumpError("clk does not run")
+        reset, known = core_reset(edges, changes)
+        if known is None:
+            raise DumpError("the core reset's state is never known")
         if stretch == "marks":
             window, caught = marks_from_log(log), 0
         else:
             window, caught = reset_stretch(edges, changes, end_time)
         if end_time < window[1] - 1:
             raise DumpError(f"the dump ends at {end_time / 1000:.0f} ns, before the stretch")
-        reset, start = core_reset(edges, changes)
-        if start is None or edges.times[start] > window[0]:
-            raise DumpError("the stretch begins before the power-on reset acts")
         first_edge, last_edge = edges.index_range(*window)
+
+        # The models start at rest before a marked stretch, and at the core
+        # reset where the reset run's dump starts
+        if stretch == "marks":
+            start = first_edge - SETTLE_EDGES
+            if start < known:
+                raise DumpError(f"the dump starts {max(first_edge - known, 0)} edges before the stretch, "
+                                f"{SETTLE_EDGES} needed")
+            at_rest(edges, changes, form, start, first_edge)
+        else:
+            start = known
+            if not reset[start]:
+                raise DumpError("the dump does not start at a core reset")
         for port in ("scan_en", "scan_mode"):
             if any(edges.before(changes[port])[first_edge:last_edge]):
                 raise DumpError(f"{port} is high in the stretch")
         accesses = apb_accesses(changes, end_time)
     except DumpError as error:
-        lines = [f"stretch {name}: {error}"] + [f"FAIL  {gate:44s}  {error}" for gate in gates]
-        return len(gates), lines + [f"ACTIVITY FAIL {len(gates)} of {len(gates)} gates"]
+        return failure(name, error)
 
     # Lane events from the lane's ports where the design has them, and from
     # its tables, which must then agree
@@ -854,12 +947,21 @@ def judge(dump, log, form, stretch, name):
     every_lane = [problem for problems in lane_problems for problem in problems]
     hidden_reason = "a reset may hide deals" if form == "top" else None
 
+    # Each start entry of the rings is tried where no reset sets them first
     results = []
+    entries = range(1) if reset[start] else range(COLOR_ENTRIES)
     for lane in range(LANES):
-        expected = lane_expected(edges, lanes[lane], reset, start)
+        prefix = lane_name(lane)
+        candidates = [lane_expected(edges, lanes[lane], reset, start, entry) for entry in entries]
+        judged = {}
+        for ring, size in ((TAG_GATES, TAG_ENTRIES), (COLOR_GATES, COLOR_ENTRIES)):
+            judged.update(judge_ring(prefix, ring, changes, edges, window, candidates[:size],
+                                     lane_problems[lane], hidden_reason))
         for gate in LANE_GATES:
-            results.append(judge_gate(f"{lane_name(lane)}.{gate}", changes, edges, window, expected[gate],
-                                      lane_problems[lane], hidden_reason))
+            if gate not in judged:
+                judged[gate] = judge_gate(f"{prefix}.{gate}", changes, edges, window, candidates[0][gate],
+                                          lane_problems[lane], hidden_reason)
+            results.append(judged[gate])
     expected, path_problems = path_expected(edges, changes, reset, lanes, start)
     for gate in PATH_GATES:
         problems = path_problems + (every_lane if gate in DEAL_GATES else [])
@@ -872,12 +974,25 @@ def judge(dump, log, form, stretch, name):
         results.append(judge_count(gate, changes, window, *config[gate], [], "accesses near a reset"))
 
     failed = sum(1 for passed, _ in results if not passed)
+    size = os.path.getsize(dump) / 1e6
     lines = [f"stretch {name}: {window[0] / 1000:.0f} to {window[1] / 1000:.0f} ns, "
              f"{last_edge - first_edge} edges, " + (f"{caught} core resets with fragments held, " if caught else "")
-             + verdict]
+             + f"dump from {first_time / 1000:.0f} ns, {size:.1f} MB, " + verdict]
     lines += [line for _, line in results]
     lines.append(f"ACTIVITY FAIL {failed} of {len(results)} gates" if failed else f"ACTIVITY PASS {len(results)} gates")
     return failed, lines
+
+
+def judge_ring(prefix, ring, changes, edges, window, candidates, problems, reason):
+    """Gates of one ring, judged for each candidate start entry. The entry
+    that fits the most gates is taken, the first of equals."""
+    trials = [{gate: judge_gate(f"{prefix}.{gate}", changes, edges, window, expected[gate], problems, reason)
+               for gate in ring} for expected in candidates]
+    entry = max(range(len(trials)), key=lambda number: (sum(passed for passed, _ in trials[number].values()), -number))
+    judged = trials[entry]
+    if any(trial != trials[0] for trial in trials):
+        judged = {gate: (passed, f"{line}, ring from entry {entry}") for gate, (passed, line) in judged.items()}
+    return judged
 
 
 def judge_gate(gate, changes, edges, window, expected, problems, reason):
@@ -908,27 +1023,51 @@ def judge_count(gate, changes, window, low, high, problems, reason):
 # ============================================================================
 # Runs
 # ============================================================================
-def simulate(bench, form, run, stretch, folder, clock, mutant=None, keep_dump=True):
-    """One run of the bench with its dump, judged. Returns the number of
-    failed gates and the judgement's lines."""
-    os.makedirs(folder, exist_ok=True)
-    dump = os.path.join(folder, f"{run}.vcd")
-    log = os.path.join(folder, f"{run}.log")
-    command = [bench, f"+test={run}", *clock.split(), f"+dump_file={dump}"]
-    if mutant is not None:
-        command.append(f"+signoff_mutant={mutant}")
-    if os.path.exists(dump):
-        os.remove(dump)
+def run_bench(command, log):
+    """One run of the bench, its output in log. Returns its time."""
+    started = time.time()
     with open(log, "w") as output:
         try:
             subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=RUN_TIMEOUT, check=False)
         except subprocess.TimeoutExpired:
             output.write(f"run stopped after {RUN_TIMEOUT} s\n")
         except OSError as error:
-            output.write(f"cannot start {bench}: {error.strerror}\n")
-    failed, lines = judge(dump, log, form, stretch, run)
+            output.write(f"cannot start {command[0]}: {error.strerror}\n")
+    return time.time() - started
+
+
+def simulate(bench, form, run, stretch, folder, clock, mutant=None, keep_dump=True):
+    """One run of the bench with its dump, judged. A marked run is placed by
+    a run without a dump. Returns the number of failed gates and the
+    judgement's lines."""
+    os.makedirs(folder, exist_ok=True)
+    dump = os.path.join(folder, f"{run}.vcd")
+    log = os.path.join(folder, f"{run}.log")
+    command = [bench, f"+test={run}", *clock.split()]
+    if mutant is not None:
+        command.append(f"+signoff_mutant={mutant}")
+    for stale in (dump, log):
+        if os.path.exists(stale):
+            os.remove(stale)
+
+    times = []
+    if stretch == "marks":
+        plain_log = os.path.join(folder, f"{run}_plain.log")
+        times.append(run_bench(command, plain_log))
+        try:
+            dump_from = f"+dump_from_ns={max(marks_from_log(plain_log)[0] // 1000 - DUMP_LEAD_NS, 0)}"
+        except DumpError as error:
+            failed, lines = failure(run, f"run without a dump: {error}")
+            dump_from = None
+    else:
+        dump_from = f"+dump_from_reset={DUMP_FROM_RESET}"
+    if dump_from:
+        times.append(run_bench(command + [f"+dump_file={dump}", dump_from], log))
+        failed, lines = judge(dump, log, form, stretch, run)
+
     with open(os.path.join(folder, f"{run}.check"), "w") as output:
         output.write("\n".join(lines) + "\n")
+        output.write(f"runs {' and '.join(f'{seconds:.1f}' for seconds in times)} s\n")
     if not keep_dump and os.path.exists(dump):
         os.remove(dump)
     return failed, lines
@@ -1047,9 +1186,6 @@ def run_mutants(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Gated clock pulses against the load conditions")
     commands = parser.add_subparsers(dest="command", required=True)
-    probes = commands.add_parser("probes", help="write the probes of the activity run")
-    probes.add_argument("--form", choices=("rtl", "lane", "top"), required=True)
-    probes.add_argument("-o", "--output", required=True)
     check = commands.add_parser("check", help="judge one run's dump")
     check.add_argument("--dump", required=True)
     check.add_argument("--log", required=True)
@@ -1068,9 +1204,6 @@ def main():
             runner.add_argument("--level", required=True)
     arguments = parser.parse_args()
 
-    if arguments.command == "probes":
-        write_probes(arguments.form, arguments.output)
-        return 0
     if arguments.command == "check":
         failed, lines = judge(arguments.dump, arguments.log, arguments.form, arguments.stretch, arguments.name)
         print("\n".join(lines))
