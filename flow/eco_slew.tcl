@@ -253,8 +253,12 @@ proc wire_ops {net} {
 }
 
 if {[info exists ::env(ECO_SCRATCH)]} {
+  # Only the listed nets are routed here, so the signal layers of the whole
+  # design are narrowed to the thick ones. Ways into the pins still reach
+  # below them.
+  lassign [split $upper_layers -] upper_bottom upper_top
+  set_routing_layers -signal $upper_layers
   global_route -start_incremental
-  set_net_routing -layers $upper_layers [dict keys $edit_nets]
   dict for {name net} $edit_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -294,7 +298,7 @@ if {[info exists ::env(ECO_SCRATCH)]} {
   puts [format "ECO: %d other nets with wire made special, %d shapes" $fixed $boxes]
 
   detailed_route -output_drc $reports/eco_slew_scratch_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    -bottom_routing_layer $upper_bottom -top_routing_layer $upper_top -verbose 1
 
   set sink [open $::env(ECO_SCRATCH) w]
   dict for {name net} $edit_nets {
