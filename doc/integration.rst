@@ -796,7 +796,7 @@ Release 2.2 is release 2.1 with two nets of the top rerouted in metal
 alone, ``net19731`` and ``net17322``, two repeater wires of about 730 um in
 the band between the lanes. They now run on TopMetal1 and TopMetal2 above
 the band, so their far-end transitions at the slow corner fall from 0.634
-and 0.606 ns to 0.299 and 0.242 ns at sign-off. No cell is added, removed, moved
+and 0.606 ns to 0.238 and 0.224 ns at sign-off. No cell is added, removed, moved
 or resized, no other net's wire changes and every clock net keeps its
 wires, so the netlist, both abstracts (LEF equal to release 2.0's
 records), the Liberty views of the lane, the port budgets and the timing

@@ -950,7 +950,7 @@ Release  Commit                       Made as                             Change
 2.1      ``ba3b3f5``                  Full implementation of both levels  Power in fragment traffic
                                       from RTL                            (section 12), ports and registers
                                                                           of release 2.0
-2.2      see ``releases.csv``         Metal-only ECO of the release 2.1   Two transition pins of the top
+2.2      ``fe782c5``                  Metal-only ECO of the release 2.1   Two transition pins of the top
                                       top, rebuilt from the flow          (section 13), lane, netlist and
                                                                           base layers of release 2.1
 =======  ===========================  ==================================  ===================================
@@ -1557,12 +1557,12 @@ reads them and, in the last row, as sign-off does.
 ===============================  ==========================  ==========================
 Figure                           ``net19731``                ``net17322``
 ===============================  ==========================  ==========================
-Length before, after             963 / 881 um                1,234 / 971 um
-Cuts before, after               100 / 42                    82 / 44
-TopMetal1 and TopMetal2 after    93 + 440 um                 229 + 559 um
+Length before, after             963 / 1,073 um              1,234 / 958 um
+Cuts before, after               100 / 24                    82 / 24
+TopMetal1 and TopMetal2 after    341 + 673 um                235 + 688 um
 Transition at the pin, before    0.640 ns                    0.598 ns
-Transition at the pin, after     0.307 ns                    0.256 ns
-At sign-off, before and after    0.634 / 0.299 ns            0.606 / 0.242 ns
+Transition at the pin, after     0.251 ns                    0.244 ns
+At sign-off, before and after    0.634 / 0.238 ns            0.606 / 0.224 ns
 ===============================  ==========================  ==========================
 
 No cell is added, removed, moved or resized, and no other net's wire

@@ -414,7 +414,37 @@ The verdict lines are:
    flu_top   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
    flu_top   control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-11. Not checked
+11. Release 2.2
+===============
+
+Release 2.2 keeps release 2.1's RTL, and sign-off draws the same mutants
+with the same survivors. The project's activity check (run record
+*Activity check of the group clock gates*) counts each group gate's
+gated-clock pulses against the load conditions, and ``make
+activity-mutants`` runs it on every mutant that sign-off left alive, so a
+mutant that it fails counts as killed. It fails lane 11 and 104 and the
+top's 90, 96 and 102 in all three stretches, because their enables are
+held high, and lane 96 and 108 in the core reset stretch alone, because
+their gates no longer open during a reset. The tables become:
+
+================  =========  =================  ============================  =====
+Level and draw    Drawn      Sign-off alone     With the activity check       Bar
+================  =========  =================  ============================  =====
+``flu_lane`` all  30         27                 28                            26
+``flu_lane``      20         17                 20                            14
+control
+``flu_top`` all   30         29                 29                            26
+``flu_top``       20         17                 20                            14
+control
+================  =========  =================  ============================  =====
+
+The survivors left are lane 14 and 18, in the last stage of V.H (section
+4.2), and top 21, the APB reset synchronizer's first stage (section 4.4),
+with the reasons given there. None of them lies in a gate's enable, and
+the activity check passes them, as it passes the design with no mutant
+chosen.
+
+12. Not checked
 ===============
 
 The judgements in section 4 rest on the RTL, on the bench passing under

@@ -60,11 +60,11 @@ flu_top_150,exceptions,8
 flu_top_150,hold_slack_ns,0.059975
 flu_top_150,max_delays_ns,6.5
 flu_top_150,period_ns,6.66
-flu_top_150,power_mw,254.142
-flu_top_150,setup_slack_ns,0.167397
+flu_top_150,power_mw,254.134
+flu_top_150,setup_slack_ns,0.1675
 flu_top_150,synth_cells,14101
 flu_top_150,timed_endpoints,21853
-flu_top_150,wire_length_um,3.63657e+06
+flu_top_150,wire_length_um,3.6364e+06
 flu_top_eco,bench_cycles_per_fragment,2
 flu_top_eco,bench_latency_cycles,34
 flu_top_eco,bench_power_from_ns,265172
