@@ -78,4 +78,4 @@ top-r21-4,flu_top,"FIFO input gates by their flops",final,not recorded,0.102,0.0
 top-r21-5,flu_top,"drivers of long nets kept in the downsizing",final,not recorded,0.098,0.000,0.257,0 edges short,0,568680,,release_2_1.rst
 top-r21-6,flu_top,"routed transitions judged at 0.535 ns",final,not recorded,0.091,0.000,0.284,0 edges short,0,not recorded,,release_2_1.rst
 top-r21-7,flu_top,"wires over 650 um split after the routed rounds",final,not recorded,-0.000,-0.000,0.303,0 edges short,0,not recorded,,release_2_1.rst
-2026-12-23,release 2.2 clean build,fe782c5,make signoff all steps PASS; --release PASS lane 30 top 32; handoff 31/31; CI 10/10,runs/release_2_2.rst
+top-r22-1,flu_top,"release 2.1 with two nets rerouted on TopMetal1 and TopMetal2 by ECO",final,14101,0.168,0.000,0.060,0 edges short,0,568680,,release_2_2.rst
