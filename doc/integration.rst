@@ -344,8 +344,9 @@ lane's color result register to the top's output queue.
 Each reset is active low, asserted asynchronously and released through a
 synchronizer in its own clock domain. The two may be asserted and released
 in any order, and each then behaves as if alone. Both must be asserted at
-power-up. What each clears is listed below, from *Lisbon-FLU ports and
-registers*, section 6.
+power-up. ``pclk`` may start after the core has left its reset. Until the
+first access the core works with the reset configuration. What each
+clears is listed below, from *Lisbon-FLU ports and registers*, section 6.
 
 =============  ======  ==================================================  ==============================
 Reset          Clock   Clears                                              Keeps
@@ -353,8 +354,11 @@ Reset          Clock   Clears                                              Keeps
 ``rst_n``      clk     FIFO, lanes and output queue. CTRL and the light    Table contents
                        registers return to 0. Sets the error flag in the
                        ``pclk`` domain.
-``presetn``    pclk    The APB state machine and the request               Every core register. A write
-                                                                           already taken is applied whole.
+``presetn``    pclk    The APB state machine and the request. A request    Every core register
+                       that the core's synchronizer has sampled before
+                       ``presetn`` asserts is still taken, so a write is
+                       applied whole and a STATUS read clears FULL_SEEN.
+                       A request cut before that is dropped.
 =============  ======  ==================================================  ==============================
 
 The assertion of ``rst_n`` forces ``frag_ready`` and ``color_valid`` low at
@@ -375,26 +379,32 @@ The first access that the chip may make after each reset is listed below.
 Reset           Port              First access
 ==============  ================  ==============================================================
 ``rst_n``       Fragment link     On the first ``clk`` edge with ``frag_valid`` and ``frag_ready``
-                                  high. ``frag_ready`` stays low until the core is out of reset.
+                                  high, at the earliest the fifth ``clk`` edge after T.
 ``rst_n``       Color link        Fragments accepted before the reset return no color.
                                   ``color_valid`` is low during the reset.
 ``rst_n``       APB               With no access pending, the flag clears by T + 3 and an access
                                   that starts after T + 8 ends normally. One that starts earlier
-                                  may end with ``apb_slverr``. An access pending at the reset, or
-                                  started while the flag is set, ends with ``apb_slverr``.
-                                  An APB reset during the core reset moves T to its own release.
+                                  may end with ``apb_slverr``. An access pending at the reset ends
+                                  with ``apb_slverr``. An access that starts while the flag is set
+                                  ends with ``apb_slverr`` and moves the clear to its end, and
+                                  T + 3 and T + 8 then count from that end. An APB reset during
+                                  the core reset moves T to its own release.
 ``rst_n``       Registers         CTRL and the lights read 0, so no light is enabled and every
                                   color is 0 until they are written. A table write that met the
                                   reset may or may not have been applied.
 ``presetn``     APB               An access may start in the first ``pclk`` cycle after T. It
                                   waits with ``apb_ready`` low until the core's acknowledge is
-                                  low. A write not yet taken by the core is dropped.
+                                  low. A request that the core's synchronizer has sampled before
+                                  ``presetn`` asserts is still taken, so a write is applied whole
+                                  and a STATUS read clears FULL_SEEN. A request cut before that
+                                  is dropped.
 ==============  ================  ==============================================================
 
 Note that a write to CTRL, a light or a table drains the unit and waits for
 space in the output queue, so ``apb_ready`` stays low while ``color_ready``
-is low (*Lisbon-FLU ports and registers*, section 4). An APB master must
-not wait on such a write while it holds the color link stalled.
+is low and the unit holds more than 33 fragments (*Lisbon-FLU ports and
+registers*, section 4). An APB master must not wait on such a write while
+it holds the color link stalled.
 
 6. Power
 ========

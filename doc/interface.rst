@@ -211,11 +211,12 @@ effect as before. A core reset clears FULL_SEEN at once and holds it clear
 until the reset ends. The FIFO is empty from the reset until fragments are
 accepted again, so the first STATUS read after a core reset returns 0
 unless 256 fragments have been accepted since. An APB reset leaves
-FULL_SEEN as it is. The one exception is a STATUS read that the core has
-already decoded when the APB reset cuts the access off: its capture edge
-has cleared the bit, and the value that it captured never reaches
-software. The next STATUS read then returns 0 unless the FIFO has been full
-on an edge since.
+FULL_SEEN as it is. The one exception is a STATUS read that the APB reset
+cuts off after the core's synchronizer has sampled its request. The core
+still takes that read after the reset and its capture edge clears the bit,
+but the value that it captured never reaches software. The next STATUS read
+then returns 0 unless the FIFO has been full on an edge since. A read cut
+before that is dropped and leaves the bit.
 
 A driver that polls STATUS while the rasterizer stalls therefore sees
 FULL_SEEN = 1 on every read while the FIFO stays full, since each capture
@@ -226,8 +227,9 @@ was full on any edge since the previous read.
 ===========================
 
 A fragment is accepted on a rising edge of ``clk`` with ``frag_valid`` and
-``frag_ready`` high. It lands in the input register and goes to the FIFO,
-or past it when the FIFO is empty. The dealer hands fragments to lanes 0,
+``frag_ready`` high. ``frag_valid`` may fall before the fragment is
+accepted. It lands in the input register and goes to the FIFO, or past it
+when the FIFO is empty. The dealer hands fragments to lanes 0,
 1, 2, 3, 0 and so on, at most one per cycle. A lane with N enabled lights
 takes a new fragment at most every max(N, 1) * CYCLES_PER_LIGHT cycles.
 The dealer also holds a fragment while the fragments in flight and the
@@ -241,14 +243,15 @@ the deal order. ``color_valid`` stays high until the color is taken.
 
 ``frag_ready`` is low while the FIFO is full, during a core reset, and
 from the moment the core takes a write request that is ordered with the
-stream until the core sees access pending low through its synchronizer,
-a few ``clk`` cycles after the ``pclk`` side completes that access
-(sections 4 and 5). With a full FIFO, ``frag_ready`` rises on the same
-``clk`` edge as the deal that takes a fragment out of the FIFO, so a
-waiting fragment is accepted on the next edge. A credit freed by a result
-that is loaded into the output register allows a deal on the next edge,
-when the lane next in turn is free. The latency of a fragment is given in
-section 4 of the specification.
+stream until the core has applied the write and sees access pending low
+(sections 4 and 5). A fragment can be accepted again from the fifth
+``clk`` edge after ``rst_n`` rises, and from the fifth or sixth ``clk``
+edge after the ``pclk`` edge that completes the write. With a full FIFO,
+``frag_ready`` rises on the same ``clk`` edge as the deal that takes a
+fragment out of the FIFO, so a waiting fragment is accepted on the next
+edge. A credit freed by a result that is loaded into the output register
+allows a deal on the next edge, when the lane next in turn is free. The
+latency of a fragment is given in section 4 of the specification.
 
 4. Writes and the fragment stream
 =================================
@@ -263,7 +266,10 @@ synchronized signal, access pending, high from its request until it
 completes the access, and the core keeps ``frag_ready`` low until it has
 seen access pending low. The drain
 waits for space in the output queue, so ``apb_ready`` stays low while the
-color link is stalled. Reads and the RR staging write need no drain. A DIR_Z write also waits
+color link is stalled and the unit holds more than 33 fragments. Reads
+need no drain. The RR staging write and a write that its decode ends with
+``apb_slverr`` (section 2) are not ordered. They start no drain and leave
+``frag_ready`` alone. A DIR_Z write also waits
 for the normalization of the new direction, 27 ``clk`` cycles, before it
 is acknowledged.
 
@@ -283,16 +289,15 @@ acknowledge is low. Each signal passes a two-flop synchronizer.
 The length of an access is counted in ``pclk`` cycles from the edge that
 samples its setup phase to the edge on which ``apb_ready`` is high. The
 handshake's core side runs on ``clk``, so the length depends on the core
-clock. It is listed below for ``pclk`` at 20 ns, measured in simulation
-of the RTL with the unit empty over the whole range of phases between the
-two clocks. An ordered write adds the drain (section 4) to these figures,
-and an access around a reset of either domain follows section 6 instead.
+clock. It is listed below for ``pclk`` at 20 ns and the unit empty, at the
+rated ``clk`` frequencies and any phase between the two clocks. An
+ordered write adds the drain (section 4) to these figures, and an access
+around a reset of either domain follows section 6 instead.
 
 =====================================  ===================  ===================
-Access                                 ``clk`` at 7.14 ns   ``clk`` at 6.66 ns
-                                       (140 MHz)            (150 MHz)
+Access                                 ``clk`` at 140 MHz   ``clk`` at 150 MHz
 =====================================  ===================  ===================
-Read, or write other than DIR_Z        8 or 9               8
+Read, or write other than DIR_Z        8 to 10              8 to 10
 DIR_Z write                            17                   16
 =====================================  ===================  ===================
 
@@ -317,19 +322,22 @@ light registers to 0. Table contents are kept.
 The core reset also sets a flag in the ``pclk`` domain asynchronously, so
 a pulse of any length is seen. The flag reaches the ``pclk`` logic through
 a synchronizer. An access that is pending when the flag is seen, or that
-starts while it is set, ends with ``apb_slverr``. Because the flag and the
-acknowledge cross separately, an access ends with ``apb_slverr`` for
-certain when the reset asserts less than 2 ``pclk`` cycles after its
-setup phase, or when the access completes more than 4 ``pclk`` cycles
-after the reset asserts. Between these bounds it may end either way. A light or control write
-in such an access has no lasting effect, because the reset restores those
-registers. A table write in it may or may not have been applied. The
-``pclk`` side clears the flag when it is idle and has seen it set, at most
-3 ``pclk`` cycles after the later of the reset's release and the end of a
-pending access. The slave sees the cleared flag through its synchronizer,
-so an access that starts within 5 ``pclk`` cycles of that point may still
-end with ``apb_slverr``, and one that starts later ends normally. An APB
-reset during a core reset delays the clear until both have ended.
+starts while it is set, ends with ``apb_slverr``. An access pending at a
+core reset ends within 6 ``pclk`` cycles of the reset's assertion. Because
+the flag and the acknowledge cross separately, an access ends with
+``apb_slverr`` for certain when the reset asserts less than 2 ``pclk``
+cycles after its setup phase, or when the access completes more than 4
+``pclk`` cycles after the reset asserts. Between these bounds it may end
+either way. A light or control write in such an access has no lasting
+effect, because the reset restores those registers. A table write in it
+may or may not have been applied. The ``pclk`` side clears the flag when
+it is idle and has seen it set, at most 3 ``pclk`` cycles after the later
+of the reset's release and the end of a pending access. The slave sees the
+cleared flag through its synchronizer, so an access that starts within 5
+``pclk`` cycles of that point may still end with ``apb_slverr``, and one
+that starts later ends normally. An access that starts while the flag is
+set moves the clear to its end, and both bounds then count from that end.
+An APB reset during a core reset delays the clear until both have ended.
 
 After its reset the core takes no request until the flag, seen through a
 synchronizer whose flops reset to 1, has been cleared, and until it has
@@ -340,10 +348,12 @@ never taken.
 -------------
 
 ``presetn`` clears only the ``pclk`` state machine and the request. A
-write that the core has already taken is applied whole, a write not yet
-taken is dropped, and no write is applied in part. After the reset the
-``pclk`` side takes its acknowledge synchronizer as busy (it resets to 1),
-so the next access waits until the core's acknowledge is low.
+request that the core's synchronizer has sampled before ``presetn``
+asserts is still taken after the reset. Such a write is applied whole, and
+such a STATUS read clears FULL_SEEN (section 2.2). A request cut before
+that is dropped. After the reset the ``pclk`` side takes its acknowledge
+synchronizer as busy (it resets to 1), so the next access waits until the
+core's acknowledge is low.
 
 7. Where requests meet
 ======================
@@ -367,13 +377,16 @@ Table write against table reads               Never meet: the write is applied o
 RR staging write against an RR entry write    Ordered by APB: the entry write uses the staged word 0 in force
                                               when the core takes it
 ``color_ready`` low against dealing           The dealer stops while fragments in flight and queued results
-                                              reach 32, so no result is dropped; a pending write then waits
-                                              (``apb_ready`` stays low) until the link moves
+                                              reach 32, so no result is dropped; with more than 33 fragments
+                                              held, a pending ordered write waits (``apb_ready`` stays low)
+                                              until the link moves
 APB access against a core reset               The access ends with ``apb_slverr``; a CTRL or light write has no
                                               lasting effect; a table write may or may not be applied
                                               (section 6.1)
-APB access against an APB reset               A write already taken by the core is applied whole; one not yet
-                                              taken is dropped; none is applied in part (section 6.2)
+APB access against an APB reset               A request that the core's synchronizer has sampled before
+                                              ``presetn`` asserts is still taken, so a write is applied whole
+                                              and a STATUS read clears FULL_SEEN; a request cut before that is
+                                              dropped (section 6.2)
 Fragment against a core reset                 Fragments accepted before the reset give no color after it;
                                               ``frag_ready`` and ``color_valid`` are low during the reset
 Full FIFO against the clearing STATUS read    The capture edge returns the bit as it stood before it and sets
@@ -383,9 +396,10 @@ Read of another register against FULL_SEEN    FULL_SEEN stays as it is; only a S
 Core reset against FULL_SEEN                  Cleared at once and held clear until the reset ends; the first
                                               STATUS read that the cleared flag lets through returns 0, with
                                               IDLE = 1 and both counts 0
-APB reset against FULL_SEEN                   Kept, except after a STATUS read that the core has decoded and
-                                              the reset cuts off: that read has cleared it, and the next read
-                                              returns 0 unless the FIFO has been full since (section 2.2)
+APB reset against FULL_SEEN                   Kept, except after a STATUS read that the core's synchronizer
+                                              has sampled before ``presetn`` asserts: the core still takes it
+                                              and clears the bit, and the next read returns 0 unless the FIFO
+                                              has been full since (section 2.2)
 First access after an APB reset               Ends normally once the core's acknowledge is low, and a STATUS
                                               read returns FULL_SEEN as kept through the reset
 Both resets at once                           Each behaves as alone; the flag clears once both have ended

@@ -78,7 +78,7 @@ Round-half-up shifts below are written rshift(a, n) = (a + 2^(n-1)) >> n.
 For a vector v of three 16-bit components, Q = vx^2 + vy^2 + vz^2. If
 Q < 2^16 the result is (0, 0, 1.0). Otherwise each component is
 clamp(rshift(v_i * y, k + 3), -1.0, +1.0), with y and k from 3.1 for X = Q.
-Each component lies within one LSB of the exact unit vector. The lane
+Each component lies within 1.14 LSB of the exact unit vector. The lane
 normalizes the view vector this way, and the top normalizes each light
 direction when it is written.
 
@@ -198,9 +198,11 @@ Transfer                                 link       1
 =======================================  =========  ===================
 
 The latency through an idle unit is 22 + max(N, 1) cycles, 30 with eight
-lights. A fragment that finds its lane still busy waits up to 4 more
-cycles, so the worst latency of a fragment accepted into an empty FIFO is
-34 cycles with eight lights, within the limit of 36.
+lights. A fragment that finds its lane still busy waits up to
+max(4, P - 4) more cycles, with P = max(N, 1) x ``CYCLES_PER_LIGHT``, so
+the worst latency of a fragment accepted into an empty FIFO is 34 cycles
+with eight lights, within the limit of 36. With N lights the unit
+sustains min(1, 4 / P) fragments a cycle.
 
 Within the lane, edges are counted from the one that loads the port
 registers. The front registers N and V at edge 7 and N.V at edge 8, in
@@ -272,8 +274,9 @@ its size (43,300 cells in synthesis against 43,195, as two counters gain
 a bit each). Throughput halves to one fragment every 4 cycles with eight
 lights, the latency through an idle unit becomes 22 + 2 max(N, 1) cycles
 (38 with eight lights), and the worst latency into an empty FIFO becomes
-50 cycles. Both exceed the limit of 36, so only 1 meets the targets. The
-bench at 2 is recorded in the run record *Bench at CYCLES_PER_LIGHT = 2*.
+50 cycles with eight lights. Both exceed the limit of 36, so only 1 meets
+the targets. The bench at 2 is recorded in the run record *Bench at
+CYCLES_PER_LIGHT = 2*.
 
 The per-fragment front (``flu_front``) shares its multipliers over four
 cycles, because a lane receives a fragment at most once in any four
