@@ -550,10 +550,11 @@ eco_round 9_recover downsize downsize_cells
 # routed again, so the result is extracted and judged once more. New wires
 # were seen to cost a path up to 0.27 ns where most of its cells had
 # changed, so rounds of restore and repair follow, at most five.
-# Routing the changed nets again moves the worst paths by up to 0.015 ns
-# either way, through wires that no size taken back restores, so the routed
-# result is judged with that tolerance on setup and 0.005 ns on hold.
-set setup_tolerance 0.015
+# Routing the changed nets again moves the worst paths by up to 0.025 ns
+# either way at the kit's cut resistance, through wires that no size taken
+# back restores, so the routed result is judged with that tolerance on
+# setup and 0.005 ns on hold.
+set setup_tolerance 0.025
 set hold_tolerance  0.005
 
 proc shortfalls {figures} {

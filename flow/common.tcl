@@ -169,8 +169,45 @@ proc read_constraints {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  source $::platform/setRC.tcl
+  set_parasitic_rc
   set_dont_use $dont_use_cells
+}
+
+# The platform's correlation values put 2 ohms on Via1 to Via4, a tenth of
+# the kit's, and a wire of many cuts then reads fast. Every cut takes the
+# kit's own resistance from the technology LEF, as sign-off extracts it.
+proc set_parasitic_rc {} {
+  global tech_lef
+  source $::platform/setRC.tcl
+  set source [open $tech_lef]
+  set text [read $source]
+  close $source
+
+  set cuts {}
+  set name ""
+  set type ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line match name]} {
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line match type]} {
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line match ohms]} {
+      dict set cuts $name $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line match end] && $end eq $name} {
+      set name ""
+      set type ""
+    }
+  }
+  foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $cuts $via]} {
+      error "no resistance of $via in $tech_lef"
+    }
+    set ohms [dict get $cuts $via]
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    set stored [[[ord::get_db_tech] findLayer $via] getResistance]
+    if {abs($stored - $ohms) > 1e-6 * $ohms} {
+      error "$via holds $stored ohms, not the kit's $ohms"
+    }
+  }
 }
 
 # Electrical repair passes over a port under case analysis, and the test

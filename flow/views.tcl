@@ -29,7 +29,7 @@ close $sink
 set ::clock_tree_built 1
 read_sdc $filtered
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_parasitic_rc
 extract_corners $results/views_$view_corner.spef [lindex [split $view_corner _] 0]
 
 write_timing_model -library_name flu_lane_$view_corner $::env(VIEW_LIB)
