@@ -43,7 +43,7 @@ hold-buffers:
 
 channels:
 	python3 scripts/flat_channels.py --lef $(FLAT_LEFS) --lane-lef $(LANE)/flu_lane.lef \
-	  --lane-def $(LANE)/5_gpl.def --top-def $(TOP)/final.def --outline-held
+	  --lane-def $(LANE)/5_gpl.def --top-def $(TOP)/final.def
 
 # Every check runs, and the target fails if any of them did.
 flat-all:

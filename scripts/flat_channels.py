@@ -12,9 +12,7 @@ import sys
 from flat_layout import Def, LayoutError, is_block, placed_box, placed_point, read_lef
 
 # The specification's outline rule and channel width. Utilization is given
-# to the percent, so 51.5% up to 52.5% meets it. A lane that keeps an
-# earlier release's outline and abstract, as release 2.1 keeps release
-# 2.0's, may only stay under it.
+# to the percent, so 51.5% up to 52.5% meets it.
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 CHANNEL_MAX = 60.0
@@ -98,8 +96,6 @@ def main():
     parser.add_argument("--lane-lef", required=True, help="abstract of the lane")
     parser.add_argument("--lane-def", required=True, help="the lane after its first (global) placement")
     parser.add_argument("--top-def", required=True, help="the routed top")
-    parser.add_argument("--outline-held", action="store_true",
-                        help="the lane keeps an earlier release's outline, so only the upper bound holds")
     arguments = parser.parse_args()
 
     misses = []
@@ -114,10 +110,7 @@ def main():
         print(f"FIGURE lane_first_utilization_without_spares {share - spare_area / core_area:.4f}")
         print(f"note: cells {cell_area:.0f} um2 with {spare_area:.0f} um2 of spare cells, "
               f"tables {macro_area:.0f} um2, core {core_area:.0f} um2")
-        if arguments.outline_held:
-            if share > UTILIZATION + UTILIZATION_TOLERANCE:
-                misses.append(f"lane_first_utilization {share:.4f} is over {UTILIZATION:.0%}")
-        elif abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
+        if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
             misses.append(f"lane_first_utilization {share:.4f} is not {UTILIZATION:.0%}")
 
         # Channels between lanes
