@@ -328,9 +328,9 @@ doc/flu_top.png: $(TOP)/final.def flow/image.tcl
         synth-top floorplan-top gpl-top place-top check-floorplan images \
         cts-lane grt-lane route-lane recover-lane final-lane cts-top grt-top route-top recover-top final-top \
         early-lane early-top bench-signoff signoff signoff-lane signoff-top ci clean \
-        prove-spacing check-abstract compare-timers
+        prove-spacing check-abstract compare-timers endpoints
 
-all: final-lane views-lane final-top release-eco equiv-lane check-floorplan images
+all: final-lane views-lane final-top endpoints equiv-lane check-floorplan images
 
 synth-lane:     $(LANE)/1_synth.v
 floorplan-lane: $(LANE)/2_floorplan.odb
@@ -390,15 +390,19 @@ SIGNOFF_THREADS ?= 10
 signoff-lane: $(LANE)/final.gds $(LANE_VIEWS)
 	signoff run signoff/flu_lane_150.toml -D lane=$(LANE) --record --out $(BUILD)/signoff_lane -j $(SIGNOFF_THREADS)
 signoff-top: $(TOP)/final.gds $(LANE)/final.gds $(LANE_VIEWS)
-	signoff run signoff/flu_top_150.toml -D lane=$(LANE) -D top=$(TOP) -D start=$(START_TOP) --record \
+	signoff run signoff/flu_top_150.toml -D lane=$(LANE) -D top=$(TOP) --record \
 	  --out $(BUILD)/signoff_top -j $(SIGNOFF_THREADS)
 
 # The flow's slack at every endpoint of the routed levels, against sign-off's
-# at the worst of its own, from the sign-off runs above.
+# at the worst of its own, from the sign-off runs above. The flow writes
+# the endpoints with the levels, so a check run finds them or fails.
+ifeq ($(CHECK_ONLY),)
 $(LANE)/endpoints.txt: $(LANE)/final.def scripts/flow_endpoints.tcl
 	$(call place_route,scripts/flow_endpoints.tcl,$(LANE),endpoints,ENDPOINTS_FILE=$@)
 $(TOP)/endpoints.txt: $(TOP)/final.def scripts/flow_endpoints.tcl
 	$(call place_route,scripts/flow_endpoints.tcl,$(TOP),endpoints,ENDPOINTS_FILE=$@)
+endif
+endpoints: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
 
 compare-timers: $(LANE)/endpoints.txt $(TOP)/endpoints.txt
 	python3 scripts/compare_timers.py --flow $(LANE)/endpoints.txt --signoff $(BUILD)/signoff_lane/timing/func \
@@ -440,29 +444,25 @@ slew-cause: $(TOP)/final.def
 	python3 scripts/slew_cause.py table --signoff $(SLEW_CAUSE_RUN) --flow $(TOP) --pins $(TOP)/slew_cause_pins.txt \
 	  --libraries $(LANE) --threads $(PNR_THREADS)
 
-# The whole sign-off of release 2.2: both levels to GDS as release 2.1
-# built them, matched to its records, the ECO of the top, the command at
-# both levels and every own check. The steps read the lane and the edited
-# top through a run with CHECK_ONLY set, so none of them can start the flow.
-# The placement checks read the start, whose placement the edit keeps. Each
-# step runs, whatever the ones before it gave, and the target fails if any
-# of them failed.
-RELEASE_RUN = $(MAKE) --no-print-directory CHECK_ONLY=1 TOP=$(ECO_TOP) PLACED_TOP=$(START_TOP) \
-  SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=$(ECO_BUILD)/scan_check FLAT=$(ECO_BUILD)/flat \
-  BASE_EDITED=$(ECO_TOP)/final.def HANDOFF=$(ECO_BUILD)/handoff \
-  MUTANTS_LANE=$(BUILD)/signoff_lane MUTANTS_TOP=$(BUILD)/signoff_top
+# The whole sign-off: both levels to GDS, the command at both levels and
+# every own check. The steps read the levels through a run with CHECK_ONLY
+# set, so none of them can start the flow. Each step runs, whatever the
+# ones before it gave, and the target fails if any of them failed. The
+# activity check's mutants come from the whole runs.
+CHECK_RUN = $(MAKE) --no-print-directory CHECK_ONLY=1 MUTANTS_LANE=$(BUILD)/signoff_lane \
+  MUTANTS_TOP=$(BUILD)/signoff_top
 
 SIGNOFF_STEPS := signoff-lane signoff-top flat-all scan-check reset-check prove-spacing check-floorplan \
-                 check-abstract check-spares base-check eco-wires equiv-lane compare-timers \
+                 check-abstract check-spares base-check equiv-lane compare-timers \
                  activity-check activity-mutants
 
-signoff: final-lane views-lane final-top release-eco
+signoff: final-lane views-lane final-top endpoints
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "==== $$step"; \
 	  case $$step in \
 	    equiv-lane) $(MAKE) --no-print-directory $$step || failed="$$failed $$step";; \
-	    *) $(RELEASE_RUN) $$step || failed="$$failed $$step";; \
+	    *) $(CHECK_RUN) $$step || failed="$$failed $$step";; \
 	  esac; \
 	done; \
 	echo "==== summary"; \
@@ -471,9 +471,9 @@ signoff: final-lane views-lane final-top release-eco
 	done; \
 	test -z "$$failed"
 
-# Hand-off views of release 2.2
-handoff: release-eco
-	$(RELEASE_RUN) handoff-views
+# Hand-off views of the levels as they stand
+handoff: final-lane views-lane final-top
+	$(CHECK_RUN) handoff-views
 
 ci: bench-signoff reset-check prove-spacing gpl-lane equiv-lane early-lane early-top check-floorplan activity-check activity-mutants
 
@@ -484,5 +484,4 @@ include tests/formal/formal.mk
 include scripts/handoff.mk
 include scripts/release.mk
 include scripts/spares.mk
-include scripts/slew_eco.mk
 include scripts/activity.mk

@@ -4,7 +4,7 @@
 
 # Both targets read the routed DEFs as they stand and never start the
 # flow. BASE_BUILD and BASE_RECORDS point them at other folders.
-RELEASE      ?= 2.1
+RELEASE      ?= 2.3
 BASE_BUILD   ?= $(BUILD)
 BASE_RECORDS ?= release/$(RELEASE)
 BASE_LEVELS  := flu_lane flu_top
@@ -19,23 +19,12 @@ base-record:
 	    -o $(BASE_RECORDS)/$$level.base || exit 1; \
 	done
 
-# Every level is compared, whatever the one before it gave. BASE_EDITED
-# names a top with a metal-only edit of that base, which is compared on its
-# cells alone, since its wires differ by design.
-BASE_EDITED ?=
-
+# Every level is compared, whatever the one before it gave.
 base-check:
 	@failed=0; for level in $(BASE_LEVELS); do \
 	  python3 scripts/base_layers.py check --def $(BASE_BUILD)/$$level/final.def \
 	    --record $(BASE_RECORDS)/$$level.base --kit $(BASE_KIT) --tools '$(TOOL_RELEASES)' \
 	    || failed=$$((failed + 1)); \
 	done; \
-	checked=$(words $(BASE_LEVELS)); \
-	if test -n "$(BASE_EDITED)"; then \
-	  checked=$$((checked + 1)); \
-	  python3 scripts/base_layers.py check --cells-only --def $(BASE_EDITED) \
-	    --record $(BASE_RECORDS)/flu_top.base --kit $(BASE_KIT) --tools '$(TOOL_RELEASES)' \
-	    || failed=$$((failed + 1)); \
-	fi; \
-	echo "$$(( checked - failed )) passed, $$failed failed"; \
+	echo "$$(( $(words $(BASE_LEVELS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -2,6 +2,9 @@
 # slew_eco.mk : release 2.2, the top's transition pins mended in metal
 # ============================================================================
 
+# The Makefile of release 2.2's commit (fe782c5) includes this file. Later
+# layouts need no such edit, and their Makefile leaves it out.
+
 # The start is the routed top that the committed flow builds, which is
 # release 2.1's: its inputs are release 2.1's, and both levels are matched
 # to release 2.1's base layer records before the edit. The lane is the

@@ -7,49 +7,15 @@ design  = "designs/flu_top.json"
 # Every tool's time-out is stretched for the die's size.
 patience = 3
 
-# The lane is the one that its own run of the grade signed off. The top is
-# release 2.1's routed top with the transition ECO of release 2.2, and its
-# start is release 2.1's top as the committed flow rebuilds it.
+# The lane is the one that its own run of the grade signed off.
 [vars]
-lane  = "build/flu_lane"
-top   = "build/release_2_2/flu_top"
-start = "build/flu_top"
+lane = "build/flu_lane"
+top  = "build/flu_top"
 
 [files]
 synth = "$top/1_synth.v"
 def   = "$top/final.def"
 gds   = "$top/final.gds"
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-# The edit reroutes two nets of the routed release 2.1 top in metal alone, so
-# every cell, place and fill cell of the start must stand.
-[frozen]
-start = "$start/final.def"
-keep  = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# The edit lists two nets, and every other net is held while they are
-# routed. The bound allows two more nets a listed net, as release 1.3's did.
-[[goal]]
-figure = "nets_rerouted"
-max    = 6
 
 # ----------------------------------------------------------------------------
 # Modes
