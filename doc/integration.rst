@@ -815,20 +815,123 @@ at the ports are release 2.1's.
 The chip takes again the top's stream, its DEF and its SPEF, which differ
 from release 2.1 in those two nets alone, on Metal2 to TopMetal2. The
 lane's stream and views, the netlists and the test patterns of release
-2.1 stand. The hand-off's top SPEF is the flow's extraction, which holds
-the platform's 2 ohms a cut on Via1 to Via4; sign-off extracts with the
-kit's 20 ohms, and a chip-level extraction should use the kit's values
-too (specification, section 13.1).
+2.1 stand. Release 2.2's hand-off SPEF of the top holds the platform's 2
+ohms a cut on Via1 to Via4. From release 2.3 every hand-off SPEF takes the
+kit's values (section 15).
 
-15. Open points
+15. Release 2.3
 ===============
 
-Both levels of release 2.0 pass sign-off at the grade's limits, and no
-target of the unit is open (run record *Release 2.0: the 150 MHz speed
-grade*). Sections 2 to 8 give the figures of release 1.0's layout where
-sections 10 to 14 do not restate them. The two transition items that
-left release 2.1's top open are closed in release 2.2 (section 14). The
-following were not run, or are left to the chip:
+Release 2.3 has the RTL, ports, registers, port budgets and outlines of
+release 2.2, and both levels are laid out afresh. Both abstracts equal
+release 2.0's records. The chip takes every view again: the streams,
+netlists, Liberty views, SPEF, constraints and clock reports, and new
+test patterns, because the scan chains are stitched by location in each
+new placement.
+
+15.1 Parasitics
+---------------
+
+Every SPEF of the hand-off is the flow's extraction with the kit's cut
+resistances (20 ohms on Via1 to Via4, 4 ohms on TopVia1 and 2.2 ohms on
+TopVia2) and its nominal rules, scaled by 1.12 and 0.88 for the slow and
+fast corners as section 2.1 gives. On the same wires this extraction reads
+1% to 10% more capacitance than sign-off's, so the flat figures below err
+on the safe side. A chip-level extraction should use the kit's cut values
+too.
+
+15.2 Layout of record
+---------------------
+
+Both levels end in SIGNOFF PASS. The figures of the two whole sign-off
+runs and of ``make hold-buffers`` are listed below.
+
+==========  ==============  ==========  ==========  ==============  ===============
+Level       Checks passed   Setup (ns)  Hold (ns)   Static IR drop  Hold buffers
+                                                                    (of cell area)
+==========  ==============  ==========  ==========  ==============  ===============
+flu_lane    29              0.067       0.060       0.15%           0.78%
+flu_top     30              0.132       0.075       0.15%           1.65%
+==========  ==============  ==========  ==========  ==============  ===============
+
+Flat over both levels the worst setup is +0.028 ns at the slow corner, the
+narrowest lane link +0.584 ns, and the worst hold +0.075 ns at the fast
+corner (``make flat-timing``). At the ports the slow corner leaves
++0.131 ns of setup slack on the inputs and +0.182 ns on the outputs, and
+the fast corner +0.148 ns and +0.167 ns of hold slack
+(``reports/sdc_func_source.slack`` of the hand-off).
+
+15.3 Clock latency
+------------------
+
+The latency from the block's ``clk`` pin, flat over both levels, is
+listed below in ns, from ``clock_slow.rpt``, ``clock_typ.rpt`` and
+``clock_fast.rpt`` of ``make flat-clock``, whose slow and fast reports the
+hand-off copies into ``clock/``. Insertion and mean are defined as in
+section 3.2.
+
+==================  =====  ==========  ========  ==========  ========  ==========  ========
+Group               Sinks  Insertion,  Mean,     Insertion,  Mean,     Insertion,  Mean,
+                           slow        slow      typical     typical   fast        fast
+==================  =====  ==========  ========  ==========  ========  ==========  ========
+``u_lane0`` flops   3,220  3.970       3.714     2.468       2.321     1.635       1.526
+``u_lane0`` tables  4      3.872       3.618     2.397       2.248     1.561       1.472
+``u_lane1`` flops   3,220  3.981       3.724     2.469       2.322     1.634       1.525
+``u_lane1`` tables  4      3.882       3.628     2.399       2.249     1.560       1.471
+``u_lane2`` flops   3,220  3.956       3.700     2.460       2.313     1.632       1.523
+``u_lane2`` tables  4      3.857       3.604     2.389       2.240     1.558       1.469
+``u_lane3`` flops   3,220  3.971       3.715     2.468       2.321     1.635       1.526
+``u_lane3`` tables  4      3.872       3.618     2.397       2.248     1.562       1.472
+Top flops           4,541  4.176       3.742     2.565       2.319     1.662       1.515
+FIFO macros         8      3.916       3.662     2.417       2.263     1.582       1.486
+==================  =====  ==========  ========  ==========  ========  ==========  ========
+
+The totals are compared below with the limits. All 57 figures that the
+run judges were within their limits.
+
+=====================================  ======  =======  ======  ========
+Figure (ns)                            Slow    Typical  Fast    Limit
+=====================================  ======  =======  ======  ========
+Insertion to any sink                  4.176   2.565    1.662   5.1
+Skew over all sinks                    0.410   0.225    0.127   0.6
+Skew inside a lane (worst lane)        0.200   0.125    0.099   0.3
+Spread of the four lane clock pins     0.014   0.011    0.007   0.1
+Top sinks against the lanes' mean      0.029   0.000    0.009   0.1
+=====================================  ======  =======  ======  ========
+
+``pclk`` reaches the 94 flops of the APB slave with a mean of 0.761 ns and
+an insertion of 0.804 ns at the slow corner, and 0.327 ns and 0.345 ns at
+the fast corner (the routed top alone, ``10_final_clock.txt``).
+
+The chip's tree is balanced as section 3.3 describes, against a mean
+arrival at the top's own registers of 3.742 ns (slow) and 1.515 ns (fast)
+on ``clk``, and 0.761 ns and 0.327 ns on ``pclk``. The insertion inside
+the unit, 4.176 ns at the slow corner, meets the 5.1 ns limit alone.
+
+The clock-tree-path arcs of the top's Liberty views at zero input slew
+(rising edge) are listed below. They are estimates, and the flat figures
+above are the ones to balance against.
+
+=========  ========  ==================  ==================
+Clock      Corner    Min path (ns)       Max path (ns)
+=========  ========  ==================  ==================
+``clk``    slow      3.424 (estimate)    3.832 (estimate)
+``clk``    typical   2.139 (estimate)    2.361 (estimate)
+``clk``    fast      1.414 (estimate)    1.539 (estimate)
+``pclk``   slow      0.637 (estimate)    0.646 (estimate)
+``pclk``   typical   0.411 (estimate)    0.417 (estimate)
+``pclk``   fast      0.288 (estimate)    0.293 (estimate)
+=========  ========  ==================  ==================
+
+16. Open points
+===============
+
+Both levels of release 2.3 pass sign-off at the grade's limits. One
+target of the unit is open: the lane's first placement fills 51.3% of its
+core against the 52% of the plan, because the lane keeps release 2.0's
+outline and the top's die is derived from it. Sections 2 to 8 give the
+figures of release 1.0's layout where sections 10 to 15 do not restate
+them. The following were not run, or are left to the chip:
 
 * LVS of the top's stream with the lane's contents in place. Sign-off
   checks the lane's stream alone and takes the lane as a black box in the

@@ -956,6 +956,9 @@ Release  Commit                       Made as                             Change
 2.2      ``fe782c5``                  Metal-only ECO of the release 2.1   Two transition pins of the top
                                       top, rebuilt from the flow          (section 13), lane, netlist and
                                                                           base layers of release 2.1
+2.3      ``ba6ca3d``                  Full implementation of both levels  The kit's via resistances in every
+                                      from RTL                            stage (section 14), RTL, ports and
+                                                                          registers of release 2.2
 =======  ===========================  ==================================  ===================================
 
 Release 1.1 kept the RTL and scripts of release 1.0, so that they still
@@ -992,6 +995,12 @@ builds both levels from scratch as release 2.1 did, matches them to the
 base layer records in ``release/2.1`` and only then runs the edit and the
 sign-off of both levels with every own check. Its run record is *Release
 2.2: the top's transition items closed by ECO*.
+
+Release 2.3 is a new implementation of both levels from the RTL of
+release 2.2, and ``make signoff`` builds both levels from scratch. The
+edit stage of release 2.2 leaves the main line and stays buildable from
+that release's commit. Its run record is *Release 2.3: the kit's cut
+resistances in every stage*.
 
 11. Release 2.0: 150 MHz grade
 ==============================
@@ -1540,11 +1549,10 @@ shielded and the edge degrades along the wire, by 0.44 and 0.40 ns.
 The same extraction with the kit's cut values reads 0.640 and 0.598 ns at
 the two pins, within 0.01 ns of sign-off.
 
-The next base layer is to extract with the kit's cut resistances at every
-stage, and to read the constraints again once the wires are loaded, so
-that the port budgets' reference is taken from the routed tree. Neither is
-made in release 2.2, because either would move every repeater of the
-routed setup rounds.
+From release 2.3 the flow extracts with the kit's cut resistances at
+every stage (section 14.1). The constraints are still read before the
+wires are loaded, so the port budgets' reference is taken from the
+placed tree.
 
 13.2 Edit
 ---------
@@ -1585,3 +1593,58 @@ the bench's activity dump over the idle case, a core reset in mid-traffic
 and the traffic window of the workload run, and compares them with the
 counts that the load conditions of section 12.5 give from the stimulus and
 the ports.
+
+14. Release 2.3: the kit's via resistance in every stage
+========================================================
+
+Release 2.3 has the RTL, constraints and outlines of release 2.2, and
+both levels are laid out afresh with the parasitics below.
+
+14.1 Parasitics
+---------------
+
+Every stage that reads the constraints, and the lane's timing views,
+takes the platform's layer resistance and capacitance for its estimates
+and then each cut's resistance from the technology LEF, so the flow's
+estimates, repairs and extractions see the cuts that sign-off sees. The
+values are listed below.
+
+========================  ==================
+Cut                       Resistance a cut
+========================  ==================
+Via1 to Via4              20 ohms
+TopVia1                   4 ohms
+TopVia2                   2.2 ohms
+========================  ==================
+
+The final extraction of each level uses the kit's nominal rules and
+writes the slow and fast corners with the capacitance scaled by 1.12 and
+0.88. The flat clock and timing checks and the hand-off's SPEF read these
+files. On the same wires the flow's extraction gives 1% to 10% more
+capacitance than sign-off's, so the flow's slack and the flat figures lie
+up to 0.15 ns on the safe side of sign-off's.
+
+14.2 Clock
+----------
+
+The flat run of record gives the figures below, from ``make flat-clock``.
+
+========================================  ======  =====  =======  =====
+Quantity                                  Target  Slow   Typical  Fast
+========================================  ======  =====  =======  =====
+Insertion to the latest sink (ns)         5.1     4.176  2.565    1.662
+Skew over every core sink (ns)            0.6     0.410  0.225    0.127
+Skew inside a lane, worst lane (ns)       0.3     0.200  0.125    0.099
+Spread of the four lane clock pins (ns)   0.1     0.014  0.011    0.007
+Top sinks against the lanes' mean (ns)    0.1     0.029  0.000    0.009
+========================================  ======  =====  =======  =====
+
+14.3 Lane utilization
+---------------------
+
+The lane keeps release 2.0's outline, 1,393.44 x 1,277.64 um, and the top's
+die is derived from it (section 7.2). Release 2.1's clock gating left the
+lane fewer cells, so its first placement fills 51.3% of the core, under
+the 51.5% to 52.5% of section 7.1. The item is open. A lane sized for 52%
+would shrink the top's die and change the abstract that chip integration
+holds.

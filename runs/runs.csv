@@ -79,3 +79,8 @@ top-r21-5,flu_top,"drivers of long nets kept in the downsizing",final,not record
 top-r21-6,flu_top,"routed transitions judged at 0.535 ns",final,not recorded,0.091,0.000,0.284,0 edges short,0,not recorded,,release_2_1.rst
 top-r21-7,flu_top,"wires over 650 um split after the routed rounds",final,not recorded,-0.000,-0.000,0.303,0 edges short,0,not recorded,,release_2_1.rst
 top-r22-1,flu_top,"release 2.1 with two nets rerouted on TopMetal1 and TopMetal2 by ECO",final,14101,0.168,0.000,0.060,0 edges short,0,568680,,release_2_2.rst
+lane-r23-1,flu_lane,"the kit's cut resistances in every stage",9_recover (stopped),45172,0.027,0.000,0.046,0 edges short,0,701830,0.513,release_2_3.rst
+lane-r23-x1,flu_lane,"as lane-r23-1, the repair's area price raised from the routed repair on",final,45172,0.033,0.000,0.044,0 edges short,0,702900,0.513,release_2_3.rst
+lane-r23-x2,flu_lane,"as lane-r23-1, the repair's area price raised from the first placement on",final,45172,-0.050,-0.000,0.062,not recorded,0,700037,not recorded,release_2_3.rst
+lane-r23-2,flu_lane,"recovery tolerance 0.025 ns",final,45172,0.067,0.000,0.060,0 edges short,0,701743,0.513,release_2_3.rst
+top-r23-1,flu_top,"built against the lane-r23-2 views",final,14091,0.132,0.000,0.075,0 edges short,0,571979,,release_2_3.rst

@@ -19,18 +19,18 @@ flu_lane_150,bench_cycles_per_fragment,2
 flu_lane_150,bench_latency_cycles,34
 flu_lane_150,bench_power_from_ns,240812
 flu_lane_150,bench_power_to_ns,262132
-flu_lane_150,cell_area_um2,696343
+flu_lane_150,cell_area_um2,701743
 flu_lane_150,core_area_um2,1.72341e+06
 flu_lane_150,die_area_um2,1.78031e+06
 flu_lane_150,excepted_endpoints,0
 flu_lane_150,exceptions,1
-flu_lane_150,hold_slack_ns,0.058183
+flu_lane_150,hold_slack_ns,0.059832
 flu_lane_150,period_ns,6.66
-flu_lane_150,power_mw,55.0672
-flu_lane_150,setup_slack_ns,0.052575
+flu_lane_150,power_mw,55.789
+flu_lane_150,setup_slack_ns,0.067027
 flu_lane_150,synth_cells,45172
 flu_lane_150,timed_endpoints,13520
-flu_lane_150,wire_length_um,2.17897e+06
+flu_lane_150,wire_length_um,2.1905e+06
 flu_top,bench_cycles_per_fragment,2
 flu_top,bench_latency_cycles,34
 flu_top,bench_power_from_ns,265172
@@ -52,19 +52,19 @@ flu_top_150,bench_cycles_per_fragment,2
 flu_top_150,bench_latency_cycles,34
 flu_top_150,bench_power_from_ns,240812
 flu_top_150,bench_power_to_ns,262132
-flu_top_150,cell_area_um2,568680
+flu_top_150,cell_area_um2,571979
 flu_top_150,core_area_um2,1.24119e+07
 flu_top_150,die_area_um2,1.25682e+07
 flu_top_150,excepted_endpoints,460
 flu_top_150,exceptions,8
-flu_top_150,hold_slack_ns,0.059975
+flu_top_150,hold_slack_ns,0.074706
 flu_top_150,max_delays_ns,6.5
 flu_top_150,period_ns,6.66
-flu_top_150,power_mw,254.134
-flu_top_150,setup_slack_ns,0.1675
-flu_top_150,synth_cells,14101
+flu_top_150,power_mw,257.701
+flu_top_150,setup_slack_ns,0.132115
+flu_top_150,synth_cells,14091
 flu_top_150,timed_endpoints,21853
-flu_top_150,wire_length_um,3.6364e+06
+flu_top_150,wire_length_um,3.67947e+06
 flu_top_eco,bench_cycles_per_fragment,2
 flu_top_eco,bench_latency_cycles,34
 flu_top_eco,bench_power_from_ns,265172
