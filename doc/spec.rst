@@ -1620,9 +1620,9 @@ TopVia2                   2.2 ohms
 The final extraction of each level uses the kit's nominal rules and
 writes the slow and fast corners with the capacitance scaled by 1.12 and
 0.88. The flat clock and timing checks and the hand-off's SPEF read these
-files. On the same wires the flow's extraction gives 1% to 10% more
-capacitance than sign-off's, so the flow's slack and the flat figures lie
-up to 0.15 ns on the safe side of sign-off's.
+files. On the same wires the flow's extractor gives 1% to 10% more
+capacitance than the one that sign-off runs, so the flow's slack and the
+flat figures lie up to 0.15 ns on the safe side of sign-off's.
 
 14.2 Clock
 ----------

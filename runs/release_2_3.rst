@@ -160,8 +160,17 @@ and the flow's gives 1% to 10% more capacitance, in three to four times
 as many coupling elements. With the kit's cuts that capacitance weighs
 more than before, and the flow is pessimistic by up to 0.09 ns on the
 lane's longest paths and 0.145 ns at the top. The flat figures, which read
-the flow's SPEF, are pessimistic in the same way. The reason the flow's
-extraction finds more coupling was not found.
+the flow's SPEF, are pessimistic in the same way.
+
+The two extractions run different tools on the same command: the flow's
+stages run the place-and-route tool's extractor, and sign-off runs
+OpenROAD's. In scratch sessions the lane's routed DEF, read with the
+kit's LEF files and cut values and the same rules file, gave the flow's
+SPEF with the place-and-route tool (every listed net equal to the flow's
+own) and sign-off's SPEF with OpenROAD (every listed net equal to
+sign-off's, 50.6 MB against 71.4 MB). The extractor, not the layout or the
+settings, makes the difference. The flow keeps its own tool's extraction,
+which errs on the safe side (the tools' notes, ``tools/README.rst``).
 
 The transitions agree within 0.005 ns at every listed pin of the lane and
 of the top, except the top's scan-enable tree (``rebuffer7`` to
@@ -212,7 +221,8 @@ of ``e8b1c79``, which differs from ``ba6ca3d`` only in
   gating. A lane sized for 52% would change the top's die, which is
   derived from the lane's size, and the abstract that chip integration
   holds. Listed in ``tb/pending``.
-* The cause of the extra coupling in the flow's extraction (section 5).
+* The flow's extraction stays up to 0.15 ns pessimistic against sign-off's
+  (section 5).
 * Not run, as in release 2.2: the kit's extra DRC and density rules, scan
   capture and ATPG, a flat IR analysis, DRC and LVS of the lanes inside the
   top, and idle power of the new levels.
