@@ -263,15 +263,14 @@ acknowledges it. Every fragment accepted before the access completes uses
 the old value and every one accepted after it uses the new. To keep this
 true across the clock crossing, the ``pclk`` side holds a third
 synchronized signal, access pending, high from its request until it
-completes the access, and the core keeps ``frag_ready`` low until it has
-seen access pending low. The drain
-waits for space in the output queue, so ``apb_ready`` stays low while the
-color link is stalled and the unit holds more than 33 fragments. Reads
-need no drain. The RR staging write and a write that its decode ends with
-``apb_slverr`` (section 2) are not ordered. They start no drain and leave
-``frag_ready`` alone. A DIR_Z write also waits
-for the normalization of the new direction, 27 ``clk`` cycles, before it
-is acknowledged.
+completes the access. Section 3 gives how long ``frag_ready`` stays low
+for an ordered write. The drain waits for space in the output queue, so
+``apb_ready`` stays low while the color link is stalled and the unit
+holds more than 33 fragments. Reads need no drain. The RR staging write
+and a write that its decode ends with ``apb_slverr`` (section 2) are not
+ordered. They start no drain and leave ``frag_ready`` alone. A DIR_Z
+write also waits for the normalization of the new direction, 27 ``clk``
+cycles, before it is acknowledged.
 
 5. APB clock crossing
 =====================
