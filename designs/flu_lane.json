@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=half",
       "+test=full_seen",
-      "+test=credit"
+      "+test=credit",
+      "+test=held_write"
     ],
     "instance": "dut.u_lane0"
   },

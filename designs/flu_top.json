@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=half",
       "+test=full_seen",
-      "+test=credit"
+      "+test=credit",
+      "+test=held_write"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1608,6 +1608,84 @@ def idle():
 
 
 # ----------------------------------------------------------------------------
+# Run: ordered writes behind a stalled color link
+# ----------------------------------------------------------------------------
+def held_write():
+    case = Case("held_write", 3939, watchdog_us=900, recurring=False)
+    rng = case.rng
+    case.load_tables(random_tables(rng))
+    program_scene(case, scene_lights(rng))
+    case.ctrl(8, SCENE_SELECTS)
+    case.held_changed = []
+
+    def held(count, write, waiting=0):
+        """count fragments taken behind a stalled color link and left until
+        every result owed has reached the output queue, so that the lanes
+        are idle with the rest still in the FIFO. Then an ordered write,
+        which must wait for the FIFO to empty through the link and leaves
+        every fragment taken before it with the old configuration. waiting
+        more fragments are offered during the write and are taken after it."""
+        case.ready(0)
+        first = len(case.frags)
+        old = case.epoch()
+        case.random_fragments(count + waiting, e0=old, window=2)
+        case.traffic(first + count)
+        case.op(OP_WAIT_ACCEPTED, count=first + count)
+        case.op(OP_IDLE, count=200)
+        write()
+        new = case.epoch()
+        assert new == old + 1
+
+        # The fragments that wait in the FIFO must tell the two
+        # configurations apart, or the run could not show a write applied
+        # before they left it
+        in_fifo = range(first + min(count, model.IN_FLIGHT_CAPACITY), first + count)
+        changed = 0
+        for index in in_fifo:
+            quat, view = case.frags[index][:2]
+            colors = [model.shade(quat, view, *copy.deepcopy(case.epochs[e])) for e in (old, new)]
+            changed += colors[0] != colors[1]
+        assert changed >= len(in_fifo) // 4, (count, changed)
+        case.held_changed.append((len(in_fifo), changed))
+
+        case.op(OP_IDLE, count=300)
+        if waiting:
+            case.traffic()
+            case.op(OP_IDLE, count=300)
+        case.ready(256)
+        case.op(OP_WAIT_APB)
+        case.drain()
+
+    # Unit full, so frag_ready is already low for lack of space: a light's
+    # color, with fragments waiting at the port through the write
+    case.phase(500)
+    held(model.UNIT_CAPACITY, lambda: case.write(light_addr(0, DIFFUSE), 0x3CC80F, background=True), waiting=24)
+
+    # FIFO part full, so only the write's hold takes frag_ready low: a
+    # light direction, which goes through the normalizer
+    case.phase(501)
+    held(150, lambda: case.write(light_addr(2, DIR_Z), (s16(-0.45 * UNIT) & 0xFFFF) | (0x5A5A << 16),
+                                 background=True), waiting=12)
+
+    # The control register, with a smaller light count
+    case.phase(502)
+    held(90, lambda: case.write(model.CTRL_ADDR,
+                                ctrl_word(5, [(model.SEL_NL, 1), (model.SEL_NH, 0), (model.SEL_VH, 0), (model.SEL_NV, 0)]),
+                                background=True))
+
+    # A table entry that the held fragments read most
+    def table_write():
+        entry = hottest_entry(case, model.TABLE_D1, range(len(case.frags) - 120, len(case.frags)))
+        case.write(table_addr(model.TABLE_D1, entry), scalar_word(4095, -2048, 0x3C), background=True)
+
+    case.phase(503)
+    held(model.UNIT_CAPACITY, table_write)
+    case.drain()
+    register_reads(case, (0, 2))
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Run: precision of the lane's arithmetic
 # ----------------------------------------------------------------------------
 def saw_tables():
@@ -1929,7 +2007,7 @@ END_POINTS = ["table mode %d at %s" % (m, p) for m in (0, 1) for p in ("0", "1.0
              ["normal clamped to 1.0", "vector clamped to 1.0", "N.H saturated high", "N.H saturated low"]
 
 RUNS = (workload, stalls, apb_traffic, table_load, ends, precision, apb_reset, core_reset, half_sweep, full_seen, credit,
-        idle)
+        idle, held_write)
 
 
 def main():
@@ -1944,6 +2022,9 @@ def main():
               % (case.name, len(case.ops) + 1, fragments, epochs, window, size))
         for item in getattr(case, "missing", []):
             print("%-11s not found by the search: %s" % (case.name, item))
+        if case.name == "held_write":
+            print("%-11s fragments in the FIFO at each write, and how many of them change color: %s"
+                  % (case.name, ", ".join("%d/%d" % (changed, held) for held, changed in case.held_changed)))
         if case.name == "half":
             print("%-11s %d of %d fragments move their color with one LSB of the reciprocal"
                   % (case.name, case.sensitive, sum(1 for side in case.sides if side)))
