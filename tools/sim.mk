@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 
 BENCH_DIR   := build/bench
 BENCH_TOP   := flu_tb
-BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half full_seen credit idle
+BENCH_TESTS := workload stalls apb tables ends precision apb_reset core_reset half full_seen credit idle held_write
 BENCH_CLOCK := +period_ns=6.66
 
 # Every RTL file, the package first
