@@ -1682,6 +1682,31 @@ def held_write():
     held(model.UNIT_CAPACITY, table_write)
     case.drain()
     register_reads(case, (0, 2))
+
+    # One fragment into an idle unit at a later point of an ordered write
+    # each time, half a clk period apart, so that it is taken in each cycle
+    # around the edge at which the hold takes frag_ready low. One taken
+    # before that edge is dealt a cycle or two later, while the lanes are
+    # idle and the FIFO's read side still holds it, and must keep the old
+    # configuration.
+    case.phase(504)
+    case.ready(256)
+    for step in range(40):
+        old = case.epoch()
+        before = copy.deepcopy(case.epochs[old])
+        ambient = ((12 + step) << 16) | ((30 - step % 20) << 8) | (4 + 3 * (step % 7))
+        case.write(light_addr(1, AMBIENT), ambient | (step << 24), background=True)
+        new = case.epoch()
+        assert new == old + 1
+        while True:
+            quat, view = random_fragment(rng)
+            if model.shade(quat, view, *before) != model.shade(quat, view, *copy.deepcopy(case.epochs[new])):
+                break
+        case.fragment(quat, view, e0=old, window=2)
+        case.op(OP_DELAY, count=ps_odd(3330 * step))
+        case.traffic()
+        case.op(OP_WAIT_APB)
+        case.drain()
     return case
 
 
