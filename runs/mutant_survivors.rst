@@ -444,7 +444,54 @@ with the reasons given there. None of them lies in a gate's enable, and
 the activity check passes them, as it passes the design with no mutant
 chosen.
 
-12. Not checked
+12. A fault outside the draw: the FIFO's drained term
+=====================================================
+
+The one-line fault below, which sign-off's draw does not hold, passed
+every bench run of commit ``46a8fd8``:
+
+::
+
+   rtl/flu_frag_fifo.sv:242
+   old: assign drained    = !ready_q && (level == 9'd0) && pipe_empty;
+   new: assign drained    = !ready_q || (level == 9'd0) && pipe_empty;
+
+An ordered write's hold takes ``ready_q`` low within a cycle of the
+core's decode, so under the fault the core finds the FIFO drained as soon
+as no dealt fragment is left in the lanes, and applies the write to the
+fragments that still wait in the FIFO. The lanes are idle with fragments
+in the FIFO for a few cycles after a fragment enters an idle unit, before
+its deal, and for as long as the dealer has run out of result credits
+behind a stalled or slow color link. No run made an ordered write in the
+second case, and none was timed to meet the first: the
+``apb`` run's write behind the stalled link finds the FIFO already
+empty, and the runs that fill the unit behind the link (``stalls``,
+``full_seen``, ``credit``, ``core_reset``) make no ordered write while it
+is full.
+
+The run ``held_write`` makes four ordered writes, each once the lanes
+have idled behind a stalled color link with fragments in the FIFO: a
+light's color with the unit full, a light direction with the FIFO part
+full, the control register, and the D1 entry that the held fragments
+read most. Then it offers one fragment into an idle unit at a later
+point of an ordered write each time, half a ``clk`` period apart over 40
+steps, so that one is taken in each cycle around the hold's edge. The
+fault fails the run with 328 colors of the first four writes, one color
+of the sweep (step 11) and 16 table read counts (run record *Checks seen
+failing*, section 28). In a scratch case that holds the sweep alone,
+the fault fails step 12 only, so the sweep's catch rests on where the
+bench's clock edges fall; the four writes do not.
+
+The RTL passes the run at both settings of ``CYCLES_PER_LIGHT`` (``make
+bench`` and ``make bench-cpl2``, where ``workload``, ``stalls`` and
+``credit`` miss their setting-1 latency and accept counts as before).
+With the run in both levels' bench lists, ``make bench-signoff`` at
+commit ``33f20ac`` passed sign-off's lock, design, bench, coverage and
+mutant checks at both levels with the survivors of section 11: lane 11,
+14, 18 of the whole draw and 96, 104, 108 of the control draw, top 21 and
+90, 96, 102.
+
+13. Not checked
 ===============
 
 The judgements in section 4 rest on the RTL, on the bench passing under
