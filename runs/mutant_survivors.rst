@@ -489,7 +489,12 @@ With the run in both levels' bench lists, ``make bench-signoff`` at
 commit ``33f20ac`` passed sign-off's lock, design, bench, coverage and
 mutant checks at both levels with the survivors of section 11: lane 11,
 14, 18 of the whole draw and 96, 104, 108 of the control draw, top 21 and
-90, 96, 102.
+90, 96, 102. A clean ``make signoff`` of commit ``cede1b4`` rebuilt both
+levels with the base layers of release 2.3 (BASE PASS, same DEF hashes)
+and failed on the lane's first-placement utilization alone, as release
+2.3 does. The whole sign-off runs of commit ``16c6b21`` on those layouts
+gave SIGNOFF PASS flu_lane_150 (29 passed) and SIGNOFF PASS flu_top_150
+(30 passed).
 
 13. Not checked
 ===============
